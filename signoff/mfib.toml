@@ -1,0 +1,47 @@
+# mfib: the top level with four copies of mfib_part
+include = "signoff/mfib.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/mfib/synth.v"
+def = "build/flow/mfib/final.def"
+gds = "build/flow/mfib/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfib.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfib.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/cells/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/cells/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/cells/fakeram7_256x32.v"]
+
+[[macro]]
+name = "mfib_part"
+lef = "build/flow/mfib_part/views/mfib_part.lef"
+gds = "build/flow/mfib_part/final.gds"
+lib = { slow = "build/flow/mfib_part/views/mfib_part_slow.lib", typical = "build/flow/mfib_part/views/mfib_part_typical.lib", fast = "build/flow/mfib_part/views/mfib_part_fast.lib" }
+
+# core and ring resets through their own synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "asynchronous reset inputs, each taken through a two-flop synchronizer in its own domain"
+modes = ["func"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
