@@ -1,0 +1,91 @@
+// Core side of the register ring. A table write drops ready on all eight pipes for one
+// cycle and raises wr_valid in that cycle, so every lane takes the write at the bubble's
+// edge (edge T) in the slot that no key uses. We report it done at edge T+41, after the
+// entry banks have taken it at edge T+40. CONTROL is served here and the other
+// registers by the statistics and punt units.
+module mfib_write_sched (
+    input  wire        core_clk,
+    input  wire        unit_reset,
+    input  wire        keys_hold,
+
+    input  wire        command_valid,
+    input  wire        command_table,
+    input  wire        command_write,
+    input  wire [9:0]  command_address,
+    input  wire        command_lookup_enable,
+    output reg         command_done,
+    output reg  [31:0] command_rdata,
+
+    output reg  [7:0]  key_ready,
+    output reg  [3:0]  write_valid,
+    output reg         lookup_enable,
+
+    output reg         stats_request,
+    input  wire        stats_done,
+    input  wire [31:0] stats_rdata,
+    output reg         punt_request,
+    input  wire        punt_done,
+    input  wire [31:0] punt_rdata
+);
+
+    // edges from the bubble's edge until the write has reached every entry bank
+    localparam [5:0] SETTLE_EDGES = 6'd42;
+
+    reg       reset_q;
+    reg [5:0] settle;
+
+    wire bubble = command_valid & command_table;
+    wire access = command_valid & ~command_table;
+    wire at_control = command_address == 10'h100;
+    wire at_stats = command_address[9];
+    wire at_punt = ~command_address[9] & ~at_control;
+    wire settled = settle == 6'd1;
+
+    always @(posedge core_clk) begin
+        reset_q <= unit_reset;
+    end
+
+    // ready and the write bubble
+    always @(posedge core_clk) begin
+        key_ready <= {8{~(keys_hold | bubble)}};
+    end
+
+    always @(posedge core_clk) begin
+        if (reset_q) begin
+            write_valid <= 4'd0;
+            settle <= 6'd0;
+        end else begin
+            write_valid <= {4{bubble}};
+            if (bubble)
+                settle <= SETTLE_EDGES;
+            else if (settle != 6'd0)
+                settle <= settle - 6'd1;
+        end
+    end
+
+    // register accesses
+    always @(posedge core_clk) begin
+        if (reset_q) begin
+            lookup_enable <= 1'b0;
+            command_done <= 1'b0;
+            stats_request <= 1'b0;
+            punt_request <= 1'b0;
+        end else begin
+            if (access & at_control & command_write)
+                lookup_enable <= command_lookup_enable;
+            command_done <= settled | (access & at_control) | stats_done | punt_done;
+            stats_request <= access & at_stats;
+            punt_request <= access & at_punt;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (access & at_control)
+            command_rdata <= {31'd0, lookup_enable};
+        else if (stats_done)
+            command_rdata <= stats_rdata;
+        else if (punt_done)
+            command_rdata <= punt_rdata;
+    end
+
+endmodule
