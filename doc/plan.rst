@@ -37,7 +37,7 @@ A node is one 128-bit word of a node memory.
      - First result of this node
    * - 127:81
      -
-     - Written as zero, ignored
+     - Reserved. The lanes write zero there, whatever the data, and never read it.
 
 A prefix of length ``l`` inside the stride, whose value is the top ``l`` bits ``v`` of the chunk, is bit
 ``2**l - 1 + v`` of ``internal``. For example, in a stride-5 node the chunk 0b10110 matches bit 0 (length 0), bit 2
@@ -70,12 +70,12 @@ The tries use these levels and key bits.
      - node 7 to 11
      - ``group[27-5(m-7):23-5(m-7)]``
      - 5
-     - group bits 0 to 24
+     - group /0 to /24
    * - 12
      - node 12
      - ``group[2:0]``
      - 3
-     - group bits 25 to 28
+     - group /25 to /28
 
 Levels 6 and 12 are leaves. Their chunk is 2 or 3 bits wide and is used as it stands, so the indexing rule above holds
 with a short stride: a leaf holds prefix lengths 0 to 2 (level 6, bits 0 to 6 of ``internal``) or 0 to 3 (level 12,
@@ -127,15 +127,17 @@ Every level takes exactly three cycles. Edges are counted from the edge that acc
    * - A
      - address register
      - memory pins, captured at edge 3m+1
-     - wire, ``ce_in``, ``we_in``, write data
+     - wire, ``ce_in``, ``we_in``, write data. The chunk's prefix positions and child mask are decoded and registered
+       beside the memory, and the best match's base and offset are added.
    * - R
      - memory read data
      - node register, edge 3m+2
-     - read, longest internal match
+     - read, longest internal match, internal bits below it, child bits below the chunk counted in groups of four
    * - C
      - node register
      - next address register, edge 3m+3
-     - mask, popcount, add
+     - popcount of the internal bits, sum of the child groups, child address. A branch level passes its best match on
+       as a base and a 5-bit offset, and a leaf adds them here.
 
 The input register and the lane's accept flag load the key at edge 0, and its VRF addresses node memory 0 at edge 1. Level
 m's address register is loaded at edge 3m (the input register for m = 0), the entry address at edge 39, the entry bank
@@ -194,7 +196,7 @@ mirrored (MX) so that pipe order holds on both die edges.
      - The result matched. It matched and failed the RPF check.
    * - ``lane<L>_evt_entry[9:0]``
      - out
-     - Entry index of the match
+     - Entry index of the match, zero without one
    * - ``lane<L>_evt_key[95:0]``
      - out
      - The key of the result, for the punt queue
