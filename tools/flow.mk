@@ -1,0 +1,81 @@
+# Synthesis with gatesyn and layout with laypnr under OpenROAD-flow-scripts.
+# Include from the project's Makefile, or run as make -f tools/flow.mk TARGET.
+
+TOOLS_FLOW_MK := $(lastword $(MAKEFILE_LIST))
+MFIB_ROOT ?= $(abspath $(dir $(TOOLS_FLOW_MK))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(MFIB_ROOT)/build/flow
+THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB = $(ASAP7)/lib/NLDM
+ASAP7_VTS = L R SL
+SS_LIBS = $(foreach vt,$(ASAP7_VTS), \
+            $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+            $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+            $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+            $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+            $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(ASAP7_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Scan flops are swapped in during layout, and DFFHQx4 has no scan twin.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# ---------------------------------------------------------------- mfib_part
+
+PART_CONFIG = $(MFIB_ROOT)/flow/mfib_part/config.mk
+PART_WORK = $(FLOW_BUILD)/mfib_part
+PART_RESULTS = $(PART_WORK)/results/asap7/mfib_part/base
+PART_MACRO_LIBS = $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram7_256x32.lib
+PART_MACRO_LEFS = $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x32.lef
+
+PART_ORFS = $(MAKE) --no-print-directory -C $(PART_WORK) -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) \
+            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+            DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+
+.PHONY: part-synth part-gatesyn part-floorplan part-place part-report part-congestion part-early
+
+part-synth:
+	mkdir -p $(PART_WORK) $(PART_RESULTS)
+	$(MAKE) --no-print-directory -f $(PART_CONFIG) -f $(TOOLS_FLOW_MK) part-gatesyn \
+	  FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(ASAP7)
+	cp $(PART_WORK)/synth.v $(PART_RESULTS)/1_2_yosys.v
+	echo 'source $(MFIB_ROOT)/constraints/mfib_part.func.sdc' > $(PART_RESULTS)/1_2_yosys.sdc
+	$(PART_ORFS) do-1_synth
+
+part-gatesyn:
+	cd $(PART_WORK) && env DESIGN_NAME=$(DESIGN_NAME) VERILOG_FILES='$(VERILOG_FILES)' SDC_FILE=$(SDC_FILE) \
+	  SYNTH_OUT=$(PART_WORK)/synth.v SYNTH_REPORTS=$(PART_WORK)/reports/synth \
+	  SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(or $(SYNTH_EFFORT),medium) SYNTH_STAGES=$(SYNTH_STAGES) \
+	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_LIBS='$(SS_LIBS) $(PART_MACRO_LIBS)' \
+	  SYNTH_LEFS='$(CELL_LEFS) $(PART_MACRO_LEFS)' \
+	  $(GATESYN) $(MFIB_ROOT)/tools/synth.tcl 2>&1 | tee $(PART_WORK)/synth.log
+
+part-floorplan:
+	$(PART_ORFS) do-floorplan
+
+part-place:
+	$(PART_ORFS) do-place
+	cd $(PART_WORK) && env RESULTS_DIR=$(PART_RESULTS) $(LAYPNR) -exit $(MFIB_ROOT)/flow/mfib_part/write_placed.tcl
+
+part-report:
+	cd $(PART_WORK) && env RESULTS_DIR=$(PART_RESULTS) PLATFORM_DIR=$(ASAP7) REPORTS=$(PART_WORK)/reports/place MFIB_SDC=$(MFIB_ROOT)/constraints/mfib_part.func.sdc \
+	  LIBS='$(SS_LIBS) $(PART_MACRO_LIBS)' $(LAYPNR) -threads $(THREADS) -exit $(MFIB_ROOT)/flow/mfib_part/report_place.tcl \
+	  2>&1 | tee $(PART_WORK)/report_place.log
+	cd $(PART_WORK) && env DEF=$(PART_WORK)/placed.def LEFS='$(CELL_LEFS) $(PART_MACRO_LEFS)' PICTURE=$(PART_WORK)/placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(MFIB_ROOT)/flow/mfib_part/picture.tcl
+
+part-early:
+	cd $(MFIB_ROOT) && signoff run signoff/mfib_part.toml --early $(PART_WORK)/placed.def
+
+part-congestion:
+	cd $(PART_WORK) && env DEF=$(PART_WORK)/placed.def LEFS='$(CELL_LEFS) $(PART_MACRO_LEFS)' PLATFORM_DIR=$(ASAP7) THREADS=$(THREADS) \
+	  REPORT=$(PART_WORK)/reports/place/congestion.rpt PICTURE=$(PART_WORK)/congestion.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui $(MFIB_ROOT)/flow/mfib_part/congestion.tcl 2>&1 | tee $(PART_WORK)/congestion.log
