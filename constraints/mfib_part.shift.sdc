@@ -1,0 +1,7 @@
+# mfib_part in scan shift at 100 MHz
+set core_period 10000
+
+# scan enable held high, which also opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] mfib_part.common.sdc]

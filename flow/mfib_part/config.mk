@@ -1,0 +1,53 @@
+# mfib_part on ASAP7, for OpenROAD-flow-scripts
+
+MFIB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MFIB_FLOW := $(MFIB_ROOT)/flow/mfib_part
+
+export DESIGN_NAME = mfib_part
+export DESIGN_NICKNAME = mfib_part
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES = $(filter-out %/mfib.v,$(sort $(wildcard $(MFIB_ROOT)/rtl/*.v)))
+export SDC_FILE = $(MFIB_ROOT)/constraints/mfib_part.func.sdc
+export MFIB_SDC = $(SDC_FILE)
+
+# libraries, slow corner
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# floorplan: the outline follows from the netlist's area, see outline.tcl
+export FLOOR_UTILIZATION = 0.62
+export FLOOR_BAND = 2.16
+export FLOOR_WEST_END = 12.96
+export FLOOR_EAST_END = 12.96
+export FLOOR_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(MFIB_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(MFIB_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(MFIB_FLOW)/scan_swap.tcl
+
+# macros
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACEMENT_TCL = $(MFIB_FLOW)/macros.tcl
+
+# power grid
+export PDN_TCL = $(MFIB_FLOW)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MFIB_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+
+# reports
+export SKIP_REPORT_METRICS = 1
