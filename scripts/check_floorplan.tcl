@@ -1,0 +1,260 @@
+# Floorplan and scan targets of one level, held against its placed DEF and flow settings
+# env: LEVEL (mfib_part or mfib), DEF, LEFS, CONFIG (the level's config.mk)
+
+set failures {}
+proc fail {message} {
+    global failures
+    lappend failures $message
+    puts "FAIL: $message"
+}
+proc stop {message} {
+    puts "ERROR: $message"
+    exit 2
+}
+
+foreach name {LEVEL DEF LEFS CONFIG} {
+    if {![info exists ::env($name)]} { stop "$name is not set" }
+}
+set level $::env(LEVEL)
+foreach path [concat $::env(LEFS) $::env(DEF) $::env(CONFIG)] {
+    if {![file readable $path]} { stop "cannot read $path" }
+}
+
+# design
+foreach lef $::env(LEFS) { read_lef $lef }
+read_def $::env(DEF)
+set block [ord::get_db_block]
+if {$block eq "NULL" || [llength [$block getInsts]] == 0} { stop "no placed design in $::env(DEF)" }
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set core [$block getCoreArea]
+
+# flow settings
+set handle [open $::env(CONFIG) r]
+set config [read $handle]
+close $handle
+proc setting {name} {
+    global config
+    if {![regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(\\S+)" $config -> value]} {
+        stop "the flow configuration sets no $name"
+    }
+    return $value
+}
+
+array set expected {
+    mfib_part,top_layer M6 mfib,top_layer M7
+    mfib_part,chains 8 mfib,chains 4
+    mfib_part,halo 2.0 mfib,halo 2.0
+}
+if {![info exists expected($level,chains)]} { stop "unknown level $level" }
+
+# routing layers
+set top_layer [setting MAX_ROUTING_LAYER]
+if {$top_layer ne $expected($level,top_layer)} {
+    fail "MAX_ROUTING_LAYER is $top_layer, the level routes up to $expected($level,top_layer)"
+}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set limit [[[$block getTech] findLayer $top_layer] getRoutingLevel]
+    foreach shape [$wire getShapes] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+            fail "net [$net getName] has wire on [$layer getName]"
+            break
+        }
+    }
+}
+
+# starting utilization
+set utilization [setting FLOOR_UTILIZATION]
+if {abs($utilization - 0.62) > 0.005} {
+    fail "FLOOR_UTILIZATION is $utilization, the start is 0.62"
+}
+
+# macros, halos and placed utilization
+set cell_area 0.0
+set blocked {}
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set box [$inst getBBox]
+        set halo [expr {[$master getName] eq "mfib_part" ? 0.0 : $expected($level,halo)}]
+        lappend blocked [list [expr {double([$box xMin]) / $dbu - $halo}] [expr {double([$box yMin]) / $dbu - $halo}] \
+                              [expr {double([$box xMax]) / $dbu + $halo}] [expr {double([$box yMax]) / $dbu + $halo}]]
+        continue
+    }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP CORE_ANTENNACELL}} continue
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+# union of the halo boxes, clipped to the core, by compressed coordinates
+set clipped {}
+foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {max($x0, double([$core xMin]) / $dbu)}]
+    set y0 [expr {max($y0, double([$core yMin]) / $dbu)}]
+    set x1 [expr {min($x1, double([$core xMax]) / $dbu)}]
+    set y1 [expr {min($y1, double([$core yMax]) / $dbu)}]
+    if {$x1 > $x0 && $y1 > $y0} { lappend clipped [list $x0 $y0 $x1 $y1] }
+}
+set xs [lsort -real -unique [concat {*}[lmap box $clipped { list [lindex $box 0] [lindex $box 2] }]]]
+set ys [lsort -real -unique [concat {*}[lmap box $clipped { list [lindex $box 1] [lindex $box 3] }]]]
+set blocked_area 0.0
+for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set ya [lindex $ys $j]
+        set yb [lindex $ys [expr {$j + 1}]]
+        foreach box $clipped {
+            lassign $box x0 y0 x1 y1
+            if {$xa >= $x0 && $xb <= $x1 && $ya >= $y0 && $yb <= $y1} {
+                set blocked_area [expr {$blocked_area + ($xb - $xa) * ($yb - $ya)}]
+                break
+            }
+        }
+    }
+}
+set free [expr {$core_area - $blocked_area}]
+if {$free <= 0} { stop "no free core area" }
+set placed_utilization [expr {100.0 * $cell_area / $free}]
+puts [format "cells %.0f um2, core %.0f um2, macros and halos %.0f um2" $cell_area $core_area $blocked_area]
+puts [format "FIGURE utilization_pct %.1f" $placed_utilization]
+puts [format "FIGURE die_um %.2f x %.2f" $die_width $die_height]
+if {$placed_utilization < 55.0 || $placed_utilization > 75.0} {
+    fail [format "placed utilization %.1f%% is outside 55%% to 75%% for a start at 62%%" $placed_utilization]
+}
+
+# keep-outs: no standard cell inside a macro's halo
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set cx [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set cy [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    foreach area $blocked {
+        lassign $area x0 y0 x1 y1
+        if {$cx > $x0 + 0.3 && $cx < $x1 - 0.3 && $cy > $y0 + 0.3 && $cy < $y1 - 0.3} {
+            incr intruders
+            if {$intruders <= 5} { fail "[$inst getName] sits in a macro halo" }
+            break
+        }
+    }
+}
+puts "FIGURE halo_intruders $intruders"
+
+# pin sides
+proc side_of {bterm} {
+    global block dbu die_width die_height
+    set box [$bterm getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set distances [list [list west $x] [list east [expr {$die_width - $x}]] [list south $y] [list north [expr {$die_height - $y}]]]
+    return [lindex [lsort -real -index 1 $distances] 0 0]
+}
+if {$level eq "mfib_part"} {
+    set sides {lane*_key_* west wr_* west lane*_res_* east lane*_evt_* east core_clk south core_rst south scan_* south}
+} else {
+    set sides {key* west res* east ring_in_* north ring_out_* north core_clk south ring_clk south core_rst_n south ring_rst_n south scan_* south}
+}
+set checked 0
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    set name [$bterm getName]
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            incr checked
+            if {[side_of $bterm] ne $side} { fail "pin $name is on the [side_of $bterm] edge, not $side" }
+            break
+        }
+    }
+}
+if {$checked != $signal_pins} {
+    fail "[expr {$signal_pins - $checked}] pins have no side rule"
+}
+
+# pipe order on the west edge: keys of pipe P above those of pipe P+1
+if {$level eq "mfib"} {
+    set previous ""
+    for {set pipe 0} {$pipe < 8} {incr pipe} {
+        set bterm [$block findBTerm key${pipe}_valid]
+        if {$bterm eq "NULL"} { fail "no pin key${pipe}_valid"; continue }
+        set y [[$bterm getBBox] yMin]
+        if {$previous ne "" && $y >= $previous} { fail "key${pipe}_valid is not south of key[expr {$pipe - 1}]_valid" }
+        set previous $y
+    }
+}
+
+# macro orientation
+set orientation_checked 0
+foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    set orient [$inst getOrient]
+    if {[regexp {lanes\[(\d)\]\..*walk\[(\d+)\]\.} $name -> lane walk_level]} {
+        set want [expr {$walk_level % 2 == 0 ? ($lane == 0 ? "MY" : "R0") : ($lane == 0 ? "R180" : "MX")}]
+        incr orientation_checked
+        if {$orient ne $want} { fail "$name is $orient, not $want" }
+    } elseif {[regexp {^u_part(\d)$} $name -> part]} {
+        set want [expr {$part % 2 == 0 ? "R0" : "MX"}]
+        incr orientation_checked
+        if {$orient ne $want} { fail "$name is $orient, not $want" }
+    }
+}
+set expected_macros [expr {$level eq "mfib_part" ? 26 : 4}]
+if {$orientation_checked != $expected_macros} {
+    fail "$orientation_checked macros had their orientation checked, $expected_macros expected"
+}
+
+# scan chains: each scan_in bit reaches a scan flop, each scan_out bit is driven by one
+# Follows a net through port buffers, forward to a scan input or back to a scan flop's output.
+proc reaches_scan_flop {net forward} {
+    for {set hops 0} {$hops < 8} {incr hops} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $cell] && (($forward && $pin eq "SI") || (!$forward && $pin eq "QN"))} { return 1 }
+            if {[string match BUF* $cell] && (($forward && $pin eq "A") || (!$forward && $pin eq "Y"))} {
+                set other [$inst findITerm [expr {$forward ? "Y" : "A"}]]
+                set next [$other getNet]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} { return 0 }
+        set net $next
+    }
+    return 0
+}
+
+set chains $expected($level,chains)
+set first [expr {$level eq "mfib" ? 32 : 0}]
+for {set chain $first} {$chain < $first + $chains} {incr chain} {
+    foreach {port pin_name} {scan_in SI scan_out QN} {
+        set bterm [$block findBTerm "${port}\[$chain\]"]
+        if {$bterm eq "NULL"} { fail "no port ${port}\[$chain\]"; continue }
+        if {![reaches_scan_flop [$bterm getNet] [expr {$port eq "scan_in"}]]} {
+            fail "${port}\[$chain\] does not reach a scan flop"
+        }
+    }
+}
+set plain 0
+foreach inst [$block getInsts] {
+    if {[string match DFFH* [[$inst getMaster] getName]]} { incr plain }
+}
+puts "FIGURE plain_flops $plain"
+if {$plain > 0} { fail "$plain flops were not swapped for scan flops" }
+
+if {[llength $failures] > 0} {
+    puts "FLOORPLAN CHECK FAIL: [llength $failures] findings"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"
