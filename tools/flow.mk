@@ -20,6 +20,13 @@ SS_LIBS = $(foreach vt,$(ASAP7_VTS), \
             $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
             $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
             $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+TT_LIBS = $(foreach vt,$(ASAP7_VTS), \
+            $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
+            $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz \
+            $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
+            $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz \
+            $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib)
+FF_LIBS = $(subst _TT_,_FF_,$(TT_LIBS))
 CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(ASAP7_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -38,9 +45,11 @@ PART_MACRO_LEFS = $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x32.
 PART_ORFS = $(MAKE) --no-print-directory -C $(PART_WORK) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) \
             OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-            DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+            DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+            LAYER_PARASITICS_FILE=$(MFIB_ROOT)/tools/part_parasitics.tcl
 
 .PHONY: part-synth part-gatesyn part-floorplan part-place part-report part-congestion part-early
+.PHONY: part-cts part-grt part-route part-final part-extract part-correlation part-picture
 
 part-synth:
 	mkdir -p $(PART_WORK) $(PART_RESULTS)
@@ -79,3 +88,41 @@ part-congestion:
 	cd $(PART_WORK) && env DEF=$(PART_WORK)/placed.def LEFS='$(CELL_LEFS) $(PART_MACRO_LEFS)' PLATFORM_DIR=$(ASAP7) THREADS=$(THREADS) \
 	  REPORT=$(PART_WORK)/reports/place/congestion.rpt PICTURE=$(PART_WORK)/congestion.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui $(MFIB_ROOT)/flow/mfib_part/congestion.tcl 2>&1 | tee $(PART_WORK)/congestion.log
+
+# Layout stages from the tree on, each from the database that the stage before saved.
+PART_STAGE_REPORT = cd $(PART_WORK) && env RESULTS_DIR=$(PART_RESULTS) PLATFORM_DIR=$(ASAP7) MFIB_SDC=$(MFIB_ROOT)/constraints/mfib_part.func.sdc
+
+part-cts:
+	$(PART_ORFS) do-cts
+	$(PART_STAGE_REPORT) STAGE=4_cts REPORTS=$(PART_WORK)/reports/cts LIBS='$(TT_LIBS) $(PART_MACRO_LIBS)' \
+	  LAYER_PARASITICS_FILE=$(MFIB_ROOT)/tools/part_parasitics.tcl \
+	  $(LAYPNR) -threads $(THREADS) -exit $(MFIB_ROOT)/flow/mfib_part/report_clock.tcl 2>&1 | tee $(PART_WORK)/report_cts.log
+
+part-grt:
+	$(PART_ORFS) do-grt
+
+part-route:
+	$(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+part-final:
+	$(PART_ORFS) do-finish do-gds
+	cp $(PART_RESULTS)/6_final.odb $(PART_WORK)/final.odb
+	cp $(PART_RESULTS)/6_final.def $(PART_WORK)/final.def
+	cp $(PART_RESULTS)/6_final.gds $(PART_WORK)/final.gds
+	$(MAKE) --no-print-directory -f $(TOOLS_FLOW_MK) part-extract part-picture part-correlation
+
+part-extract:
+	$(PART_STAGE_REPORT) STAGE=6_final REPORTS=$(PART_WORK)/reports/final RCX_RULES=$(ASAP7)/rcx_patterns.rules \
+	  SLOW_LIBS='$(SS_LIBS) $(PART_MACRO_LIBS)' FAST_LIBS='$(FF_LIBS) $(PART_MACRO_LIBS)' \
+	  $(LAYPNR) -threads $(THREADS) -exit $(MFIB_ROOT)/flow/mfib_part/report_extracted.tcl 2>&1 | tee $(PART_WORK)/report_final.log
+	$(PART_STAGE_REPORT) STAGE=6_final REPORTS=$(PART_WORK)/reports/final LIBS='$(TT_LIBS) $(PART_MACRO_LIBS)' \
+	  SPEF=$(PART_WORK)/reports/final/final.spef \
+	  $(LAYPNR) -threads $(THREADS) -exit $(MFIB_ROOT)/flow/mfib_part/report_clock.tcl 2>&1 | tee $(PART_WORK)/report_final_clock.log
+
+part-correlation:
+	tclsh $(MFIB_ROOT)/scripts/correlation.tcl $(PART_WORK)/reports/asap7/mfib_part/base/grt_endpoints.rpt \
+	  $(PART_WORK)/reports/final/extracted_endpoints.rpt $(PART_WORK)/reports/final/correlation
+
+part-picture:
+	cd $(PART_WORK) && env DEF=$(PART_WORK)/final.def LEFS='$(CELL_LEFS) $(PART_MACRO_LEFS)' PICTURE=$(PART_WORK)/final.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(MFIB_ROOT)/flow/mfib_part/picture.tcl
