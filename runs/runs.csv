@@ -4,3 +4,13 @@ part-floorplan-1,2026-12-24,mfib_part,floorplan,,,,,,5811,37325,12.1 um channels
 part-floorplan-2,2026-12-24,mfib_part,floorplan,,,,,,6841,37325,channels from the area; core 626.7 x 92.3 um at 62.0% with scan flops
 part-place-1,2026-12-24,mfib_part,placement,-37.3,-69.2,16.1,,,,,ideal clock; port bits of each edge interleaved across buses
 part-place-2,2026-12-24,mfib_part,placement,-5.5,-5.5,16.1,0,,7275,43544,ideal clock; pins in bus order; 65.9% after repair and port buffers; overflow from a global route of the DEF
+part-cts-1,2026-12-24,mfib_part,clock tree,-165.3,-428.5,-73.2,,,,,trial on part-place-2 before repair; the builder's own buffers (BUFx10 RVT) give 458 to 471 ps of insertion and the gate enables miss
+part-cts-2,2026-12-24,mfib_part,clock tree,-23.9,-30.7,-51.1,,,,,trial on part-place-2 before repair; SLVT buffers give 292 to 328 ps; enables meet by 6.0 and 10.4 ps with ICGx1 RVT and by 30.3 and 40.9 ps with ICGx2 SLVT
+part-cts-3,2026-12-24,mfib_part,clock tree,1.7,0,6.0,,,8056,,first netlist (14132 registers); SLVT tree and gates; 282 to 309 ps at SS; 7938 hold buffers
+part-route-1,2026-12-24,mfib_part,detailed route,1.4,0,5.9,2,4,8220,,first netlist; timing at global route; 4 M4 spacing markers at the stacked entry banks
+part-place-3,2026-12-24,mfib_part,placement,-147.2,-1262.4,15.9,,,7865,46680,second netlist (15466 registers); entry banks 0.48 um apart; ideal clock; 65.5% of the free area; die 639.52 x 94.50 um
+part-cts-4,2026-12-24,mfib_part,clock tree,4.6,0,6.1,,,8667,,second netlist; 286 to 305 ps at SS; 7762 hold buffers
+part-route-2,2026-12-24,mfib_part,extracted,15.9,0,6.6,0,0,8962,58938,global route at +21.2 and +10.3 ps; correlation 87.2 ps (fails) with the platform's layer values as estimates
+part-cts-5,2026-12-24,mfib_part,clock tree,1.8,0,6.9,,,8565,,estimates from the extraction rules; 268 to 282 ps at SS; 6924 hold buffers; clock-pin slew 50.9 ps at typical
+part-route-3,2026-12-24,mfib_part,global route,33.3,0,8.1,2,,8901,,2 tracks over the cut capacity and none over the tracks; 3316 more hold buffers
+part-final-1,2026-12-24,mfib_part,extracted,38.0,0,7.2,,0,8901,57412,final.def and final.gds; correlation 54.0 ps (fails: 12 of 500 endpoints beyond 25 ps); clock-pin slew 42.8 ps at typical

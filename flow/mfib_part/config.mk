@@ -20,6 +20,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
+# setup at the slow corner and hold at the fast one; the memories have a typical view only
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(MFIB_FLOW)/parasitics.tcl
+
 # floorplan: the outline follows from the netlist's area, see outline.tcl
 export FLOOR_UTILIZATION = 0.62
 export FLOOR_BAND = 2.16
@@ -48,6 +54,20 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MFIB_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 8
+
+# clock tree: SLVT buffers from the clock pin, 60 ps of slew at the registers
+# The skew limit keeps the builder from spending skew on timing, since registers on port paths
+# must stay within 30 ps of the mean arrival.
+export PRE_CTS_TCL = $(MFIB_FLOW)/cts_pre.tcl
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -max_slew 60 -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MFIB_FLOW)/cts_post.tcl
+
+# Hold inside a partition reads a few ps worse in flat timing at the top than alone.
+export HOLD_SLACK_MARGIN = 6
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(MFIB_FLOW)/grt_post.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

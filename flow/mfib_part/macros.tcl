@@ -51,10 +51,13 @@ foreach slot $slots {
     if {$kind eq "node"} {
         place_macro -macro_name [[dict get $found node,$lane,$index] getName] -location [list $x $bottom] -orientation $orient
     } else {
-        # two banks stacked in one column
+        # Two banks stacked in one column. Abutted, the M4 pin at the end of one bank's pin edge
+        # lies within spacing of the other's M4 obstruction, so the banks stand 0.48 um apart
+        # (ten M4 tracks, which keeps the upper bank's pins on track).
         foreach offset {0 1} {
             set inst [dict get $found bank,$lane,[expr {$index + $offset}]]
-            place_macro -macro_name [$inst getName] -location [list $x [expr {$bottom + $offset * $bank_height}]] -orientation $orient
+            set y [expr {$bottom + $offset * ($bank_height + 0.48)}]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         }
     }
 }

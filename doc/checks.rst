@@ -1,0 +1,200 @@
+Project checks
+==============
+
+Sign-off measures most of the targets in the requirements, but not all of them. A few short scripts of our own cover
+the rest. Each one prints a ``PASS`` or ``FAIL`` line and exits non-zero when a limit is missed. It also fails when it
+cannot run, for example when an input file, tool, report section or figure is missing, a report line cannot be
+parsed, the tool crashes or the time-out (30 minutes) runs out. A check never passes quietly. Every check below was
+run once on a bad input to see it fail, and the lines it printed are given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Limit
+   * - Scan shift simulation
+     - ``make scan-shift``
+     - every chain reproduces its input after exactly its length
+   * - Idle power
+     - ``make idle-power``
+     - idle standard-cell power at most 15% of full load
+   * - Flat timing
+     - ``make flat-timing``
+     - setup and hold slack of at least 0 in every mode and corner, partition clock spread at most 37 ps
+
+The simulator, the router and their options are set in ``tools/checks.mk``. Outputs go to ``build/checks``.
+
+Scan shift simulation
+---------------------
+
+This check shifts a pseudo-random sequence through every scan chain of a level's netlist and compares each
+``scan_out`` with the bit that entered its chain. The partition has eight chains (``scan_in[7:0]`` to
+``scan_out[7:0]``) and the top has four of its own (``scan_in[35:32]`` to ``scan_out[35:32]``). At the top the
+partitions are empty boxes, because their chains are checked at their own level.
+
+We first read the level's DEF (the final one when it exists, otherwise the placed one) and write its netlist. Then we
+walk each chain from its ``scan_in`` port, from net to ``SI`` pin and from ``QN`` to the next net, through any buffers
+and inverters that repair put in. That gives each chain's length and polarity. An ASAP7 scan flop has only a ``QN``
+output, so a chain inverts once per flop, and an inverter on the path counts once more. The walk fails if a net has
+no successor or more than one, if a flop is reached twice, or if a chain ends at another chain's port.
+
+The testbench (``tests/scan/scan_shift_tb.sv``) holds ``scan_en`` high and runs both clocks at 10 ns, which is the
+``shift`` mode. It drives a new random bit into each chain at every falling edge and samples ``scan_out`` at the
+same edge. After ``n`` falling edges the output must equal the input of ``n - L`` edges before (inverted when the
+chain inverts), where ``L`` is the chain's length. It shifts ``2 L + 16`` cycles of the longest chain, so every
+chain is compared over at least its own length. An unknown output counts as wrong.
+
+The netlist runs from an unknown start with the kit's cell models and no timing. The kit only has RVT models, so a
+copy is made under each threshold's names. In that copy registers and latches get 100 ps from clock to output, so
+that a flop further down a clock buffer or gate cannot take its neighbour's new value in the same edge. This race was
+not seen on our netlists with zero-delay models, but it is a known hazard of zero-delay simulation.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and input
+     - Chains and lengths
+     - Polarity
+     - Result
+   * - ``mfib_part``, final DEF
+     - 7 of 1,934 and 1 of 1,928 flops (15,466 in all)
+     - non-inverting
+     - pass, every bit correct
+   * - ``mfib``, placed DEF
+     - 531 (ring clock) and 3 of 3,049 (core clock), 9,678 in all
+     - inverting
+     - pass, every bit correct
+
+Every scan flop of both levels sits on a chain. Each run takes under a minute.
+
+Seen to fail
+~~~~~~~~~~~~
+
+We removed the ``SE`` connection of one flop
+(``lanes[0].present.u_lane.walk[10].u_level.read_best[1]$_DFF_P_``) from a copy of the placed partition DEF. The walk
+still finds the chain, but the flop floats its scan enable, and the simulation fails::
+
+   scan_shift: chain 4 cycle 1768: scan_out x, expected 1
+   FAIL scan_shift chain 4: 1767 flops, 932 of 1783 bits wrong
+   FATAL: .../tests/scan/scan_shift_tb.sv:64: FAIL scan_shift: 932 bits wrong
+   FAIL scan_shift mfib_part: simulation ended with 1
+
+With one ``SI`` connection removed instead, the walk stops before the simulation::
+
+   FAIL scan_shift: chain 7: 0 successors after 1102 flops on net _00001_
+   FAIL scan_shift mfib_part: chain walk ended with 1
+
+A chain table with chain 0 one flop too long gave ``FAIL scan_shift chain 0: 1768 flops, 882 of 1784 bits wrong``,
+and a DEF that does not exist gave ``FAIL scan_shift: cannot read .../missing.def``.
+
+Idle power
+----------
+
+The idle target compares standard-cell power with clocks running and no keys against the power at full load on the
+sustained workload. Macros are left out, because their leakage does not depend on the lanes' clock gates.
+
+The activity must come from a simulation of the same netlist that is analysed. ``make idle-power-netlist`` writes the
+level's netlist and DEF under plain names (every character other than letters, digits and underscores becomes an
+underscore). We need this because the VCD reader takes the dots and brackets of the synthesized names as hierarchy
+and bus indices. With the original names, only 8,920 of 173,193 pins matched the dump.
+
+The simulation must write one VCD for each window, the busy one and the idle one. ``make idle-power`` reads both into
+the timer at the typical corner, with the extracted parasitics where they are given (``POWER_SPEF``) and estimated from
+the placement otherwise. For each window it reports the power, takes the total less the macros and pads, and prints
+``FIGURE idle_power_pct`` as idle over busy. It fails if fewer than 99% of pins take their activity from the dump, so a
+dump of another netlist cannot pass.
+
+Results
+~~~~~~~
+
+The workload run of the testbench does not exist yet, so **this figure is not from the workload**. The two dumps come
+from a short simulation of the final partition netlist alone: 80 cycles of core reset, 100 cycles to settle, then a
+400-cycle window at 740.7 ps. In the busy window both lanes take a random key in every cycle. In the idle window they
+take none. The macros start with random contents, so most keys end in a miss, and no table writes are made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Standard cells
+     - Macros
+   * - busy, both lanes every cycle
+     - 32.0 mW
+     - 128 mW
+   * - idle, no keys
+     - 1.03 mW
+     - 4.38 mW
+
+The idle figure is 3.2% of full load, against a limit of 15%. Both dumps gave activity to all 193,848 pins. Once the
+workload exists, its windows (``busy_start_ns`` to ``busy_end_ns`` and ``idle_start_ns`` to ``idle_end_ns``) must be
+dumped on the netlist, as ``BUSY_VCD`` and ``IDLE_VCD``, with ``POWER_SCOPE`` set to the netlist's instance in the
+testbench.
+
+Seen to fail
+~~~~~~~~~~~~
+
+With the two dumps swapped, the check printed::
+
+   FIGURE idle_power_pct 3106.8
+   FAIL idle_power: idle power is 3106.8% of full load, above 15.0%
+
+The dumps of the placed partition, read against the final netlist, gave
+``FAIL idle_power: busy: only 88.7% of pins have activity from the dump``. A missing dump gave
+``FAIL idle_power: .../none.vcd is missing or empty``.
+
+Flat timing
+-----------
+
+This check times the top and all four partition copies as one flat design, so that paths that cross a partition's
+boundary see the real cells and wires on both sides. It reads the top's final netlist and the partition's final
+netlist, links ``mfib``, then reads the top's SPEF and the partition's SPEF once for each of ``u_part0`` to
+``u_part3``. It sets up two modes (``func`` and ``shift``, from the top's SDC files) and two corners (slow and fast), so
+there are four scenes. Clocks are propagated.
+
+For every scene it reports the worst setup and hold slack of each path group. For the slow and fast corners in
+``func`` it reports the clock arrival at each partition's clock pin (taken at the loads of the pin's net inside the
+copy, which sit beside the pin), the mean arrival at that copy's registers, and the spread of those means across the
+four copies. The spread must stay within 37 ps, which is the skew allowed between port registers. A driver with loads
+but no parasitics fails the check, and so does a partition copy that is not linked to the netlist.
+
+Results
+~~~~~~~
+
+The top had no final netlist and SPEF at the time of writing, so the check has only been run on
+stand-ins. Its parsing was tested with netlists written from the placed DEFs and parasitics estimated from the
+placement. The figures below do not describe the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Worst setup
+     - Worst hold
+     - Partition spread
+   * - both levels placed, ideal clocks
+     - -764.9 ps (slow, ``func``)
+     - -20.0 ps (fast)
+     - 0.0 ps
+   * - final partition (with its clock tree), placed top
+     - -97,786 ps (slow, ``func``)
+     - -103,347 ps (slow, ``func``)
+     - 0.4 ps
+
+The second run shows the partition's own tree: the registers of each copy are reached 264 ps after the partition's
+clock pin at the slow corner. The top has no clock tree yet, so its registers see the clock tens of nanoseconds late,
+and the slacks are meaningless. Each run takes about a minute.
+
+Seen to fail
+~~~~~~~~~~~~
+
+With no final netlist of the top in place, ``make flat-timing`` printed::
+
+   FAIL flat_timing: TOP_NETLIST .../results/asap7/mfib/base/6_final.v is missing or empty
+   FAIL flat_timing: ended with 1
+
+Both stand-in runs above fail on their negative slack, for example
+``flat_timing: over the limit: fast_func hold core_clk -19.97`` and ``FAIL flat_timing: 4 limits missed``.
