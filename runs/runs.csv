@@ -14,3 +14,18 @@ part-route-2,2026-12-24,mfib_part,extracted,15.9,0,6.6,0,0,8962,58938,global rou
 part-cts-5,2026-12-24,mfib_part,clock tree,1.8,0,6.9,,,8565,,estimates from the extraction rules; 268 to 282 ps at SS; 6924 hold buffers; clock-pin slew 50.9 ps at typical
 part-route-3,2026-12-24,mfib_part,global route,33.3,0,8.1,2,,8901,,2 tracks over the cut capacity and none over the tracks; 3316 more hold buffers
 part-final-1,2026-12-24,mfib_part,extracted,38.0,0,7.2,,0,8901,57412,final.def and final.gds; correlation 54.0 ps (fails: 12 of 500 endpoints beyond 25 ps); clock-pin slew 42.8 ps at typical
+top-synth-1,2026-12-24,mfib,synthesis,,,,,,5513,34267,views of the placed partition; 9576 registers; area without partitions and memories
+top-synth-2,2026-12-24,mfib,synthesis,,,,,,5509,33681,views of the routed partition; 9678 registers
+top-floorplan-1,2026-12-24,mfib,floorplan,,,,,,6211,34267,south strip and 2-row middle channel; 61.9%; east column 93% of its own area
+top-floorplan-2,2026-12-24,mfib,floorplan,,,,,,6211,34267,middle channel of 4 rows; 60.2% with the east column on its floor
+top-floorplan-3,2026-12-24,mfib,floorplan,,,,,,6211,34267,memory gap 1.08 um; 61.9%; east column 99%
+top-floorplan-4,2026-12-24,mfib,floorplan,,,,,,6211,34267,no south strip; middle gap without rows; 62.0%; core 653.3 x 382.1 um
+top-floorplan-5,2026-12-24,mfib,floorplan,,,,,,6215,33681,routed partition views; die 666.090 x 384.210 um (1.734:1); 61.9%; east column 80%
+top-place-1,2026-12-24,mfib,placement,,,,,,,,north-west fence; detailed placement 958 sites short
+top-place-2,2026-12-24,mfib,placement,-764.1,-124975,15.6,,,8039,52173,no fence; chains in halves of stripes; ideal clocks
+top-place-3,2026-12-24,mfib,placement,-692.2,-157202,20.8,,,7784,50096,chains along 5 um bands
+top-place-4,2026-12-24,mfib,placement,-474.6,-44709,17.8,,,,,trial: east column at its own 62% (51.1% overall)
+top-place-5,2026-12-24,mfib,placement,-688.8,-38149,20.3,200401,,7628,47647,routed partition views; kept; register reads and scan ports miss; 76.0% after repair
+top-place-6,2026-12-24,mfib,placement,-829.5,-138273,20.3,,,7759,,trial: placement density 0.85
+top-place-7,2026-12-24,mfib,placement,-763.9,-96450,24.8,195750,,,,trial: east column at its own 62% (51.0% overall)
+top-place-8,2026-12-24,mfib,placement,-1201.3,-550913,22.6,734364,,,,trial: west column 5.4 um at 62%

@@ -1,0 +1,35 @@
+# Abstract and timing view of mfib_part, for one corner a session
+
+read_db $::env(PART_DB)
+foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Routed layouts bring their own parasitics; earlier ones are estimated from placement.
+if {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""} {
+    read_spef $::env(PART_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+# From the clock tree on, the view carries the partition's insertion delay.
+if {$::env(PART_CLOCK_TREE)} {
+    set_propagated_clock [all_clocks]
+}
+
+set views $::env(VIEWS)
+file mkdir $views
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name mfib_part_$corner -cell_name mfib_part $views/mfib_part_$corner.lib
+
+# The abstract is the same at every corner and is written with the slow view. ABSTRACT_ARGS should
+# close M1 to M6 over all but a thin band at the edge, so that the top routes over the partitions on
+# M7 alone and its row rails can run along their edges.
+if {$corner eq "slow"} {
+    write_abstract_lef {*}$::env(ABSTRACT_ARGS) $views/mfib_part.lef
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    puts [format "views: mfib_part is %.3f x %.3f um, from %s" \
+          [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] [file tail $::env(PART_DB)]]
+}
+puts "views: $corner written to $views"
