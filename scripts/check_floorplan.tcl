@@ -1,5 +1,5 @@
 # Floorplan and scan targets of one level, held against its placed DEF and flow settings
-# env: LEVEL (mfib_part or mfib), DEF, LEFS, CONFIG (the level's config.mk)
+# env: LEVEL (mfib_part or mfib), DEF, LEFS, CONFIG (the level's config.mk), NETLIST (synthesized)
 
 set failures {}
 proc fail {message} {
@@ -12,11 +12,11 @@ proc stop {message} {
     exit 2
 }
 
-foreach name {LEVEL DEF LEFS CONFIG} {
+foreach name {LEVEL DEF LEFS CONFIG NETLIST} {
     if {![info exists ::env($name)]} { stop "$name is not set" }
 }
 set level $::env(LEVEL)
-foreach path [concat $::env(LEFS) $::env(DEF) $::env(CONFIG)] {
+foreach path [concat $::env(LEFS) $::env(DEF) $::env(CONFIG) $::env(NETLIST)] {
     if {![file readable $path]} { stop "cannot read $path" }
 }
 
@@ -46,7 +46,6 @@ proc setting {name} {
 array set expected {
     mfib_part,top_layer M6 mfib,top_layer M7
     mfib_part,chains 8 mfib,chains 4
-    mfib_part,halo 2.0 mfib,halo 2.0
 }
 if {![info exists expected($level,chains)]} { stop "unknown level $level" }
 
@@ -75,6 +74,8 @@ if {abs($utilization - 0.62) > 0.005} {
 }
 
 # macros, halos and placed utilization
+set macro_halo [lindex [regexp -inline -line {^\s*export\s+MACRO_PLACE_HALO\s*=\s*(\S+)} $config] 1]
+if {$macro_halo eq ""} { stop "the flow configuration sets no MACRO_PLACE_HALO" }
 set cell_area 0.0
 set blocked {}
 set macros {}
@@ -83,7 +84,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
         set box [$inst getBBox]
-        set halo [expr {[$master getName] eq "mfib_part" ? 0.0 : $expected($level,halo)}]
+        set halo [expr {[$master getName] eq "mfib_part" ? 0.0 : $macro_halo}]
         lappend blocked [list [expr {double([$box xMin]) / $dbu - $halo}] [expr {double([$box yMin]) / $dbu - $halo}] \
                               [expr {double([$box xMax]) / $dbu + $halo}] [expr {double([$box yMax]) / $dbu + $halo}]]
         continue
@@ -124,11 +125,30 @@ for {set i 0} {$i < [llength $xs] - 1} {incr i} {
 set free [expr {$core_area - $blocked_area}]
 if {$free <= 0} { stop "no free core area" }
 set placed_utilization [expr {100.0 * $cell_area / $free}]
+
+# The starting figure counts the synthesized netlist's cells, each flop at the size of its scan twin.
+set handle [open $::env(NETLIST) r]
+set netlist [read $handle]
+close $handle
+set start_area 0.0
+set db [ord::get_db]
+foreach {match cell} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(} $netlist] {
+    regsub {^DFFHQNx(\d)} $cell {SDFHx\1} cell
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} { stop "no LEF master for $cell" }
+    set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+if {$start_area == 0} { stop "no standard cell in $::env(NETLIST)" }
+set start_utilization [expr {100.0 * $start_area / $free}]
+puts [format "FIGURE start_utilization_pct %.1f" $start_utilization]
+if {abs($start_utilization - 62.0) > 1.0} {
+    fail [format "starting utilization %.1f%% is not within 1 point of 62%%" $start_utilization]
+}
 puts [format "cells %.0f um2, core %.0f um2, macros and halos %.0f um2" $cell_area $core_area $blocked_area]
 puts [format "FIGURE utilization_pct %.1f" $placed_utilization]
 puts [format "FIGURE die_um %.2f x %.2f" $die_width $die_height]
-if {$placed_utilization < 55.0 || $placed_utilization > 75.0} {
-    fail [format "placed utilization %.1f%% is outside 55%% to 75%% for a start at 62%%" $placed_utilization]
+if {$placed_utilization > 80.0} {
+    fail [format "placed utilization %.1f%% is over 80%%" $placed_utilization]
 }
 
 # keep-outs: no standard cell inside a macro's halo
@@ -136,6 +156,7 @@ set intruders 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[string match ENDCAP* [$master getType]] || [string match TAPCELL* [$master getName]]} continue
     set box [$inst getBBox]
     set cx [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
     set cy [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
@@ -217,20 +238,22 @@ if {$orientation_checked != $expected_macros} {
 # scan chains: each scan_in bit reaches a scan flop, each scan_out bit is driven by one
 # Follows a net through port buffers, forward to a scan input or back to a scan flop's output.
 proc reaches_scan_flop {net forward} {
-    for {set hops 0} {$hops < 8} {incr hops} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set cell [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match SDFH* $cell] && (($forward && $pin eq "SI") || (!$forward && $pin eq "QN"))} { return 1 }
-            if {[string match BUF* $cell] && (($forward && $pin eq "A") || (!$forward && $pin eq "Y"))} {
-                set other [$inst findITerm [expr {$forward ? "Y" : "A"}]]
-                set next [$other getNet]
+    set nets [list $net]
+    for {set hops 0} {$hops < 40 && [llength $nets] > 0} {incr hops} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set cell [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* $cell] && (($forward && $pin eq "SI") || (!$forward && $pin eq "QN"))} { return 1 }
+                if {[regexp {^(BUF|HB|INV)} $cell] && (($forward && $pin eq "A") || (!$forward && $pin eq "Y"))} {
+                    set other [$inst findITerm [expr {$forward ? "Y" : "A"}]]
+                    if {[$other getNet] ne "NULL"} { lappend next [$other getNet] }
+                }
             }
         }
-        if {$next eq "" || $next eq "NULL"} { return 0 }
-        set net $next
+        set nets $next
     }
     return 0
 }

@@ -15,6 +15,14 @@ sdc = ["constraints/mfib.func.sdc"]
 name = "shift"
 sdc = ["constraints/mfib.shift.sdc"]
 
+# clocks, resets, scan, and every port in shift mode
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/cells/fakeram_256x64.v"]

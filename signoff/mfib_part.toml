@@ -15,6 +15,40 @@ sdc = ["constraints/mfib_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/mfib_part.shift.sdc"]
 
+# Port budgets derived from the top's: 300 ps of key input delay and 330 ps of result output
+# delay, plus 60 ps for the top's port buffer, the valid-and-ready gate and the column wire.
+# Writes, the lookup enable and the reset come from top registers and get half a cycle.
+[[timing.port]]
+name = "lane*_key_*"
+input_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lane*_res_*"
+output_ns = [0.0, 0.390]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lane*_evt_*"
+output_ns = [0.0, 0.390]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "wr_*"
+input_ns = [0.0, 0.370]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/cells/fakeram_256x128.v"]
