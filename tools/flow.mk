@@ -109,7 +109,7 @@ part-final:
 	cp $(PART_RESULTS)/6_final.odb $(PART_WORK)/final.odb
 	cp $(PART_RESULTS)/6_final.def $(PART_WORK)/final.def
 	cp $(PART_RESULTS)/6_final.gds $(PART_WORK)/final.gds
-	$(MAKE) --no-print-directory -f $(TOOLS_FLOW_MK) part-extract part-picture part-correlation
+	$(MAKE) --no-print-directory -f $(TOOLS_FLOW_MK) part-extract part-picture
 
 part-extract:
 	$(PART_STAGE_REPORT) STAGE=6_final REPORTS=$(PART_WORK)/reports/final RCX_RULES=$(ASAP7)/rcx_patterns.rules \
