@@ -22,6 +22,22 @@ run once on a bad input to see it fail, and the lines it printed are given.
    * - Flat timing
      - ``make flat-timing``
      - setup and hold slack of at least 0 in every mode and corner, partition clock spread at most 37 ps
+   * - Floorplan and scan targets
+     - ``make floorplan-check``
+     - starting utilization 62% within a point, no cell in a macro halo, pins on their edges in pipe order, macro
+       orientations of the plan, every chain end on a scan flop, no plain flop left, routing layers of the level
+   * - SLVT share
+     - ``make slvt-check``
+     - at most 35% of standard cells, taps and fill aside
+   * - Four-state reset
+     - ``make xcheck``
+     - no ``key<P>_ready``, ``res<P>_valid`` or ``ring_out_valid`` unknown once both resets have acted
+   * - Slack correlation
+     - ``make correlation-check``
+     - estimated slack after global routing within 25 ps of extracted slack on each of the 500 worst endpoints
+
+In CI each check runs through ``scripts/own_check.sh``, which lets a failure pass only where ``signoff/pending``
+lists the check's key, and fails a listed check that passes so that its row is removed.
 
 The simulator, the router and their options are set in ``tools/checks.mk``. Outputs go to ``build/checks``.
 
@@ -198,3 +214,45 @@ With no final netlist of the top in place, ``make flat-timing`` printed::
 
 Both stand-in runs above fail on their negative slack, for example
 ``flat_timing: over the limit: fast_func hold core_clk -19.97`` and ``FAIL flat_timing: 4 limits missed``.
+
+Floorplan and scan targets
+--------------------------
+
+``scripts/check_floorplan.tcl`` reads a level's placed DEF, its synthesized netlist and its flow settings. The
+starting utilization is the synthesized netlist's standard-cell area, each flop at the size of its scan twin, over the
+core area that macros, partitions and their halos leave free. It must lie within a point of 62%. The placed figure is
+printed too and may not pass 80%. The check also holds every other target of the floorplan: no standard cell centre in
+a macro halo, every signal pin on its edge (keys and writes west, results and events east, ring north, clocks, resets
+and scan south) with the keys in pipe order at the top, the node macros of each level in MY and R0 (even levels) or
+R180 and MX (odd levels) and ``u_part1`` and ``u_part3`` in MX, each chain's ends on a scan flop through any buffers,
+no plain flop left, ``FLOOR_UTILIZATION`` at 0.62, and no wire above the level's top routing layer (M6 in the
+partition, M7 at the top).
+
+It was seen to fail on the placed partition with the level 0 macro of lane 0 turned to R0 and ``MAX_ROUTING_LAYER``
+set to M7 in a copy of the settings::
+
+   FAIL: MAX_ROUTING_LAYER is M7, the level routes up to M6
+   FAIL: lanes[0].present.u_lane.walk[0].u_level.u_ram.u_macro is R0, not MY
+   FLOORPLAN CHECK FAIL: 2 findings
+
+SLVT share
+----------
+
+``scripts/slvt_share.tcl`` counts the ASAP7 cells of a netlist or DEF by threshold flavour, taps and fill aside, and
+fails above the limit. On a two-cell netlist with one SLVT inverter it printed ``FAIL: SLVT share 50.00% is over 35%``,
+and on a netlist with no cell it stopped with ``no ASAP7 cell found``.
+
+Four-state reset
+----------------
+
+``tests/xcheck/mfib_xcheck_tb.sv`` runs the top's RTL in four states from unknown registers, holds both resets for
+their minimum lengths, and then samples the control outputs for 400 core cycles idle and after a ring read. With
+``+skip_resets`` (neither reset applied) it printed ``XCHECK FAIL: 440 samples with an unknown control output``.
+
+Slack correlation
+-----------------
+
+``scripts/correlation.tcl`` pairs the 500 worst setup endpoints of the report written after global routing with the
+same endpoints timed on extracted parasitics, and takes the largest difference. Its failures on bad inputs (a missing
+report, a report with hold paths only, a truncated report, all slacks shifted by 30 ps) are in the partition's routing
+record.

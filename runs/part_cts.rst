@@ -10,7 +10,7 @@ tree and the memories arrive with the registers (218 to 235 ps against 218 to 23
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so that the port delays count
 from the registers' mean arrival, and setup and hold are then repaired at the slow and fast
-corners together, with 6 ps of hold margin.
+corners together, with 18 ps of hold margin (see the routing record for why).
 
 Gate enables
 ------------
@@ -52,7 +52,7 @@ the same clock gates.
      - +40.9 / +30.3 ps
      - -23.9 ps
 
-In the final layout the enables meet by 100 and 156 ps on extracted wires.
+In the final layout the enables meet by 107 and 124 ps on extracted wires.
 
 Slew and skew
 -------------
@@ -89,6 +89,11 @@ Runs
      - 268 to 282 ps, skew 15 ps
      - +1.8 / +6.9 ps
      - 6,924
+   * - part-cts-6
+     - 594.49 x 101.52 um outline, 18 ps of hold margin
+     - 260 to 280 ps, skew 19 ps
+     - +14.4 / +17.2 ps
+     - 8,267
 
 Before repair, part-cts-5 missed setup by 167 ps on the idle counters, which take the key valid
 input across half the partition to sit beside the gates, and hold by 34 ps on the key inputs. The tree has
@@ -96,7 +101,7 @@ input across half the partition to sit beside the gates, and hold by 34 ps on th
 
 Most hold buffers sit in the scan chains, where each flop's QN drives the next flop's SI directly.
 The SI check holds in every mode, because the library gives it no condition on SE. Of the 10,240
-hold buffers in the final layout (tree and global route together), the ends that they serve are:
+hold buffers in part-final-1 (tree and global route together), the ends that they serve are:
 
 .. list-table::
    :header-rows: 1

@@ -101,3 +101,41 @@ with port budgets for the partition added to its configuration (SIGNOFF PARTIAL)
 
 Not run yet: clock tree, setup and hold repair, detailed routing, and the shift mode's timing.
 The hold figure above is with ideal clocks and says nothing about the scan chains after the tree.
+
+Scan enable tree
+----------------
+
+Sign-off found 76 pins over the 320 ps slew limit at SS, all of them on the scan enable net (worst
+381 ps at a flop's SE). The case analysis holds ``scan_en`` constant in both modes, so the flow's
+repairs passed the net by and its own limit report left it out. Its 970 buffers had also been chosen
+before the final placement, so that one buffer could drive flops 250 um apart.
+
+After the electrical repair, the placement now takes that tree out, hangs all 15,468 loads on the
+port and repairs the net with the case analysis lifted and 20% of the slew limit in hand. The
+repair builds a tree of 525 buffers by location. The extracted report also checks the net with
+the case analysis lifted. The worst scan enable slew on extracted wires at SS is now 184 ps. The tree stage's repair
+doubles the tree to 1,037 buffers, which we have not traced yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline
+     - Worst setup
+     - Negative total
+     - Worst hold
+   * - part-place-3
+     - 639.52 x 94.50 um
+     - -147.2 ps
+     - -1262.4 ps
+     - 15.9 ps
+   * - part-place-4
+     - 594.49 x 101.52 um, new scan enable tree
+     - -94.1 ps
+     - -568.7 ps
+     - 16.0 ps
+
+The worst ends of part-place-4 are lane 0's idle counters (-94 ps), which the tree stage repairs as
+before. The worst level path is ``walk[6].u_level.best_out[9]`` at -17.2 ps, and stage C misses by
+0.8 ps.
+

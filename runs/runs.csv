@@ -29,3 +29,8 @@ top-place-5,2026-12-24,mfib,placement,-688.8,-38149,20.3,200401,,7628,47647,rout
 top-place-6,2026-12-24,mfib,placement,-829.5,-138273,20.3,,,7759,,trial: placement density 0.85
 top-place-7,2026-12-24,mfib,placement,-763.9,-96450,24.8,195750,,,,trial: east column at its own 62% (51.0% overall)
 top-place-8,2026-12-24,mfib,placement,-1201.3,-550913,22.6,734364,,,,trial: west column 5.4 um at 62%
+part-floorplan-3,2026-12-24,mfib_part,floorplan,,,,,,7454,,band from FLOOR_ASPECT 5.84: 5.67 um bands and 6.55 um channels; die 594.49 x 101.52 um at 62.0%; top die about 1.50:1
+part-place-4,2026-12-24,mfib_part,placement,-94.1,-568.7,16.0,,,,,ideal clock; scan_en tree rebuilt by location with the case analysis lifted (525 buffers); worst level path -17.2 ps
+part-cts-6,2026-12-24,mfib_part,clock tree,14.4,0,17.2,,,,,hold margin 18 ps; 260 to 280 ps at SS; 8267 hold buffers
+part-route-4,2026-12-24,mfib_part,global route,9.2,0,18.0,4,0,8940,,4 tracks over the cut capacity and none over the tracks; 2743 more hold buffers; 0 violations after detailed route
+part-final-2,2026-12-24,mfib_part,extracted,5.0,0,11.7,,0,8940,58551,mean arrival taken again after extraction; scan_en slew 184 ps at SS; correlation 42.2 ps (fails: 2 of 500 endpoints beyond 25 ps)

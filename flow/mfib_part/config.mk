@@ -28,7 +28,8 @@ export LAYER_PARASITICS_FILE = $(MFIB_FLOW)/parasitics.tcl
 
 # floorplan: the outline follows from the netlist's area, see outline.tcl
 export FLOOR_UTILIZATION = 0.62
-export FLOOR_BAND = 2.16
+# Four of these stacked with the top's columns, strips and channels make a 3:2 die at 62% at this aspect.
+export FLOOR_ASPECT = 5.84
 export FLOOR_WEST_END = 12.96
 export FLOOR_EAST_END = 12.96
 export FLOOR_MARGIN = 1.08
@@ -54,6 +55,8 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MFIB_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 8
+export POST_RESIZE_TCL = $(MFIB_FLOW)/scan_enable.tcl
+export SCAN_ENABLE_SLEW_MARGIN = 20
 
 # clock tree: SLVT buffers from the clock pin, 60 ps of slew at the registers
 # The skew limit keeps the builder from spending skew on timing, since registers on port paths
@@ -63,8 +66,9 @@ export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_AS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MFIB_FLOW)/cts_post.tcl
 
-# Hold inside a partition reads a few ps worse in flat timing at the top than alone.
-export HOLD_SLACK_MARGIN = 6
+# Hold at the ports reads up to 14 ps worse in sign-off and in flat timing at the top than on the
+# global routes, because the mean clock arrival is taken again there on extracted wires.
+export HOLD_SLACK_MARGIN = 18
 
 # global route
 export POST_GLOBAL_ROUTE_TCL = $(MFIB_FLOW)/grt_post.tcl

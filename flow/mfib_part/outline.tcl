@@ -58,25 +58,36 @@ foreach span [lsort -real -index 0 $spans] {
 }
 set blocked [expr {$blocked_length * ($node_height + 2 * $halo_y)}]
 
-# The core is the macro row, its halos and a band of rows above and below it. Its width, and so
-# the channels, follow from the free area that the utilization asks for.
+# The core is the macro row, its halos and a band of rows above and below it. The band is chosen
+# so that the die comes out at FLOOR_ASPECT for the core area that the utilization asks for, and
+# the channels take the width that is left.
 set site_width 0.054
 set row_height 0.27
-set std_area [expr {$cell_area + $scan_growth}]
-set free [expr {$std_area / $::env(FLOOR_UTILIZATION)}]
-set height [expr {$node_height + 2 * $halo_y + 2 * $::env(FLOOR_BAND)}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width [expr {($free + $blocked) / $height}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set channel [expr {($width - $bare_width) / $channels}]
-if {$channel < 2 * $halo_x + 1} { error "outline: channels of $channel um leave no room between the macros' halos" }
-
 set margin $::env(FLOOR_MARGIN)
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
+set aspect $::env(FLOOR_ASPECT)
+set utilization $::env(FLOOR_UTILIZATION)
+set std_area [expr {$cell_area + $scan_growth}]
+set free [expr {$std_area / $utilization}]
+set core_area [expr {$free + $blocked}]
+set row_block [expr {$node_height + 2 * $halo_y}]
+set shape [expr {2 * $margin * ($aspect - 1)}]
+set ideal_height [expr {(sqrt($shape * $shape + 4 * $aspect * $core_area) - $shape) / (2 * $aspect)}]
+set band [expr {max(0, round(($ideal_height - $row_block) / 2 / $row_height)) * $row_height}]
+
+set height [expr {ceil(($row_block + 2 * $band) / $row_height - 1e-6) * $row_height}]
+set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+set channel [expr {($width - $bare_width) / $channels}]
+if {$channel < 2 * $halo_x + 1} { error "outline: channels of $channel um leave less than 1 um between the macros' halos" }
+
+set die_width [expr {$width + 2 * $margin}]
+set die_height [expr {$height + 2 * $margin}]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
 
 puts [format "outline: %d lanes, cells %.0f um2 and scan %.0f um2, free area %.0f um2 at %.0f%%" \
-      $lanes $cell_area $scan_growth $free [expr {100 * $::env(FLOOR_UTILIZATION)}]]
+      $lanes $cell_area $scan_growth $free [expr {100 * $utilization}]]
 puts [format "outline: macros and halos block %.0f um2 over %.1f um of the row" $blocked $blocked_length]
-puts [format "outline: core %.3f x %.3f um, %d channels of %.3f um, utilization %.1f%%, die %s" $width $height $channels $channel \
-      [expr {100 * $std_area / ($width * $height - $blocked)}] $::env(DIE_AREA)]
+puts [format "outline: band %.2f um (%d rows) above and below the row, %d channels of %.3f um" \
+      $band [expr {round($band / $row_height)}] $channels $channel]
+puts [format "outline: core %.3f x %.3f um, utilization %.1f%%, die %s, %.2f:1 against %.2f:1" $width $height \
+      [expr {100 * $std_area / ($width * $height - $blocked)}] $::env(DIE_AREA) [expr {$die_width / $die_height}] $aspect]
