@@ -1,0 +1,70 @@
+# Tarporley-MFIB: simulation, layout of both levels, hand-off views and sign-off
+
+include tools/flow_top.mk
+include tools/sim.mk
+include tools/checks.mk
+include tools/equiv.mk
+
+SIGNOFF ?= signoff
+OPENROAD ?= openroad
+OWN = scripts/own_check.sh
+PART_CHECK_LEFS = $(CELL_LEFS) $(PART_MACRO_LEFS)
+TOP_CHECK_LEFS = $(CELL_LEFS) $(TOP_MACRO_LEFS)
+
+.PHONY: all ci lock function function-top function-part flow-part flow-top early-part early-top \
+        layout-part own-checks floorplan-check slvt-check correlation-check signoff clean
+
+all: flow-part flow-top
+
+# what CI runs on every landing
+ci: lock function xcheck flow-part early-part layout-part flow-top early-top own-checks equiv-part
+
+lock:
+	$(SIGNOFF) lock
+
+# bench and design rules at both levels
+FUNCTION_CHECKS ?= lock,design,bench
+
+function: function-top function-part
+
+function-top:
+	$(SIGNOFF) run signoff/mfib.toml --only $(FUNCTION_CHECKS)
+
+function-part:
+	$(SIGNOFF) run signoff/mfib_part.toml --only $(FUNCTION_CHECKS)
+
+# The partition goes to GDS. The top stops at placement until it first routes.
+flow-part: part-synth part-floorplan part-place part-report part-cts part-grt part-route part-final
+
+flow-top: top-views top-synth top-floorplan top-place top-report
+
+early-part:
+	$(SIGNOFF) run signoff/mfib_part.toml --early $(PART_WORK)/placed.def
+
+early-top:
+	$(SIGNOFF) run signoff/mfib.toml --early $(TOP_WORK)/placed.def
+
+# slack, routing, macros and supplies of the routed partition, against signoff/pending
+LAYOUT_CHECKS ?= slack,routing,macros,grid,placement
+
+layout-part:
+	$(SIGNOFF) run signoff/mfib_part.toml --only $(LAYOUT_CHECKS)
+
+# the project's own checks, each held to signoff/pending
+own-checks: floorplan-check slvt-check correlation-check scan-shift
+
+floorplan-check:
+	$(OWN) floorplan_part env LEVEL=mfib_part NETLIST=$(PART_WORK)/synth.v DEF=$(PART_WORK)/placed.def LEFS='$(PART_CHECK_LEFS)' \
+	  CONFIG=flow/mfib_part/config.mk $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	$(OWN) floorplan_top env LEVEL=mfib NETLIST=$(TOP_WORK)/synth.v DEF=$(TOP_WORK)/placed.def LEFS='$(TOP_CHECK_LEFS)' \
+	  CONFIG=flow/mfib/config.mk $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+slvt-check:
+	$(OWN) slvt_share_part tclsh scripts/slvt_share.tcl $(PART_WORK)/final.def 35
+	$(OWN) slvt_share_top tclsh scripts/slvt_share.tcl $(TOP_WORK)/placed.def 35
+
+correlation-check:
+	$(OWN) correlation_part $(MAKE) --no-print-directory part-correlation
+
+clean:
+	rm -rf build/flow build/signoff build/checks build/sim
