@@ -1,0 +1,411 @@
+// Key pipes, result checks and the statistics model
+
+typedef struct packed {
+  bit [95:0] key;
+  bit [31:0] acc;
+  bit [31:0] ver;
+  bit [31:0] unc;
+  bit [1:0]  en;
+  bit        may_cancel;
+} flight_t;
+
+// Traffic settings, changed by the tests away from the falling edge
+int pipe_pct[8] = '{default: 0};
+int miss_pct = 10;
+int pass_pct = 80;
+int dr01_pct = 0;
+bit [95:0] directed[8][$];
+bit hold[8] = '{default: 0};
+bit [15:0] tag_next[8] = '{default: 0};
+bit [95:0] hot_keys[$];
+int hot_pct = 0;
+int gap_list[8][$];
+int gap_next[8] = '{default: -1};
+int arm_bubble[8] = '{default: -1};
+int armed_edge[8] = '{default: -1};
+
+flight_t flight[8][$];
+
+// Key of each pipe's result this edge, for the agreement check
+bit [79:0] seen_key[8];
+
+// What keys see: writes passed, a generation that may or may not have landed, and lookup_en
+int ver_now = 0;
+int unc_gen = -1;
+bit en_known = 0;
+bit en_pending = 0;
+bit en_new = 0;
+
+// Core reset tracking
+bit core_window = 1;
+bit core_rst_seen = 1;
+bit ready_dropped = 0;
+int ready_low_run = 0;
+int cmds_accepted = 0;
+bit core_initial = 1;
+int core_fall_cyc = 0;
+int core_rise_cyc = 0;
+int core_resets = 0;
+
+// Write commands sent, and writes whose bubble has passed
+int pend_seq[$];
+int pend_gen[$];
+int pend_treq[$];
+bit pend_ok[$];
+table_write_t pend_w[$];
+table_write_t wr_log_w[$];
+int wr_log_gen[$];
+int wr_log_cyc[$];
+int bubbles = 0;
+int last_bubble = -10;
+int last_cmd_gen = -1;
+bit last_cmd_bubbled = 0;
+int last_cmd_seq_id = -1;
+bit o_bubbled[64] = '{default: 0};
+table_write_t last_cmd_w;
+
+// Results, for counters, hit bits and punt events
+int res_time[8][$];
+int cum_match[8][$];
+int cum_fail[8][$];
+int hit_first[1024];
+int hit_last[1024];
+int hit_req_prev[32];
+int hit_resp_prev[32];
+bit [127:0] evt_log[8][$];
+int evt_time[8][$];
+int evt_next[8] = '{default: 0};
+int popped[8] = '{default: 0};
+int skipped[8] = '{default: 0};
+int popped_unread = 0;
+
+// Figures
+int results_total = 0;
+int latency_min = 1 << 30;
+int latency_max = 0;
+int lost_slots[8] = '{default: 0};
+bit busy_window = 0;
+int busy_results = 0;
+int busy_cycles = 0;
+
+function automatic void clear_core_stats(int now);
+  for (int p = 0; p < 8; p++) begin
+    res_time[p].delete();
+    cum_match[p].delete();
+    cum_fail[p].delete();
+    evt_log[p].delete();
+    evt_time[p].delete();
+    evt_next[p] = 0;
+    popped[p] = 0;
+    skipped[p] = 0;
+  end
+  popped_unread = 0;
+  for (int b = 0; b < 1024; b++) begin
+    hit_first[b] = -1;
+    hit_last[b] = -1000;
+  end
+  for (int w = 0; w < 32; w++) begin
+    hit_req_prev[w] = now;
+    hit_resp_prev[w] = now;
+  end
+endfunction
+
+function automatic bit [35:0] make_result(bit [15:0] tag, lookup_t e);
+  return {tag, e.match ? e.oil : 18'h0, e.match & e.rpf_pass, e.match};
+endfunction
+
+// Results counted by a counter up to and including edge t
+function automatic int count_upto(int lane, int kind, int t);
+  int lo;
+  int hi;
+  int n;
+  lo = 0;
+  hi = res_time[lane].size();
+  while (lo < hi) begin
+    int mid;
+    mid = (lo + hi) / 2;
+    if (res_time[lane][mid] <= t)
+      lo = mid + 1;
+    else
+      hi = mid;
+  end
+  n = lo;
+  if (n == 0)
+    return 0;
+  case (kind)
+    0: return n;
+    1: return cum_match[lane][n - 1];
+    2: return cum_fail[lane][n - 1];
+    default: return n - cum_match[lane][n - 1];
+  endcase
+endfunction
+
+function automatic void record_result(int p, bit [95:0] key, lookup_t e, int k);
+  int m;
+  int f;
+  m = res_time[p].size() > 0 ? cum_match[p][$] : 0;
+  f = res_time[p].size() > 0 ? cum_fail[p][$] : 0;
+  res_time[p].push_back(k);
+  cum_match[p].push_back(m + e.match);
+  cum_fail[p].push_back(f + (e.match & !e.rpf_pass));
+  if (e.match) begin
+    hit_last[e.entry] = k;
+    if (hit_first[e.entry] < 0 && k > hit_resp_prev[e.entry / 32])
+      hit_first[e.entry] = k;
+  end
+  if (!(e.match && e.rpf_pass)) begin
+    bit [127:0] ev;
+    ev = {18'h0, e.match ? e.entry : 10'h0, e.match, p[2:0], key};
+    evt_log[p].push_back(ev);
+    evt_time[p].push_back(k);
+  end
+endfunction
+
+function automatic void check_result(int p, flight_t f, bit [35:0] data, int k);
+  lookup_t alt[$];
+  lookup_t e;
+  bit found;
+  int unc;
+  unc = int'(f.unc);
+  if (f.en != 1)
+    alt.push_back(0);
+  if (f.en != 0) begin
+    alt.push_back(model.expect_lookup(f.key, f.ver, -1));
+    if (unc >= 0)
+      alt.push_back(model.expect_lookup(f.key, f.ver, unc));
+  end
+  found = 0;
+  foreach (alt[i])
+    if (!found && data == make_result(f.key[15:0], alt[i])) begin
+      found = 1;
+      e = alt[i];
+    end
+  if (!found) begin
+    fail($sformatf("pipe %0d key %h accepted at edge %0d: result %h, expected %h%s", p, f.key, f.acc, data,
+                   make_result(f.key[15:0], alt[alt.size() - 1]), alt.size() > 1 ? " or another outcome" : ""));
+    e = alt[alt.size() - 1];
+  end
+  if (k - int'(f.acc) < latency_min)
+    latency_min = k - int'(f.acc);
+  if (k - int'(f.acc) > latency_max)
+    latency_max = k - int'(f.acc);
+  results_total++;
+  record_result(p, f.key, e, k);
+endfunction
+
+function automatic void apply_bubble(int k);
+  int i;
+  bubbles++;
+  if (last_bubble == k - 1)
+    fail("key ready low for two cycles outside a core reset");
+  last_bubble = k;
+  i = -1;
+  foreach (pend_seq[j])
+    if (i < 0)
+      i = j;
+  if (i < 0) begin
+    fail($sformatf("bubble at edge %0d without a write command", k));
+    return;
+  end
+  if (k <= pend_treq[i])
+    fail("bubble before its write command was sent");
+  wr_log_w.push_back(pend_w[i]);
+  wr_log_gen.push_back(pend_gen[i]);
+  wr_log_cyc.push_back(k);
+  if (pend_gen[i] >= 0) begin
+    model.gen_commit[pend_gen[i]] = ver_now;
+    if (pend_gen[i] == unc_gen)
+      unc_gen = -1;
+  end
+  o_bubbled[pend_seq[i]] = 1;
+  if (pend_seq[i] == last_cmd_seq_id)
+    last_cmd_bubbled = 1;
+  ver_now++;
+  pend_seq.delete(i);
+  pend_gen.delete(i);
+  pend_treq.delete(i);
+  pend_ok.delete(i);
+  pend_w.delete(i);
+endfunction
+
+function automatic bit [95:0] next_key(int p);
+  bit [95:0] k;
+  if (directed[p].size() > 0)
+    k = directed[p].pop_front();
+  else if (hot_keys.size() > 0 && model.rnd_pct(hot_pct))
+    k = hot_keys[model.rnd_range(0, hot_keys.size() - 1)];
+  else if (model.rnd_pct(miss_pct))
+    k = model.key_miss(model.rnd_pct(50));
+  else begin
+    k = model.key_near_route(pass_pct);
+    if (model.rnd_pct(dr01_pct)) begin
+      directed[p].push_back(model.key_miss(1));
+      directed[p].push_back(model.key_near_route(pass_pct));
+      directed[p].push_back(model.key_miss(0));
+    end
+  end
+  k[15:0] = tag_next[p];
+  tag_next[p] = tag_next[p] + 1;
+  return k;
+endfunction
+
+function automatic void core_step();
+  int k;
+  bit [7:0] rdy;
+  bit [35:0] seen[8];
+  bit seen_valid[8];
+  bit bubble_now;
+  k = cyc + 1;
+  rdy = key_ready;
+
+  // core reset tracking
+  if (!core_rst_n && !core_rst_seen) begin
+    core_rst_seen = 1;
+    core_window = 1;
+    ready_dropped = 0;
+    ready_low_run = 0;
+    core_fall_cyc = k;
+    core_resets++;
+    for (int p = 0; p < 8; p++)
+      for (int i = 0; i < flight[p].size(); i++)
+        flight[p][i].may_cancel = 1;
+  end
+  // a single low cycle just after the reset port falls can still be a write's bubble
+  if (core_rst_seen) begin
+    ready_low_run = (rdy === 8'h00) ? ready_low_run + 1 : 0;
+    if (!core_rst_n && ready_low_run >= 2)
+      ready_dropped = 1;
+    if (!core_rst_n && ready_dropped && rdy !== 8'h00 && !core_initial)
+      fail("key ready rose while the core reset was asserted");
+    if (core_rst_n) begin
+      core_rst_seen = 0;
+      core_rise_cyc = k;
+      if (!ready_dropped && !core_initial)
+        fail("key ready did not fall during the core reset");
+    end
+  end
+  if (core_window && core_rst_n && !core_rst_seen) begin
+    if (rdy === 8'hff) begin
+      core_window = 0;
+      if (core_initial)
+        for (int p = 0; p < 8; p++)
+          flight[p].delete();
+      core_initial = 0;
+      clear_core_stats(k);
+      en_known = 0;
+      en_pending = 0;
+      last_bubble = -10;
+    end else if (k - core_rise_cyc > 500 && !core_initial) begin
+      fail("key ready not back 500 cycles after the core reset");
+      core_rise_cyc = k;
+    end
+  end
+
+  // results, not judged before the first reset has acted
+  for (int p = 0; p < 8 && !core_initial; p++) begin
+    logic rv;
+    rv = res_valid[p];
+    seen_valid[p] = 0;
+    if (rv !== 1'b0 && rv !== 1'b1) begin
+      if (!core_initial)
+        fail($sformatf("res%0d_valid unknown", p));
+      continue;
+    end
+    if (flight[p].size() > 0 && int'(flight[p][0].acc) + LATENCY < k) begin
+      fail($sformatf("pipe %0d: result of key accepted at edge %0d overdue", p, flight[p][0].acc));
+      void'(flight[p].pop_front());
+    end
+    if (flight[p].size() > 0 && int'(flight[p][0].acc) + LATENCY == k) begin
+      if (rv) begin
+        if ($isunknown(res_data[p]))
+          fail($sformatf("res%0d_data unknown with valid", p));
+        check_result(p, flight[p][0], res_data[p], k);
+        seen[p] = res_data[p];
+        seen_valid[p] = 1;
+        void'(flight[p].pop_front());
+      end else if (flight[p][0].may_cancel) begin
+        while (flight[p].size() > 0 && flight[p][0].may_cancel)
+          void'(flight[p].pop_front());
+      end else begin
+        fail($sformatf("pipe %0d: no result for key accepted at edge %0d", p, flight[p][0].acc));
+        void'(flight[p].pop_front());
+      end
+    end else if (rv && !core_initial) begin
+      fail($sformatf("pipe %0d: result at edge %0d that no key is due for", p, k));
+    end
+  end
+
+  // pipes given identical keys in one cycle must agree
+  for (int p = 0; p < 8; p++)
+    for (int q = p + 1; q < 8; q++)
+      if (seen_valid[p] && seen_valid[q] && seen_key[p] == seen_key[q] && seen[p][19:0] != seen[q][19:0])
+        fail($sformatf("pipes %0d and %0d disagree on key %h: %h and %h", p, q, seen_key[p], seen[p], seen[q]));
+
+  // ready and bubbles
+  bubble_now = 0;
+  if (!core_window) begin
+    if ($isunknown(rdy))
+      fail("key ready unknown");
+    else if (rdy != 8'hff && rdy != 8'h00)
+      fail($sformatf("pipes disagree on key ready: %b", rdy));
+    else if (rdy == 8'h00) begin
+      apply_bubble(k);
+      bubble_now = 1;
+    end
+  end
+  if (busy_window) begin
+    busy_cycles++;
+    foreach (seen_valid[p])
+      busy_results += seen_valid[p];
+  end
+
+  // keys for this edge
+  for (int p = 0; p < 8; p++) begin
+    bit want;
+    if (!(key_valid[p] && hold[p])) begin
+      want = 0;
+      if (arm_bubble[p] >= 0 && bubble_now)
+        armed_edge[p] = k + arm_bubble[p];
+      if (armed_edge[p] >= 0) begin
+        if (k >= armed_edge[p]) begin
+          want = 1;
+          armed_edge[p] = -1;
+          arm_bubble[p] = -1;
+        end
+      end else if (gap_next[p] >= 0) begin
+        if (k >= gap_next[p])
+          want = 1;
+      end else if (directed[p].size() > 0 || (pipe_pct[p] > 0 && model.rnd_pct(pipe_pct[p])))
+        want = 1;
+      if (want) begin
+        key_data[p] = next_key(p);
+        key_valid[p] = 1;
+      end else begin
+        key_valid[p] = 0;
+        key_data[p] = {model.rnd32(), model.rnd32(), model.rnd32()};
+      end
+    end
+    hold[p] = key_valid[p];
+    if (key_valid[p] && rdy[p] === 1'b1) begin
+      flight_t f;
+      f.key = key_data[p];
+      f.acc = k;
+      f.ver = ver_now;
+      f.unc = unc_gen;
+      f.en = en_pending && en_new != en_known ? 2'd2 : {1'b0, en_known};
+      f.may_cancel = core_window || !core_rst_n;
+      flight[p].push_back(f);
+      hold[p] = 0;
+      if (gap_next[p] >= 0)
+        gap_next[p] = gap_list[p].size() > 0 ? k + gap_list[p].pop_front() : -1;
+    end else if (key_valid[p] && !core_window && rdy[p] === 1'b0)
+      lost_slots[p]++;
+  end
+endfunction
+
+always @(negedge core_clk) begin
+  for (int p = 0; p < 8; p++)
+    if (flight[p].size() > 0 && int'(flight[p][0].acc) + LATENCY == cyc + 1)
+      seen_key[p] = flight[p][0].key[95:16];
+  core_step();
+end

@@ -1,0 +1,570 @@
+// Software: ring access, table writes and the checks of statistics
+
+task ring_send_full(bit [1:0] op, bit [15:0] addr, bit [31:0] wdata, bit autofree, int expect_st, int gen,
+                              table_write_t w, output int seq);
+  int s;
+  s = -1;
+  while (s < 0) begin
+    for (int i = 0; i < 64 && s < 0; i++)
+      if (!o_active[(seq_ptr + i) % 64])
+        s = (seq_ptr + i) % 64;
+    if (s < 0)
+      @(negedge ring_clk);
+  end
+  seq_ptr = (s + 1) % 64;
+  o_active[s] = 1;
+  o_sent[s] = 0;
+  o_done[s] = 0;
+  o_op[s] = op;
+  o_addr[s] = addr;
+  o_wdata[s] = wdata;
+  o_lost_ok[s] = 0;
+  o_mna[s] = 0;
+  o_autofree[s] = autofree;
+  o_expect[s] = expect_st;
+  o_gen[s] = gen;
+  o_w[s] = w;
+  o_bubbled[s] = 0;
+  if (op == OP_WRITE && addr == A_WR_TARGET)
+    shadow[0] = wdata;
+  if (op == OP_WRITE && addr >= A_WR_DATA && addr <= A_WR_DATA + 3)
+    shadow[1 + addr - A_WR_DATA] = wdata;
+  txq.push_back({op, s[5:0], 8'h00, addr, wdata});
+  seq = s;
+endtask
+
+task ring_send(bit [1:0] op, bit [15:0] addr, bit [31:0] wdata, bit autofree, int expect_st, output int seq);
+  ring_send_full(op, addr, wdata, autofree, expect_st, -1, '0, seq);
+endtask
+
+task ring_wait(int s, output bit [3:0] st, output bit [31:0] rd, output bit got);
+  got = 0;
+  st = 4'hf;
+  rd = 0;
+  forever begin
+    if (o_done[s]) begin
+      got = 1;
+      st = o_status[s];
+      rd = o_rdata[s];
+      o_active[s] = 0;
+      return;
+    end
+    if (!o_active[s])
+      return;
+    @(negedge ring_clk);
+  end
+endtask
+
+// One request and its response. A missing response fails the run unless a ring reset took it.
+task ring_rw(bit [1:0] op, bit [15:0] addr, bit [31:0] wdata, output bit [3:0] st, output bit [31:0] rd);
+  int s;
+  bit got;
+  ring_send(op, addr, wdata, 0, -1, s);
+  ring_wait(s, st, rd, got);
+  if (!got && !o_lost_ok[s])
+    fail($sformatf("request op %0d addr %h got no response", op, addr));
+endtask
+
+task ring_idle(int n);
+  repeat (n) @(negedge ring_clk);
+endtask
+
+task wait_tx_empty();
+  while (txq.size() > 0)
+    @(negedge ring_clk);
+endtask
+
+
+bit [31:0] status_last = 0;
+int pops_total = 0;
+
+task read_status(output bit [31:0] v);
+  bit [3:0] st;
+  ring_rw(OP_READ, A_STATUS, 0, st, v);
+  if (st == ST_OK && v[31:4] != 0)
+    fail($sformatf("STATUS reads %h", v));
+endtask
+
+// Polls STATUS until busy is low
+task wait_idle(int limit);
+  bit [31:0] v;
+  for (int i = 0; i < limit; i++) begin
+    read_status(v);
+    status_last = v;
+    if (!v[0])
+      return;
+  end
+  fail("STATUS busy does not clear");
+endtask
+
+task stage_write(table_write_t w);
+  bit [31:0] target;
+  int s;
+  target = {16'h0, w.row, 3'b000, w.target};
+  if (target != shadow[0])
+    ring_send(OP_WRITE, A_WR_TARGET, target, 1, ST_OK, s);
+  for (int i = 0; i < (w.target >= 16 ? 1 : 4); i++)
+    if (w.data[32 * i +: 32] != shadow[1 + i])
+      ring_send(OP_WRITE, A_WR_DATA + 16'(i), w.data[32 * i +: 32], 1, ST_OK, s);
+endtask
+
+// Sends one table write and returns once WR_CMD is accepted. With poll, STATUS is read until the bridge is idle
+// before each WR_CMD and the next write is staged in the ring cycle after it. Without, a BUSY refusal is retried.
+task issue_write(table_write_t w, int gen, bit poll, output bit accepted);
+  bit [3:0] st;
+  bit [31:0] rd;
+  bit got;
+  int s;
+  bit early;
+  accepted = 0;
+  stage_write(w);
+  forever begin
+    if (poll)
+      wait_idle(300);
+    ring_send_full(OP_WRITE, A_WR_CMD, 0, 0, -1, gen, w, s);
+    early = 0;
+    if (poll && model.wlist.size() > 0) begin
+      stage_write(model.wlist[0]);
+      early = 1;
+    end
+    ring_wait(s, st, rd, got);
+    if (!got)
+      return;
+    if (st == ST_OK) begin
+      accepted = 1;
+      return;
+    end
+    if (st == ST_BUSY) begin
+      if (poll)
+        fail("WR_CMD refused with BUSY after STATUS showed the bridge idle");
+      if (early)
+        stage_write(w);
+      continue;
+    end
+    if (st != ST_RESET)
+      fail($sformatf("WR_CMD answered with status %0d", st));
+    return;
+  end
+endtask
+
+task wait_write_done();
+  wait_idle(400);
+  if (!status_last[1] || status_last[2])
+    fail($sformatf("STATUS %h after a write: write_done should be set and write_aborted clear", status_last));
+  foreach (pend_ok[i])
+    if (pend_ok[i])
+      fail("STATUS shows the write done before its bubble");
+endtask
+
+// Sends every planned table write
+task sw_flush(bit poll);
+  if (model.wlist.size() == 0)
+    return;
+  while (model.wlist.size() > 0) begin
+    table_write_t w;
+    int g;
+    bit accepted;
+    w = model.wlist.pop_front();
+    g = model.wlist_gen.pop_front();
+    issue_write(w, g, poll, accepted);
+    if (!accepted) begin
+      fail("table write not accepted");
+      return;
+    end
+  end
+  wait_write_done();
+endtask
+
+// Reads a core-side register, retrying while the bridge is busy
+task core_read(bit [15:0] a, output bit [3:0] st, output bit [31:0] rd, output int treq, output int tresp);
+  int s;
+  bit got;
+  for (int i = 0; i < 100; i++) begin
+    ring_send(OP_READ, a, 0, 0, -1, s);
+    ring_wait(s, st, rd, got);
+    treq = o_treq[s];
+    tresp = o_tresp[s];
+    if (!got || st != ST_BUSY)
+      return;
+  end
+  fail($sformatf("register %h still busy", a));
+endtask
+
+task core_read_ok(bit [15:0] a, output bit [31:0] rd);
+  bit [3:0] st;
+  int tq;
+  int tr;
+  core_read(a, st, rd, tq, tr);
+  if (st != ST_OK)
+    fail($sformatf("read of %h answered with status %0d", a, st));
+endtask
+
+task set_lookup_en(bit v);
+  bit [3:0] st;
+  bit [31:0] rd;
+  for (int i = 0; i < 100; i++) begin
+    ring_rw(OP_WRITE, A_CONTROL, {31'h0, v}, st, rd);
+    if (st == ST_OK)
+      break;
+    ring_idle(2);
+  end
+  if (st != ST_OK)
+    fail("CONTROL write not accepted");
+  core_read_ok(A_CONTROL, rd);
+  if (rd != {31'h0, v})
+    fail($sformatf("CONTROL reads %h after writing %0d", rd, v));
+endtask
+
+task load_tables(bit poll);
+  real start;
+  int first;
+  start = $realtime;
+  first = cmds_accepted;
+  model.plan_empty_roots();
+  for (int v = 0; v < 256; v++)
+    if (model.routes_of_vrf(v) > 0)
+      void'(model.commit_vrf(v, 0, -1));
+  sw_flush(poll);
+  $display("%0d routes, %s; %0d writes in %0.1f us", model.work.size(), model.usage(), cmds_accepted - first,
+           ($realtime - start) / 1000.0);
+  set_lookup_en(1);
+endtask
+
+// Traffic
+task traffic(int pct, int misses, int pass);
+  miss_pct = misses;
+  pass_pct = pass;
+  for (int p = 0; p < 8; p++)
+    pipe_pct[p] = pct;
+endtask
+
+task wait_cycles(int n);
+  repeat (n) @(posedge core_clk);
+endtask
+
+// Stops new keys and waits until every result has been counted
+task stop_traffic();
+  int n;
+  traffic(0, miss_pct, pass_pct);
+  for (int p = 0; p < 8; p++)
+    directed[p].delete();
+  n = 0;
+  forever begin
+    bit busy;
+    busy = 0;
+    for (int p = 0; p < 8; p++)
+      if (flight[p].size() > 0 || hold[p])
+        busy = 1;
+    if (!busy)
+      break;
+    n++;
+    if (n > 2000) begin
+      fail("keys still in flight 2000 cycles after traffic stopped");
+      break;
+    end
+    @(posedge core_clk);
+  end
+  wait_cycles(COUNT_DELAY + 4);
+endtask
+
+// Counters, checked against results that have certainly or possibly been counted
+task check_counter(int lane, int kind);
+  bit [3:0] st;
+  bit [31:0] v;
+  int tq;
+  int tr;
+  int lo;
+  int hi;
+  core_read(A_COUNTER + 16'(16 * lane + 2 * kind), st, v, tq, tr);
+  if (st != ST_OK) begin
+    fail($sformatf("counter lane %0d kind %0d read status %0d", lane, kind, st));
+    return;
+  end
+  lo = count_upto(lane, kind, tq - COUNT_DELAY);
+  hi = count_upto(lane, kind, tr);
+  if (int'(v) < lo || int'(v) > hi)
+    fail($sformatf("counter lane %0d kind %0d reads %0d, expected %0d to %0d", lane, kind, v, lo, hi));
+  core_read(A_COUNTER + 16'(16 * lane + 2 * kind + 1), st, v, tq, tr);
+  if (st != ST_OK || v != 0)
+    fail($sformatf("counter lane %0d kind %0d high half reads %h, status %0d", lane, kind, v, st));
+endtask
+
+task check_counters();
+  for (int lane = 0; lane < 8; lane++)
+    for (int kind = 0; kind < 4; kind++)
+      check_counter(lane, kind);
+endtask
+
+// Hit bits: a bit set by a result counted after the previous read must read 1, and a bit can read 1 only if a
+// result may have set it since the previous read took its word
+task check_hit_word(int w);
+  bit [3:0] st;
+  bit [31:0] v;
+  int tq;
+  int tr;
+  core_read(A_HIT + 16'(w), st, v, tq, tr);
+  if (st != ST_OK) begin
+    fail($sformatf("HIT %0d read status %0d", w, st));
+    return;
+  end
+  for (int b = 0; b < 32; b++) begin
+    int e;
+    bit must;
+    bit may;
+    e = 32 * w + b;
+    must = hit_first[e] >= 0 && hit_first[e] + COUNT_DELAY <= tq;
+    may = hit_last[e] + COUNT_DELAY >= hit_req_prev[w];
+    if (must && !v[b])
+      fail($sformatf("hit bit %0d reads 0 after a match at edge %0d (read at %0d)", e, hit_first[e], tq));
+    if (v[b] && !may)
+      fail($sformatf("hit bit %0d reads 1 with no match since edge %0d", e, hit_req_prev[w]));
+    hit_first[e] = -1;
+  end
+  hit_req_prev[w] = tq;
+  hit_resp_prev[w] = tr;
+endtask
+
+task check_hits();
+  for (int w = 0; w < 32; w++)
+    check_hit_word(w);
+endtask
+
+// Punt queue
+function void match_event(bit [127:0] ev);
+  int lane;
+  int j;
+  lane = ev[98:96];
+  if (ev[127:110] != 0)
+    fail($sformatf("punt event %h has bits 127:110 set", ev));
+  j = -1;
+  for (int i = evt_next[lane]; i < evt_log[lane].size() && j < 0; i++)
+    if (evt_log[lane][i] == ev)
+      j = i;
+  if (j < 0) begin
+    fail($sformatf("popped event %h is not a pending event of lane %0d", ev, lane));
+    return;
+  end
+  skipped[lane] += j - evt_next[lane];
+  evt_next[lane] = j + 1;
+  popped[lane]++;
+endfunction
+
+task punt_pop(bit read_words, output bit valid, output int count_before);
+  bit [3:0] st;
+  bit [31:0] v;
+  int tq;
+  int tr;
+  valid = 0;
+  count_before = -1;
+  core_read(A_PUNT_POP, st, v, tq, tr);
+  if (st != ST_OK) begin
+    fail($sformatf("PUNT_POP status %0d", st));
+    return;
+  end
+  pops_total++;
+  valid = v[31];
+  count_before = v[8:0];
+  if (v[30:9] != 0 || count_before > 256 || (!valid && count_before != 0))
+    fail($sformatf("PUNT_POP reads %h", v));
+  if (!valid)
+    return;
+  if (read_words) begin
+    bit [127:0] ev;
+    for (int i = 0; i < 4; i++) begin
+      core_read_ok(A_PUNT_W + 16'(i), v);
+      ev[32 * i +: 32] = v;
+    end
+    match_event(ev);
+  end else
+    popped_unread++;
+endtask
+
+function int events_generated();
+  int n = 0;
+  for (int p = 0; p < 8; p++)
+    n += evt_log[p].size();
+  return n;
+endfunction
+
+function int events_popped();
+  int n = popped_unread;
+  for (int p = 0; p < 8; p++)
+    n += popped[p];
+  return n;
+endfunction
+
+// With traffic stopped: every event is popped, dropped, queued or waiting in its lane's FIFO
+task punt_check_quiet(output int drops_total, output int queued);
+  bit [31:0] d[8];
+  bit [31:0] c;
+  int gen_count;
+  int rest;
+  drops_total = 0;
+  for (int p = 0; p < 8; p++) begin
+    core_read_ok(A_DROP + 16'(p), d[p]);
+    drops_total += d[p];
+  end
+  core_read_ok(A_PUNT_COUNT, c);
+  queued = c[8:0];
+  if (c[31:9] != 0 || c > 256)
+    fail($sformatf("PUNT_COUNT reads %h", c));
+  if (punt_uncertain)
+    return;
+  gen_count = events_generated();
+  rest = gen_count - events_popped() - drops_total - queued;
+  if (queued < 256 ? rest != 0 : (rest < 0 || rest > 32))
+    fail($sformatf("punt events: %0d generated, %0d popped, %0d dropped, %0d queued", gen_count, events_popped(),
+                   drops_total, queued));
+  for (int p = 0; p < 8; p++) begin
+    if (int'(d[p]) > evt_log[p].size() - popped[p])
+      fail($sformatf("DROP_COUNT %0d reads %0d with %0d events and %0d popped", p, d[p], evt_log[p].size(), popped[p]));
+    if (popped_unread == 0 && skipped[p] > int'(d[p]))
+      fail($sformatf("lane %0d: %0d events skipped by pops but DROP_COUNT reads %0d", p, skipped[p], d[p]));
+    if (popped_unread == 0 && queued == 0 && int'(d[p]) != evt_log[p].size() - popped[p])
+      fail($sformatf("lane %0d: %0d events, %0d popped, DROP_COUNT %0d", p, evt_log[p].size(), popped[p], d[p]));
+  end
+endtask
+
+// Pops until the queue is empty; each pop reports the count before it
+task punt_drain(int read_every);
+  int drops;
+  int queued;
+  int pending;
+  bit valid;
+  int count;
+  int n;
+  punt_check_quiet(drops, queued);
+  pending = events_generated() - events_popped() - drops;
+  n = 0;
+  forever begin
+    punt_pop(read_every > 0 && (n % read_every == 0 || pending <= 8), valid, count);
+    if (!punt_uncertain && count != (pending < 256 ? pending : 256))
+      fail($sformatf("PUNT_POP count %0d with %0d events waiting", count, pending));
+    if (!valid)
+      break;
+    pending--;
+    n++;
+    if (n > 400) begin
+      fail("punt queue does not empty");
+      break;
+    end
+  end
+  punt_check_quiet(drops, queued);
+endtask
+
+task check_all_stats(int pops);
+  int drops;
+  int queued;
+  bit valid;
+  int count;
+  stop_traffic();
+  check_counters();
+  check_hits();
+  for (int i = 0; i < pops; i++)
+    punt_pop(1, valid, count);
+  punt_check_quiet(drops, queued);
+  if (pend_seq.size() > 0)
+    fail("a write command is still waiting for its bubble");
+endtask
+
+// Resets
+task core_reset_pulse();
+  int c0;
+  int r0;
+  @(posedge core_clk);
+  #0.1 core_rst_n = 0;
+  c0 = cyc;
+  r0 = ring_cyc;
+  while (cyc - c0 < 64 || ring_cyc - r0 < 8)
+    @(posedge core_clk);
+  #0.1 core_rst_n = 1;
+endtask
+
+task ring_reset_pulse();
+  @(posedge ring_clk);
+  #0.1 ring_rst_n = 0;
+  repeat (8) @(posedge ring_clk);
+  #0.1 ring_rst_n = 1;
+endtask
+
+task both_reset_pulse();
+  int c0;
+  int r0;
+  @(posedge core_clk);
+  #0.1;
+  core_rst_n = 0;
+  ring_rst_n = 0;
+  c0 = cyc;
+  r0 = ring_cyc;
+  while (cyc - c0 < 64 || ring_cyc - r0 < 8)
+    @(posedge core_clk);
+  #0.1;
+  core_rst_n = 1;
+  ring_rst_n = 1;
+endtask
+
+task wait_core_window();
+  int n;
+  n = 0;
+  while (core_window) begin
+    @(posedge core_clk);
+    n++;
+    if (n > 3000) begin
+      fail("key ready does not return after the core reset");
+      return;
+    end
+  end
+endtask
+
+// Decides what became of the last write after a core reset, from STATUS if the ring kept it. An aborted or unknown
+// write may have landed in every lane or in none, so it is written again and keys meanwhile accept either outcome.
+task settle_writes(bit status_known);
+  bit [31:0] v;
+  bit aborted;
+  aborted = 1;
+  if (status_known) begin
+    for (int i = 0; i < 300; i++) begin
+      read_status(v);
+      if (!v[3] && !v[0])
+        break;
+    end
+    if (v[3] || v[0])
+      fail($sformatf("STATUS %h long after the core reset", v));
+    if (last_cmd_seq_id >= 0 && v[1] == v[2])
+      fail($sformatf("STATUS %h: the last write should be either done or aborted", v));
+    aborted = v[2];
+  end
+  for (int i = pend_seq.size() - 1; i >= 0; i--) begin
+    if (pend_ok[i] && !aborted && pend_seq[i] == last_cmd_seq_id) begin
+      // done, with its bubble hidden in the reset
+      wr_log_w.push_back(pend_w[i]);
+      wr_log_gen.push_back(pend_gen[i]);
+      wr_log_cyc.push_back(core_fall_cyc);
+      if (pend_gen[i] >= 0)
+        model.gen_commit[pend_gen[i]] = ver_now;
+      ver_now++;
+    end else if (pend_ok[i] || (!status_known && o_bubbled[pend_seq[i]] == 0)) begin
+      if (pend_gen[i] >= 0)
+        unc_gen = pend_gen[i];
+      model.wlist.push_front(pend_w[i]);
+      model.wlist_gen.push_front(pend_gen[i]);
+    end
+    pend_seq.delete(i);
+    pend_gen.delete(i);
+    pend_treq.delete(i);
+    pend_ok.delete(i);
+    pend_w.delete(i);
+  end
+  // without STATUS, only a write whose bubble came shortly before the reset can have been cut
+  if (!status_known && last_cmd_bubbled && wr_log_cyc.size() > 0 && core_fall_cyc - wr_log_cyc[$] > 60)
+    aborted = 0;
+  if (aborted && last_cmd_seq_id >= 0 && last_cmd_bubbled) begin
+    if (last_cmd_gen >= 0) begin
+      model.gen_commit[last_cmd_gen] = NEVER;
+      unc_gen = last_cmd_gen;
+    end
+    model.wlist.push_front(last_cmd_w);
+    model.wlist_gen.push_front(last_cmd_gen);
+  end
+  last_cmd_seq_id = -1;
+endtask

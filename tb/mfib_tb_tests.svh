@@ -1,0 +1,849 @@
+// Test sequences, chosen by +test=NAME
+
+// Routes that only ever take one entry row, so an entry or path write changes them alone
+localparam bit [31:0] R_SRC = 32'h0a141e28;
+localparam bit [27:0] R_GRP = 28'h1234567;
+localparam bit [31:0] R2_SRC = 32'hc0a80101;
+localparam bit [27:0] R2_GRP = 28'habcdef1;
+
+bit [17:0] r_oil = 18'h00100;
+bit [11:0] r_iif = 12'h0a5;
+bit [17:0] r2_oil = 18'h00200;
+
+function bit [95:0] r_key();
+  return make_key(10, R_SRC, R_GRP, r_iif);
+endfunction
+
+function bit [95:0] r2_key();
+  return make_key(11, R2_SRC, R2_GRP, 12'h0b6);
+endfunction
+
+// Changes route R and plans the writes that commit it at a level
+function void change_r(int level, bit flip_iif);
+  int sel;
+  r_oil = r_oil + 18'h1;
+  if (flip_iif)
+    r_iif = r_iif ^ 12'h001;
+  sel = model.add_route(10, R_SRC, 32, R_GRP, 28, r_iif, r_oil);
+  void'(model.commit_vrf(10, level, sel));
+endfunction
+
+function void change_r2();
+  int sel;
+  r2_oil = r2_oil + 18'h1;
+  sel = model.add_route(11, R2_SRC, 32, R2_GRP, 28, 12'h0b6, r2_oil);
+  void'(model.commit_vrf(11, ENTRY_LEVEL, sel));
+endfunction
+
+// Nested prefixes in fixed VRFs, the pushed-route example, and random VRFs
+function void standard_tables(int extra, int routes_each);
+  // pushed-route example: the /32's group trie holds a copy of the /16's route
+  void'(model.add_route(5, 32'h0a010000, 16, 28'hf010101, 28, 12'h011, 18'h0a0a));
+  void'(model.add_route(5, 32'h0a010203, 32, 28'hf020202, 28, 12'h022, 18'h0b0b));
+
+  void'(model.add_route(10, 32'h0, 0, 28'h0, 0, 12'h001, 18'h00011));
+  void'(model.add_route(10, 32'h0a140000, 16, 28'h1230000, 16, 12'h002, 18'h00012));
+  void'(model.add_route(10, 32'h0a141e00, 24, 28'h1234560, 24, 12'h003, 18'h00013));
+  void'(model.add_route(10, R_SRC, 32, 28'h1234000, 14, 12'h004, 18'h00014));
+  void'(model.add_route(10, R_SRC, 32, R_GRP, 28, r_iif, r_oil));
+  void'(model.add_route(10, 32'h0a141e29, 31, 28'h1234567, 27, 12'h005, 18'h00015));
+
+  void'(model.add_route(11, 32'hc0a80100, 24, 28'habc0000, 12, 12'h006, 18'h00016));
+  void'(model.add_route(11, R2_SRC, 32, R2_GRP, 28, 12'h0b6, r2_oil));
+  void'(model.add_route(11, 32'h0, 0, 28'habcdef0, 25, 12'h007, 18'h00017));
+
+  model.random_vrf(0, 5, 5, routes_each);
+  model.random_vrf(255, 5, 5, routes_each);
+  for (int i = 0; i < extra; i++)
+    model.random_vrf(20 + 29 * i, 6, 6, routes_each);
+endfunction
+
+// Releases both resets after their minimum lengths from time zero
+task power_up();
+  while (cyc < 64 || ring_cyc < 8)
+    @(posedge core_clk);
+  #0.1;
+  core_rst_n = 1;
+  ring_rst_n = 1;
+  wait_core_window();
+  ring_idle(2);
+endtask
+
+// The rise is taken at the next ring edge, and a request queued then is sampled at the edge after it
+task after_ring_rise();
+  wait (ring_rst_n);
+  @(posedge ring_clk);
+endtask
+
+task probe_all(bit [95:0] key, int times);
+  @(posedge core_clk);
+  for (int t = 0; t < times; t++)
+    for (int p = 0; p < 8; p++)
+      directed[p].push_back(key);
+endtask
+
+// Waits until the ring has sent a request, and returns the core cycle and ring edge that took it
+task wait_sent(int s, output int c, output int r);
+  while (!o_sent[s])
+    @(negedge ring_clk);
+  c = o_treq[s];
+  r = o_r[s];
+endtask
+
+task core_reset_at(int c);
+  int r0;
+  while (cyc < c)
+    @(posedge core_clk);
+  #0.1 core_rst_n = 0;
+  r0 = ring_cyc;
+  while (cyc - c < 64 || ring_cyc - r0 < 8)
+    @(posedge core_clk);
+  #0.1 core_rst_n = 1;
+endtask
+
+task ring_reset_at(int r);
+  while (ring_cyc < r)
+    @(posedge ring_clk);
+  #0.1 ring_rst_n = 0;
+  repeat (8) @(posedge ring_clk);
+  #0.1 ring_rst_n = 1;
+endtask
+
+// After a ring reset the write command may have been lost. Without a bubble it was not applied and is sent again.
+task settle_ring_reset();
+  wait_cycles(150);
+  for (int i = pend_seq.size() - 1; i >= 0; i--) begin
+    model.wlist.push_front(pend_w[i]);
+    model.wlist_gen.push_front(pend_gen[i]);
+    pend_seq.delete(i);
+    pend_gen.delete(i);
+    pend_treq.delete(i);
+    pend_ok.delete(i);
+    pend_w.delete(i);
+  end
+  last_cmd_seq_id = -1;
+  wait_idle(100);
+endtask
+
+// Register map, access rules and refused requests
+task check_register_map();
+  bit [3:0] st;
+  bit [31:0] rd;
+  int s;
+  bit got;
+  bit [15:0] bad[$];
+  bit [15:0] read_only[$];
+  bit [31:0] saved[5];
+
+  saved = shadow;
+  ring_rw(OP_READ, A_ID, 0, st, rd);
+  ring_rw(OP_READ, A_WR_TARGET, 0, st, rd);
+  if (rd != shadow[0])
+    fail($sformatf("WR_TARGET reads %h, written %h", rd, shadow[0]));
+  for (int i = 0; i < 4; i++) begin
+    ring_rw(OP_READ, A_WR_DATA + 16'(i), 0, st, rd);
+    if (rd != shadow[1 + i])
+      fail($sformatf("WR_DATA%0d reads %h, written %h", i, rd, shadow[1 + i]));
+  end
+  ring_send(OP_WRITE, A_WR_TARGET, 32'h0000a513, 1, ST_OK, s);
+  for (int i = 0; i < 4; i++)
+    ring_send(OP_WRITE, A_WR_DATA + 16'(i), model.rnd32(), 1, ST_OK, s);
+  ring_rw(OP_READ, A_WR_TARGET, 0, st, rd);
+  if (rd != 32'h0000a513)
+    fail($sformatf("WR_TARGET reads %h, written a513", rd));
+  for (int i = 0; i < 4; i++) begin
+    ring_rw(OP_READ, A_WR_DATA + 16'(i), 0, st, rd);
+    if (rd != shadow[1 + i])
+      fail($sformatf("WR_DATA%0d reads %h, written %h", i, rd, shadow[1 + i]));
+  end
+
+  read_only = '{A_ID, A_STATUS, A_PUNT_COUNT, A_PUNT_POP, A_PUNT_W, A_PUNT_W + 3, A_DROP, A_DROP + 7, A_COUNTER,
+                A_COUNTER + 16'h7f - 8, A_HIT, A_HIT + 31};
+  foreach (read_only[i]) begin
+    ring_send(OP_WRITE, read_only[i], 32'hffffffff, 0, ST_BADADDR, s);
+    ring_wait(s, st, rd, got);
+  end
+  ring_send(OP_READ, A_WR_CMD, 0, 0, ST_BADADDR, s);
+  ring_wait(s, st, rd, got);
+
+  bad = '{16'h008, 16'h0ff, 16'h103, 16'h108, 16'h10f, 16'h118, 16'h1ff, 16'h208, 16'h20f, 16'h27e, 16'h280,
+          16'h2ff, 16'h320, 16'h3ff, 16'h400, 16'hffff};
+  foreach (bad[i]) begin
+    ring_send(OP_READ, bad[i], 0, 1, ST_BADADDR, s);
+    ring_send(OP_WRITE, bad[i], 32'h5a5a5a5a, 1, ST_BADADDR, s);
+  end
+  // op 0 and 3, a WR_CMD among them, must do nothing
+  foreach (read_only[i]) begin
+    ring_send(2'd0, A_WR_CMD, 0, 1, ST_BADOP, s);
+    ring_send(2'd3, read_only[i], 32'h1, 1, ST_BADOP, s);
+  end
+  ring_send(2'd3, A_CONTROL, 0, 1, ST_BADOP, s);
+  wait_tx_empty();
+  ring_idle(6);
+
+  // invalid write targets
+  foreach (bad[i]) begin
+    bit [4:0] t;
+    t = (i % 4 == 0) ? 5'd13 : (i % 4 == 1) ? 5'd15 : (i % 4 == 2) ? 5'd20 : 5'd31;
+    ring_send(OP_WRITE, A_WR_TARGET, {16'h0, 8'(i), 3'b000, t}, 1, ST_OK, s);
+    ring_send(OP_WRITE, A_WR_CMD, 0, 0, ST_BADADDR, s);
+    ring_wait(s, st, rd, got);
+  end
+  read_status(rd);
+  if (!rd[1] || rd[0])
+    fail($sformatf("STATUS %h after refused write commands", rd));
+
+  // restore staging so that the next write sends every register
+  for (int i = 0; i < 5; i++)
+    shadow[i] = ~saved[i];
+endtask
+
+// Two write commands in consecutive ring cycles, staging refilled in the cycle after the first, and requests
+// refused while the bridge is busy
+task back_to_back();
+  table_write_t wa;
+  table_write_t wb;
+  int ga;
+  int gb;
+  int s1;
+  int s2;
+  int s3;
+  int s4;
+  int s5;
+  bit [3:0] st;
+  bit [31:0] rd;
+  bit got;
+  bit accepted;
+
+  change_r(ENTRY_LEVEL, 0);
+  change_r2();
+  wa = model.wlist.pop_front();
+  ga = model.wlist_gen.pop_front();
+  wb = model.wlist.pop_front();
+  gb = model.wlist_gen.pop_front();
+  stage_write(wa);
+  wait_idle(300);
+  wait_tx_empty();
+
+  ring_send_full(OP_WRITE, A_WR_CMD, 0, 0, ST_OK, ga, wa, s1);
+  ring_send_full(OP_WRITE, A_WR_CMD, 0, 0, ST_BUSY, -1, wa, s2);
+  ring_send(OP_READ, A_STATUS, 0, 0, ST_OK, s3);
+  stage_write(wb);
+  ring_send(OP_READ, A_CONTROL, 0, 0, ST_BUSY, s4);
+  ring_send_full(OP_WRITE, A_WR_CMD, 0, 0, ST_BUSY, -1, wb, s5);
+  ring_wait(s1, st, rd, got);
+  ring_wait(s2, st, rd, got);
+  ring_wait(s3, st, rd, got);
+  if (got && (rd[3:0] != 4'b0001))
+    fail($sformatf("STATUS %h in the ring cycle after an accepted WR_CMD", rd));
+  ring_wait(s4, st, rd, got);
+  ring_wait(s5, st, rd, got);
+
+  issue_write(wb, gb, 0, accepted);
+  if (!accepted)
+    fail("second write not accepted on retry");
+  wait_write_done();
+
+  // a core-side read keeps the bridge busy for a WR_CMD in the next ring cycle
+  ring_send(OP_READ, A_PUNT_COUNT, 0, 0, ST_OK, s1);
+  ring_send_full(OP_WRITE, A_WR_CMD, 0, 0, ST_BUSY, -1, wb, s2);
+  ring_wait(s1, st, rd, got);
+  ring_wait(s2, st, rd, got);
+  wait_idle(100);
+endtask
+
+// Route and precedence checks under random traffic
+task test_routes();
+  watchdog_ns = 200000.0;
+  standard_tables(5, 12);
+  traffic(60, 0, 80);
+  power_up();
+  // keys before lookup_en meet the macros' random contents
+  wait_cycles(200);
+  traffic(5, 10, 80);
+  load_tables(seed % 2);
+  dr01_pct = 25;
+  probe_all(make_key(5, 32'h0a010203, 28'hf010101, 12'h011), 2);
+  probe_all(make_key(5, 32'h0a010203, 28'hf020202, 12'h022), 2);
+  probe_all(make_key(5, 32'h0a010909, 28'hf010101, 12'h011), 2);
+  probe_all(make_key(5, 32'h0a010909, 28'hf020202, 12'h022), 2);
+  traffic(70, 10, 80);
+  wait_cycles(1200);
+  for (int i = 0; i < 3; i++) begin
+    check_counter(model.rnd_range(0, 7), model.rnd_range(0, 3));
+    check_hit_word(model.rnd_range(0, 31));
+  end
+  traffic(100, 15, 70);
+  wait_cycles(800);
+  check_all_stats(12);
+endtask
+
+// Table writes under traffic
+task test_writes();
+  int bubbles0;
+  int lost0[8];
+  int writes0;
+  watchdog_ns = 300000.0;
+  standard_tables(1, 8);
+  power_up();
+  load_tables(1);
+  hot_keys = '{r_key(), r2_key(), make_key(10, R_SRC, R_GRP, 12'h0a4), make_key(10, R_SRC, 28'h1234000, 12'h004)};
+  hot_pct = 40;
+  traffic(100, 10, 80);
+  wait_cycles(100);
+  bubbles0 = bubbles;
+  lost0 = lost_slots;
+  writes0 = cmds_accepted;
+
+  check_register_map();
+
+  // every level, with STATUS polling and with BUSY retries in turn
+  for (int level = 0; level <= ENTRY_LEVEL; level++) begin
+    change_r(level, level % 3 == 0);
+    hot_keys[0] = r_key();
+    sw_flush(level % 2);
+  end
+
+  // routes added and removed at the root
+  for (int i = 0; i < 2; i++) begin
+    void'(model.add_route(10, model.rnd32(), model.rnd_range(8, 32), 28'(model.rnd32()), model.rnd_range(0, 28), 12'(model.rnd32()), 18'(model.rnd32())));
+    if (i % 2 == 1) begin
+      for (int j = 0; j < model.work.size(); j++)
+        if (model.work[j].vrf == 0) begin
+          model.remove_route(j);
+          break;
+        end
+      void'(model.commit_vrf(0, 0, -1));
+    end
+    void'(model.commit_vrf(10, 0, -1));
+    sw_flush(i % 2);
+  end
+
+  back_to_back();
+  wait_cycles(60);
+
+  if (bubbles - bubbles0 != cmds_accepted - writes0)
+    fail($sformatf("%0d bubbles for %0d writes", bubbles - bubbles0, cmds_accepted - writes0));
+  for (int p = 0; p < 8; p++)
+    if (lost_slots[p] - lost0[p] != cmds_accepted - writes0)
+      fail($sformatf("pipe %0d lost %0d key slots in %0d writes", p, lost_slots[p] - lost0[p], cmds_accepted - writes0));
+  $display("%0d writes under full traffic, %0d bubbles", cmds_accepted - writes0, bubbles - bubbles0);
+  check_all_stats(8);
+endtask
+
+// Keys after idle gaps of every length, and writes into idle lanes
+task test_idle();
+  int offsets[$];
+  watchdog_ns = 200000.0;
+  standard_tables(0, 8);
+  power_up();
+  load_tables(1);
+
+  for (int p = 0; p < 8; p++) begin
+    gap_list[p].delete();
+    for (int g = 1; g <= 60; g++)
+      gap_list[p].push_back(1 + (g * (2 * p + 1) + 7 * p) % 60);
+    gap_list[p].push_back(400 + 50 * p);
+    gap_list[p].push_back(3);
+    gap_list[p].push_back(2000);
+    gap_list[p].push_back(43);
+    gap_list[p].push_back(44);
+    gap_list[p].push_back(45);
+  end
+  miss_pct = 10;
+  pass_pct = 80;
+  @(posedge core_clk);
+  for (int p = 0; p < 8; p++)
+    gap_next[p] = cyc + 2 + p;
+  begin
+    int n;
+    n = 0;
+    forever begin
+      bit busy;
+      busy = 0;
+      for (int p = 0; p < 8; p++)
+        if (gap_next[p] >= 0)
+          busy = 1;
+      n++;
+      if (!busy || n > 20000)
+        break;
+      @(posedge core_clk);
+    end
+  end
+  stop_traffic();
+
+  // writes into idle lanes, with keys from the bubble's own cycle up to the first idle cycle after the write
+  offsets = '{0, 1, 2, 3, 4, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47};
+  for (int i = 0; i < 8; i++) begin
+    wait_cycles(120);
+    case (i % 4)
+      0: change_r(ENTRY_LEVEL, 1);
+      1: change_r(12, 0);
+      2: change_r(6, 1);
+      default: change_r(0, 0);
+    endcase
+    // every write but the last goes to free rows
+    while (model.wlist.size() > 1) begin
+      table_write_t w;
+      int g;
+      bit accepted;
+      w = model.wlist.pop_front();
+      g = model.wlist_gen.pop_front();
+      issue_write(w, g, 1, accepted);
+    end
+    wait_idle(300);
+    wait_cycles(120);
+    for (int p = 0; p < 8; p++) begin
+      directed[p].push_back(r_key());
+      arm_bubble[p] = offsets[(p + 8 * (i % 2)) % 16];
+    end
+    sw_flush(1);
+    wait_cycles(100);
+    for (int p = 0; p < 8; p++)
+      if (arm_bubble[p] >= 0 || armed_edge[p] >= 0)
+        fail($sformatf("pipe %0d never presented its key after the bubble", p));
+  end
+  check_all_stats(8);
+endtask
+
+// Core reset alone, in traffic and across a write or a read crossing the bridge
+task test_core_reset();
+  int s;
+  int c;
+  int r;
+  bit [3:0] st;
+  bit [31:0] rd;
+  bit got;
+  watchdog_ns = 300000.0;
+  standard_tables(0, 8);
+  power_up();
+  load_tables(1);
+  hot_keys = '{r_key()};
+  hot_pct = 30;
+  traffic(100, 10, 80);
+  wait_cycles(300);
+  check_counter(2, 0);
+
+  // mid-traffic, with ring requests during the reset
+  fork
+    core_reset_pulse();
+    begin
+      int s1;
+      int s2;
+      int s3;
+      int s4;
+      wait (!core_rst_n);
+      ring_idle(4);
+      ring_send(OP_READ, A_STATUS, 0, 0, ST_OK, s1);
+      ring_send(OP_READ, A_CONTROL, 0, 0, ST_RESET, s2);
+      ring_send(OP_WRITE, A_WR_CMD, 0, 0, ST_RESET, s3);
+      ring_send(OP_READ, A_ID, 0, 1, ST_OK, s4);
+      ring_send(OP_WRITE, A_WR_DATA + 3, 32'h12345678, 1, ST_OK, s4);
+      ring_wait(s1, st, rd, got);
+      if (got && !rd[3])
+        fail($sformatf("STATUS %h in the middle of a core reset", rd));
+      ring_wait(s2, st, rd, got);
+      ring_wait(s3, st, rd, got);
+      wait (core_rst_n);
+      // a core-side read in the first ring cycle after the reset
+      ring_send(OP_READ, A_CONTROL, 0, 0, -1, s1);
+      ring_wait(s1, st, rd, got);
+      if (got && !(st == ST_RESET || (st == ST_OK && rd == 0)))
+        fail($sformatf("CONTROL read after the core reset: status %0d data %h", st, rd));
+    end
+  join
+  wait_core_window();
+  settle_writes(1);
+  wait_cycles(200);
+  check_counters();
+  check_hits();
+  stop_traffic();
+  check_all_stats(4);
+  set_lookup_en(1);
+  traffic(40, 10, 80);
+  wait_cycles(300);
+
+  // a write command crossing the bridge and travelling down the lanes
+  for (int d = 0; d < 72; d++) begin
+    table_write_t w;
+    int g;
+    bit accepted;
+    change_r(d % 3 == 2 ? 12 : ENTRY_LEVEL, d % 2);
+    hot_keys[0] = r_key();
+    while (model.wlist.size() > 1) begin
+      w = model.wlist.pop_front();
+      g = model.wlist_gen.pop_front();
+      issue_write(w, g, 1, accepted);
+    end
+    w = model.wlist.pop_front();
+    g = model.wlist_gen.pop_front();
+    stage_write(w);
+    wait_idle(300);
+    wait_tx_empty();
+    ring_send_full(OP_WRITE, A_WR_CMD, 0, 0, -1, g, w, s);
+    wait_sent(s, c, r);
+    fork
+      core_reset_at(c + d);
+      ring_wait(s, st, rd, got);
+    join
+    if (!got || !(st == ST_OK || st == ST_RESET))
+      fail($sformatf("WR_CMD as a core reset begins: status %0d", st));
+    if (got && st == ST_RESET) begin
+      model.wlist.push_front(w);
+      model.wlist_gen.push_front(g);
+    end
+    wait_core_window();
+    settle_writes(1);
+    set_lookup_en(1);
+    probe_all(r_key(), 3);
+    wait_cycles(60);
+    sw_flush(1);
+  end
+
+  // a core-side read crossing the bridge
+  for (int d = 0; d < 40; d++) begin
+    bit [15:0] a;
+    a = (d % 2 == 0) ? A_CONTROL : A_HIT + 16'(d % 32);
+    ring_send(OP_READ, a, 0, 0, -1, s);
+    wait_sent(s, c, r);
+    fork
+      core_reset_at(c + d);
+      begin
+        ring_wait(s, st, rd, got);
+        if (!got || !(st == ST_RESET || st == ST_OK))
+          fail($sformatf("read of %h crossing a core reset: status %0d", a, st));
+        if (got && st == ST_OK && a == A_CONTROL && rd != 1)
+          fail($sformatf("CONTROL reads %h as a core reset begins", rd));
+      end
+    join
+    wait_core_window();
+    settle_writes(1);
+    set_lookup_en(1);
+    wait_cycles(50);
+  end
+  check_all_stats(8);
+endtask
+
+// Ring reset alone, in traffic and across transfers
+task test_ring_reset();
+  int s;
+  int c;
+  int r;
+  bit [3:0] st;
+  bit [31:0] rd;
+  bit got;
+  watchdog_ns = 300000.0;
+  standard_tables(0, 8);
+  power_up();
+  load_tables(1);
+  hot_keys = '{r_key()};
+  hot_pct = 30;
+  traffic(90, 10, 80);
+  wait_cycles(200);
+
+  // requests during the reset get no response; the first after it is served
+  fork
+    ring_reset_pulse();
+    begin
+      int sx;
+      wait (!ring_rst_n);
+      ring_idle(1);
+      ring_send(OP_READ, A_ID, 0, 0, -1, sx);
+      ring_send(OP_READ, A_STATUS, 0, 0, -1, sx);
+      ring_send(OP_WRITE, A_WR_DATA, 32'h77777777, 0, -1, sx);
+      ring_send(OP_READ, A_CONTROL, 0, 0, -1, sx);
+      ring_send(OP_WRITE, A_WR_CMD, 0, 0, -1, sx);
+      ring_send(OP_READ, A_HIT, 0, 0, -1, sx);
+      after_ring_rise();
+      ring_send(OP_READ, A_ID, 0, 0, ST_OK, sx);
+      ring_wait(sx, st, rd, got);
+      if (!got)
+        fail("no response to the first request after the ring reset");
+    end
+  join
+  for (int i = 0; i < 5; i++) begin
+    ring_rw(OP_READ, A_WR_TARGET + 16'(i == 0 ? 0 : i + 1), 0, st, rd);
+    if (rd != 0)
+      fail($sformatf("staging register %0d reads %h after the ring reset", i, rd));
+  end
+  settle_ring_reset();
+  core_read_ok(A_CONTROL, rd);
+  if (rd != 1)
+    fail("CONTROL changed by a ring reset");
+
+  // a write command crossing the bridge
+  for (int d = 0; d < 14; d++) begin
+    table_write_t w;
+    int g;
+    change_r(ENTRY_LEVEL, d % 2);
+    hot_keys[0] = r_key();
+    w = model.wlist.pop_front();
+    g = model.wlist_gen.pop_front();
+    stage_write(w);
+    wait_idle(300);
+    wait_tx_empty();
+    ring_send_full(OP_WRITE, A_WR_CMD, 0, 1, -1, g, w, s);
+    wait_sent(s, c, r);
+    fork
+      ring_reset_at(r + d);
+      begin
+        int sx;
+        wait (!ring_rst_n);
+        after_ring_rise();
+        case (d % 3)
+          0: ring_send(OP_READ, A_ID, 0, 0, ST_OK, sx);
+          1: ring_send(OP_READ, A_CONTROL, 0, 0, ST_OK, sx);
+          default: ring_send(OP_WRITE, A_WR_TARGET, 32'h0000_0110, 0, ST_OK, sx);
+        endcase
+        ring_wait(sx, st, rd, got);
+        if (!got)
+          fail("no response to the first request after the ring reset");
+        if (d % 3 == 1 && got && rd != 1)
+          fail($sformatf("CONTROL reads %h after a ring reset", rd));
+      end
+    join
+    settle_ring_reset();
+    probe_all(r_key(), 2);
+    sw_flush(1);
+    probe_all(r_key(), 2);
+  end
+
+  // core-side reads crossing the bridge
+  for (int d = 0; d < 10; d++) begin
+    bit [15:0] a;
+    a = (d % 3 == 0) ? A_CONTROL : (d % 3 == 1) ? A_HIT + 16'(d) : A_COUNTER + 16'(16 * (d % 8));
+    wait_idle(100);
+    ring_send(OP_READ, a, 0, 1, -1, s);
+    wait_sent(s, c, r);
+    ring_reset_at(r + d);
+    settle_ring_reset();
+  end
+  check_all_stats(8);
+endtask
+
+// Both resets together, from a random start state
+task test_both_resets();
+  int s;
+  int c;
+  int r;
+  bit [3:0] st;
+  bit [31:0] rd;
+  bit got;
+  watchdog_ns = 300000.0;
+  standard_tables(0, 8);
+
+  // keys wait at every pipe from the start; the first request goes out in the first ring cycle after the reset
+  traffic(100, 0, 80);
+  fork
+    power_up();
+    begin
+      after_ring_rise();
+      ring_send(OP_READ, A_ID, 0, 0, ST_OK, s);
+      ring_wait(s, st, rd, got);
+      if (!got)
+        fail("no response to the first request after power-up");
+    end
+  join
+  wait_cycles(300);
+  stop_traffic();
+  check_all_stats(4);
+  traffic(5, 10, 80);
+  load_tables(1);
+  hot_keys = '{r_key()};
+  hot_pct = 30;
+  traffic(100, 10, 80);
+  wait_cycles(200);
+
+  for (int i = 0; i < 6; i++) begin
+    table_write_t w;
+    int g;
+    change_r(ENTRY_LEVEL, i % 2);
+    hot_keys[0] = r_key();
+    w = model.wlist.pop_front();
+    g = model.wlist_gen.pop_front();
+    stage_write(w);
+    wait_idle(300);
+    wait_tx_empty();
+    ring_send_full(OP_WRITE, A_WR_CMD, 0, 0, -1, g, w, s);
+    if (i % 2 == 1)
+      ring_send(OP_READ, A_PUNT_COUNT, 0, 0, -1, s);
+    wait_sent(s, c, r);
+    repeat (i * 9) @(posedge core_clk);
+    fork
+      both_reset_pulse();
+      begin
+        int sx;
+        wait (!ring_rst_n);
+        after_ring_rise();
+        ring_send(OP_READ, A_ID, 0, 0, ST_OK, sx);
+        ring_wait(sx, st, rd, got);
+        if (!got)
+          fail("no response to the first request after both resets");
+      end
+    join
+    wait_core_window();
+    wait_cycles(150);
+    settle_writes(0);
+    for (int i = 0; i < 5; i++)
+      shadow[i] = 0;
+    set_lookup_en(1);
+    probe_all(r_key(), 3);
+    wait_cycles(60);
+    sw_flush(1);
+    probe_all(r_key(), 2);
+    wait_cycles(100);
+  end
+  check_all_stats(8);
+endtask
+
+// Punt queue, drop counters, hit bits and counters against traffic
+task test_punt();
+  int drops;
+  int queued;
+  bit valid;
+  int count;
+  watchdog_ns = 300000.0;
+  standard_tables(0, 8);
+  power_up();
+  load_tables(1);
+
+  // one lane alone never drops
+  miss_pct = 100;
+  pipe_pct[3] = 100;
+  wait_cycles(100);
+  stop_traffic();
+  punt_check_quiet(drops, queued);
+  if (drops != 0 || queued != events_generated())
+    fail($sformatf("one lane's %0d events: %0d dropped, %0d queued", events_generated(), drops, queued));
+
+  // eight events in one cycle, four cycles running
+  for (int t = 0; t < 4; t++)
+    probe_all(model.key_miss(t % 2), 1);
+  wait_cycles(40);
+  stop_traffic();
+  punt_check_quiet(drops, queued);
+  if (drops != 0 || queued != events_generated())
+    fail($sformatf("eight lanes' 32 events: %0d dropped, %0d queued", drops, queued));
+  punt_drain(1);
+
+  // pops racing a slow stream of events from one lane
+  pass_pct = 0;
+  miss_pct = 50;
+  gap_list[5].delete();
+  for (int i = 0; i < 150; i++)
+    gap_list[5].push_back(11 + i % 7);
+  @(posedge core_clk);
+  gap_next[5] = cyc + 5;
+  while (gap_next[5] >= 0)
+    punt_pop(1, valid, count);
+  stop_traffic();
+  punt_drain(1);
+  punt_check_quiet(drops, queued);
+  if (drops != 0)
+    fail($sformatf("a slow stream of events lost %0d to drops", drops));
+
+  // overflow of the queue and of every event FIFO
+  traffic(100, 60, 0);
+  wait_cycles(400);
+  stop_traffic();
+  punt_check_quiet(drops, queued);
+  if (queued != 256 || drops == 0)
+    fail($sformatf("after overflow: %0d queued, %0d dropped", queued, drops));
+  punt_drain(9);
+  traffic(100, 60, 0);
+  wait_cycles(25);
+  stop_traffic();
+  punt_drain(1);
+
+  // hit bits read and cleared while hot routes keep setting them, and counters read in traffic
+  hot_keys = '{r_key(), r2_key(), make_key(5, 32'h0a010203, 28'hf010101, 12'h011)};
+  hot_pct = 60;
+  traffic(100, 5, 90);
+  wait_cycles(100);
+  for (int i = 0; i < 3; i++)
+    check_hits();
+  for (int i = 0; i < 8; i++)
+    check_counter(i, i % 4);
+  stop_traffic();
+  check_hits();
+  check_hits();
+  check_all_stats(4);
+endtask
+
+// Sustained workload: every pipe busy, then table writes, then idle with clocks running
+task test_workload();
+  real busy_start;
+  real busy_end;
+  real idle_start;
+  real idle_end;
+  int lost0[8];
+  int writes0;
+  int lost;
+  watchdog_ns = 300000.0;
+  standard_tables(2, 10);
+  power_up();
+  load_tables(1);
+  hot_keys = '{r_key()};
+  hot_pct = 5;
+
+  traffic(100, 3, 95);
+  wait_cycles(100);
+  busy_results = 0;
+  busy_cycles = 0;
+  @(negedge core_clk);
+  busy_window = 1;
+  busy_start = $realtime;
+  wait_cycles(2000);
+  @(negedge core_clk);
+  busy_window = 0;
+  busy_end = $realtime;
+
+  lost0 = lost_slots;
+  writes0 = cmds_accepted;
+  for (int i = 0; i < 12; i++) begin
+    if (i % 4 == 3) begin
+      model.random_vrf(10, 1, 1, 1);
+      void'(model.commit_vrf(10, 0, -1));
+    end else
+      change_r(i % 2 == 0 ? ENTRY_LEVEL : 9, i % 3 == 0);
+    hot_keys[0] = r_key();
+    sw_flush(1);
+  end
+  wait_cycles(60);
+  lost = 0;
+  foreach (lost_slots[p])
+    lost += lost_slots[p] - lost0[p];
+
+  stop_traffic();
+  wait_cycles(100);
+  idle_start = $realtime;
+  wait_cycles(2000);
+  idle_end = $realtime;
+
+  if (latency_min != LATENCY || latency_max != LATENCY)
+    fail($sformatf("latency from %0d to %0d cycles", latency_min, latency_max));
+  $display("FIGURE lookups_per_cycle %0.3f", real'(busy_results) / real'(busy_cycles));
+  $display("FIGURE latency_cycles %0d", latency_max);
+  $display("FIGURE bubbles_per_write %0.3f", real'(lost) / 8.0 / real'(cmds_accepted - writes0));
+  $display("FIGURE busy_start_ns %0.1f", busy_start);
+  $display("FIGURE busy_end_ns %0.1f", busy_end);
+  $display("FIGURE idle_start_ns %0.1f", idle_start);
+  $display("FIGURE idle_end_ns %0.1f", idle_end);
+  if (busy_results != 8 * busy_cycles)
+    fail($sformatf("%0d results in %0d busy cycles", busy_results, busy_cycles));
+  check_all_stats(8);
+endtask
+
+task run_test();
+  case (test_name)
+    "routes": test_routes();
+    "writes": test_writes();
+    "idle": test_idle();
+    "core_reset": test_core_reset();
+    "ring_reset": test_ring_reset();
+    "both_resets": test_both_resets();
+    "punt": test_punt();
+    "workload": test_workload();
+    default: fail($sformatf("no test named %s", test_name));
+  endcase
+endtask
