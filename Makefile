@@ -22,8 +22,8 @@ ci: lock function xcheck flow-part early-part layout-part flow-top early-top own
 lock:
 	$(SIGNOFF) lock
 
-# bench and design rules at both levels
-FUNCTION_CHECKS ?= lock,design,bench
+# bench, design rules and mutants at both levels
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function: function-top function-part
 

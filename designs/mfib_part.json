@@ -25,6 +25,7 @@
   "bench": {
     "top": "mfib_tb",
     "files": [
+      "model/cells/fakeram_256x64.v",
       "rtl/mfib_punt_ram.v",
       "rtl/mfib_reset.v",
       "rtl/mfib_bridge.v",
