@@ -17,17 +17,19 @@ The design is not signed off. The specification is [doc/plan.rst](doc/plan.rst) 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps | partition placed, ideal clock: WNS -5.5 ps | part-place-2 |
-| Lookups a cycle, every pipe busy | at least 8.0 | not yet measured | |
-| Latency, key accepted to result | at most 48 cycles | 43 by design, bench not yet run | |
-| Bubbles a write, each lane | at most 1.0 | not yet measured | |
-| SLVT share of cells | at most 35% | partition placed: 3.3% | part-place-2 |
-| Idle power against full load | at most 15% | not yet measured | |
-| Starting utilization | 62% | partition: 62.0% at the floorplan, 65.9% placed | part-floorplan-2, part-place-2 |
-| Outline | about 3:2 | top not yet placed | |
-| Channels between partitions | at most 12 um | top not yet placed | |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | partition routed, sign-off of timing and layout: setup +19.8 ps, hold +7.6 ps at FF (runs/part_route.rst); top placed: -688.8 ps | part-final-2, top-place-5 |
+| Lookups a cycle, every pipe busy | at least 8.0 | 8.0 | bench `test=workload` |
+| Latency, key accepted to result | at most 48 cycles | 43 | bench `test=workload` |
+| Bubbles a write, each lane | at most 1.0 | 1.0 | bench `test=workload` |
+| SLVT share of cells | at most 35% | partition routed 1.8%, top placed 14.0% | part-final-2, top-place-5 |
+| Idle power against full load | at most 15% | 3.2% on the routed partition from a short simulation of our own, not yet from the workload | doc/checks.rst |
+| Starting utilization | 62% | partition 62.1%, top 59.9% | floorplan check on part-place-4, top-place-5 |
+| Outline | about 3:2 | top 1.73:1 on the old partition; the partition is now 594.5 x 101.5 um to stack to 3:2 | top-floorplan-5, part-floorplan-3 |
+| Channels between partitions | at most 12 um | 1.08 um | top-floorplan-5 |
 | Static IR drop | 1% partition, 2% top | not yet run | |
-| Estimated against extracted slack after global route | within 25 ps | not yet run | |
+| Estimated against extracted slack after global route | within 25 ps | partition 42.2 ps on the worst of 500 endpoints (mean 1.9 ps) | part-final-2 |
+
+Figures marked with the memories' paths rest on their typical-only views, derated by 10%, and are estimates.
 
 Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of each in `runs/`.
 
@@ -39,13 +41,18 @@ their versions and steps. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: locked limits, design rules, bench and mutants at both levels, the four-state reset check, both levels through placement, early sign-off of the placed layouts, and the floorplan, scan and SLVT checks |
+| `make ci` | The test command: locked limits, design rules, bench and mutants at both levels, the four-state reset check, the partition to GDS with early and layout sign-off, the top through placement with early sign-off, the project's own checks against `signoff/pending`, and equivalence of the partition's final netlist with the RTL |
 | `make function` | Sign-off's design, bench and mutant checks at both levels |
-| `make flow-part`, `make flow-top` | Synthesis, floorplan and placement of one level |
+| `make flow-part`, `make flow-top` | The partition from synthesis to GDS, the top through placement |
 | `make xcheck` | Four-state simulation in which no control output is unknown after reset |
-| `make floorplan-check` | Utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed levels |
+| `make own-checks` | Floorplan and scan targets, SLVT share, slack correlation and scan shift (doc/checks.rst) |
+| `make equiv-part` | Equivalence of the partition's last netlist with the RTL |
+
+The sign-off command checks the rest. Its own checks are not repeated here.
 
 ## Open items
 
-Open items stand in [signoff/pending](signoff/pending). Clock trees, routing, GDS, the hand-off views and a whole
-sign-off run are not done yet at either level.
+The design is not signed off, and no level has had a whole sign-off run. Open items stand in
+[signoff/pending](signoff/pending) with their figures. The top has no clock tree or routing yet and its placed timing
+misses by far, the flat timing, idle power on the workload and IR drop have not been run, and the hand-off views are
+only the partition's own LEF and Liberty. RTL is not frozen.
