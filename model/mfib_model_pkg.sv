@@ -37,7 +37,7 @@ package mfib_model_pkg;
   localparam int NEVER = 32'h7fffffff;
   localparam int ENTRY_LEVEL = 13;
 
-  // Prefix helpers
+  // Prefix arithmetic
   function automatic bit [31:0] src_mask(int len);
     return (len == 0) ? 32'h0 : (32'hffffffff << (32 - len));
   endfunction
@@ -139,8 +139,7 @@ package mfib_model_pkg;
       $display("ERROR model: %s", msg);
     endfunction
 
-    // Random numbers
-    // A private xorshift generator keeps runs repeatable in every simulator.
+    // Random numbers from a private xorshift generator, so that runs repeat in every simulator
     bit [63:0] rng_state = 64'h9e3779b97f4a7c15;
 
     function bit [31:0] rnd32();
@@ -166,7 +165,6 @@ package mfib_model_pkg;
     function bit rnd_pct(int pct);
       return int'(rnd32() % 100) < pct;
     endfunction
-
 
     // Software's route lists
     route_t work[$];
@@ -228,26 +226,24 @@ package mfib_model_pkg;
     int gen_vrf[$];
     int gen_commit[$];
     int gen_prev[$];
-    int gen_rfirst[$];
-    int gen_rcount[$];
-    int gen_mfirst[$];
-    int gen_mcount[$];
+    int gen_route_first[$];
+    int gen_route_count[$];
+    int gen_map_first[$];
+    int gen_map_count[$];
     int vrf_head[256];
 
     // Mirror of the table memories after every planned write
-    bit [127:0] node_img[13][256];
-    bit [31:0]  entry_img[1024];
+    bit [127:0] node_image[13][256];
+    bit [31:0]  entry_image[1024];
     bit node_live[13][256];
-    bit node_resv[13][256];
+    bit node_reserved[13][256];
     bit entry_live[1024];
-    bit entry_resv[1024];
-    int node_ptr[13];
-    int entry_ptr;
+    bit entry_reserved[1024];
     bit junk_fields = 1;
 
     // Writes waiting to be sent, with the generation that each one commits (-1 for none)
-    table_write_t wlist[$];
-    int wlist_gen[$];
+    table_write_t planned[$];
+    int planned_gen[$];
 
     function void model_init(int seed);
       rng_seed(seed);
@@ -257,28 +253,26 @@ package mfib_model_pkg;
       gen_vrf.delete();
       gen_commit.delete();
       gen_prev.delete();
-      gen_rfirst.delete();
-      gen_rcount.delete();
-      gen_mfirst.delete();
-      gen_mcount.delete();
-      wlist.delete();
-      wlist_gen.delete();
+      gen_route_first.delete();
+      gen_route_count.delete();
+      gen_map_first.delete();
+      gen_map_count.delete();
+      planned.delete();
+      planned_gen.delete();
       for (int v = 0; v < 256; v++)
         vrf_head[v] = -1;
       for (int m = 0; m < 13; m++) begin
         for (int r = 0; r < 256; r++) begin
-          node_img[m][r] = 0;
+          node_image[m][r] = 0;
           node_live[m][r] = 0;
-          node_resv[m][r] = 0;
+          node_reserved[m][r] = 0;
         end
-        node_ptr[m] = rnd_range(0, 255);
       end
       for (int e = 0; e < 1024; e++) begin
-        entry_img[e] = 0;
+        entry_image[e] = 0;
         entry_live[e] = 0;
-        entry_resv[e] = 0;
+        entry_reserved[e] = 0;
       end
-      entry_ptr = rnd_range(0, 1023);
     endfunction
 
     // Live rows are found from the 256 roots of the mirror
@@ -299,7 +293,7 @@ package mfib_model_pkg;
         r = stack_r.pop_back();
         rows_m.push_back(m);
         rows_r.push_back(r);
-        w = node_img[m][r];
+        w = node_image[m][r];
         internal = w[30:0] & internal_valid(m);
         external = w[62:31];
         rank = 0;
@@ -334,11 +328,11 @@ package mfib_model_pkg;
       for (int m = 0; m < 13; m++)
         for (int r = 0; r < 256; r++) begin
           node_live[m][r] = 0;
-          node_resv[m][r] = 0;
+          node_reserved[m][r] = 0;
         end
       for (int e = 0; e < 1024; e++) begin
         entry_live[e] = 0;
-        entry_resv[e] = 0;
+        entry_reserved[e] = 0;
       end
       for (int v = 0; v < 256; v++)
         collect_subtree(0, v, rows_m, rows_r, entries);
@@ -366,62 +360,68 @@ package mfib_model_pkg;
       return {text, $sformatf(", entries %0d", n)};
     endfunction
 
+    // Blocks go to a random place among those where they fit, so that rows of every address and the same row of
+    // every entry bank are in use
     function int alloc_nodes(int level, int n);
+      int fits[$];
+      int start;
       for (int t = 0; t < 256; t++) begin
-        int start;
         bit ok;
-        start = (node_ptr[level] + t) & 255;
         ok = 1;
-        for (int i = 0; i < n; i++)
-          if (node_live[level][(start + i) & 255] || node_resv[level][(start + i) & 255])
+        for (int i = 0; i < n && ok; i++)
+          if (node_live[level][(t + i) & 255] || node_reserved[level][(t + i) & 255])
             ok = 0;
-        if (ok) begin
-          for (int i = 0; i < n; i++)
-            node_resv[level][(start + i) & 255] = 1;
-          node_ptr[level] = (start + n) & 255;
-          return start;
-        end
+        if (ok)
+          fits.push_back(t);
       end
-      model_fail($sformatf("node memory %0d has no %0d free rows", level, n));
-      return 0;
+      if (fits.size() == 0) begin
+        model_fail($sformatf("node memory %0d has no %0d free rows", level, n));
+        return 0;
+      end
+      start = fits[rnd_range(0, fits.size() - 1)];
+      for (int i = 0; i < n; i++)
+        node_reserved[level][(start + i) & 255] = 1;
+      return start;
     endfunction
 
     function int alloc_entries(int n);
+      int fits[$];
+      int start;
       for (int t = 0; t < 1024; t++) begin
-        int start;
         bit ok;
-        start = (entry_ptr + t) & 1023;
         ok = 1;
-        for (int i = 0; i < n; i++)
-          if (entry_live[(start + i) & 1023] || entry_resv[(start + i) & 1023])
+        for (int i = 0; i < n && ok; i++)
+          if (entry_live[(t + i) & 1023] || entry_reserved[(t + i) & 1023])
             ok = 0;
-        if (ok) begin
-          for (int i = 0; i < n; i++)
-            entry_resv[(start + i) & 1023] = 1;
-          entry_ptr = (start + n) & 1023;
-          return start;
-        end
+        if (ok)
+          fits.push_back(t);
       end
-      model_fail($sformatf("entry table has no %0d free rows", n));
-      return 0;
+      if (fits.size() == 0) begin
+        model_fail($sformatf("entry table has no %0d free rows", n));
+        return 0;
+      end
+      start = fits[rnd_range(0, fits.size() - 1)];
+      for (int i = 0; i < n; i++)
+        entry_reserved[(start + i) & 1023] = 1;
+      return start;
     endfunction
 
     // Image builder
-    route_t   bld_routes[$];
-    row_map_t bld_map[$];
-    bit [127:0] bld_root;
+    route_t   build_routes[$];
+    row_map_t build_map[$];
+    bit [127:0] build_root;
 
     // The push rule: the route picked by precedence among those whose source covers S and group covers G
     function int push_choice(bit [31:0] s, int slen, bit [27:0] g, int glen);
       int best = -1;
-      foreach (bld_routes[i]) begin
+      foreach (build_routes[i]) begin
         route_t r;
-        r = bld_routes[i];
+        r = build_routes[i];
         if (r.slen <= slen && src_covers(r.src, r.slen, s) && r.glen <= glen && grp_covers(r.grp, r.glen, g)) begin
           if (best < 0)
             best = i;
-          else if (r.slen > bld_routes[best].slen ||
-                   (r.slen == bld_routes[best].slen && r.glen > bld_routes[best].glen))
+          else if (r.slen > build_routes[best].slen ||
+                   (r.slen == build_routes[best].slen && r.glen > build_routes[best].glen))
             best = i;
         end
       end
@@ -432,31 +432,31 @@ package mfib_model_pkg;
       return junk_fields ? rnd32() : 32'h0;
     endfunction
 
-    // Builds the whole image of one VRF into free rows, breadth first. The root word is left in bld_root.
+    // Builds the whole image of one VRF into free rows, breadth first. The root word is left in build_root.
     function void build_image(int vrf);
       int job_level[$];
       int job_row[$];
       bit [31:0] job_path[$];
       bit [31:0] job_ssrc[$];
       int job_slen[$];
-      bit [31:0] sp_src[$];
-      int sp_len[$];
+      bit [31:0] source_value[$];
+      int source_length[$];
 
-      bld_routes.delete();
-      bld_map.delete();
+      build_routes.delete();
+      build_map.delete();
       foreach (work[i])
         if (work[i].vrf == vrf)
-          bld_routes.push_back(work[i]);
+          build_routes.push_back(work[i]);
 
-      foreach (bld_routes[i]) begin
+      foreach (build_routes[i]) begin
         bit found;
         found = 0;
-        foreach (sp_src[j])
-          if (sp_len[j] == bld_routes[i].slen && sp_src[j] == bld_routes[i].src)
+        foreach (source_value[j])
+          if (source_length[j] == build_routes[i].slen && source_value[j] == build_routes[i].src)
             found = 1;
         if (!found) begin
-          sp_src.push_back(bld_routes[i].src);
-          sp_len.push_back(bld_routes[i].slen);
+          source_value.push_back(build_routes[i].src);
+          source_length.push_back(build_routes[i].slen);
         end
       end
 
@@ -492,21 +492,21 @@ package mfib_model_pkg;
         external = 0;
 
         if (m <= 6) begin
-          foreach (sp_src[j]) begin
-            if (sp_len[j] < base || !src_covers(path, base, sp_src[j]))
+          foreach (source_value[j]) begin
+            if (source_length[j] < base || !src_covers(path, base, source_value[j]))
               continue;
-            if (src_level(sp_len[j]) == m) begin
+            if (src_level(source_length[j]) == m) begin
               int l;
-              l = sp_len[j] - base;
-              internal[(1 << l) - 1 + prefix_value(sp_src[j], m, l)] = 1;
+              l = source_length[j] - base;
+              internal[(1 << l) - 1 + prefix_value(source_value[j], m, l)] = 1;
             end else begin
-              external[chunk_of(sp_src[j], m)] = 1;
+              external[chunk_of(source_value[j], m)] = 1;
             end
           end
         end else begin
-          foreach (bld_routes[i]) begin
+          foreach (build_routes[i]) begin
             route_t r;
-            r = bld_routes[i];
+            r = build_routes[i];
             if (!(r.slen <= slen && src_covers(r.src, r.slen, ssrc)))
               continue;
             if (r.glen < base || !grp_covers(path[27:0], base, r.grp))
@@ -557,8 +557,8 @@ package mfib_model_pkg;
                 model_fail("push rule found no route for a group prefix");
                 ri = 0;
               end
-              entry_img[idx] = {2'b00, bld_routes[ri].oil, bld_routes[ri].iif};
-              bld_map.push_back('{route: ri, entry: idx[9:0], src: ssrc, slen: slen[5:0], grp: g, glen: 5'(base + l)});
+              entry_image[idx] = {2'b00, build_routes[ri].oil, build_routes[ri].iif};
+              build_map.push_back('{route: ri, entry: idx[9:0], src: ssrc, slen: slen[5:0], grp: g, glen: 5'(base + l)});
             end
             rank++;
           end
@@ -587,9 +587,9 @@ package mfib_model_pkg;
 
         word = make_node(internal, external, child_base, result_base);
         if (row < 0)
-          bld_root = word;
+          build_root = word;
         else
-          node_img[m][row] = word;
+          node_image[m][row] = word;
       end
     endfunction
 
@@ -619,11 +619,11 @@ package mfib_model_pkg;
           if (!w[31 + c])
             model_fail("route_row: source child missing");
           row = (int'(w[70:63]) + $countones(w[62:31] & ((32'h1 << c) - 1))) & 255;
-          w = node_img[m + 1][row];
+          w = node_image[m + 1][row];
         end
       end
       row = group_root;
-      w = node_img[7][row];
+      w = node_image[7][row];
       for (m = 7; m <= 12; m++) begin
         if (m == level)
           return row;
@@ -641,7 +641,7 @@ package mfib_model_pkg;
           if (!w[31 + c])
             model_fail("route_row: group child missing");
           row = (int'(w[70:63]) + $countones(w[62:31] & ((32'h1 << c) - 1))) & 255;
-          w = node_img[m + 1][row];
+          w = node_image[m + 1][row];
         end
       end
       return 0;
@@ -652,12 +652,12 @@ package mfib_model_pkg;
       t.target = target[4:0];
       t.row = row[7:0];
       t.data = data;
-      wlist.push_back(t);
-      wlist_gen.push_back(gen);
+      planned.push_back(t);
+      planned_gen.push_back(gen);
     endfunction
 
     function void plan_entry_write(int idx, int gen);
-      plan_write(16 + idx / 256, idx % 256, {96'h0, entry_img[idx]}, gen);
+      plan_write(16 + idx / 256, idx % 256, {96'h0, entry_image[idx]}, gen);
     endfunction
 
     // Rows under a path commit at a level, for the pair (S, G)
@@ -678,17 +678,17 @@ package mfib_model_pkg;
       gen_vrf.push_back(vrf);
       gen_commit.push_back(NEVER);
       gen_prev.push_back(vrf_head[vrf]);
-      gen_rfirst.push_back(gen_route.size());
-      gen_rcount.push_back(bld_routes.size());
-      foreach (bld_routes[i])
-        gen_route.push_back(bld_routes[i]);
-      gen_mfirst.push_back(gen_map.size());
+      gen_route_first.push_back(gen_route.size());
+      gen_route_count.push_back(build_routes.size());
+      foreach (build_routes[i])
+        gen_route.push_back(build_routes[i]);
+      gen_map_first.push_back(gen_map.size());
       vrf_head[vrf] = g;
       return g;
     endfunction
 
     function int old_entry(int h, row_map_t e);
-      for (int i = gen_mfirst[h]; i < gen_mfirst[h] + gen_mcount[h]; i++)
+      for (int i = gen_map_first[h]; i < gen_map_first[h] + gen_map_count[h]; i++)
         if (gen_map[i].slen == e.slen && gen_map[i].src == e.src && gen_map[i].glen == e.glen && gen_map[i].grp == e.grp)
           return gen_map[i].entry;
       model_fail("old generation lacks a row");
@@ -719,17 +719,17 @@ package mfib_model_pkg;
       if (level == ENTRY_LEVEL) begin
         int rows;
         int idx;
-        bld_routes.delete();
-        bld_map.delete();
+        build_routes.delete();
+        build_map.delete();
         foreach (work[i])
           if (work[i].vrf == vrf)
-            bld_routes.push_back(work[i]);
+            build_routes.push_back(work[i]);
         rows = 0;
-        for (int i = gen_mfirst[h]; i < gen_mfirst[h] + gen_mcount[h]; i++) begin
+        for (int i = gen_map_first[h]; i < gen_map_first[h] + gen_map_count[h]; i++) begin
           row_map_t e;
           e = gen_map[i];
-          for (int j = 0; j < bld_routes.size(); j++)
-            if (same_prefixes(bld_routes[j], gen_route[e.route])) begin
+          for (int j = 0; j < build_routes.size(); j++)
+            if (same_prefixes(build_routes[j], gen_route[e.route])) begin
               e.route = j;
               break;
             end
@@ -737,21 +737,21 @@ package mfib_model_pkg;
             rows++;
             idx = e.entry;
           end
-          bld_map.push_back(e);
+          build_map.push_back(e);
         end
         if (rows != 1) begin
           model_fail($sformatf("entry commit needs a route with one row, it has %0d", rows));
           return -1;
         end
         g = new_generation(vrf);
-        foreach (bld_map[i]) begin
+        foreach (build_map[i]) begin
           row_map_t e;
-          e = bld_map[i];
-          e.route = gen_rfirst[g] + e.route;
+          e = build_map[i];
+          e.route = gen_route_first[g] + e.route;
           gen_map.push_back(e);
         end
-        gen_mcount.push_back(bld_map.size());
-        entry_img[idx] = {2'b00, r.oil, r.iif};
+        gen_map_count.push_back(build_map.size());
+        entry_image[idx] = {2'b00, r.oil, r.iif};
         plan_entry_write(idx, g);
         return g;
       end
@@ -760,49 +760,49 @@ package mfib_model_pkg;
       g = new_generation(vrf);
 
       if (level == 0) begin
-        foreach (bld_map[i]) begin
+        foreach (build_map[i]) begin
           row_map_t e;
-          e = bld_map[i];
-          e.route = gen_rfirst[g] + e.route;
+          e = build_map[i];
+          e.route = gen_route_first[g] + e.route;
           gen_map.push_back(e);
         end
-        gen_mcount.push_back(bld_map.size());
-        node_img[0][vrf] = bld_root;
+        gen_map_count.push_back(build_map.size());
+        node_image[0][vrf] = build_root;
         collect_subtree(0, vrf, rows_m, rows_r, entries);
         foreach (entries[i])
           plan_entry_write(entries[i], -1);
         for (int m = 12; m >= 1; m--)
           foreach (rows_m[i])
             if (rows_m[i] == m)
-              plan_write(m, rows_r[i], node_img[m][rows_r[i]], -1);
-        plan_write(0, vrf, bld_root, g);
+              plan_write(m, rows_r[i], node_image[m][rows_r[i]], -1);
+        plan_write(0, vrf, build_root, g);
         return g;
       end else begin
         int old_row;
         int new_row;
-        old_row = route_row(node_img[0][vrf], r, level);
-        new_row = route_row(bld_root, r, level);
-        foreach (bld_map[i]) begin
+        old_row = route_row(node_image[0][vrf], r, level);
+        new_row = route_row(build_root, r, level);
+        foreach (build_map[i]) begin
           row_map_t e;
-          e = bld_map[i];
+          e = build_map[i];
           if (!under_commit(e, r, level)) begin
-            if (same_prefixes(bld_routes[e.route], r))
+            if (same_prefixes(build_routes[e.route], r))
               model_fail("path commit leaves a row of the changed route outside its subtree");
             e.entry = old_entry(h, e);
           end
-          e.route = gen_rfirst[g] + e.route;
+          e.route = gen_route_first[g] + e.route;
           gen_map.push_back(e);
         end
-        gen_mcount.push_back(bld_map.size());
+        gen_map_count.push_back(build_map.size());
         collect_subtree(level, new_row, rows_m, rows_r, entries);
         foreach (entries[i])
           plan_entry_write(entries[i], -1);
         for (int m = 12; m > level; m--)
           foreach (rows_m[i])
             if (rows_m[i] == m)
-              plan_write(m, rows_r[i], node_img[m][rows_r[i]], -1);
-        node_img[level][old_row] = node_img[level][new_row];
-        plan_write(level, old_row, node_img[level][new_row], g);
+              plan_write(m, rows_r[i], node_image[m][rows_r[i]], -1);
+        node_image[level][old_row] = node_image[level][new_row];
+        plan_write(level, old_row, node_image[level][new_row], g);
         return g;
       end
     endfunction
@@ -810,7 +810,7 @@ package mfib_model_pkg;
     // Empty roots for every VRF
     function void plan_empty_roots();
       for (int v = 0; v < 256; v++) begin
-        node_img[0][v] = 0;
+        node_image[0][v] = 0;
         plan_write(0, v, 128'h0, -1);
       end
     endfunction
@@ -844,7 +844,7 @@ package mfib_model_pkg;
       best = -1;
       s_best = -1;
       g_best = -1;
-      for (int i = gen_rfirst[g]; i < gen_rfirst[g] + gen_rcount[g]; i++) begin
+      for (int i = gen_route_first[g]; i < gen_route_first[g] + gen_route_count[g]; i++) begin
         route_t r;
         r = gen_route[i];
         if (!src_covers(r.src, r.slen, src))
@@ -866,7 +866,7 @@ package mfib_model_pkg;
       res.match = 1;
       res.rpf_pass = gen_route[best].iif == key[27:16];
       res.oil = gen_route[best].oil;
-      for (int i = gen_mfirst[g]; i < gen_mfirst[g] + gen_mcount[g]; i++) begin
+      for (int i = gen_map_first[g]; i < gen_map_first[g] + gen_map_count[g]; i++) begin
         row_map_t e;
         e = gen_map[i];
         if (int'(e.slen) == s_best && e.src == (src & src_mask(s_best)) && int'(e.glen) == g_best &&
@@ -933,6 +933,49 @@ package mfib_model_pkg;
 
     // Keys
 
+
+    // A VRF whose nodes are full: every prefix that ends at one source level under one path, each with a (S,*)
+    // route, and every prefix that ends at one group level and at the group leaf under one /32 source
+    function void dense_vrf(int vrf, int src_lvl, int grp_lvl);
+      bit [31:0] path;
+      bit [31:0] s0;
+      bit [27:0] g;
+      int base;
+      int width;
+      path = rnd32();
+      base = level_base(src_lvl);
+      width = (src_lvl == 6) ? 2 : 4;
+      for (int l = 0; l <= width; l++)
+        for (int v = 0; v < (1 << l); v++) begin
+          bit [31:0] src;
+          src = (path & src_mask(base)) | (l == 0 ? 32'h0 : (32'(v) << (32 - base - l)));
+          void'(add_route(vrf, src, base + l, 28'h0, 0, 12'(rnd32()), 18'(rnd32())));
+        end
+      s0 = rnd32();
+      for (int lv = 0; lv < 2; lv++) begin
+        int k;
+        k = (lv == 0) ? grp_lvl - 7 : 5;
+        g = 28'(rnd32());
+        base = 5 * k;
+        width = (k == 5) ? 3 : 4;
+        for (int l = 0; l <= width; l++)
+          for (int v = 0; v < (1 << l); v++) begin
+            bit [27:0] grp;
+            grp = (g & grp_mask(base)) | (l == 0 ? 28'h0 : (28'(v) << (28 - base - l)));
+            void'(add_route(vrf, s0, 32, grp, base + l, 12'(rnd32()), 18'(rnd32())));
+          end
+      end
+    endfunction
+
+    // Suffix bits below a prefix: random, or all zeros or all ones at the edges of the range
+    function bit [31:0] suffix_bits();
+      case (rnd_range(0, 7))
+        0: return 32'h0;
+        1: return 32'hffffffff;
+        default: return rnd32();
+      endcase
+    endfunction
+
     // A key inside a random route's prefixes, with its iif or another
     function bit [95:0] key_near_route(int pass_pct);
       route_t r;
@@ -942,14 +985,14 @@ package mfib_model_pkg;
       if (work.size() == 0)
         return make_key(rnd_range(0, 255), rnd32(), 28'(rnd32()), 12'(rnd32()));
       r = work[rnd_range(0, work.size() - 1)];
-      src = r.src | (rnd32() & ~src_mask(r.slen));
-      grp = r.grp | (28'(rnd32()) & ~grp_mask(r.glen));
+      src = r.src | (suffix_bits() & ~src_mask(r.slen));
+      grp = r.grp | (28'(suffix_bits()) & ~grp_mask(r.glen));
       // stay near longer nested prefixes by keeping more bits of another route now and then
       if (rnd_pct(30)) begin
         route_t n;
         n = work[rnd_range(0, work.size() - 1)];
         if (n.vrf == r.vrf && src_covers(r.src, r.slen, n.src))
-          src = n.src | (rnd32() & ~src_mask(n.slen));
+          src = n.src | (suffix_bits() & ~src_mask(n.slen));
       end
       iif = rnd_pct(pass_pct) ? r.iif : 12'(rnd32());
       return make_key(r.vrf, src, grp, iif);

@@ -1,7 +1,8 @@
 // Punt queue. A result with no match or a failed RPF check enters its lane's event
 // FIFO (four deep), or is counted as dropped when that FIFO is full. A round-robin
 // arbiter moves one event a cycle into the 256-event queue in two 256x64 memories. The
-// memory command is registered a cycle ahead, and a PUNT_POP takes that cycle first.
+// memory command is registered a cycle ahead, and a PUNT_POP takes that cycle first. Register
+// reads are registered on arrival and answered a cycle later.
 module mfib_punt (
     input  wire         core_clk,
     input  wire         unit_reset,
@@ -57,16 +58,33 @@ module mfib_punt (
     reg [7:0] queue_read;
     reg [7:0] mask;
 
-    wire at_count = address == 10'h101;
-    wire at_pop = address == 10'h102;
-    wire at_word = address[9:2] == 8'h41;
+    // read request register
+    reg       request_q;
+    reg       pop_request;
+    reg       count_read;
+    reg       word_read;
+    reg [2:0] read_index;
+
+    always @(posedge core_clk) begin
+        if (reset_q) begin
+            request_q <= 1'b0;
+            pop_request <= 1'b0;
+        end else begin
+            request_q <= request & (address != 10'h102);
+            pop_request <= request & (address == 10'h102);
+        end
+        if (request) begin
+            count_read <= address == 10'h101;
+            word_read <= address[9:2] == 8'h41;
+            read_index <= address[2:0];
+        end
+    end
 
     wire [LANES-1:0]       nonempty;
     wire [WIDTH*LANES-1:0] head_all;
     wire [32*LANES-1:0]    drop_all;
 
     // round-robin arbiter, starting above the lane served last
-    wire       pop_request = request & at_pop;
     wire       pop_go = pop_request & (count != 9'd0);
     wire       push_allowed = ~pop_request & ~count[8];
     wire [7:0] masked = nonempty & mask;
@@ -206,7 +224,7 @@ module mfib_punt (
             read_return <= read_sent;
             pop_wait <= pop_request;
             pop_finish <= pop_wait;
-            done <= (request & ~at_pop) | pop_finish;
+            done <= request_q | pop_finish;
         end
     end
 
@@ -219,15 +237,15 @@ module mfib_punt (
 
     // read data
     always @(posedge core_clk) begin
-        if (request) begin
-            if (at_count)
+        if (pop_request)
+            rdata <= {pop_go, 22'd0, count};
+        else if (request_q) begin
+            if (count_read)
                 rdata <= {23'd0, count};
-            else if (at_pop)
-                rdata <= {pop_go, 22'd0, count};
-            else if (at_word)
-                rdata <= words[32 * address[1:0] +: 32];
+            else if (word_read)
+                rdata <= words[32 * read_index[1:0] +: 32];
             else
-                rdata <= drop_all[32 * address[2:0] +: 32];
+                rdata <= drop_all[32 * read_index +: 32];
         end
     end
 

@@ -171,10 +171,12 @@ module mfib_tb;
     matched = 0;
     events = 0;
     for (int p = 0; p < 8; p++) begin
-      if (cum_match[p].size() > 0)
-        matched += cum_match[p][$];
-      events += evt_log[p].size();
+      if (match_count[p].size() > 0)
+        matched += match_count[p][$];
+      events += event_log[p].size();
     end
+    if (results_total < 200 || responses < 100)
+      fail($sformatf("too little was checked: %0d results and %0d ring responses", results_total, responses));
     $display("checked %0d results, %0d ring responses, %0d bubbles, %0d core and %0d ring resets; since the last core reset %0d matches and %0d punt events",
              results_total, responses, bubbles, core_resets, ring_resets, matched, events);
     if (errors == 0 && model.model_errors == 0)

@@ -48,33 +48,31 @@ int core_rise_cyc = 0;
 int core_resets = 0;
 
 // Write commands sent, and writes whose bubble has passed
-int pend_seq[$];
-int pend_gen[$];
-int pend_treq[$];
-bit pend_ok[$];
-table_write_t pend_w[$];
-table_write_t wr_log_w[$];
-int wr_log_gen[$];
-int wr_log_cyc[$];
+int pending_seq[$];
+int pending_gen[$];
+int pending_cyc[$];
+bit pending_ok[$];
+table_write_t pending_write[$];
+int last_write_bubble = -1000;
 int bubbles = 0;
 int last_bubble = -10;
 int last_cmd_gen = -1;
 bit last_cmd_bubbled = 0;
 int last_cmd_seq_id = -1;
-bit o_bubbled[64] = '{default: 0};
+bit req_bubbled[64] = '{default: 0};
 table_write_t last_cmd_w;
 
 // Results, for counters, hit bits and punt events
 int res_time[8][$];
-int cum_match[8][$];
-int cum_fail[8][$];
+int match_count[8][$];
+int fail_count[8][$];
 int hit_first[1024];
 int hit_last[1024];
 int hit_req_prev[32];
 int hit_resp_prev[32];
-bit [127:0] evt_log[8][$];
-int evt_time[8][$];
-int evt_next[8] = '{default: 0};
+bit [127:0] event_log[8][$];
+int event_time[8][$];
+int event_next[8] = '{default: 0};
 int popped[8] = '{default: 0};
 int skipped[8] = '{default: 0};
 int popped_unread = 0;
@@ -91,11 +89,11 @@ int busy_cycles = 0;
 function automatic void clear_core_stats(int now);
   for (int p = 0; p < 8; p++) begin
     res_time[p].delete();
-    cum_match[p].delete();
-    cum_fail[p].delete();
-    evt_log[p].delete();
-    evt_time[p].delete();
-    evt_next[p] = 0;
+    match_count[p].delete();
+    fail_count[p].delete();
+    event_log[p].delete();
+    event_time[p].delete();
+    event_next[p] = 0;
     popped[p] = 0;
     skipped[p] = 0;
   end
@@ -134,20 +132,20 @@ function automatic int count_upto(int lane, int kind, int t);
     return 0;
   case (kind)
     0: return n;
-    1: return cum_match[lane][n - 1];
-    2: return cum_fail[lane][n - 1];
-    default: return n - cum_match[lane][n - 1];
+    1: return match_count[lane][n - 1];
+    2: return fail_count[lane][n - 1];
+    default: return n - match_count[lane][n - 1];
   endcase
 endfunction
 
 function automatic void record_result(int p, bit [95:0] key, lookup_t e, int k);
   int m;
   int f;
-  m = res_time[p].size() > 0 ? cum_match[p][$] : 0;
-  f = res_time[p].size() > 0 ? cum_fail[p][$] : 0;
+  m = res_time[p].size() > 0 ? match_count[p][$] : 0;
+  f = res_time[p].size() > 0 ? fail_count[p][$] : 0;
   res_time[p].push_back(k);
-  cum_match[p].push_back(m + e.match);
-  cum_fail[p].push_back(f + (e.match & !e.rpf_pass));
+  match_count[p].push_back(m + e.match);
+  fail_count[p].push_back(f + (e.match & !e.rpf_pass));
   if (e.match) begin
     hit_last[e.entry] = k;
     if (hit_first[e.entry] < 0 && k > hit_resp_prev[e.entry / 32])
@@ -156,8 +154,8 @@ function automatic void record_result(int p, bit [95:0] key, lookup_t e, int k);
   if (!(e.match && e.rpf_pass)) begin
     bit [127:0] ev;
     ev = {18'h0, e.match ? e.entry : 10'h0, e.match, p[2:0], key};
-    evt_log[p].push_back(ev);
-    evt_time[p].push_back(k);
+    event_log[p].push_back(ev);
+    event_time[p].push_back(k);
   end
 endfunction
 
@@ -200,32 +198,30 @@ function automatic void apply_bubble(int k);
     fail("key ready low for two cycles outside a core reset");
   last_bubble = k;
   i = -1;
-  foreach (pend_seq[j])
+  foreach (pending_seq[j])
     if (i < 0)
       i = j;
   if (i < 0) begin
     fail($sformatf("bubble at edge %0d without a write command", k));
     return;
   end
-  if (k <= pend_treq[i])
+  if (k <= pending_cyc[i])
     fail("bubble before its write command was sent");
-  wr_log_w.push_back(pend_w[i]);
-  wr_log_gen.push_back(pend_gen[i]);
-  wr_log_cyc.push_back(k);
-  if (pend_gen[i] >= 0) begin
-    model.gen_commit[pend_gen[i]] = ver_now;
-    if (pend_gen[i] == unc_gen)
+  last_write_bubble = k;
+  if (pending_gen[i] >= 0) begin
+    model.gen_commit[pending_gen[i]] = ver_now;
+    if (pending_gen[i] == unc_gen)
       unc_gen = -1;
   end
-  o_bubbled[pend_seq[i]] = 1;
-  if (pend_seq[i] == last_cmd_seq_id)
+  req_bubbled[pending_seq[i]] = 1;
+  if (pending_seq[i] == last_cmd_seq_id)
     last_cmd_bubbled = 1;
   ver_now++;
-  pend_seq.delete(i);
-  pend_gen.delete(i);
-  pend_treq.delete(i);
-  pend_ok.delete(i);
-  pend_w.delete(i);
+  pending_seq.delete(i);
+  pending_gen.delete(i);
+  pending_cyc.delete(i);
+  pending_ok.delete(i);
+  pending_write.delete(i);
 endfunction
 
 function automatic bit [95:0] next_key(int p);
@@ -372,6 +368,8 @@ function automatic void core_step();
           armed_edge[p] = -1;
           arm_bubble[p] = -1;
         end
+      end else if (arm_bubble[p] >= 0) begin
+        want = 0;
       end else if (gap_next[p] >= 0) begin
         if (k >= gap_next[p])
           want = 1;

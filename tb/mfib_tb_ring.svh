@@ -1,25 +1,24 @@
 // Register ring: request queue, response checks and ring reset tracking
 
 // Requests by seq
-bit o_active[64] = '{default: 0};
-bit o_sent[64] = '{default: 0};
-bit o_done[64] = '{default: 0};
-bit [1:0] o_op[64];
-bit [15:0] o_addr[64];
-bit [31:0] o_wdata[64];
-int o_r[64];
-int o_treq[64];
-bit o_lost_ok[64] = '{default: 0};
-bit o_mna[64] = '{default: 0};
-int o_mna_until[64];
-bit o_autofree[64] = '{default: 0};
-int o_expect[64];
-bit [3:0] o_status[64];
-bit [31:0] o_rdata[64];
-int o_tresp[64];
-int o_latency[64];
-int o_gen[64];
-table_write_t o_w[64];
+bit req_active[64] = '{default: 0};
+bit req_sent[64] = '{default: 0};
+bit req_done[64] = '{default: 0};
+bit [1:0] req_op[64];
+bit [15:0] req_addr[64];
+bit [31:0] req_wdata[64];
+int req_edge[64];
+int req_cyc[64];
+bit req_lost_ok[64] = '{default: 0};
+bit req_ignored[64] = '{default: 0};
+int req_ignored_until[64];
+bit req_autofree[64] = '{default: 0};
+int req_expect[64];
+bit [3:0] req_status[64];
+bit [31:0] req_rdata[64];
+int req_resp_cyc[64];
+int req_gen[64];
+table_write_t req_write[64];
 int seq_ptr = 0;
 bit [63:0] txq[$];
 
@@ -67,16 +66,16 @@ function automatic void ring_response(bit [63:0] d, int q);
   a = d[47:32];
   rd = d[31:0];
   responses++;
-  if (!o_active[s] || !o_sent[s] || o_done[s]) begin
+  if (!req_active[s] || !req_sent[s] || req_done[s]) begin
     fail($sformatf("response %h with a seq that has no request", d));
     return;
   end
-  if (o_mna[s]) begin
+  if (req_ignored[s]) begin
     fail($sformatf("response %h to a request sent during the ring reset", d));
     return;
   end
-  if (op != o_op[s] || a != o_addr[s] || d[51:48] != 0)
-    fail($sformatf("response %h does not echo request op %0d addr %h", d, o_op[s], o_addr[s]));
+  if (op != req_op[s] || a != req_addr[s] || d[51:48] != 0)
+    fail($sformatf("response %h does not echo request op %0d addr %h", d, req_op[s], req_addr[s]));
 
   cls = (op == 0 || op == 3) ? -1 : reg_class(a, op);
   case (cls)
@@ -88,46 +87,45 @@ function automatic void ring_response(bit [63:0] d, int q);
   endcase
   if (!allowed)
     fail($sformatf("status %0d for op %0d addr %h", st, op, a));
-  if (o_expect[s] >= 0 && st != o_expect[s])
-    fail($sformatf("status %0d for op %0d addr %h, expected %0d", st, op, a, o_expect[s]));
+  if (req_expect[s] >= 0 && st != req_expect[s])
+    fail($sformatf("status %0d for op %0d addr %h, expected %0d", st, op, a, req_expect[s]));
   if ((op != OP_READ || st != ST_OK) && rd != 0)
     fail($sformatf("response %h carries read data", d));
   if (op == OP_READ && a == A_ID && st == ST_OK && rd != 32'h4D464942)
     fail($sformatf("ID reads %h", rd));
   // a core-side request already in flight when a core reset begins is answered RESET by the core side
-  if (q - o_r[s] > ((cls == 3 && (st == ST_OK || st == ST_RESET)) ? 24 : 3))
-    fail($sformatf("response to op %0d addr %h status %0d after %0d ring cycles", op, a, st, q - o_r[s]));
+  if (q - req_edge[s] > ((cls == 3 && (st == ST_OK || st == ST_RESET)) ? 24 : 3))
+    fail($sformatf("response to op %0d addr %h status %0d after %0d ring cycles", op, a, st, q - req_edge[s]));
 
-  o_done[s] = 1;
-  o_status[s] = st;
-  o_rdata[s] = rd;
-  o_tresp[s] = cyc;
-  o_latency[s] = q - o_r[s];
+  req_done[s] = 1;
+  req_status[s] = st;
+  req_rdata[s] = rd;
+  req_resp_cyc[s] = cyc;
 
   // write commands and CONTROL
   if (op == OP_WRITE && a == A_WR_CMD) begin
     int i;
     i = -1;
-    foreach (pend_seq[j])
-      if (pend_seq[j] == s)
+    foreach (pending_seq[j])
+      if (pending_seq[j] == s)
         i = j;
     if (st == ST_OK) begin
       cmds_accepted++;
       last_cmd_seq_id = s;
-      last_cmd_gen = o_gen[s];
-      last_cmd_w = o_w[s];
-      last_cmd_bubbled = o_bubbled[s];
+      last_cmd_gen = req_gen[s];
+      last_cmd_w = req_write[s];
+      last_cmd_bubbled = req_bubbled[s];
       if (i >= 0)
-        pend_ok[i] = 1;
+        pending_ok[i] = 1;
     end else begin
-      if (o_bubbled[s])
+      if (req_bubbled[s])
         fail("bubble taken for a write command that was refused");
       if (i >= 0) begin
-        pend_seq.delete(i);
-        pend_gen.delete(i);
-        pend_treq.delete(i);
-        pend_ok.delete(i);
-        pend_w.delete(i);
+        pending_seq.delete(i);
+        pending_gen.delete(i);
+        pending_cyc.delete(i);
+        pending_ok.delete(i);
+        pending_write.delete(i);
       end
     end
   end
@@ -136,8 +134,8 @@ function automatic void ring_response(bit [63:0] d, int q);
       en_known = en_new;
     en_pending = 0;
   end
-  if (o_autofree[s])
-    o_active[s] = 0;
+  if (req_autofree[s])
+    req_active[s] = 0;
 endfunction
 
 function automatic void ring_step();
@@ -149,9 +147,9 @@ function automatic void ring_step();
     ring_fall = q;
     ring_resets++;
     for (int s = 0; s < 64; s++)
-      if (o_active[s] && o_sent[s] && !o_done[s]) begin
-        o_lost_ok[s] = 1;
-        if (o_op[s] == OP_READ && o_addr[s] == A_PUNT_POP)
+      if (req_active[s] && req_sent[s] && !req_done[s]) begin
+        req_lost_ok[s] = 1;
+        if (req_op[s] == OP_READ && req_addr[s] == A_PUNT_POP)
           punt_uncertain = 1;
       end
   end
@@ -163,9 +161,9 @@ function automatic void ring_step();
       shadow[i] = 0;
     // a HIT read lost in the reset may still have cleared its word
     for (int s = 0; s < 64; s++)
-      if (o_lost_ok[s] && !o_done[s] && o_op[s] == OP_READ && o_addr[s] >= A_HIT && o_addr[s] <= A_HIT + 31) begin
+      if (req_lost_ok[s] && !req_done[s] && req_op[s] == OP_READ && req_addr[s] >= A_HIT && req_addr[s] <= A_HIT + 31) begin
         int w;
-        w = o_addr[s] - A_HIT;
+        w = req_addr[s] - A_HIT;
         hit_resp_prev[w] = cyc + 40;
         for (int b = 0; b < 32; b++)
           hit_first[32 * w + b] = -1;
@@ -186,15 +184,15 @@ function automatic void ring_step();
   end
 
   for (int s = 0; s < 64; s++) begin
-    if (!o_active[s] || !o_sent[s] || o_done[s])
+    if (!req_active[s] || !req_sent[s] || req_done[s])
       continue;
-    if (o_mna[s]) begin
-      if (q > o_mna_until[s])
-        o_active[s] = 0;
-    end else if (q - o_r[s] > 26) begin
-      if (!o_lost_ok[s])
-        fail($sformatf("no response to op %0d addr %h seq %0d", o_op[s], o_addr[s], s));
-      o_active[s] = 0;
+    if (req_ignored[s]) begin
+      if (q > req_ignored_until[s])
+        req_active[s] = 0;
+    end else if (q - req_edge[s] > 26) begin
+      if (!req_lost_ok[s])
+        fail($sformatf("no response to op %0d addr %h seq %0d", req_op[s], req_addr[s], s));
+      req_active[s] = 0;
     end
   end
 
@@ -203,19 +201,19 @@ function automatic void ring_step();
     int s;
     flit = txq.pop_front();
     s = flit[61:56];
-    o_sent[s] = 1;
-    o_r[s] = q + 1;
-    o_treq[s] = cyc;
+    req_sent[s] = 1;
+    req_edge[s] = q + 1;
+    req_cyc[s] = cyc;
     if (!ring_rst_n) begin
-      o_mna[s] = 1;
-      o_mna_until[s] = q + 40;
+      req_ignored[s] = 1;
+      req_ignored_until[s] = q + 40;
     end
     if (flit[63:62] == OP_WRITE && flit[47:32] == A_WR_CMD && ring_rst_n) begin
-      pend_seq.push_back(s);
-      pend_gen.push_back(o_gen[s]);
-      pend_treq.push_back(cyc);
-      pend_ok.push_back(0);
-      pend_w.push_back(o_w[s]);
+      pending_seq.push_back(s);
+      pending_gen.push_back(req_gen[s]);
+      pending_cyc.push_back(cyc);
+      pending_ok.push_back(0);
+      pending_write.push_back(req_write[s]);
     end
     if (flit[63:62] == OP_WRITE && flit[47:32] == A_CONTROL && ring_rst_n) begin
       en_pending = 1;

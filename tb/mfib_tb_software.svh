@@ -6,25 +6,25 @@ task ring_send_full(bit [1:0] op, bit [15:0] addr, bit [31:0] wdata, bit autofre
   s = -1;
   while (s < 0) begin
     for (int i = 0; i < 64 && s < 0; i++)
-      if (!o_active[(seq_ptr + i) % 64])
+      if (!req_active[(seq_ptr + i) % 64])
         s = (seq_ptr + i) % 64;
     if (s < 0)
       @(negedge ring_clk);
   end
   seq_ptr = (s + 1) % 64;
-  o_active[s] = 1;
-  o_sent[s] = 0;
-  o_done[s] = 0;
-  o_op[s] = op;
-  o_addr[s] = addr;
-  o_wdata[s] = wdata;
-  o_lost_ok[s] = 0;
-  o_mna[s] = 0;
-  o_autofree[s] = autofree;
-  o_expect[s] = expect_st;
-  o_gen[s] = gen;
-  o_w[s] = w;
-  o_bubbled[s] = 0;
+  req_active[s] = 1;
+  req_sent[s] = 0;
+  req_done[s] = 0;
+  req_op[s] = op;
+  req_addr[s] = addr;
+  req_wdata[s] = wdata;
+  req_lost_ok[s] = 0;
+  req_ignored[s] = 0;
+  req_autofree[s] = autofree;
+  req_expect[s] = expect_st;
+  req_gen[s] = gen;
+  req_write[s] = w;
+  req_bubbled[s] = 0;
   if (op == OP_WRITE && addr == A_WR_TARGET)
     shadow[0] = wdata;
   if (op == OP_WRITE && addr >= A_WR_DATA && addr <= A_WR_DATA + 3)
@@ -42,14 +42,14 @@ task ring_wait(int s, output bit [3:0] st, output bit [31:0] rd, output bit got)
   st = 4'hf;
   rd = 0;
   forever begin
-    if (o_done[s]) begin
+    if (req_done[s]) begin
       got = 1;
-      st = o_status[s];
-      rd = o_rdata[s];
-      o_active[s] = 0;
+      st = req_status[s];
+      rd = req_rdata[s];
+      req_active[s] = 0;
       return;
     end
-    if (!o_active[s])
+    if (!req_active[s])
       return;
     @(negedge ring_clk);
   end
@@ -61,7 +61,7 @@ task ring_rw(bit [1:0] op, bit [15:0] addr, bit [31:0] wdata, output bit [3:0] s
   bit got;
   ring_send(op, addr, wdata, 0, -1, s);
   ring_wait(s, st, rd, got);
-  if (!got && !o_lost_ok[s])
+  if (!got && !req_lost_ok[s])
     fail($sformatf("request op %0d addr %h got no response", op, addr));
 endtask
 
@@ -76,7 +76,6 @@ endtask
 
 
 bit [31:0] status_last = 0;
-int pops_total = 0;
 
 task read_status(output bit [31:0] v);
   bit [3:0] st;
@@ -123,8 +122,8 @@ task issue_write(table_write_t w, int gen, bit poll, output bit accepted);
       wait_idle(300);
     ring_send_full(OP_WRITE, A_WR_CMD, 0, 0, -1, gen, w, s);
     early = 0;
-    if (poll && model.wlist.size() > 0) begin
-      stage_write(model.wlist[0]);
+    if (poll && model.planned.size() > 0) begin
+      stage_write(model.planned[0]);
       early = 1;
     end
     ring_wait(s, st, rd, got);
@@ -151,21 +150,21 @@ task wait_write_done();
   wait_idle(400);
   if (!status_last[1] || status_last[2])
     fail($sformatf("STATUS %h after a write: write_done should be set and write_aborted clear", status_last));
-  foreach (pend_ok[i])
-    if (pend_ok[i])
+  foreach (pending_ok[i])
+    if (pending_ok[i])
       fail("STATUS shows the write done before its bubble");
 endtask
 
 // Sends every planned table write
 task sw_flush(bit poll);
-  if (model.wlist.size() == 0)
+  if (model.planned.size() == 0)
     return;
-  while (model.wlist.size() > 0) begin
+  while (model.planned.size() > 0) begin
     table_write_t w;
     int g;
     bit accepted;
-    w = model.wlist.pop_front();
-    g = model.wlist_gen.pop_front();
+    w = model.planned.pop_front();
+    g = model.planned_gen.pop_front();
     issue_write(w, g, poll, accepted);
     if (!accepted) begin
       fail("table write not accepted");
@@ -182,8 +181,8 @@ task core_read(bit [15:0] a, output bit [3:0] st, output bit [31:0] rd, output i
   for (int i = 0; i < 100; i++) begin
     ring_send(OP_READ, a, 0, 0, -1, s);
     ring_wait(s, st, rd, got);
-    treq = o_treq[s];
-    tresp = o_tresp[s];
+    treq = req_cyc[s];
+    tresp = req_resp_cyc[s];
     if (!got || st != ST_BUSY)
       return;
   end
@@ -192,9 +191,9 @@ endtask
 
 task core_read_ok(bit [15:0] a, output bit [31:0] rd);
   bit [3:0] st;
-  int tq;
-  int tr;
-  core_read(a, st, rd, tq, tr);
+  int t_req;
+  int t_resp;
+  core_read(a, st, rd, t_req, t_resp);
   if (st != ST_OK)
     fail($sformatf("read of %h answered with status %0d", a, st));
 endtask
@@ -271,20 +270,20 @@ endtask
 task check_counter(int lane, int kind);
   bit [3:0] st;
   bit [31:0] v;
-  int tq;
-  int tr;
+  int t_req;
+  int t_resp;
   int lo;
   int hi;
-  core_read(A_COUNTER + 16'(16 * lane + 2 * kind), st, v, tq, tr);
+  core_read(A_COUNTER + 16'(16 * lane + 2 * kind), st, v, t_req, t_resp);
   if (st != ST_OK) begin
     fail($sformatf("counter lane %0d kind %0d read status %0d", lane, kind, st));
     return;
   end
-  lo = count_upto(lane, kind, tq - COUNT_DELAY);
-  hi = count_upto(lane, kind, tr);
+  lo = count_upto(lane, kind, t_req - COUNT_DELAY);
+  hi = count_upto(lane, kind, t_resp);
   if (int'(v) < lo || int'(v) > hi)
     fail($sformatf("counter lane %0d kind %0d reads %0d, expected %0d to %0d", lane, kind, v, lo, hi));
-  core_read(A_COUNTER + 16'(16 * lane + 2 * kind + 1), st, v, tq, tr);
+  core_read(A_COUNTER + 16'(16 * lane + 2 * kind + 1), st, v, t_req, t_resp);
   if (st != ST_OK || v != 0)
     fail($sformatf("counter lane %0d kind %0d high half reads %h, status %0d", lane, kind, v, st));
 endtask
@@ -300,9 +299,9 @@ endtask
 task check_hit_word(int w);
   bit [3:0] st;
   bit [31:0] v;
-  int tq;
-  int tr;
-  core_read(A_HIT + 16'(w), st, v, tq, tr);
+  int t_req;
+  int t_resp;
+  core_read(A_HIT + 16'(w), st, v, t_req, t_resp);
   if (st != ST_OK) begin
     fail($sformatf("HIT %0d read status %0d", w, st));
     return;
@@ -312,16 +311,16 @@ task check_hit_word(int w);
     bit must;
     bit may;
     e = 32 * w + b;
-    must = hit_first[e] >= 0 && hit_first[e] + COUNT_DELAY <= tq;
+    must = hit_first[e] >= 0 && hit_first[e] + COUNT_DELAY <= t_req;
     may = hit_last[e] + COUNT_DELAY >= hit_req_prev[w];
     if (must && !v[b])
-      fail($sformatf("hit bit %0d reads 0 after a match at edge %0d (read at %0d)", e, hit_first[e], tq));
+      fail($sformatf("hit bit %0d reads 0 after a match at edge %0d (read at %0d)", e, hit_first[e], t_req));
     if (v[b] && !may)
       fail($sformatf("hit bit %0d reads 1 with no match since edge %0d", e, hit_req_prev[w]));
     hit_first[e] = -1;
   end
-  hit_req_prev[w] = tq;
-  hit_resp_prev[w] = tr;
+  hit_req_prev[w] = t_req;
+  hit_resp_prev[w] = t_resp;
 endtask
 
 task check_hits();
@@ -337,31 +336,30 @@ function void match_event(bit [127:0] ev);
   if (ev[127:110] != 0)
     fail($sformatf("punt event %h has bits 127:110 set", ev));
   j = -1;
-  for (int i = evt_next[lane]; i < evt_log[lane].size() && j < 0; i++)
-    if (evt_log[lane][i] == ev)
+  for (int i = event_next[lane]; i < event_log[lane].size() && j < 0; i++)
+    if (event_log[lane][i] == ev)
       j = i;
   if (j < 0) begin
     fail($sformatf("popped event %h is not a pending event of lane %0d", ev, lane));
     return;
   end
-  skipped[lane] += j - evt_next[lane];
-  evt_next[lane] = j + 1;
+  skipped[lane] += j - event_next[lane];
+  event_next[lane] = j + 1;
   popped[lane]++;
 endfunction
 
 task punt_pop(bit read_words, output bit valid, output int count_before);
   bit [3:0] st;
   bit [31:0] v;
-  int tq;
-  int tr;
+  int t_req;
+  int t_resp;
   valid = 0;
   count_before = -1;
-  core_read(A_PUNT_POP, st, v, tq, tr);
+  core_read(A_PUNT_POP, st, v, t_req, t_resp);
   if (st != ST_OK) begin
     fail($sformatf("PUNT_POP status %0d", st));
     return;
   end
-  pops_total++;
   valid = v[31];
   count_before = v[8:0];
   if (v[30:9] != 0 || count_before > 256 || (!valid && count_before != 0))
@@ -382,7 +380,7 @@ endtask
 function int events_generated();
   int n = 0;
   for (int p = 0; p < 8; p++)
-    n += evt_log[p].size();
+    n += event_log[p].size();
   return n;
 endfunction
 
@@ -416,12 +414,12 @@ task punt_check_quiet(output int drops_total, output int queued);
     fail($sformatf("punt events: %0d generated, %0d popped, %0d dropped, %0d queued", gen_count, events_popped(),
                    drops_total, queued));
   for (int p = 0; p < 8; p++) begin
-    if (int'(d[p]) > evt_log[p].size() - popped[p])
-      fail($sformatf("DROP_COUNT %0d reads %0d with %0d events and %0d popped", p, d[p], evt_log[p].size(), popped[p]));
+    if (int'(d[p]) > event_log[p].size() - popped[p])
+      fail($sformatf("DROP_COUNT %0d reads %0d with %0d events and %0d popped", p, d[p], event_log[p].size(), popped[p]));
     if (popped_unread == 0 && skipped[p] > int'(d[p]))
       fail($sformatf("lane %0d: %0d events skipped by pops but DROP_COUNT reads %0d", p, skipped[p], d[p]));
-    if (popped_unread == 0 && queued == 0 && int'(d[p]) != evt_log[p].size() - popped[p])
-      fail($sformatf("lane %0d: %0d events, %0d popped, DROP_COUNT %0d", p, evt_log[p].size(), popped[p], d[p]));
+    if (popped_unread == 0 && queued == 0 && int'(d[p]) != event_log[p].size() - popped[p])
+      fail($sformatf("lane %0d: %0d events, %0d popped, DROP_COUNT %0d", p, event_log[p].size(), popped[p], d[p]));
   end
 endtask
 
@@ -463,7 +461,7 @@ task check_all_stats(int pops);
   for (int i = 0; i < pops; i++)
     punt_pop(1, valid, count);
   punt_check_quiet(drops, queued);
-  if (pend_seq.size() > 0)
+  if (pending_seq.size() > 0)
     fail("a write command is still waiting for its bubble");
 endtask
 
@@ -534,37 +532,34 @@ task settle_writes(bit status_known);
       fail($sformatf("STATUS %h: the last write should be either done or aborted", v));
     aborted = v[2];
   end
-  for (int i = pend_seq.size() - 1; i >= 0; i--) begin
-    if (pend_ok[i] && !aborted && pend_seq[i] == last_cmd_seq_id) begin
+  for (int i = pending_seq.size() - 1; i >= 0; i--) begin
+    if (pending_ok[i] && !aborted && pending_seq[i] == last_cmd_seq_id) begin
       // done, with its bubble hidden in the reset
-      wr_log_w.push_back(pend_w[i]);
-      wr_log_gen.push_back(pend_gen[i]);
-      wr_log_cyc.push_back(core_fall_cyc);
-      if (pend_gen[i] >= 0)
-        model.gen_commit[pend_gen[i]] = ver_now;
+      if (pending_gen[i] >= 0)
+        model.gen_commit[pending_gen[i]] = ver_now;
       ver_now++;
-    end else if (pend_ok[i] || (!status_known && o_bubbled[pend_seq[i]] == 0)) begin
-      if (pend_gen[i] >= 0)
-        unc_gen = pend_gen[i];
-      model.wlist.push_front(pend_w[i]);
-      model.wlist_gen.push_front(pend_gen[i]);
+    end else if (pending_ok[i] || (!status_known && req_bubbled[pending_seq[i]] == 0)) begin
+      if (pending_gen[i] >= 0)
+        unc_gen = pending_gen[i];
+      model.planned.push_front(pending_write[i]);
+      model.planned_gen.push_front(pending_gen[i]);
     end
-    pend_seq.delete(i);
-    pend_gen.delete(i);
-    pend_treq.delete(i);
-    pend_ok.delete(i);
-    pend_w.delete(i);
+    pending_seq.delete(i);
+    pending_gen.delete(i);
+    pending_cyc.delete(i);
+    pending_ok.delete(i);
+    pending_write.delete(i);
   end
   // without STATUS, only a write whose bubble came shortly before the reset can have been cut
-  if (!status_known && last_cmd_bubbled && wr_log_cyc.size() > 0 && core_fall_cyc - wr_log_cyc[$] > 60)
+  if (!status_known && last_cmd_bubbled && core_fall_cyc - last_write_bubble > 60)
     aborted = 0;
   if (aborted && last_cmd_seq_id >= 0 && last_cmd_bubbled) begin
     if (last_cmd_gen >= 0) begin
       model.gen_commit[last_cmd_gen] = NEVER;
       unc_gen = last_cmd_gen;
     end
-    model.wlist.push_front(last_cmd_w);
-    model.wlist_gen.push_front(last_cmd_gen);
+    model.planned.push_front(last_cmd_w);
+    model.planned_gen.push_front(last_cmd_gen);
   end
   last_cmd_seq_id = -1;
 endtask

@@ -84,10 +84,10 @@ endtask
 
 // Waits until the ring has sent a request, and returns the core cycle and ring edge that took it
 task wait_sent(int s, output int c, output int r);
-  while (!o_sent[s])
+  while (!req_sent[s])
     @(negedge ring_clk);
-  c = o_treq[s];
-  r = o_r[s];
+  c = req_cyc[s];
+  r = req_edge[s];
 endtask
 
 task core_reset_at(int c);
@@ -112,14 +112,14 @@ endtask
 // After a ring reset the write command may have been lost. Without a bubble it was not applied and is sent again.
 task settle_ring_reset();
   wait_cycles(150);
-  for (int i = pend_seq.size() - 1; i >= 0; i--) begin
-    model.wlist.push_front(pend_w[i]);
-    model.wlist_gen.push_front(pend_gen[i]);
-    pend_seq.delete(i);
-    pend_gen.delete(i);
-    pend_treq.delete(i);
-    pend_ok.delete(i);
-    pend_w.delete(i);
+  for (int i = pending_seq.size() - 1; i >= 0; i--) begin
+    model.planned.push_front(pending_write[i]);
+    model.planned_gen.push_front(pending_gen[i]);
+    pending_seq.delete(i);
+    pending_gen.delete(i);
+    pending_cyc.delete(i);
+    pending_ok.delete(i);
+    pending_write.delete(i);
   end
   last_cmd_seq_id = -1;
   wait_idle(100);
@@ -217,10 +217,10 @@ task back_to_back();
 
   change_r(ENTRY_LEVEL, 0);
   change_r2();
-  wa = model.wlist.pop_front();
-  ga = model.wlist_gen.pop_front();
-  wb = model.wlist.pop_front();
-  gb = model.wlist_gen.pop_front();
+  wa = model.planned.pop_front();
+  ga = model.planned_gen.pop_front();
+  wb = model.planned.pop_front();
+  gb = model.planned_gen.pop_front();
   stage_write(wa);
   wait_idle(300);
   wait_tx_empty();
@@ -255,7 +255,8 @@ endtask
 // Route and precedence checks under random traffic
 task test_routes();
   watchdog_ns = 200000.0;
-  standard_tables(5, 12);
+  standard_tables(2, 12);
+  model.dense_vrf(77, (seed % 2) ? 3 : 6, 8 + seed % 4);
   traffic(60, 0, 80);
   power_up();
   // keys before lookup_en meet the macros' random contents
@@ -383,12 +384,12 @@ task test_idle();
       default: change_r(0, 0);
     endcase
     // every write but the last goes to free rows
-    while (model.wlist.size() > 1) begin
+    while (model.planned.size() > 1) begin
       table_write_t w;
       int g;
       bit accepted;
-      w = model.wlist.pop_front();
-      g = model.wlist_gen.pop_front();
+      w = model.planned.pop_front();
+      g = model.planned_gen.pop_front();
       issue_write(w, g, 1, accepted);
     end
     wait_idle(300);
@@ -470,13 +471,13 @@ task test_core_reset();
     bit accepted;
     change_r(d % 3 == 2 ? 12 : ENTRY_LEVEL, d % 2);
     hot_keys[0] = r_key();
-    while (model.wlist.size() > 1) begin
-      w = model.wlist.pop_front();
-      g = model.wlist_gen.pop_front();
+    while (model.planned.size() > 1) begin
+      w = model.planned.pop_front();
+      g = model.planned_gen.pop_front();
       issue_write(w, g, 1, accepted);
     end
-    w = model.wlist.pop_front();
-    g = model.wlist_gen.pop_front();
+    w = model.planned.pop_front();
+    g = model.planned_gen.pop_front();
     stage_write(w);
     wait_idle(300);
     wait_tx_empty();
@@ -489,8 +490,8 @@ task test_core_reset();
     if (!got || !(st == ST_OK || st == ST_RESET))
       fail($sformatf("WR_CMD as a core reset begins: status %0d", st));
     if (got && st == ST_RESET) begin
-      model.wlist.push_front(w);
-      model.wlist_gen.push_front(g);
+      model.planned.push_front(w);
+      model.planned_gen.push_front(g);
     end
     wait_core_window();
     settle_writes(1);
@@ -577,8 +578,8 @@ task test_ring_reset();
     int g;
     change_r(ENTRY_LEVEL, d % 2);
     hot_keys[0] = r_key();
-    w = model.wlist.pop_front();
-    g = model.wlist_gen.pop_front();
+    w = model.planned.pop_front();
+    g = model.planned_gen.pop_front();
     stage_write(w);
     wait_idle(300);
     wait_tx_empty();
@@ -616,6 +617,12 @@ task test_ring_reset();
     ring_send(OP_READ, a, 0, 1, -1, s);
     wait_sent(s, c, r);
     ring_reset_at(r + d);
+    // the first request after the reset is served normally, whatever the core was still answering
+    after_ring_rise();
+    core_read(A_CONTROL, st, rd, c, r);
+    if (st != ST_OK || rd != 1)
+      fail($sformatf("CONTROL read after a ring reset: status %0d data %h", st, rd));
+    check_counter(d % 8, d % 4);
     settle_ring_reset();
   end
   check_all_stats(8);
@@ -659,8 +666,8 @@ task test_both_resets();
     int g;
     change_r(ENTRY_LEVEL, i % 2);
     hot_keys[0] = r_key();
-    w = model.wlist.pop_front();
-    g = model.wlist_gen.pop_front();
+    w = model.planned.pop_front();
+    g = model.planned_gen.pop_front();
     stage_write(w);
     wait_idle(300);
     wait_tx_empty();
