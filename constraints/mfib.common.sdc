@@ -35,11 +35,24 @@ set_input_delay {*}$ring_side -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_side -max 2500 [get_ports ring_out_*]
 set_output_delay {*}$ring_side -min 0 [get_ports ring_out_*]
 
-# scan, on the core clock as the partitions' chains are
-set_input_delay {*}$core_side -max 370 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_side -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_side -max 370 [get_ports scan_out*]
-set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+# scan chains on the core clock, all but chain 32
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    if {$chain == 32} continue
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_side -max 370 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core_side -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay {*}$core_side -max 370 [get_ports $core_scan_out]
+set_output_delay {*}$core_side -min 0 [get_ports $core_scan_out]
+
+# Chain 32 holds the ring clock's registers, so its ports are timed on the ring clock.
+set_input_delay {*}$ring_side -max 370 [get_ports {scan_in[32]}]
+set_input_delay {*}$ring_side -min 0 [get_ports {scan_in[32]}]
+set_output_delay {*}$ring_side -max 370 [get_ports {scan_out[32]}]
+set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[32]}]
 
 # Both reset ports are asynchronous and enter a two-flop synchronizer in their own domain. We bound
 # each one to a core cycle from the pin so that the first stage sees its edge within the cycle.
