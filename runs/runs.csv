@@ -34,3 +34,8 @@ part-place-4,2026-12-24,mfib_part,placement,-94.1,-568.7,16.0,,,,,ideal clock; s
 part-cts-6,2026-12-24,mfib_part,clock tree,14.4,0,17.2,,,,,hold margin 18 ps; 260 to 280 ps at SS; 8267 hold buffers
 part-route-4,2026-12-24,mfib_part,global route,9.2,0,18.0,4,0,8940,,4 tracks over the cut capacity and none over the tracks; 2743 more hold buffers; 0 violations after detailed route
 part-final-2,2026-12-24,mfib_part,extracted,5.0,0,11.7,,0,8940,58551,mean arrival taken again after extraction; scan_en slew 184 ps at SS; correlation 42.2 ps (fails: 2 of 500 endpoints beyond 25 ps)
+top-synth-3,2026-12-24,mfib,synthesis,3,,,,,,35999,estimate at SS; 10211 registers; staged stats and punt reads; 8-bit counter segments; views of the 594.5 x 101.5 um partition
+top-floorplan-6,2026-12-24,mfib,floorplan,,,,,,,,die 630.1 x 412.3 um (1.528:1); 45.6% overall; west column 5.832 um from 142 write-bus nets; east column 62% of its own area
+top-place-9,2026-12-24,mfib,placement,-675.5,-20938,30.0,147215,,,,trial: no counter fences; counters' top segments spill into the channels; scan ports false in func
+top-place-9a,2026-12-24,mfib,placement,-4577.2,-1682478,26.3,,,,,trial: one fence over the whole east column keeps port and event buffers out
+top-place-10,2026-12-24,mfib,placement,-310.8,-14716,49.1,228150,,,,kept; fence for each group of eight counters; punt write data to memories and bridge to stats request miss

@@ -30,19 +30,25 @@ top's standard cells by the region that they serve: registers by their unit, and
 first registers or memory that it feeds. Each flop is counted at the size of its scan twin. The free
 area is the cells' area over 62%. The pair channels are four rows each, the fewest that keep their
 rows between two blocks, and count as free area. The middle gap has no rows and counts with the
-partitions. The north strip and the west column take what their own cells need at 62%, and at least
-their floors. The east column takes the rest of the free area.
+partitions. The north strip and the east column take what their own cells need at 62%, and at
+least their floors. The west column takes the larger of its cells' need and its routing's.
 
 .. code-block:: text
 
-   outline: partition mfib_part 639.522 x 94.500 um, memory fakeram_256x64 16.720 x 42.000 um with halo 0.54
-   outline: top cells 6215 um2 (scan 706): east 5769, north 437, west 9
-   outline: free area for 62% is 10024 um2
-   outline: pair channels 1.08 um, together 1381 um2; middle gap 0.54 um without rows
-   outline: north strip 1.35 um (floor 1.08), west column 1.620 um (floor 1.620), east column 22.788 um (floor 18.900)
-   outline: own cells over own free area: north 51%, west 1%, east 80%, pair channels 0%
-   outline: core 663.930 x 382.050 um, free 10036 um2, utilization 61.9%
-   outline: die 666.090 x 384.210 um, 1.734:1 (3:2 is 1.500:1; at this width it needs a die 444.1 um tall)
+   outline: partition mfib_part 594.486 x 101.520 um, memory fakeram_256x64 16.720 x 42.000 um with halo 0.54
+   outline: top cells 6519 um2 (scan 744): east 6076, north 434, west 9
+   outline: 337 partition pins on the west edge, 142 nets shared down the west column, 5.832 um of vertical tracks at 50%
+   outline: north strip 1.35 um (floor 1.08), west column 5.832 um (floor 1.620), east column 27.648 um (floor 18.900)
+   outline: own cells over own free area: north 54%, west 0%, east 62%, pair channels 0%
+   outline: core 627.966 x 410.130 um, free 14284 um2, utilization 45.6%
+   outline: die 630.126 x 412.290 um, 1.528:1 (3:2 is 1.500:1; at this width it needs a die 420.1 um tall)
+
+The west column is sized from its routing. Each partition has 337 pins on its west edge, 194 of
+them keys that cross the column from the die edge, and 142 nets of the write bus that join all four
+partitions and run the column's full height. Those 142 nets get the vertical tracks of M3, M5 and
+M7 (48.6 + 15.6 tracks per um) at a usage of 50%, which is 4.42 um, plus the 1.41 um of the M7
+strap pair that stands in the column. The east column is sized for its own cells at 62%, and the
+north strip likewise.
 
 .. list-table::
    :header-rows: 1
@@ -51,10 +57,10 @@ their floors. The east column takes the rest of the free area.
      - Size
      - Holds
    * - West column
-     - 1.620 um wide, full height
-     - clock roots, key gating, port buffers
+     - 5.832 um wide, full height
+     - clock roots, key gating, port buffers, the write bus
    * - East column
-     - 22.788 um wide, full height
+     - 27.648 um wide, full height
      - statistics, punt queue, both memories at mid-height
    * - North strip
      - 1.35 um (5 rows) over the partitions
@@ -66,20 +72,15 @@ their floors. The east column takes the rest of the free area.
      - 0.54 um, no rows
      - clock H crossbar
    * - Partitions
-     - 639.522 x 94.500 um, from x 2.700
-     - y 1.08 (``u_part3``), 96.66, 191.70, 287.28 (``u_part0``)
-   * - Memories
-     - 16.720 x 42.000 um, R0, x 643.356
-     - pins west, 1.08 um of rows and a 0.54 um halo between them and the partitions
+     - 594.486 x 101.520 um, from x 6.912
+     - four high, pair channels and middle gap as before
 
-Utilization is 61.9% at the start, against 62%. The die is 1.734:1, not 3:2. Because the stack of
-four partitions is already 1.7 times as wide as it is tall, a 3:2 die of these partitions would
-leave the top near 13%. At the same area and the same top regions, partitions of about 594 by 102 um
-would give 3:2 at 62%.
-
-The east column is 80% full of its own cells at the start, while the pair channels, the west column
-and half the north strip hold next to nothing. That is the price of the global 62% with routing
-floors that carry no logic, and placement shows it (top-place).
+The die is 630.1 x 412.3 um, 1.528:1, close to 3:2. Utilization at the floorplan is 45.6%, not
+62%. At 62% over the whole core the free area is 10,514 um2, and 3:2 then leaves 23.5 um for both
+columns together. A west column wide enough for the write bus leaves the east column at its floor
+of 18.9 um, where its own cells would fill 98% of it. The pair channels (1,284 um2) and the west
+column (2,392 um2) hold almost no cells, so the global figure drops while the east column stays at
+62% of its own area.
 
 How we got there
 ----------------
@@ -117,8 +118,14 @@ How we got there
      - 663.9 x 382.1 um
      - 80%
      - 61.9%
+   * - top-floorplan-6
+     - partition of 594.5 x 101.5 um, west column from its routing, east column from its own cells
+     - 628.0 x 410.1 um
+     - 62%
+     - 45.6%
 
-Runs 1 to 4 used the placed partition's views. A channel of two rows between two partitions lost
+Run 6 is the current floorplan. The clock H's lengths in the section below are from run 5 and were
+not measured again. Runs 1 to 4 used the placed partition's views. A channel of two rows between two partitions lost
 all its rows, so the H's middle buffer had nowhere to stand, and four rows were needed. That moved
 the east column onto its floor (run 2). The floor was lowered by halving the gap between the
 memories and the partitions (run 3), which left the east column with no room to spare. Run 4

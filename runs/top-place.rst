@@ -1,7 +1,158 @@
 mfib placement
 ==============
 
-The top was placed on the 62% floorplan (top-floorplan-5) against the routed partition's slow view.
+The top is placed on the 594 um partition's floorplan (top-floorplan-6), against the routed
+partition's slow view, with the statistics and punt queue reading in stages (top-synth-3). The
+counters and their group registers are fenced in four boxes at the south end of the east column,
+one for each group of eight counters. Flops are swapped for scan flops after the floorplan, the
+clock H is built before the first global placement and the chains are stitched after it, as before.
+Timing is at SS with 5% derates and 22 ps of uncertainty, clocks ideal, wires estimated from the
+placement.
+
+The worst setup slack is now -310.8 ps against the target of -37 ps, with -14.7 ns in all. The
+register reads from the bridge no longer cross the die in one cycle, and the scan ports are timed in
+mode ``shift`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - top-place-5
+     - top-place-10
+     - Path in top-place-10
+   * - Keys to partitions
+     - 53.9 ps
+     - -35.6 ps
+     - ``key7_valid`` to ``u_part3/lane0_key_valid``
+   * - Results
+     - 109.9 ps
+     - -23.2 ps
+     - ``u_part3/lane0_res_data[26]`` to ``res7_data[26]``
+   * - Events
+     - 181.1 ps
+     - -201.6 ps
+     - ``u_part3/lane0_evt_key[40]`` to ``u_punt.key_q[712]``
+   * - Table writes
+     - 11.0 ps
+     - 58.1 ps
+     - ``u_bridge.command_data[73]`` to ``u_part0/wr_data[73]``
+   * - Partition reset
+     - 184.3 ps
+     - 41.7 ps
+     - ``u_reset.part_reset[1]`` to ``u_part1/core_rst``
+   * - Bridge to statistics
+     - -582.3 ps
+     - -255.3 ps
+     - ``u_bridge.command_address[3]`` to ``u_stats.address_q[3]``
+   * - Bridge to punt queue
+     - -95.5 ps
+     - -26.7 ps
+     - ``u_bridge.command_address[9]`` to ``u_punt.count_read``
+   * - Inside the statistics
+     - -517.1 ps
+     - -119.2 ps
+     - ``u_stats.address_q[1]`` to ``u_stats.group_count[48]``
+   * - Inside the punt queue
+     - -74.8 ps
+     - -310.8 ps
+     - ``u_punt.ram_data[122]`` to ``u_punt.u_ram_high.u_macro/wd_in[58]``
+   * - Scan in, func
+     - -688.8 ps
+     - not timed
+     -
+   * - Scan out, func
+     - -410.0 ps
+     - not timed
+     -
+
+In mode ``shift`` (10 ns) the scan inputs meet with 7,741.5 ps to spare (``scan_in[32]`` to
+``u_reset.u_ring_sync.meta``) and the outputs with 8,134.5 ps (``u_ring_master.out_data[51]`` to
+``scan_out[32]``). Chain 32's ports are now timed on ``ring_clk``. The only miss in ``shift`` is the
+core reset into its synchronizer, -34.8 ps, against the same bound of one core cycle as in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-place-5
+     - top-place-10
+   * - Die
+     - 666.1 x 384.2 um, 1.734:1
+     - 630.1 x 412.3 um, 1.528:1
+   * - Utilization at the floorplan
+     - 61.9%
+     - 45.6% (east column 62% of its own area)
+   * - Worst setup, func
+     - -688.8 ps
+     - -310.8 ps
+   * - Negative total, func
+     - -38.1 ns
+     - -14.7 ns
+   * - Worst hold, ideal clocks
+     - 20.3 ps
+     - 49.1 ps
+   * - Global route overflow
+     - 200,401
+     - 228,150
+
+Changes
+-------
+
+The statistics register each read and its decoded address on arrival. At the next edge four group
+registers, each beside its eight counters, take the addressed counter with its pending carries, or
+the addressed hit word. That edge is the snapshot edge and also the edge at which a HIT read clears
+its word, so a set in that cycle still wins. The edge after it picks one group across the column.
+The counters now carry every 8 bits instead of every 16, and a low-half read folds the seven pending
+carries in over eight cycles before ``done``. A read is answered 12 core cycles after its request
+for a low half, 3 for a HIT word and 2 for a high half, far inside the 24 ring cycles allowed. The
+punt queue registers its request, ``PUNT_POP`` and the decoded address, and answers one cycle later
+than before.
+
+In mode ``func`` the scan inputs, the scan outputs and the scan input of every scan flop at the top
+are false paths, because ``scan_en`` is held low. Mode ``shift`` times the ports at 10 ns, chain 32
+against ``ring_clk``.
+
+The west column is sized from the write bus that it carries (top-floorplan-6) and is 5.8 um wide.
+The testbench ran every test with the new RTL and with the RTL before the change, and the same four
+tests fail in both at the same checks (``writes``, ``core_reset``, ``ring_reset`` and ``punt``).
+``routes``, ``idle``, ``both_resets`` and ``workload`` end with BENCH PASS.
+
+Without fences (top-place-9) the counters packed at the south end of the east column, near the core
+reset and scan ports, and the top segments of counters 4 and 8 to 11 spread along the pair channels
+and the north strip, 150 to 600 um from their lower segments. The counters then missed by 675.5 ps.
+With the four fences they meet. A single fence over the whole east column (top-place-9a) kept every
+other cell out of it, so the results' and events' buffers stood outside and the worst slack fell to
+-4,577 ps.
+
+The fences cost routing. The overflow rose from 147,215 without them to 228,150, with the tightest
+spot at (524.4, 379.6) um, 381% of capacity, over ``u_part0`` under the north strip. Without fences
+the tightest spot was the partitions' east edge at (598.5, 248.5) um, 356%. The west column is no
+longer the worst place.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   M2              429262        255950           59.63%             7 /  0 / 55446
+   M3              531223        343688           64.70%             0 /  6 / 19102
+   M4              422141        277382           65.71%             7 /  0 / 51607
+   M5              406123        284176           69.97%             0 /  5 / 24909
+   M6              325500        212387           65.25%             5 /  0 / 52576
+   M7             4056446        445941           10.99%             0 /  5 / 24510
+   Total          6170695       1819524           29.49%            19 / 16 / 228150
+
+What still misses
+-----------------
+
+The punt queue's write data reaches the memories from registers that the fences pushed north, and
+the statistics' request register now sits with the counters at the south end, far from the bridge.
+The key and result ports miss by 24 to 36 ps, and the core reset synchronizer's input by 34.8 ps.
+The standard-cell area after repair was not
+read off, and the layout was not routed.
+
+The first floorplan
+-------------------
+
+Run 5 was placed on the 62% floorplan (top-floorplan-5) against the routed partition's slow view.
 Flops are swapped for scan flops after the floorplan. The clock H is built before the first global
 placement, and the four chains are stitched after it: the 531 ring-clock flops in chain 32 and the
 core-clock flops in chains 33 to 35 of 3,049 each, along a serpentine of 5 um bands, the east column
@@ -157,6 +308,21 @@ Trials
      - -1201.3 ps
      - -550.9 ns
      -
+   * - top-place-9
+     - 594 um partition, staged reads, west column from routing, east column at 62% of its own area
+     - -675.5 ps
+     - -20.9 ns
+     -
+   * - top-place-9a
+     - as 9, one fence for the east region over the whole east column
+     - -4577.2 ps
+     - -1682.5 ns
+     -
+   * - top-place-10
+     - as 9, a fence for each group of eight counters
+     - -310.8 ps
+     - -14.7 ns
+     -
 
 Runs 1 to 4 used the placed partition's views. In run 1 detailed placement was 958 sites short,
 although the fenced strip was sized for its own cells at 62%. With the fence gone the ring master
@@ -193,5 +359,5 @@ Not done
 --------
 
 The clock trees are not built, so the top's registers are not yet balanced to the partitions' mean
-insertion delay, and hold is with ideal clocks. Mode ``shift`` was not timed. The early sign-off run
+insertion delay, and hold is with ideal clocks. Mode ``shift`` was not timed on run 5. The early sign-off run
 was not made, because the configuration's design file does not exist yet. IR drop was not analysed.

@@ -29,8 +29,15 @@ extracted parasitics and propagated clock, once that existed (639.5 um wide).
      - 33,681
      - 9,678
      - 5,509 um2
+   * - top-synth-3
+     - routed layout of the 594 um partition
+     - 35,999
+     - 10,211
+     - not split out
 
-The RTL of the top's units changed between the two runs. Areas leave out the four partitions and
+The RTL of the top's units changed between runs 1 and 2, and again before run 3, where the
+statistics and the punt queue register their reads and the counters carry every 8 bits. Run 3
+has 533 more registers. Synthesis gave it 3 ps of margin on its own estimate. Areas leave out the four partitions and
 the two memories.
 
 Almost all of the top's logic is in the statistics and the punt queue. Sorted by the region that

@@ -25,13 +25,18 @@ export FLOOR_MARGIN = 1.08
 export FLOOR_PAIR_CHANNEL_ROWS = 4
 export FLOOR_MIDDLE_GAP_ROWS = 2
 export FLOOR_MIN_COLUMN = 1.62
+# the west column's vertical routing: usage of its tracks and the M7 strap pair inside it
+export FLOOR_WEST_ROUTE_USAGE = 0.5
+export FLOOR_WEST_STRAP = 1.408
 export FLOOR_MIN_NORTH_ROWS = 4
 export FLOOR_SRAM_GAP = 1.08
 # 1 sizes the east column for its own cells at the utilization, not for the rest of the free area
-export FLOOR_EAST_OWN ?= 0
+export FLOOR_EAST_OWN ?= 1
 export PRE_FLOORPLAN_TCL = $(MFIB_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(MFIB_FLOW)/pins.tcl
-export POST_FLOORPLAN_TCL = $(MFIB_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(MFIB_FLOW)/post_floorplan.tcl
+# cell area over box area in each counter fence
+export FENCE_DENSITY = 0.6
 
 # macros: partitions and punt memories, placed by script
 export MACRO_PLACE_HALO = 0.54 0.54

@@ -72,7 +72,30 @@ set north_floor [expr {$::env(FLOOR_MIN_NORTH_ROWS) * $row}]
 set north [rows_up [expr {max($north_floor, $cells(north) / $utilization / $part_width)}]]
 set height [expr {$stack + $north}]
 set west_floor [sites_up $::env(FLOOR_MIN_COLUMN)]
-set west [sites_up [expr {max($west_floor, $cells(west) / $utilization / $height)}]]
+
+# The west column also carries every net that joins partition pins on their west edge to more than
+# one partition, which is the write bus, down its whole height. It gets the vertical tracks of M3, M5
+# and M7 for them at the router's usage, and the width of the M7 strap pair that stands in it.
+set west_pins {}
+foreach mterm [$part getMTerms] {
+    set box [$mterm getBBox]
+    if {[$box xMax] < [expr {$dbu}]} { lappend west_pins [$mterm getName] }
+}
+set west_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set shared 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq $part && [lsearch -exact $west_pins [[$iterm getMTerm] getName]] >= 0} { incr shared }
+    }
+    if {$shared > 1} { incr west_nets }
+}
+set west_usage $::env(FLOOR_WEST_ROUTE_USAGE)
+set tracks_per_um [expr {1 / 0.036 + 1 / 0.048 + 1 / 0.064}]
+set west_route [sites_up [expr {$west_nets / ($west_usage * $tracks_per_um) + $::env(FLOOR_WEST_STRAP)}]]
+puts [format "outline: %d partition pins on the west edge, %d nets shared down the west column, %.3f um of vertical tracks at %.0f%%" \
+      [llength $west_pins] $west_nets $west_route [expr {100 * $west_usage}]]
+set west [sites_up [expr {max($west_floor, $west_route, $cells(west) / $utilization / $height)}]]
 set east_floor [sites_up [expr {$::env(FLOOR_SRAM_GAP) + $memory_width + 2 * $halo_x}]]
 set east_free [expr {$free - $fixed - $north * $part_width - $west * $height}]
 if {$::env(FLOOR_EAST_OWN)} {
@@ -99,7 +122,7 @@ set aspect [expr {$die_width / $die_height}]
 puts [format "outline: die %.3f x %.3f um, %.3f:1 (3:2 is 1.500:1; at this width it needs a die %.1f um tall)" \
       $die_width $die_height $aspect [expr {$die_width / 1.5}]]
 if {$start < $utilization - 0.005} {
-    puts [format "outline: utilization %.1f%% is below %.0f%% because a region floor binds" \
+    puts [format "outline: utilization %.1f%% is below %.0f%% because the regions are sized for their own cells and routing" \
           [expr {100 * $start}] [expr {100 * $utilization}]]
 }
 
