@@ -106,11 +106,12 @@ endef
 
 REPORT_ODB ?= $(TOP_WORK)/placed.odb
 REPORT_DIR ?= $(TOP_WORK)/reports/place
+REPORT_MODE ?= func
 
 top-report:
 	mkdir -p $(REPORT_DIR)
 	cd $(TOP_WORK) && env ODB=$(REPORT_ODB) PLATFORM_DIR=$(ASAP7) REPORTS=$(REPORT_DIR) \
-	  MFIB_SDC=$(MFIB_ROOT)/constraints/mfib.func.sdc LIBS='$(SS_LIBS) $(TOP_MACRO_LIBS)' \
+	  MFIB_SDC=$(MFIB_ROOT)/constraints/mfib.$(REPORT_MODE).sdc LIBS='$(SS_LIBS) $(TOP_MACRO_LIBS)' \
 	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/report_place.tcl 2>&1 | tee $(REPORT_DIR)/report.log
 
 top-picture:
