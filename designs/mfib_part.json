@@ -31,6 +31,8 @@
       "rtl/mfib_bridge.v",
       "rtl/mfib_ring_master.v",
       "rtl/mfib_write_sched.v",
+      "rtl/mfib_write_trunk.v",
+      "rtl/mfib_counters.v",
       "rtl/mfib_stats.v",
       "rtl/mfib_punt.v",
       "rtl/mfib.v",
@@ -50,7 +52,8 @@
       "+test=ring_reset +seed=5",
       "+test=both_resets +seed=6",
       "+test=punt +seed=7",
-      "+test=workload +seed=8"
+      "+test=workload +seed=8",
+      "+test=nodes +seed=9"
     ],
     "instance": "dut.u_part0"
   },

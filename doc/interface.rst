@@ -164,9 +164,10 @@ before it sets the bit, because the memories are not cleared by reset.
 
 Each result also updates the statistics: the lane's lookup counter, and one of its match or no-match counters. A
 result with ``match`` high sets the hit bit of its entry row and, if ``rpf_pass`` is low, counts an RPF failure. A result
-with ``match`` low or with ``rpf_pass`` low is also queued as a punt event. The counters and hit bits take a result
-into account at most 8 core cycles after the result leaves its port, and a punt event is in its lane's event FIFO (or
-counted as dropped) 2 cycles after it. The queue then takes it as described in `Table writes`_.
+with ``match`` low or with ``rpf_pass`` low is also queued as a punt event. A result sampled with ``res<P>_valid`` high
+at edge k is in its lane's counters from edge k+5 on, for every counter. Hit bits take a result into account at most 8
+core cycles after it leaves its port, and a punt event is in its lane's event FIFO (or counted as dropped) 2 cycles
+after it. The queue then takes it as described in `Table writes`_.
 
 Register ring
 -------------
@@ -357,8 +358,8 @@ The outcome where requests meet:
      - Each enters its own lane's FIFO. The queue takes one event a cycle from the FIFOs in round-robin order. Events of
        one lane keep their order. The order between lanes is not specified.
    * - A counter read against its increment
-     - The low-half read takes a snapshot of all 64 bits, which holds every result counted before that edge. The
-       high-half read returns the snapshot, so the two halves always belong together.
+     - The low-half read takes a snapshot of all 64 bits at a fixed edge after the core takes the request (see
+       `Counter reads`_). The high-half read returns the snapshot, so the two halves always belong together.
    * - Any request during a ring reset
      - Ignored, with no response
    * - A core-side request or ``WR_CMD`` during a core reset
@@ -371,6 +372,11 @@ Counter reads
 A read of the low half (half 0) of any counter copies all 64 bits of that counter into one snapshot register and
 returns bits 31:0. A read of the high half (half 1) of any counter returns bits 63:32 of the snapshot, whichever
 counter the snapshot came from. Counters wrap at 2\ :sup:`64` and are cleared by a core reset.
+
+Let edge B be the core edge at which the core side of the bridge takes a low-half read. The snapshot is taken at edge
+B+7 and holds the counter as it stood after edge B+6. With the lag of 5 cycles, it therefore includes every result
+sampled at its port at edge B+1 or before, and none sampled at edge B+2 or later. The core answers the read at edge
+B+17, for every counter, and the ring response follows within the 24 ring cycles given in `Register ring`_.
 
 Punt events
 -----------

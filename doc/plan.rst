@@ -152,12 +152,41 @@ passes on.
 Table writes
 ------------
 
-The ring master stages a write and hands it to the core over the bridge. The write scheduler drops ``key<P>_ready`` on
-all eight pipes for one cycle and, at the edge of that bubble (edge T), sends the write into every lane's input stage.
-The target, address and data are held at the lane's input and copied down the lane one level a cycle, and a write marker
-travels with the bubble. Node memory m is written at edge T+3m+1 and an entry bank at edge T+40, in the slot that the
-bubble leaves free. The scheduler reports the write done after edge T+40, and takes no other request until then, so
-writes are at least 48 core cycles apart.
+The ring master stages a write and hands it to the core over the bridge. The write scheduler in the north-west corner
+turns it into a bubble on all eight ``key<P>_ready`` and a write to every lane, and the write trunk carries both to the
+partitions. Every lane takes the write at the edge of the bubble (edge T), in the slot that no key uses. The target,
+address and data are held at the lane's input and copied down the lane one level a cycle, and a write marker travels
+with the bubble. Node memory m is written at edge T+3m+1 and an entry bank at edge T+40.
+
+The write trunk is one register stage for each lane pair, placed in the pair channel near its west end. ``u_trunk0``
+feeds ``u_part0`` and ``u_part1`` (pipes 0 to 3), and ``u_trunk1`` feeds ``u_part2`` and ``u_part3`` (pipes 4 to 7).
+Each stage holds the write's valid bit, target, row and data bits 80:0, ``CONTROL.lookup_en`` and the ready bits of its
+four pipes. The ready bits load at the same edge as the write, from the scheduler's write register and the core
+reset's ``keys_hold``, so the bubble stays with its write. Both pairs have the same depth, and all eight lanes take the
+write at the same edge. Bits 127:81 of ``wr_data`` are tied low at the top, because the lanes never keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - T-2
+     - The scheduler sees the write command, sets its write register and loads the settle count
+   * - T-1
+     - Both trunk stages load the write and clear their ready bits. ``key<P>_ready`` is low and ``wr_valid`` is high
+       at the partitions until edge T.
+   * - T
+     - No key is accepted. Every lane's input stage takes the write.
+   * - T+3m+1
+     - Node memory m is written (m = 0 to 12)
+   * - T+40
+     - The entry banks are written
+   * - T+41
+     - The scheduler reports the write done
+
+The settle count is 43 edges, loaded at edge T-2, so done is reported one edge after every entry bank has taken the
+write. The scheduler takes no other request until then, so writes are at least 48 core cycles apart.
 
 Partition
 ---------
@@ -213,6 +242,35 @@ mirrored (MX) so that pipe order holds on both die edges.
      - in, in, out
      - Scan. The outputs are low in the RTL.
 
+The keys enter on the west edge and the results and events leave on the east edge. The write pins sit on the south
+edge, which faces the pair channel in both orientations, near its west end (every other M5 track from x = 2.1 to
+15.8 um), a few um from the trunk register of their pair. The clock, reset and scan pins stay further east on the same
+edge. Input budgets count from the partition's mean clock arrival, to which the top balances its registers at SS. At FF
+the partition's tree of cells gets faster while the clock H keeps most of its delay, so a top register then launches
+up to 83 ps before that mean (a mean arrival of 252.7 ps at SS and 170.0 ps at FF in part-final-4), and the inputs that
+top registers launch carry that spread as a negative minimum delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Inputs
+     - Max
+     - Min
+     - Launched by
+   * - ``lane<L>_key_*``
+     - 360 ps
+     - 0 ps
+     - The top's key gating in its west column, which also holds the hold buffers for the spread
+   * - ``wr_*``
+     - 130 ps
+     - -85 ps
+     - The trunk register: clock-to-output and pin buffer at SS with 5% derate
+   * - ``core_rst``
+     - 300 ps
+     - -85 ps
+     - The top's reset pipeline
+
 Clock gating and idle
 ---------------------
 
@@ -244,11 +302,16 @@ The top holds the units that every lane shares.
      - Carries one core-side request or table write at a time between the domains
    * - ``mfib_write_sched``
      - core
-     - Makes the write's bubble on all eight ``key<P>_ready``, sends the write to the four partitions and serves
-       ``CONTROL``
+     - Starts each table write and its bubble, counts the write out and serves ``CONTROL``
+   * - ``mfib_write_trunk``
+     - core
+     - One stage of the write, ``lookup_en`` and the key ready bits for a lane pair (``u_trunk0``, ``u_trunk1``)
+   * - ``mfib_counters``
+     - core
+     - 64-bit counters of four pipes in a pair channel (``u_counters0``, ``u_counters1``)
    * - ``mfib_stats``
      - core
-     - 64-bit counters for each lane, the counter snapshot and the 1,024 hit bits
+     - The 1,024 hit bits, the counter read sequence, its carry fold and the counter snapshot
    * - ``mfib_punt``
      - core
      - Event FIFOs, drop counters and the punt queue in two 256x64 memories
@@ -263,6 +326,60 @@ answer stable until it sees the request fall, so every data bit that crosses is 
 receiving clock. The ring side raises a new request only when it sees the acknowledge low. For a table write the core
 side acknowledges only after edge T+40.
 
+Counters
+~~~~~~~~
+
+Every lane has four 64-bit counters: lookups, matches, RPF failures and no matches. They sit in the pair channels
+beside the lanes that they count. ``u_counters0`` holds pipes 0 to 3 in the channel between ``u_part0`` and
+``u_part1``, and ``u_counters1`` holds pipes 4 to 7 between ``u_part2`` and ``u_part3``. Each is split along its
+channel into four segments, ``g_segment[0]`` at the channel's east end to ``g_segment[3]`` about 450 um further west,
+and segment s holds the counters of pipe 4c+s in ``u_counters<c>``. A counter is kept as eight 8-bit bytes whose
+carries are added one edge later, so its value is its bytes plus its pending carries.
+
+A lane's four step bits are registered at the channel's east end (``step_east``) at the edge that samples its result.
+They then move west with one register in every segment up to their own, and lanes whose segment lies east of segment 3
+wait in pad registers in their own segment, so every lane has five step registers. A result that is sampled
+with ``res<P>_valid`` high at edge k is therefore in its counters from edge k+5 on. This lag of 5 core cycles is the
+same for every counter.
+
+A low-half read of ``COUNTER`` goes west along the channel and its snapshot comes back east 18 bits a cycle. Edge B is
+the edge at which the bridge's core side takes the request (``command_valid`` rises).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Event
+   * - B+2
+     - The statistics unit registers the read and sends it to the channel of its pipe
+   * - B+3 to B+6
+     - The request reaches segments 0 to 3, one segment a cycle. Segments 0 to 2 delay it in pad registers.
+   * - B+7
+     - Every segment sees the request at once, and the addressed one copies the counter and its seven pending
+       carries into its snapshot register
+   * - B+8 to B+11
+     - Four beat slots leave the channel's west end and pass every segment eastwards. The addressed segment fills
+       them.
+   * - B+11 to B+14
+     - The beats leave segment 0
+   * - B+12 to B+15
+     - The register at the channel's east end
+   * - B+13 to B+16
+     - The statistics unit adds the pending carries, one beat a cycle, and reports done at B+16
+   * - B+17
+     - The core side answers
+
+The snapshot taken at edge B+7 holds the counter as it stood after edge B+6, so it includes every result sampled at
+edge B+1 or before and none sampled later. Beat b carries counter bits 16b+15 to 16b in bits 15:0, the pending carry
+into byte 2b in bit 16 (zero in beat 0) and the pending carry into byte 2b+1 in bit 17. The beats pass all four
+segments whatever the counter, so a low-half read takes 17 core cycles from B to the core side's answer for every
+counter. High-half and ``HIT`` reads are answered by the statistics unit alone.
+
+The core reset reaches the counters through a register at the channel's east end and one in each segment, so segment s
+clears its counters s+1 cycles after the statistics unit. Every register of the step and read paths is empty well
+before the shortest core reset ends.
+
 Clocks and resets
 -----------------
 
@@ -272,10 +389,12 @@ and every register behind it has a synchronous reset, because no ASAP7 scan flop
 therefore needs its clock running.
 
 The core reset leaves its synchronizer and is registered once at the top and once in each partition before it reaches
-the lanes, so all eight lanes enter and leave reset on the same edge. The key ready registers are reset from the
-synchronizer's output and from the stage that the lanes see, so ready falls one cycle before the lanes enter reset and
-rises one cycle after they leave it. The core-in-reset flag is synchronized into the ring domain, where it refuses
-core-side requests and ends the request in flight.
+the lanes, so all eight lanes enter and leave reset on the same edge. The key ready bits in the write trunk load from
+``keys_hold``, which covers the synchronizer's output and every stage up to the one that the lanes see, so ready falls
+one cycle before the lanes enter reset and rises one cycle after they leave it. The write scheduler is reset on the same
+edge as the lanes, and the two trunk stages have no reset and the same depth, so a reset in any cycle of a write's
+passage stops it at the same point in all eight lanes. The core-in-reset flag is synchronized into the ring domain,
+where it refuses core-side requests and ends the request in flight.
 
 The minimum reset lengths of the interface document follow from these delays. A core reset must outlast its own
 synchronizer and pipeline (4 core cycles), the lanes' flush (1 cycle with the gates forced open), and the ring side's

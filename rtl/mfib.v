@@ -1,7 +1,8 @@
-// Tarporley-MFIB top level. It holds four partitions of two lanes each, the register
-// ring, and the statistics and punt units that count and queue the lanes' results.
-// Each pipe's key goes straight to its lane, qualified by the pipe's ready register.
-// We place u_part1 and u_part3 mirrored, so their lanes take the pipes in swapped order.
+// Tarporley-MFIB top level, with four partitions of two lanes each, the register ring, and the
+// units that count, mark and queue the lanes' results. Each lane pair has its write trunk stage
+// and its counters in its pair channel. A pipe's key goes straight to its lane, qualified by the
+// pipe's ready register in the trunk. We place u_part1 and u_part3 mirrored, so their lanes take
+// the pipes in swapped order.
 module mfib (
     input  wire         core_clk,
     input  wire         ring_clk,
@@ -213,7 +214,7 @@ module mfib (
     );
 
     // table writes and core-side registers
-    wire [3:0]  write_valid;
+    wire        write_valid;
     wire        lookup_enable;
     wire        stats_request;
     wire        stats_done;
@@ -225,7 +226,6 @@ module mfib (
     mfib_write_sched u_write_sched (
         .core_clk              (core_clk),
         .unit_reset            (unit_reset),
-        .keys_hold             (keys_hold),
         .command_valid         (command_valid),
         .command_table         (command_table),
         .command_write         (command_write),
@@ -233,7 +233,6 @@ module mfib (
         .command_lookup_enable (command_data[0]),
         .command_done          (command_done),
         .command_rdata         (command_rdata),
-        .key_ready             (key_ready),
         .write_valid           (write_valid),
         .lookup_enable         (lookup_enable),
         .stats_request         (stats_request),
@@ -244,17 +243,101 @@ module mfib (
         .punt_rdata            (punt_rdata)
     );
 
+    // write trunk, one stage for each lane pair
+    wire         pair_write_valid [0:1];
+    wire [4:0]   pair_write_target [0:1];
+    wire [7:0]   pair_write_row [0:1];
+    wire [80:0]  pair_write_data [0:1];
+    wire         pair_lookup_enable [0:1];
+
+    mfib_write_trunk u_trunk0 (
+        .core_clk      (core_clk),
+        .keys_hold     (keys_hold),
+        .write_valid   (write_valid),
+        .write_target  (command_target),
+        .write_row     (command_row),
+        .write_data    (command_data[80:0]),
+        .lookup_enable (lookup_enable),
+        .key_ready     (key_ready[3:0]),
+        .wr_valid      (pair_write_valid[0]),
+        .wr_target     (pair_write_target[0]),
+        .wr_addr       (pair_write_row[0]),
+        .wr_data       (pair_write_data[0]),
+        .wr_lookup_en  (pair_lookup_enable[0])
+    );
+
+    mfib_write_trunk u_trunk1 (
+        .core_clk      (core_clk),
+        .keys_hold     (keys_hold),
+        .write_valid   (write_valid),
+        .write_target  (command_target),
+        .write_row     (command_row),
+        .write_data    (command_data[80:0]),
+        .lookup_enable (lookup_enable),
+        .key_ready     (key_ready[7:4]),
+        .wr_valid      (pair_write_valid[1]),
+        .wr_target     (pair_write_target[1]),
+        .wr_addr       (pair_write_row[1]),
+        .wr_data       (pair_write_data[1]),
+        .wr_lookup_en  (pair_lookup_enable[1])
+    );
+
+    // Bits 127:81 of a node are reserved and never kept by the lanes, so the trunk carries
+    // bits 80:0 and the partitions get zero above them.
+    wire unused_command_data = |command_data[127:81];
+
+    // statistics: hit bits and read sequence east, counters in the pair channels
+    wire [1:0]  counter_read;
+    wire [1:0]  counter_lane;
+    wire [1:0]  counter_kind;
+    wire [1:0]  counter_return_valid;
+    wire [3:0]  counter_return_beat;
+    wire [35:0] counter_return_data;
+
     mfib_stats u_stats (
         .core_clk       (core_clk),
         .unit_reset     (unit_reset),
         .event_valid    (event_valid),
         .event_match    (event_match),
-        .event_rpf_fail (event_rpf_fail),
         .event_entry    (event_entry),
         .request        (stats_request),
         .address        (command_address),
         .done           (stats_done),
-        .rdata          (stats_rdata)
+        .rdata          (stats_rdata),
+        .counter_read   (counter_read),
+        .counter_lane   (counter_lane),
+        .counter_kind   (counter_kind),
+        .return_valid   (counter_return_valid),
+        .return_beat    (counter_return_beat),
+        .return_data    (counter_return_data)
+    );
+
+    mfib_counters u_counters0 (
+        .core_clk       (core_clk),
+        .unit_reset     (unit_reset),
+        .event_valid    (event_valid[3:0]),
+        .event_match    (event_match[3:0]),
+        .event_rpf_fail (event_rpf_fail[3:0]),
+        .read_request   (counter_read[0]),
+        .read_lane      (counter_lane),
+        .read_kind      (counter_kind),
+        .return_valid   (counter_return_valid[0]),
+        .return_beat    (counter_return_beat[1:0]),
+        .return_data    (counter_return_data[17:0])
+    );
+
+    mfib_counters u_counters1 (
+        .core_clk       (core_clk),
+        .unit_reset     (unit_reset),
+        .event_valid    (event_valid[7:4]),
+        .event_match    (event_match[7:4]),
+        .event_rpf_fail (event_rpf_fail[7:4]),
+        .read_request   (counter_read[1]),
+        .read_lane      (counter_lane),
+        .read_kind      (counter_kind),
+        .return_valid   (counter_return_valid[1]),
+        .return_beat    (counter_return_beat[3:2]),
+        .return_data    (counter_return_data[35:18])
     );
 
     mfib_punt u_punt (
@@ -293,11 +376,11 @@ module mfib (
         .lane1_evt_rpf_fail (event_rpf_fail[1]),
         .lane1_evt_entry    (event_entry[19:10]),
         .lane1_evt_key      (event_key[191:96]),
-        .wr_valid           (write_valid[0]),
-        .wr_target          (command_target),
-        .wr_addr            (command_row),
-        .wr_data            (command_data),
-        .wr_lookup_en       (lookup_enable),
+        .wr_valid           (pair_write_valid[0]),
+        .wr_target          (pair_write_target[0]),
+        .wr_addr            (pair_write_row[0]),
+        .wr_data            ({47'd0, pair_write_data[0]}),
+        .wr_lookup_en       (pair_lookup_enable[0]),
         .scan_en            (scan_en),
         .scan_in            (scan_in[7:0]),
         .scan_out           (scan_out[7:0])
@@ -324,11 +407,11 @@ module mfib (
         .lane1_evt_rpf_fail (event_rpf_fail[2]),
         .lane1_evt_entry    (event_entry[29:20]),
         .lane1_evt_key      (event_key[287:192]),
-        .wr_valid           (write_valid[1]),
-        .wr_target          (command_target),
-        .wr_addr            (command_row),
-        .wr_data            (command_data),
-        .wr_lookup_en       (lookup_enable),
+        .wr_valid           (pair_write_valid[0]),
+        .wr_target          (pair_write_target[0]),
+        .wr_addr            (pair_write_row[0]),
+        .wr_data            ({47'd0, pair_write_data[0]}),
+        .wr_lookup_en       (pair_lookup_enable[0]),
         .scan_en            (scan_en),
         .scan_in            (scan_in[15:8]),
         .scan_out           (scan_out[15:8])
@@ -355,11 +438,11 @@ module mfib (
         .lane1_evt_rpf_fail (event_rpf_fail[5]),
         .lane1_evt_entry    (event_entry[59:50]),
         .lane1_evt_key      (event_key[575:480]),
-        .wr_valid           (write_valid[2]),
-        .wr_target          (command_target),
-        .wr_addr            (command_row),
-        .wr_data            (command_data),
-        .wr_lookup_en       (lookup_enable),
+        .wr_valid           (pair_write_valid[1]),
+        .wr_target          (pair_write_target[1]),
+        .wr_addr            (pair_write_row[1]),
+        .wr_data            ({47'd0, pair_write_data[1]}),
+        .wr_lookup_en       (pair_lookup_enable[1]),
         .scan_en            (scan_en),
         .scan_in            (scan_in[23:16]),
         .scan_out           (scan_out[23:16])
@@ -386,11 +469,11 @@ module mfib (
         .lane1_evt_rpf_fail (event_rpf_fail[6]),
         .lane1_evt_entry    (event_entry[69:60]),
         .lane1_evt_key      (event_key[671:576]),
-        .wr_valid           (write_valid[3]),
-        .wr_target          (command_target),
-        .wr_addr            (command_row),
-        .wr_data            (command_data),
-        .wr_lookup_en       (lookup_enable),
+        .wr_valid           (pair_write_valid[1]),
+        .wr_target          (pair_write_target[1]),
+        .wr_addr            (pair_write_row[1]),
+        .wr_data            ({47'd0, pair_write_data[1]}),
+        .wr_lookup_en       (pair_lookup_enable[1]),
         .scan_en            (scan_en),
         .scan_in            (scan_in[31:24]),
         .scan_out           (scan_out[31:24])

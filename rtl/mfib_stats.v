@@ -1,28 +1,31 @@
-// Per-lane counters and route hit bits. Each 64-bit counter is kept as eight 8-bit segments
-// whose carries are added one edge later. A read is registered on arrival and then served by
-// a stage of four group registers beside the counters and a stage across them. A low-half
-// read captures one counter with its pending carries at the group edge and folds the
-// carries in one segment a cycle, so the snapshot is a consistent value. A HIT read returns
-// the word captured at the group edge and clears it at that edge, a set winning.
+// Route hit bits and the read side of the lane counters. Reads are registered on arrival. A
+// low-half counter read is sent to the counters of its lane pair, which return the counter and
+// its pending carries as four beats, and we add the carries in as the beats arrive, so the
+// snapshot is a consistent value. A HIT read returns the word captured at the group edge and
+// clears it at that edge, a set winning.
 module mfib_stats (
     input  wire        core_clk,
     input  wire        unit_reset,
 
     input  wire [7:0]  event_valid,
     input  wire [7:0]  event_match,
-    input  wire [7:0]  event_rpf_fail,
     input  wire [79:0] event_entry,
 
     input  wire        request,
     input  wire [9:0]  address,
     output reg         done,
-    output reg  [31:0] rdata
+    output reg  [31:0] rdata,
+
+    output reg  [1:0]  counter_read,
+    output wire [1:0]  counter_lane,
+    output wire [1:0]  counter_kind,
+    input  wire [1:0]  return_valid,
+    input  wire [3:0]  return_beat,
+    input  wire [35:0] return_data
 );
 
     localparam LANES = 8;
-    localparam COUNTERS = 4 * LANES;
     localparam WORDS = 32;
-    localparam SEGMENTS = 8;
     localparam GROUPS = 4;
 
     reg reset_q;
@@ -34,7 +37,6 @@ module mfib_stats (
     // event register
     reg [7:0]  valid_q;
     reg [7:0]  match_q;
-    reg [7:0]  rpf_fail_q;
     reg [79:0] entry_q;
 
     always @(posedge core_clk) begin
@@ -43,81 +45,42 @@ module mfib_stats (
         else
             valid_q <= event_valid;
         match_q <= event_match;
-        rpf_fail_q <= event_rpf_fail;
         entry_q <= event_entry;
     end
 
     // read request register
-    reg       counter_low_q;
+    wire counter_low = (address[9:7] == 3'b100) & ~address[0];
+    wire hit_read = address[9:8] == 2'b11;
+
     reg       hit_read_q;
     reg       other_read_q;
-    reg [6:0] address_q;
+    reg [5:0] address_q;
 
     always @(posedge core_clk) begin
         if (reset_q) begin
-            counter_low_q <= 1'b0;
+            counter_read <= 2'd0;
             hit_read_q <= 1'b0;
             other_read_q <= 1'b0;
         end else begin
-            counter_low_q <= request & (address[9:7] == 3'b100) & ~address[0];
-            hit_read_q <= request & (address[9:8] == 2'b11);
-            other_read_q <= request & ~(address[9:8] == 2'b11) & ~((address[9:7] == 3'b100) & ~address[0]);
+            counter_read[0] <= request & counter_low & ~address[6];
+            counter_read[1] <= request & counter_low & address[6];
+            hit_read_q <= request & hit_read;
+            other_read_q <= request & ~hit_read & ~counter_low;
         end
         if (request)
-            address_q <= address[6:0];
+            address_q <= address[5:0];
     end
 
-    wire [4:0] counter_index = {address_q[6:4], address_q[2:1]};
+    assign counter_lane = address_q[5:4];
+    assign counter_kind = address_q[2:1];
+
     wire [4:0] hit_index = address_q[4:0];
-
-    // counters, index 4 lane + kind
-    wire [COUNTERS-1:0]              step;
-    wire [64*COUNTERS-1:0]           count_all;
-    wire [(SEGMENTS-1)*COUNTERS-1:0] carry_all;
-
-    genvar lane;
-    genvar counter;
-    genvar segment;
-    generate
-        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_step
-            assign step[4 * lane + 0] = valid_q[lane];
-            assign step[4 * lane + 1] = valid_q[lane] & match_q[lane];
-            assign step[4 * lane + 2] = valid_q[lane] & match_q[lane] & rpf_fail_q[lane];
-            assign step[4 * lane + 3] = valid_q[lane] & ~match_q[lane];
-        end
-
-        for (counter = 0; counter < COUNTERS; counter = counter + 1) begin : g_counter
-            reg  [63:0]         count;
-            reg  [SEGMENTS-2:0] carry;
-            wire [SEGMENTS-1:0] carry_in = {carry, step[counter]};
-
-            for (segment = 0; segment < SEGMENTS; segment = segment + 1) begin : g_segment
-                always @(posedge core_clk) begin
-                    if (reset_q)
-                        count[8 * segment +: 8] <= 8'd0;
-                    else
-                        count[8 * segment +: 8] <= count[8 * segment +: 8] + {7'd0, carry_in[segment]};
-                end
-            end
-
-            for (segment = 0; segment < SEGMENTS - 1; segment = segment + 1) begin : g_carry
-                always @(posedge core_clk) begin
-                    if (reset_q)
-                        carry[segment] <= 1'b0;
-                    else
-                        carry[segment] <= carry_in[segment] & (&count[8 * segment +: 8]);
-                end
-            end
-
-            assign count_all[64 * counter +: 64] = count;
-            assign carry_all[(SEGMENTS-1) * counter +: SEGMENTS-1] = carry;
-        end
-    endgenerate
 
     // hit bit decode, a word select and a bit select for each lane
     reg [WORDS*LANES-1:0] word_select;
     reg [32*LANES-1:0]    bit_select;
 
+    genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_decode
             wire       hit_event = valid_q[lane] & match_q[lane];
@@ -163,25 +126,17 @@ module mfib_stats (
         end
     endgenerate
 
-    // group stage, eight counters or eight hit words each
-    reg [64*GROUPS-1:0]           group_count;
-    reg [(SEGMENTS-1)*GROUPS-1:0] group_carry;
-    reg [32*GROUPS-1:0]           group_hit;
-    reg                           counter_pick;
-    reg                           hit_pick;
+    // group stage, eight hit words each
+    reg [32*GROUPS-1:0] group_hit;
+    reg                 hit_pick;
 
     genvar group;
     generate
         for (group = 0; group < GROUPS; group = group + 1) begin : g_group
             localparam [1:0] MEMBER_GROUP = group;
-            wire [4:0] counter_member = {MEMBER_GROUP, counter_index[2:0]};
             wire [4:0] hit_member = {MEMBER_GROUP, hit_index[2:0]};
 
             always @(posedge core_clk) begin
-                if (counter_low_q) begin
-                    group_count[64 * group +: 64] <= count_all[64 * counter_member +: 64];
-                    group_carry[(SEGMENTS-1) * group +: SEGMENTS-1] <= carry_all[(SEGMENTS-1) * counter_member +: SEGMENTS-1];
-                end
                 if (hit_read_q)
                     group_hit[32 * group +: 32] <= hit_all[32 * hit_member +: 32];
             end
@@ -189,56 +144,39 @@ module mfib_stats (
     endgenerate
 
     always @(posedge core_clk) begin
-        if (reset_q) begin
-            counter_pick <= 1'b0;
+        if (reset_q)
             hit_pick <= 1'b0;
-        end else begin
-            counter_pick <= counter_low_q;
+        else
             hit_pick <= hit_read_q;
-        end
     end
 
-    // pending carries, one segment a cycle
-    reg [63:0]         fold_word;
-    reg [SEGMENTS-1:0] fold_carry;
-    reg                fold_ripple;
-    reg [3:0]          fold_left;
-    reg                fold_finish;
-    reg [31:0]         snapshot_high;
+    // counter beats from either pair, one read at a time
+    wire        beat_valid = |return_valid;
+    wire [1:0]  beat_index = return_valid[1] ? return_beat[3:2] : return_beat[1:0];
+    wire [17:0] beat = return_valid[1] ? return_data[35:18] : return_data[17:0];
+    wire        beat_last = beat_valid & (beat_index == 2'd3);
 
-    wire [1:0] counter_group = counter_index[4:3];
-    wire [8:0] fold_sum = {1'b0, fold_word[7:0]} + {8'd0, fold_carry[0]} + {8'd0, fold_ripple};
+    // carry fold: 16 count bits, the carry into the low byte (bit 16) and into the high byte
+    // (bit 17), and the ripple out of the beat before
+    reg [47:0] fold_word;
+    reg        fold_ripple;
+    reg [31:0] snapshot_high;
 
-    always @(posedge core_clk) begin
-        if (counter_pick) begin
-            fold_word <= group_count[64 * counter_group +: 64];
-            fold_carry <= {group_carry[(SEGMENTS-1) * counter_group +: SEGMENTS-1], 1'b0};
-            fold_ripple <= 1'b0;
-        end else if (fold_left != 4'd0) begin
-            fold_word <= {fold_sum[7:0], fold_word[63:8]};
-            fold_carry <= {1'b0, fold_carry[SEGMENTS-1:1]};
-            fold_ripple <= fold_sum[8];
-        end
-    end
+    wire        ripple_in = fold_ripple & (beat_index != 2'd0);
+    wire [16:0] beat_sum = {1'b0, beat[15:0]} + {8'd0, beat[17], 8'd0} + {16'd0, beat[16]} + {16'd0, ripple_in};
 
     always @(posedge core_clk) begin
-        if (reset_q) begin
-            fold_left <= 4'd0;
-            fold_finish <= 1'b0;
-        end else begin
-            if (counter_pick)
-                fold_left <= SEGMENTS;
-            else if (fold_left != 4'd0)
-                fold_left <= fold_left - 4'd1;
-            fold_finish <= fold_left == 4'd1;
+        if (beat_valid) begin
+            fold_word <= {beat_sum[15:0], fold_word[47:16]};
+            fold_ripple <= beat_sum[16];
         end
     end
 
     always @(posedge core_clk) begin
         if (reset_q)
             snapshot_high <= 32'd0;
-        else if (fold_finish)
-            snapshot_high <= fold_word[63:32];
+        else if (beat_last)
+            snapshot_high <= {beat_sum[15:0], fold_word[47:32]};
     end
 
     // read data
@@ -246,11 +184,11 @@ module mfib_stats (
         if (reset_q)
             done <= 1'b0;
         else
-            done <= fold_finish | hit_pick | other_read_q;
+            done <= beat_last | hit_pick | other_read_q;
     end
 
     always @(posedge core_clk) begin
-        if (fold_finish)
+        if (beat_last)
             rdata <= fold_word[31:0];
         else if (hit_pick)
             rdata <= group_hit[32 * hit_index[4:3] +: 32];

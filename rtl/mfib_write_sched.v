@@ -1,12 +1,11 @@
-// Core side of the register ring. A table write drops ready on all eight pipes for one
-// cycle and raises wr_valid in that cycle, so every lane takes the write at the bubble's
-// edge (edge T) in the slot that no key uses. We report it done at edge T+41, after the
-// entry banks have taken it at edge T+40. CONTROL is served here and the other
-// registers by the statistics and punt units.
+// Core side of the register ring. A table write sets write_valid for one cycle at edge T-2, and
+// the write trunk turns it into the bubble on all eight pipes and the write to every lane at edge
+// T-1, so the lanes take it at edge T in the slot that no key uses. We report it done at edge T+41,
+// after the entry banks have taken it at edge T+40. CONTROL is served here and the other registers
+// by the statistics and punt units.
 module mfib_write_sched (
     input  wire        core_clk,
     input  wire        unit_reset,
-    input  wire        keys_hold,
 
     input  wire        command_valid,
     input  wire        command_table,
@@ -16,8 +15,7 @@ module mfib_write_sched (
     output reg         command_done,
     output reg  [31:0] command_rdata,
 
-    output reg  [7:0]  key_ready,
-    output reg  [3:0]  write_valid,
+    output reg         write_valid,
     output reg         lookup_enable,
 
     output reg         stats_request,
@@ -28,13 +26,13 @@ module mfib_write_sched (
     input  wire [31:0] punt_rdata
 );
 
-    // edges from the bubble's edge until the write has reached every entry bank
-    localparam [5:0] SETTLE_EDGES = 6'd42;
+    // edges from the write register until the write has reached every entry bank, trunk included
+    localparam [5:0] SETTLE_EDGES = 6'd43;
 
     reg       reset_q;
     reg [5:0] settle;
 
-    wire bubble = command_valid & command_table;
+    wire write_start = command_valid & command_table;
     wire access = command_valid & ~command_table;
     wire at_control = command_address == 10'h100;
     wire at_stats = command_address[9];
@@ -45,18 +43,14 @@ module mfib_write_sched (
         reset_q <= unit_reset;
     end
 
-    // ready and the write bubble
-    always @(posedge core_clk) begin
-        key_ready <= {8{~(keys_hold | bubble)}};
-    end
-
+    // write and settle count
     always @(posedge core_clk) begin
         if (reset_q) begin
-            write_valid <= 4'd0;
+            write_valid <= 1'b0;
             settle <= 6'd0;
         end else begin
-            write_valid <= {4{bubble}};
-            if (bubble)
+            write_valid <= write_start;
+            if (write_start)
                 settle <= SETTLE_EDGES;
             else if (settle != 6'd0)
                 settle <= settle - 6'd1;
