@@ -36,6 +36,8 @@ package mfib_model_pkg;
 
   localparam int NEVER = 32'h7fffffff;
   localparam int ENTRY_LEVEL = 13;
+  localparam int EVEN_NODE = 5;
+  localparam int ODD_NODE = 6;
 
   // Prefix arithmetic
   function automatic bit [31:0] src_mask(int len);
@@ -964,6 +966,37 @@ package mfib_model_pkg;
             grp = (g & grp_mask(base)) | (l == 0 ? 28'h0 : (28'(v) << (28 - base - l)));
             void'(add_route(vrf, s0, 32, grp, base + l, 12'(rnd32()), 18'(rnd32())));
           end
+      end
+    endfunction
+
+    // One source node of a level, under its path, with an (S,*) route for each prefix it holds. Shapes 0 to 4 hold
+    // every prefix of that length or shorter, and shapes EVEN_NODE and ODD_NODE hold the prefixes of length 1 or
+    // more whose last bit is 0 or 1.
+    function void source_node(int vrf, int level, bit [31:0] path, int shape);
+      int base;
+      int lengths;
+      base = level_base(level);
+      lengths = is_leaf(level) ? chunk_width(level) + 1 : chunk_width(level);
+      for (int l = 0; l < lengths; l++)
+        for (int v = 0; v < (1 << l); v++) begin
+          bit [31:0] src;
+          if (shape < EVEN_NODE ? l > shape : (l == 0 || v % 2 != shape - EVEN_NODE))
+            continue;
+          src = (path & src_mask(base)) | (l == 0 ? 32'h0 : (32'(v) << (32 - base - l)));
+          void'(add_route(vrf, src, base + l, 28'h0, 0, 12'(rnd32()), 18'(rnd32())));
+        end
+    endfunction
+
+    // A key for each chunk value of the source node under a path, random below the chunk
+    function void source_keys(int vrf, int level, bit [31:0] path, ref bit [95:0] keys[$]);
+      int base;
+      int width;
+      base = level_base(level);
+      width = chunk_width(level);
+      for (int c = 0; c < (1 << width); c++) begin
+        bit [31:0] src;
+        src = (path & src_mask(base)) | (32'(c) << (32 - base - width)) | (rnd32() & ~src_mask(base + width));
+        keys.push_back(make_key(vrf, src, 28'(rnd32()), 12'(rnd32())));
       end
     endfunction
 

@@ -6,6 +6,7 @@ module mfib_tb;
 
   localparam int LATENCY = 43;
   localparam int COUNT_DELAY = 8;
+  localparam int COUNTER_LAG = 5;
 
   // Response status codes
   localparam bit [3:0] ST_OK = 0;
@@ -148,8 +149,16 @@ module mfib_tb;
   int cyc = 0;
   int ring_cyc = 0;
 
-  always @(posedge core_clk)
+  // time and period of the core edges, to tell the core cycle of a coming ring edge
+  real edge_time = 0.0;
+  real edge_period = 1.0;
+
+  always @(posedge core_clk) begin
     cyc = cyc + 1;
+    if (edge_time > 0.0)
+      edge_period = $realtime - edge_time;
+    edge_time = $realtime;
+  end
 
   always @(posedge ring_clk)
     ring_cyc = ring_cyc + 1;

@@ -77,6 +77,20 @@ int popped[8] = '{default: 0};
 int skipped[8] = '{default: 0};
 int popped_unread = 0;
 
+// Keys accepted at the edges on either side of each bubble, per pipe
+int bubble_before[8] = '{default: 0};
+int bubble_after[8] = '{default: 0};
+int last_accept[8] = '{default: -10};
+
+// Route R after a core reset met its write: every pipe must read the same outcome
+bit split_watch = 0;
+bit [79:0] split_key;
+int split_ver;
+bit split_have;
+int split_pipe;
+bit [19:0] split_seen;
+int split_count[8];
+
 // Figures
 int results_total = 0;
 int latency_min = 1 << 30;
@@ -224,6 +238,19 @@ function automatic void apply_bubble(int k);
   pending_write.delete(i);
 endfunction
 
+function automatic void watch_split(int p, flight_t f, bit [35:0] data);
+  if (!split_watch || f.en != 1 || int'(f.ver) != split_ver || f.key[95:16] != split_key)
+    return;
+  split_count[p]++;
+  if (!split_have) begin
+    split_have = 1;
+    split_pipe = p;
+    split_seen = data[19:0];
+  end else if (data[19:0] != split_seen)
+    fail($sformatf("write split by a core reset: pipe %0d reads route R as %h, pipe %0d as %h", split_pipe,
+                   split_seen, p, data[19:0]));
+endfunction
+
 function automatic bit [95:0] next_key(int p);
   bit [95:0] k;
   if (directed[p].size() > 0)
@@ -316,6 +343,7 @@ function automatic void core_step();
         if ($isunknown(res_data[p]))
           fail($sformatf("res%0d_data unknown with valid", p));
         check_result(p, flight[p][0], res_data[p], k);
+        watch_split(p, flight[p][0], res_data[p]);
         seen[p] = res_data[p];
         seen_valid[p] = 1;
         void'(flight[p].pop_front());
@@ -347,6 +375,9 @@ function automatic void core_step();
     else if (rdy == 8'h00) begin
       apply_bubble(k);
       bubble_now = 1;
+      for (int p = 0; p < 8; p++)
+        if (last_accept[p] == k - 1)
+          bubble_before[p]++;
     end
   end
   if (busy_window) begin
@@ -394,6 +425,9 @@ function automatic void core_step();
       f.may_cancel = core_window || !core_rst_n;
       flight[p].push_back(f);
       hold[p] = 0;
+      if (k == last_bubble + 1)
+        bubble_after[p]++;
+      last_accept[p] = k;
       if (gap_next[p] >= 0)
         gap_next[p] = gap_list[p].size() > 0 ? k + gap_list[p].pop_front() : -1;
     end else if (key_valid[p] && !core_window && rdy[p] === 1'b0)

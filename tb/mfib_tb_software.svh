@@ -266,26 +266,154 @@ task stop_traffic();
   wait_cycles(COUNT_DELAY + 4);
 endtask
 
-// Counters, checked against results that have certainly or possibly been counted
-task check_counter(int lane, int kind);
+// Counters. The core takes a low-half read at some edge B, and the snapshot holds the counter as it stood after
+// edge B+6, which counts every result sampled up to COUNTER_LAG edges before that. B is at least two core edges after
+// the ring edge that samples the flit, so at least 5 edges after the cycle in which the flit is sent. The answer at
+// edge B+17 comes before the ring edge that carries the response, so B is at least 20 edges before the cycle in
+// which the response is seen.
+function automatic void counter_window(int lane, int kind, bit [31:0] v, int t_req, int t_resp);
+  int lo;
+  int hi;
+  lo = count_upto(lane, kind, t_req + 5 + 6 - COUNTER_LAG);
+  hi = count_upto(lane, kind, t_resp - 20 + 6 - COUNTER_LAG);
+  if (int'(v) < lo || int'(v) > hi)
+    fail($sformatf("counter lane %0d kind %0d reads %0d, expected %0d to %0d", lane, kind, v, lo, hi));
+endfunction
+
+task check_counter(int lane, int kind, bit high = 1);
   bit [3:0] st;
   bit [31:0] v;
   int t_req;
   int t_resp;
-  int lo;
-  int hi;
   core_read(A_COUNTER + 16'(16 * lane + 2 * kind), st, v, t_req, t_resp);
   if (st != ST_OK) begin
     fail($sformatf("counter lane %0d kind %0d read status %0d", lane, kind, st));
     return;
   end
-  lo = count_upto(lane, kind, t_req - COUNT_DELAY);
-  hi = count_upto(lane, kind, t_resp);
-  if (int'(v) < lo || int'(v) > hi)
-    fail($sformatf("counter lane %0d kind %0d reads %0d, expected %0d to %0d", lane, kind, v, lo, hi));
+  counter_window(lane, kind, v, t_req, t_resp);
+  if (!high)
+    return;
   core_read(A_COUNTER + 16'(16 * lane + 2 * kind + 1), st, v, t_req, t_resp);
   if (st != ST_OK || v != 0)
     fail($sformatf("counter lane %0d kind %0d high half reads %h, status %0d", lane, kind, v, st));
+endtask
+
+// Reads whose snapshot meets the result that takes a counter across a multiple of 256, while the carry out of its
+// low byte is still on its way. The core takes a read a number of core edges after the ring edge that sends it
+// that depends only on the phase between the clocks, so each read teaches that number for its phase, and the next
+// read goes out at a ring edge of about the same phase with the result placed on its snapshot. A result on each
+// of the two edges either side shows where the snapshot fell. The first read only learns, from 48 results in a row.
+int read_offset = -1;
+real read_phase = -1.0;
+
+// Core cycle count at a coming time, and the phase of that time within the core period
+function automatic int cycle_at(real t, output real phase);
+  real n;
+  n = (t - edge_time) / edge_period;
+  phase = n - $floor(n);
+  return cyc + int'($floor(n));
+endfunction
+
+task boundary_read(int lane, int kind, bit [95:0] key, output bit met);
+  int group;
+  int target;
+  int first;
+  int slot;
+  int c_send;
+  real phase;
+  real best;
+  real t0;
+  int s;
+  bit got;
+  bit [3:0] st;
+  bit [31:0] v;
+  int meet;
+
+  // bring the count to three short of a multiple of 256
+  met = 0;
+  group = read_offset < 0 ? 48 : 5;
+  while (directed[lane].size() > 0 || flight[lane].size() > 0)
+    @(posedge core_clk);
+  target = count_upto(lane, kind, cyc);
+  if (read_offset >= 0) begin
+    int feed;
+    feed = (256 - (target + 3) % 256) % 256;
+    repeat (feed)
+      directed[lane].push_back(key);
+    target = target + feed + 3;
+  end
+  while (directed[lane].size() > 0 || flight[lane].size() > 0)
+    @(posedge core_clk);
+  wait_tx_empty();
+
+  // the ring edge that sends the read, and the results placed around its snapshot
+  @(negedge ring_clk);
+  t0 = $realtime;
+  slot = -1;
+  best = 2.0;
+  for (int j = 8; j < 16; j++) begin
+    int c;
+    real ph;
+    real gap;
+    c = cycle_at(t0 + 5.0 * j, ph);
+    gap = read_phase < 0.0 ? 0.0 : (ph > read_phase ? ph - read_phase : read_phase - ph);
+    if (gap > 0.5)
+      gap = 1.0 - gap;
+    if (ph > 0.02 && ph < 0.98 && gap < best) begin
+      best = gap;
+      slot = j;
+      c_send = c;
+      phase = ph;
+    end
+  end
+  meet = read_offset < 0 ? c_send + 1 : c_send + read_offset;
+  first = read_offset < 0 ? meet : meet - 2;
+  for (int i = 0; i < group; i++)
+    directed[lane].push_back(key);
+  gap_list[lane].delete();
+  gap_next[lane] = first - LATENCY;
+  ring_idle(slot - 1);
+  #1;
+  ring_send(OP_READ, A_COUNTER + 16'(16 * lane + 2 * kind), 0, 0, ST_OK, s);
+  ring_wait(s, st, v, got);
+  if (!got)
+    return;
+  if (req_cyc[s] != c_send)
+    fail($sformatf("read sent in cycle %0d, expected %0d", req_cyc[s], c_send));
+  counter_window(lane, kind, v, req_cyc[s], req_resp_cyc[s]);
+
+  // where the snapshot fell among the placed results
+  for (int e = first; e < first + group - 1; e++)
+    if (count_upto(lane, kind, e) == int'(v)) begin
+      read_offset = e - req_cyc[s];
+      read_phase = phase;
+      met = e == meet && int'(v) == target;
+    end
+  if (count_upto(lane, kind, first) > int'(v))
+    read_offset -= 2;
+  else if (count_upto(lane, kind, first + group - 2) < int'(v))
+    read_offset += 2;
+endtask
+
+// Keys for each kind: a match, a match that fails the RPF check, and a miss
+bit [95:0] carry_keys[4];
+
+task check_counter_carries();
+  bit met;
+  // One by one, because Verilator lost elements of an array literal built from function calls.
+  carry_keys[0] = r_key();
+  carry_keys[1] = r_key();
+  carry_keys[2] = make_key(10, R_SRC, R_GRP, r_iif ^ 12'h800);
+  carry_keys[3] = model.key_miss(1);
+  boundary_read(0, 0, carry_keys[0], met);
+  for (int lane = 0; lane < 8; lane++)
+    for (int kind = 0; kind < 4; kind++) begin
+      met = 0;
+      for (int t = 0; t < 4 && !met; t++)
+        boundary_read(lane, kind, carry_keys[kind], met);
+      if (!met)
+        fail($sformatf("no read of counter lane %0d kind %0d met its carry", lane, kind));
+    end
 endtask
 
 task check_counters();
@@ -321,6 +449,44 @@ task check_hit_word(int w);
   end
   hit_req_prev[w] = t_req;
   hit_resp_prev[w] = t_resp;
+endtask
+
+// Each lane alone sets the hit bits of every word that holds a route's entry. In round r, word w gets a key on
+// pipe w + r, modulo 8, so every lane meets every word once.
+bit [95:0] word_keys[32];
+bit word_found[32];
+
+task check_hit_lanes();
+  int words;
+  words = 0;
+  for (int w = 0; w < 32; w++)
+    word_found[w] = 0;
+  for (int t = 0; t < 4000 && words < 32; t++) begin
+    bit [95:0] k;
+    lookup_t e;
+    k = model.key_near_route(50);
+    e = model.expect_now(k);
+    if (e.match && !word_found[e.entry / 32]) begin
+      word_found[e.entry / 32] = 1;
+      word_keys[e.entry / 32] = k;
+      words++;
+    end
+  end
+  stop_traffic();
+  check_hits();
+  for (int r = 0; r < 8; r++) begin
+    for (int w = 0; w < 32; w++)
+      if (word_found[w])
+        directed[(w + r) % 8].push_back(word_keys[w]);
+    for (int p = 0; p < 8; p++)
+      while (directed[p].size() > 0)
+        @(posedge core_clk);
+    stop_traffic();
+    for (int w = 0; w < 32; w++)
+      if (word_found[w])
+        check_hit_word(w);
+  end
+  $display("hit bits of %0d words set by each lane alone", words);
 endtask
 
 task check_hits();
@@ -563,3 +729,4 @@ task settle_writes(bit status_known);
   end
   last_cmd_seq_id = -1;
 endtask
+

@@ -276,6 +276,7 @@ task test_routes();
   end
   traffic(100, 15, 70);
   wait_cycles(800);
+  check_hit_lanes();
   check_all_stats(12);
 endtask
 
@@ -318,6 +319,35 @@ task test_writes();
     end
     void'(model.commit_vrf(10, 0, -1));
     sw_flush(i % 2);
+  end
+
+  // every pipe offers route R in every cycle, so keys on both sides of each bubble read its old and new words
+  begin
+    int before0[8];
+    int after0[8];
+    int bubbles1;
+    int levels[$];
+    bit [95:0] saved[$];
+    saved = hot_keys;
+    before0 = bubble_before;
+    after0 = bubble_after;
+    bubbles1 = bubbles;
+    hot_keys = '{r_key()};
+    hot_pct = 100;
+    levels = '{ENTRY_LEVEL, 12, 6};
+    foreach (levels[i]) begin
+      change_r(levels[i], i % 2);
+      hot_keys[0] = r_key();
+      sw_flush(1);
+    end
+    wait_cycles(60);
+    for (int p = 0; p < 8; p++)
+      if (bubble_before[p] - before0[p] != bubbles - bubbles1 || bubble_after[p] - after0[p] != bubbles - bubbles1)
+        fail($sformatf("pipe %0d took keys before %0d and after %0d of %0d bubbles", p, bubble_before[p] - before0[p],
+                       bubble_after[p] - after0[p], bubbles - bubbles1));
+    saved[0] = r_key();
+    hot_keys = saved;
+    hot_pct = 40;
   end
 
   back_to_back();
@@ -409,6 +439,7 @@ endtask
 
 // Core reset alone, in traffic and across a write or a read crossing the bridge
 task test_core_reset();
+  int landed;
   int s;
   int c;
   int r;
@@ -465,6 +496,7 @@ task test_core_reset();
   wait_cycles(300);
 
   // a write command crossing the bridge and travelling down the lanes
+  landed = 0;
   for (int d = 0; d < 72; d++) begin
     table_write_t w;
     int g;
@@ -496,10 +528,24 @@ task test_core_reset();
     wait_core_window();
     settle_writes(1);
     set_lookup_en(1);
+    split_key = r_key() >> 16;
+    split_ver = ver_now;
+    split_have = 0;
+    split_count = '{default: 0};
+    split_watch = 1;
     probe_all(r_key(), 3);
     wait_cycles(60);
+    split_watch = 0;
+    for (int p = 0; p < 8; p++)
+      if (split_count[p] == 0)
+        fail($sformatf("pipe %0d read route R not once after the core reset", p));
+    if (split_have && split_seen == make_result(0, model.expect_lookup(r_key(), ver_now, g))[19:0])
+      landed++;
     sw_flush(1);
   end
+  $display("%0d of 72 core resets met the write after it had landed", landed);
+  if (landed == 0 || landed == 72)
+    fail("the core resets did not sweep across the write's landing");
 
   // a core-side read crossing the bridge
   for (int d = 0; d < 40; d++) begin
@@ -774,6 +820,7 @@ task test_punt();
   stop_traffic();
   check_hits();
   check_hits();
+  check_counter_carries();
   check_all_stats(4);
 endtask
 
@@ -804,6 +851,11 @@ task test_workload();
   @(negedge core_clk);
   busy_window = 0;
   busy_end = $realtime;
+
+  // the low half of every counter under full traffic
+  for (int lane = 0; lane < 8; lane++)
+    for (int kind = 0; kind < 4; kind++)
+      check_counter(lane, kind, 0);
 
   lost0 = lost_slots;
   writes0 = cmds_accepted;
@@ -841,6 +893,80 @@ task test_workload();
   check_all_stats(8);
 endtask
 
+// Sends each key to every pipe, half of them with the ingress interface of the route that they match
+task probe_keys(bit [95:0] keys[$]);
+  @(posedge core_clk);
+  foreach (keys[i]) begin
+    bit [95:0] k;
+    lookup_t e;
+    k = keys[i];
+    e = model.expect_now(k);
+    if (e.match && i % 2 == 0)
+      k[27:16] = model.entry_image[e.entry][11:0];
+    for (int p = 0; p < 8; p++)
+      directed[p].push_back(k);
+  end
+  while (directed[0].size() > 0)
+    @(posedge core_clk);
+  stop_traffic();
+endtask
+
+// Source nodes of every shape at every source level, each walked with every chunk value. Each source prefix takes a
+// group-trie root in node memory 7, so the levels are loaded a round at a time. Keys carry only the VRFs written
+// here, so the other roots are left as they are.
+task test_nodes();
+  int rounds[6][$];
+  int vrfs[$];
+  watchdog_ns = 150000.0;
+  rounds = '{'{0}, '{1}, '{2}, '{3}, '{4}, '{5, 6}};
+  power_up();
+
+  for (int r = 0; r < 6; r++) begin
+    bit [95:0] keys[$];
+
+    // drop the previous round
+    foreach (vrfs[i]) begin
+      for (int j = model.work.size() - 1; j >= 0; j--)
+        if (model.work[j].vrf == vrfs[i])
+          model.remove_route(j);
+      void'(model.commit_vrf(vrfs[i], 0, -1));
+    end
+    vrfs.delete();
+
+    foreach (rounds[r][i]) begin
+      int m;
+      int shapes[$];
+      bit [31:0] common;
+      m = rounds[r][i];
+      common = model.rnd32();
+      // the largest blocks of group roots first, while node memory 7 has room
+      shapes = (m == 6) ? '{2, EVEN_NODE, ODD_NODE, 1, 0} : '{4, EVEN_NODE, ODD_NODE, 3, 2, 1, 0};
+      foreach (shapes[n]) begin
+        int vrf;
+        bit [31:0] path;
+        vrf = (m == 0) ? 40 + n : 47 + m;
+        // the nodes share their path down to the level above, where each takes its own child
+        path = common;
+        if (m > 0)
+          path[36 - 5 * m -: 5] = 5'(n);
+        model.source_node(vrf, m, path, shapes[n]);
+        for (int t = 0; t < 2; t++)
+          model.source_keys(vrf, m, path, keys);
+        if (vrfs.size() == 0 || vrfs[$] != vrf)
+          vrfs.push_back(vrf);
+      end
+    end
+    foreach (vrfs[i])
+      void'(model.commit_vrf(vrfs[i], 0, -1));
+    $display("round %0d: %0d routes, %s", r, model.work.size(), model.usage());
+    sw_flush(0);
+    if (r == 0)
+      set_lookup_en(1);
+    probe_keys(keys);
+  end
+  check_all_stats(4);
+endtask
+
 task run_test();
   case (test_name)
     "routes": test_routes();
@@ -851,6 +977,7 @@ task run_test();
     "both_resets": test_both_resets();
     "punt": test_punt();
     "workload": test_workload();
+    "nodes": test_nodes();
     default: fail($sformatf("no test named %s", test_name));
   endcase
 endtask
