@@ -13,12 +13,20 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 # outside its key pins and 330 ps outside its result pins. We give the top 60 ps more on each side
 # for its port buffer, the valid-and-ready gate and the wire across its west or east column, so keys
 # arrive 360 ps and results leave 390 ps after the clock here. Events go to the counters and punt
-# FIFOs in that east column and get the same 390 ps. Writes, the lookup enable and the core reset
-# come from registers in the top's west column, which we give half the cycle (370 ps).
+# FIFOs in that east column and get the same 390 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# keys
+# Hold against the top's registers at FF. The top balances its registers to our mean insertion at
+# SS. Our tree is built of cells and its mean insertion drops by 82.7 ps from SS to FF (262.8 to
+# 180.1 ps on part-final-2, 252.7 to 170.0 ps on part-final-4), while the top's wire-heavy clock H
+# keeps most of its delay, so at FF a top register launches up to that much before our mean
+# arrival. Inputs launched by top registers get a -min of -85 ps for that spread.
+set spread 85
+
+# Keys keep a -min of 0. At -min 0 the key valid paths met setup by 5 ps after hold repair, so they
+# have no room for the spread, and the top pads them in its west column, whose rows are kept for
+# the hold buffers of the key paths.
 set_input_delay {*}$outside -max 360 [get_ports {lane*_key_*}]
 set_input_delay {*}$outside -min 0 [get_ports {lane*_key_*}]
 
@@ -26,9 +34,16 @@ set_input_delay {*}$outside -min 0 [get_ports {lane*_key_*}]
 set_output_delay {*}$outside -max 390 [get_ports {lane*_res_* lane*_evt_*}]
 set_output_delay {*}$outside -min 0 [get_ports {lane*_res_* lane*_evt_*}]
 
-# table writes and core reset
-set_input_delay {*}$outside -max 370 [get_ports {wr_* core_rst}]
-set_input_delay {*}$outside -min 0 [get_ports {wr_* core_rst}]
+# The write trunk register stands in the pair channel a few um from our write pins. At SS its
+# clock-to-output (SDFHx1, 74.5 ps) and its pin buffer (BUFx4 into 1.5 fF, 48.2 ps) take 122.7 ps,
+# 128.8 ps with the 5% late derate, which we round to 130 ps.
+set_input_delay {*}$outside -max 130 [get_ports wr_*]
+set_input_delay {*}$outside -min -$spread [get_ports wr_*]
+
+# The core reset comes from the top's reset pipeline. It gets 300 ps rather than half the cycle,
+# because the hold buffers for the spread cost about 150 ps of setup at SS.
+set_input_delay {*}$outside -max 300 [get_ports core_rst]
+set_input_delay {*}$outside -min -$spread [get_ports core_rst]
 
 # scan
 set_input_delay {*}$outside -max 370 [get_ports {scan_en scan_in*}]

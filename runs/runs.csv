@@ -39,3 +39,10 @@ top-floorplan-6,2026-12-24,mfib,floorplan,,,,,,,,die 630.1 x 412.3 um (1.528:1);
 top-place-9,2026-12-24,mfib,placement,-675.5,-20938,30.0,147215,,,,trial: no counter fences; counters' top segments spill into the channels; scan ports false in func
 top-place-9a,2026-12-24,mfib,placement,-4577.2,-1682478,26.3,,,,,trial: one fence over the whole east column keeps port and event buffers out
 top-place-10,2026-12-24,mfib,placement,-310.8,-14716,49.1,228150,,,,kept; fence for each group of eight counters; punt write data to memories and bridge to stats request miss
+part-cts-7,2026-12-24,mfib_part,clock tree,0.1,0,-62.5,,,,,trial on part-cts-6's tree: -85 ps minimum input delay on keys and writes and reset with writes still at 370 ps; hold repair stops about 60 ps short at the input registers
+part-cts-8,2026-12-24,mfib_part,clock tree,-36.2,-689.1,0.6,,,,,trial on part-cts-6's tree: writes 130/-85 ps; reset 370/-85 ps; keys -40 ps; hold met but key valid misses setup by 36.2 ps and the reset by 29.4 ps
+part-final-3,2026-12-24,mfib_part,extracted,12.6,0,12.2,,0,9191,60055,write pins on the south edge; writes 130/-85 ps and reset 300/-85 ps; scan_en tree by location (82.5 ps at SS); sign-off parasitics fails on 1106 nets named like their buffers
+part-final-4,2026-12-24,mfib_part,extracted,12.6,0,12.2,,0,9191,60055,scan_en buffers named apart; sign-off timing and layout pass (setup +17.8 ps and hold +8.3 ps); spread 82.7 ps from SS to FF; correlation 106.8 ps (fails); views written
+part-final-5,2026-12-24,mfib_part,extracted,-24.4,-84.3,-7.8,,0,,,trial in a scratch folder: lane reset trees by location; correlation 29.7 ps; lane 0's gate enable misses setup
+part-final-6,2026-12-24,mfib_part,extracted,8.0,0,4.2,,0,,,trial in a scratch folder: lane reset trees with the gate enable loads left on the register; correlation 40.9 ps with 17 endpoints beyond 25 ps
+part-signoff-1,2026-12-24,mfib_part,sign-off,17.8,0,8.3,,0,9191,60055,whole sign-off on part-final-4: every layout and timing check passes; mutants did not build, structure (wr_data[127:81] unread) and stale pending rows fail

@@ -55,7 +55,11 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MFIB_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 8
+# scan_en tree: 16 flops on each BUFx8 and 8 buffers on each BUFx12f above them
 export POST_RESIZE_TCL = $(MFIB_FLOW)/scan_enable.tcl
+export SCAN_ENABLE_FANOUT = 16 8
+export SCAN_ENABLE_LEAF = BUFx8_ASAP7_75t_R
+export SCAN_ENABLE_BRANCH = BUFx12f_ASAP7_75t_R
 export SCAN_ENABLE_SLEW_MARGIN = 20
 
 # clock tree: SLVT buffers from the clock pin, 60 ps of slew at the registers

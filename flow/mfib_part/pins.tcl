@@ -1,4 +1,4 @@
-# Pins of mfib_part: keys and writes west, results and events east, clock, reset and scan south
+# Pins of mfib_part: keys west, results and events east, writes, clock, reset and scan south
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,8 +31,8 @@ proc pins_down {names layer x bottom top} {
 set margin [expr {$::env(FLOOR_MARGIN) + 1.0}]
 set top [expr {$die_height - $margin}]
 
-# west: lane 0's keys, the write interface, lane 1's keys
-set west [concat [ports_like $block lane0_key_*] [ports_like $block wr_*] [ports_like $block lane1_key_*]]
+# west: lane 0's keys above lane 1's
+set west [concat [ports_like $block lane0_key_*] [ports_like $block lane1_key_*]]
 pins_down $west M4 0 $margin $top
 
 # east: each lane's results and events, lane 0 to the north
@@ -57,3 +57,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     place_pin -pin_name scan_out\[$chain\] -layer M5 \
         -location [list [expr {($chain + 0.75) * $stripe}] 0] -force_to_die_boundary
 }
+
+# The top registers the write interface in the pair channel beside our south edge, near its west
+# end, so the write pins sit there on every other M5 track, west to east in bus order.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set track_offset [expr {double([lindex [$grid getGridX] 0]) / $dbu}]
+set track_pitch [expr {double([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]) / $dbu}]
+set first_track [expr {int(ceil(($margin - $track_offset) / $track_pitch))}]
+set writes [ports_like $block wr_*]
+set x_last [expr {$track_offset + ($first_track + 2 * ([llength $writes] - 1)) * $track_pitch}]
+if {$x_last >= [expr {0.25 * $stripe - 0.5}]} { error "pins: the write pins reach scan_in\[0\] at [expr {0.25 * $stripe}] um" }
+set track $first_track
+foreach name $writes {
+    place_pin -pin_name $name -layer M5 -location [list [expr {$track_offset + $track * $track_pitch}] 0] -force_to_die_boundary
+    incr track 2
+}
+puts [format "pins: %d write pins on M5 from x %.3f to %.3f um" [llength $writes] \
+    [expr {$track_offset + $first_track * $track_pitch}] $x_last]

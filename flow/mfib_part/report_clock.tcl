@@ -1,4 +1,4 @@
-# Clock tree of mfib_part at the typical corner: clock-pin slew, latencies and the memories' leaves
+# Clock tree of mfib_part at one corner: clock-pin slew, latencies and the memories' leaves
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
@@ -17,9 +17,10 @@ if {[info exists ::env(SPEF)]} {
 set ::clock_tree_built 1
 read_sdc $::env(MFIB_SDC)
 
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "typical"}]
 set reports $::env(REPORTS)
 file mkdir $reports
-set out [open $reports/clock_typical.txt w]
+set out [open $reports/clock_$corner.txt w]
 
 # slew and latency at every clock pin of a register or memory
 set worst_slew 0.0
@@ -36,6 +37,7 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
     dict lappend latencies $kind $arrival
 }
 puts $out [format "worst clock-pin slew %.1f ps at %s" $worst_slew $worst_pin]
+puts $out [format "mean clock arrival %.1f ps (registers, midway between early and late)" [mean_clock_arrival core_clk]]
 dict for {kind values} $latencies {
     set values [lsort -real $values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -65,6 +67,7 @@ foreach gate [get_cells -hierarchical *u_gate.u_cell] {
 }
 close $out
 
-report_checks -to [get_pins -hierarchical */ENA] -format full_clock_expanded -digits 1 -group_path_count 2 > $reports/gate_enable_typical.txt
+report_checks -to [get_pins -hierarchical */ENA] -format full_clock_expanded -digits 1 -group_path_count 2 > $reports/gate_enable_$corner.txt
 report_clock_skew
-puts [format "worst clock-pin slew at typical: %.1f ps at %s" $worst_slew $worst_pin]
+puts [format "worst clock-pin slew at %s: %.1f ps at %s" $corner $worst_slew $worst_pin]
+puts [format "mean clock arrival at %s: %.1f ps" $corner [mean_clock_arrival core_clk]]

@@ -1,9 +1,10 @@
 # Buffer tree of scan_en, built again from the placed scan flops
 
 # The case analysis on scan_en makes its net a constant, which repairs pass by and timing checks
-# leave out, while sign-off checks its slew. Earlier buffering also chose its loads before the
-# flops found their places. We take the old tree out, hang every load on the port and lift the
-# case analysis while the net is repaired, with a margin for the routed wires.
+# leave out, while sign-off checks its slew. A repair alone lets each buffer drive loads up to the
+# library's slew limit (184 ps at SS on part-final-2), and the repairs after the clock tree see a
+# constant net and shrink its cells. We take the old tree out, build one by location with a bounded
+# fanout at every level, and keep it from later repairs.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
@@ -38,18 +39,96 @@ foreach inst $repeaters {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
     }
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
+puts "scan_enable: [llength $repeaters] buffers taken out, [llength $leaves] loads"
+
+# Splits {iterm x y} items into groups of at most size, cutting the longer side of their box so
+# that both parts fill their groups alike.
+proc halve {items size} {
+    set count [llength $items]
+    if {$count <= $size} { return [list $items] }
+    set groups [expr {($count + $size - 1) / $size}]
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
+    set middle [expr {round(double($count) * ($groups / 2) / $groups)}]
+    return [concat [halve [lrange $sorted 0 $middle-1] $size] [halve [lrange $sorted $middle end] $size]]
+}
+
+# each level's groups, from the flops up, until the port can drive what is left
+lassign $::env(SCAN_ENABLE_FANOUT) leaf_fanout fanout
+set items {}
 foreach leaf $leaves {
     set iterm [lindex $leaf 0]
-    $iterm disconnect
-    $iterm connect $scan_enable
+    set box [[$iterm getInst] getBBox]
+    lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-puts "scan_enable: [llength $repeaters] buffers taken out, [llength $leaves] loads on scan_en"
+set level 0
+set built {}
+while {[llength $items] > $fanout} {
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? $::env(SCAN_ENABLE_LEAF) : $::env(SCAN_ENABLE_BRANCH)}]]
+    set next {}
+    set index 0
+    foreach group [halve $items [expr {$level == 0 ? $leaf_fanout : $fanout}]] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group])}]
+        set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
+        set net [odb::dbNet_create $block scan_enable_${level}_$index]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm Y] connect $net
+        foreach item $group {
+            set load [lindex $item 0]
+            $load disconnect
+            $load connect $net
+        }
+        lappend next [list [$buffer findITerm A] $x $y]
+        lappend built $buffer
+        incr index
+    }
+    set items $next
+    incr level
+}
+foreach item $items {
+    set load [lindex $item 0]
+    $load disconnect
+    $load connect $scan_enable
+}
+foreach buffer $built { $buffer setDoNotTouch 1 }
+puts "scan_enable: [llength $built] buffers in $level levels, [llength $items] on the port"
 
+# The port's net gets repeaters where it is long, with the case analysis lifted, and these are
+# then kept as well.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN)
 report_check_types -max_slew -max_capacitance -violators
+
+set tree {}
+set pending [list $scan_enable]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        lappend tree $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+        }
+    }
+}
+foreach inst $tree { $inst setDoNotTouch 1 }
+puts "scan_enable: [llength $tree] buffers kept as they are"
+
+set slews [lsort -real [lmap pin [get_pins -of_objects [get_cells * -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"] {
+    get_property $pin slew_max
+}]]
+puts [format "scan_enable: slew at SE %.1f ps median, %.1f ps worst" [lindex $slews [expr {[llength $slews] / 2}]] [lindex $slews end]]
 set_case_analysis 0 [get_ports scan_en]

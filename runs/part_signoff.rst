@@ -1,0 +1,52 @@
+mfib_part, first whole sign-off
+===============================
+
+The whole sign-off ran once on part-final-4 (the partition with its write pins on the south edge),
+as ``signoff run signoff/mfib_part.toml -j 6``, in 36 minutes. Every layout, timing and deck check
+passed, and so did the function checks that could build. The run is not a sign-off, for five reasons.
+
+- ``mutants`` did not build its bench, because the testbench was being extended at the time of the
+  run (a syntax error in a file that has since changed). It is taken again in the next run.
+- ``structure`` found 47 unread inputs, ``wr_data[127:81]``. Those node bits are reserved, the lanes
+  never keep them and the top ties them low, so they are now listed under ``[[allow]]`` with that
+  reason.
+- ``power`` and ``ir`` passed their measurements but failed because ``signoff/pending`` still listed
+  them. Both rows are removed.
+- ``record`` needs a run with ``--record``, which is made once the rest passes.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 415 s
+   PASS  slack        36 of 36 items passed, 495 s
+   PASS  equiv        6 of 6 items passed, 728 s
+   PASS  routing      6 of 6 items passed, 783 s
+   PASS  crossings    2 of 2 items passed, 843 s
+   PASS  bench        12 of 12 items passed, 1049 s
+   PASS  coverage     3 of 3 items passed, 1113 s
+   PASS  gatesim      18 of 18 items passed, 1658 s
+   FAIL  ir           2 of 3 items passed, 1677 s
+           fail pending/*: nothing fails under the pending row mfib_part:ir: remove the row
+   PASS  drc          3 of 3 items passed, 2179 s
+   SIGNOFF FAIL mfib_part (not signed off): 23 passed; failed: mutants, structure, power, ir, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - part-signoff-1
+   * - Setup slack, worst corner and mode
+     - +17.8 ps
+   * - Hold slack
+     - +8.3 ps
+   * - Cell area
+     - 9,190.6 um2
+   * - Power on the workload, typical
+     - 122.67 mW
+   * - Coverage, lines and branches
+     - 100% and 100%
+   * - Wire length
+     - 612,960 um
+
+The equivalence check notes that 284 of 50,650 compare points rest on 20,000 random cycles rather
+than a proof (the level 0 address outputs), so it is not a full proof there. The DRC and LVS run on
+the GDS with the memories taken as their LEF pins, because they have no layout.
