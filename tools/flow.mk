@@ -92,11 +92,18 @@ part-congestion:
 # Layout stages from the tree on, each from the database that the stage before saved.
 PART_STAGE_REPORT = cd $(PART_WORK) && env RESULTS_DIR=$(PART_RESULTS) PLATFORM_DIR=$(ASAP7) MFIB_SDC=$(MFIB_ROOT)/constraints/mfib_part.func.sdc
 
+# The clock report at one corner, one session each: $(1) stage, $(2) corner, $(3) its libraries, $(4) more settings
+part_clock_report = $(PART_STAGE_REPORT) STAGE=$(1) CLOCK_CORNER=$(2) LIBS='$(3) $(PART_MACRO_LIBS)' $(4) \
+	  $(LAYPNR) -threads $(THREADS) -exit $(MFIB_ROOT)/flow/mfib_part/report_clock.tcl
+
 part-cts:
 	$(PART_ORFS) do-cts
-	$(PART_STAGE_REPORT) STAGE=4_cts REPORTS=$(PART_WORK)/reports/cts LIBS='$(TT_LIBS) $(PART_MACRO_LIBS)' \
-	  LAYER_PARASITICS_FILE=$(MFIB_ROOT)/tools/part_parasitics.tcl \
-	  $(LAYPNR) -threads $(THREADS) -exit $(MFIB_ROOT)/flow/mfib_part/report_clock.tcl 2>&1 | tee $(PART_WORK)/report_cts.log
+	$(call part_clock_report,4_cts,typical,$(TT_LIBS),REPORTS=$(PART_WORK)/reports/cts \
+	  LAYER_PARASITICS_FILE=$(MFIB_ROOT)/tools/part_parasitics.tcl) 2>&1 | tee $(PART_WORK)/report_cts.log
+	$(call part_clock_report,4_cts,slow,$(SS_LIBS),REPORTS=$(PART_WORK)/reports/cts \
+	  LAYER_PARASITICS_FILE=$(MFIB_ROOT)/tools/part_parasitics.tcl) 2>&1 | tee $(PART_WORK)/report_cts_slow.log
+	$(call part_clock_report,4_cts,fast,$(FF_LIBS),REPORTS=$(PART_WORK)/reports/cts \
+	  LAYER_PARASITICS_FILE=$(MFIB_ROOT)/tools/part_parasitics.tcl) 2>&1 | tee $(PART_WORK)/report_cts_fast.log
 
 part-grt:
 	$(PART_ORFS) do-grt
@@ -115,9 +122,12 @@ part-extract:
 	$(PART_STAGE_REPORT) STAGE=6_final REPORTS=$(PART_WORK)/reports/final RCX_RULES=$(ASAP7)/rcx_patterns.rules \
 	  SLOW_LIBS='$(SS_LIBS) $(PART_MACRO_LIBS)' FAST_LIBS='$(FF_LIBS) $(PART_MACRO_LIBS)' \
 	  $(LAYPNR) -threads $(THREADS) -exit $(MFIB_ROOT)/flow/mfib_part/report_extracted.tcl 2>&1 | tee $(PART_WORK)/report_final.log
-	$(PART_STAGE_REPORT) STAGE=6_final REPORTS=$(PART_WORK)/reports/final LIBS='$(TT_LIBS) $(PART_MACRO_LIBS)' \
-	  SPEF=$(PART_WORK)/reports/final/final.spef \
-	  $(LAYPNR) -threads $(THREADS) -exit $(MFIB_ROOT)/flow/mfib_part/report_clock.tcl 2>&1 | tee $(PART_WORK)/report_final_clock.log
+	$(call part_clock_report,6_final,typical,$(TT_LIBS),REPORTS=$(PART_WORK)/reports/final \
+	  SPEF=$(PART_WORK)/reports/final/final.spef) 2>&1 | tee $(PART_WORK)/report_final_clock.log
+	$(call part_clock_report,6_final,slow,$(SS_LIBS),REPORTS=$(PART_WORK)/reports/final \
+	  SPEF=$(PART_WORK)/reports/final/final.spef) 2>&1 | tee $(PART_WORK)/report_final_clock_slow.log
+	$(call part_clock_report,6_final,fast,$(FF_LIBS),REPORTS=$(PART_WORK)/reports/final \
+	  SPEF=$(PART_WORK)/reports/final/final.spef) 2>&1 | tee $(PART_WORK)/report_final_clock_fast.log
 
 part-correlation:
 	tclsh $(MFIB_ROOT)/scripts/correlation.tcl $(PART_WORK)/reports/asap7/mfib_part/base/grt_endpoints.rpt \
