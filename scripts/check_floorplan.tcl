@@ -131,24 +131,130 @@ set handle [open $::env(NETLIST) r]
 set netlist [read $handle]
 close $handle
 set start_area 0.0
+set start_cells {}
 set db [ord::get_db]
-foreach {match cell} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(} $netlist] {
+foreach {match cell name} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(} $netlist] {
     regsub {^DFFHQNx(\d)} $cell {SDFHx\1} cell
     set master [$db findMaster $cell]
     if {$master eq "NULL"} { stop "no LEF master for $cell" }
-    set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set start_area [expr {$start_area + $area}]
+    dict set start_cells [string map {\\ {}} $name] $area
 }
 if {$start_area == 0} { stop "no standard cell in $::env(NETLIST)" }
-set start_utilization [expr {100.0 * $start_area / $free}]
-puts [format "FIGURE start_utilization_pct %.1f" $start_utilization]
-if {abs($start_utilization - 62.0) > 1.0} {
-    fail [format "starting utilization %.1f%% is not within 1 point of 62%%" $start_utilization]
-}
 puts [format "cells %.0f um2, core %.0f um2, macros and halos %.0f um2" $cell_area $core_area $blocked_area]
 puts [format "FIGURE utilization_pct %.1f" $placed_utilization]
 puts [format "FIGURE die_um %.2f x %.2f" $die_width $die_height]
 if {$placed_utilization > 80.0} {
     fail [format "placed utilization %.1f%% is over 80%%" $placed_utilization]
+}
+
+if {$level eq "mfib_part"} {
+    set start_utilization [expr {100.0 * $start_area / $free}]
+    puts [format "FIGURE start_utilization_pct %.1f" $start_utilization]
+    if {abs($start_utilization - 62.0) > 1.0} {
+        fail [format "starting utilization %.1f%% is not within 1 point of 62%%" $start_utilization]
+    }
+} else {
+    # The top counts its rows only, by region: the columns beside the partitions, the pair
+    # channels, the middle gap and the north strip between them. Each port adds the buffer that
+    # placement puts beside it.
+    set parts {}
+    foreach name {u_part0 u_part1 u_part2 u_part3} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { stop "no partition $name" }
+        set box [$inst getBBox]
+        dict set parts $name [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+    }
+    set part_west [lindex [dict get $parts u_part0] 0]
+    set part_east [lindex [dict get $parts u_part0] 2]
+    proc region_at {x y} {
+        global parts part_west part_east
+        if {$x < $part_west} { return west }
+        if {$x >= $part_east} { return east }
+        if {$y >= [lindex [dict get $parts u_part0] 3]} { return north }
+        if {$y >= [lindex [dict get $parts u_part1] 3]} { return pair01 }
+        if {$y >= [lindex [dict get $parts u_part2] 3]} { return middle }
+        if {$y >= [lindex [dict get $parts u_part3] 3]} { return pair23 }
+        return under
+    }
+    set names {west north east pair01 pair23 middle}
+    foreach name $names {
+        set rows($name) 0.0
+        set start($name) 0.0
+        set placed($name) 0.0
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        set x0 [expr {double([$box xMin]) / $dbu}]
+        set x1 [expr {double([$box xMax]) / $dbu}]
+        set height [expr {double([$box dy]) / $dbu}]
+        foreach {left right} [list $x0 [expr {min($x1, $part_west)}] [expr {max($x0, $part_west)}] [expr {min($x1, $part_east)}] [expr {max($x0, $part_east)}] $x1] {
+            if {$right <= $left} continue
+            set region [region_at [expr {($left + $right) / 2}] $y]
+            if {$region eq "under"} { fail "rows under the partitions at y $y"; continue }
+            set rows($region) [expr {$rows($region) + ($right - $left) * $height}]
+        }
+    }
+
+    # each synthesized cell by where it stands, and each port's buffer
+    set buffer_area [expr {double([[$db findMaster [setting FLOOR_PORT_BUFFER]] getWidth]) * [[$db findMaster [setting FLOOR_PORT_BUFFER]] getHeight] / $dbu / $dbu}]
+    set missing 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set region [region_at [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+        if {$region eq "under"} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match TAPCELL* [$master getName]]} continue
+        set placed($region) [expr {$placed($region) + $area}]
+        set name [string map {\\ {}} [$inst getName]]
+        if {[dict exists $start_cells $name]} {
+            set start($region) [expr {$start($region) + [dict get $start_cells $name]}]
+            dict unset start_cells $name
+        }
+    }
+    foreach area [dict values $start_cells] { set missing [expr {$missing + $area}] }
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {core_clk ring_clk}} continue
+        set box [$bterm getBBox]
+        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        set region [region_at [expr {min(max($x, 0.5), $die_width - 0.5)}] [expr {min(max($y, 0.5), $die_height - 0.5)}]]
+        if {$region eq "under"} { set region [region_at $x [lindex [dict get $parts u_part3] 3]] }
+        set start($region) [expr {$start($region) + $buffer_area}]
+        incr ports
+    }
+    set row_area 0.0
+    set start_total $missing
+    foreach name $names {
+        set row_area [expr {$row_area + $rows($name)}]
+        set start_total [expr {$start_total + $start($name)}]
+        if {$rows($name) <= 0} { fail "region $name has no rows"; continue }
+        set fill [expr {100.0 * $start($name) / $rows($name)}]
+        puts [format "FIGURE fill_%s_pct %.1f (%.0f um2 of cells in %.0f um2 of rows, placed %.1f%%)" \
+              $name $fill $start($name) $rows($name) [expr {100.0 * $placed($name) / $rows($name)}]]
+        if {$fill > 70.0} { fail [format "region %s starts at %.1f%% of its rows, over 70%%" $name $fill] }
+    }
+    set start_utilization [expr {100.0 * $start_total / $row_area}]
+    puts [format "FIGURE start_utilization_pct %.1f (%.0f um2 of cells and port buffers in %.0f um2 of rows, %.0f um2 of them no longer in the layout)" \
+          $start_utilization $start_total $row_area $missing]
+    if {abs($start_utilization - 62.0) > 2.0} {
+        fail [format "starting utilization %.1f%% over the top's rows is not within 2 points of 62%%" $start_utilization]
+    }
+
+    # outline and channels
+    set aspect [expr {$die_width / $die_height}]
+    puts [format "FIGURE aspect %.3f" $aspect]
+    if {$aspect < 1.45 || $aspect > 1.55} { fail [format "die aspect %.3f is outside 1.45 to 1.55" $aspect] }
+    foreach {upper lower} {u_part0 u_part1 u_part1 u_part2 u_part2 u_part3} {
+        set channel [expr {[lindex [dict get $parts $upper] 1] - [lindex [dict get $parts $lower] 3]}]
+        puts [format "FIGURE channel_%s_%s_um %.2f" $upper $lower $channel]
+        if {$channel > 12.0} { fail [format "channel between %s and %s is %.2f um, over 12 um" $upper $lower $channel] }
+    }
 }
 
 # keep-outs: no standard cell inside a macro's halo
@@ -181,7 +287,7 @@ proc side_of {bterm} {
     return [lindex [lsort -real -index 1 $distances] 0 0]
 }
 if {$level eq "mfib_part"} {
-    set sides {lane*_key_* west wr_* west lane*_res_* east lane*_evt_* east core_clk south core_rst south scan_* south}
+    set sides {lane*_key_* west wr_* south lane*_res_* east lane*_evt_* east core_clk south core_rst south scan_* south}
 } else {
     set sides {key* west res* east ring_in_* north ring_out_* north core_clk south ring_clk south core_rst_n south ring_rst_n south scan_* south}
 }
@@ -228,9 +334,12 @@ foreach inst $macros {
         set want [expr {$part % 2 == 0 ? "R0" : "MX"}]
         incr orientation_checked
         if {$orient ne $want} { fail "$name is $orient, not $want" }
+    } elseif {$level eq "mfib" && [[$inst getMaster] getName] eq "fakeram_256x64"} {
+        incr orientation_checked
+        if {$orient ne "MY"} { fail "$name is $orient, not MY (pins east)" }
     }
 }
-set expected_macros [expr {$level eq "mfib_part" ? 26 : 4}]
+set expected_macros [expr {$level eq "mfib_part" ? 26 : 6}]
 if {$orientation_checked != $expected_macros} {
     fail "$orientation_checked macros had their orientation checked, $expected_macros expected"
 }

@@ -19,30 +19,55 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PART_VIEWS)/mfib_part.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PART_VIEWS)/mfib_part_slow.lib
 
-# floorplan: die and regions follow from the netlist's area, see outline.tcl
+# floorplan: die, regions and fences follow from the netlist, see outline.tcl
 export FLOOR_UTILIZATION = 0.62
+export FLOOR_REGION_LIMIT = 0.70
 export FLOOR_MARGIN = 1.08
+export FLOOR_MAX_CHANNEL = 12
 export FLOOR_PAIR_CHANNEL_ROWS = 4
-export FLOOR_MIDDLE_GAP_ROWS = 2
+export FLOOR_MIDDLE_GAP_ROWS = 4
 export FLOOR_MIN_COLUMN = 1.62
-# the west column's vertical routing: usage of its tracks and the M7 strap pair inside it
-export FLOOR_WEST_ROUTE_USAGE = 0.5
-export FLOOR_WEST_STRAP = 1.408
 export FLOOR_MIN_NORTH_ROWS = 4
-export FLOOR_SRAM_GAP = 1.08
-# 1 sizes the east column for its own cells at the utilization, not for the rest of the free area
-export FLOOR_EAST_OWN ?= 1
+export FLOOR_NORTH_FREE_ROWS = 1
+# rows east of the memories, where their pins face
+export FLOOR_SRAM_ROWS = 0.54
+# band without rows along the partitions' east edge for the east column's wires past the memories
+# (global route of a placed top: about 700 wires past them against about 430 tracks over and
+# beside them)
+export FLOOR_EAST_BAND = 6.48
+export FLOOR_PORT_BUFFER = BUFx3_ASAP7_75t_R
+# share of the tracks that long wires may take: M4 and M6 over rows, M7 over the partitions, and
+# M2, M4 and M6 in a band without rows
+export FLOOR_ROUTE_USAGE = 0.5
+export FLOOR_BAND_USAGE = 0.7
+export FLOOR_LONG_WIRE = 30
+# clock H: a buffer every 100 um, each in a stop of rows that one pair of M7 straps crosses
+export FLOOR_H_REPEAT = 100
+export FLOOR_H_STOP = 13
+# the middle gap's west stop reaches this far east of the partitions' west edge, for the reset
+# units, and the stop at the clock x is this long, for the partitions' reset registers
+export FLOOR_RESET_STOP = 6.5
+export FLOOR_CENTRE_STOP = 40
+export CLOCK_H_BUFFER = BUFx16f_ASAP7_75t_L
 export PRE_FLOORPLAN_TCL = $(MFIB_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(MFIB_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(MFIB_FLOW)/post_floorplan.tcl
-# cell area over box area in each counter fence
-export FENCE_DENSITY = 0.6
+# stretch of the pair channels at the clock x, and strip along the east edge, that no fence covers
+export FENCE_CLOCK_HOLE = 12
+export FENCE_PORT_STRIP = 1.08
+# cell area over box area in the trunk's and the counters' end boxes
+export FENCE_DENSITY = 0.5
+# share of a fence's boxes that its cells may take once repair's buffers have joined it
+export FENCE_JOIN_LIMIT = 0.75
+# the reset units' fence starts this far east of the partitions' west edge, clear of the H's root
+export FENCE_RESET_OFFSET = 4.32
 
 # macros: partitions and punt memories, placed by script
 export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
 export MACRO_PLACEMENT_TCL = $(MFIB_FLOW)/macros.tcl
+export PRE_TAPCELL_TCL = $(MFIB_FLOW)/rows.tcl
 export POST_TAPCELL_TCL = $(MFIB_FLOW)/taps.tcl
 export POST_RESIZE_TCL = $(MFIB_FLOW)/repair.tcl
 
@@ -58,8 +83,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(MFIB_FLOW)/clock_h.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MFIB_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MFIB_FLOW)/port_buffers.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 32
 
 # reports
 export SKIP_REPORT_METRICS = 1
+include $(MFIB_FLOW)/stages.mk

@@ -1,74 +1,68 @@
-# Fences for the statistics' counters, one box for each group of eight at the south end of the east column
+# Fences by region. In each pair channel the trunk register stands at the west end, the counters'
+# own registers at the east end and each counter segment in its own stretch between them, segment 0
+# to the east. The ring master, bridge and write scheduler keep to the north strip, the reset units
+# to the middle gap, and the statistics and punt queue to the east column.
 
 source $::env(RESULTS_DIR)/outline.tcl
 source [file join [file dirname [info script]] groups.tcl]
 
-# Without them the counters pack at the south end of the column and their top segments spill along
-# the pair channels and the north strip, hundreds of um from the rest of the counter. Only the
-# counters and their group registers are fenced, because a fence also keeps every other cell out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set density $::env(FENCE_DENSITY)
-set x0 [expr {$::outline(part_x) + $::outline(part_width) + 0.54}]
-set x1 [expr {$::outline(die_width) - $::outline(margin)}]
-set y [expr {$::outline(margin)}]
+proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 
-proc fanin_logic {seeds taken} {
-    set found {}
-    set queue $seeds
-    while {[llength $queue]} {
-        set next {}
-        foreach inst $queue {
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-                # the read address and other wide nets would pull in the whole mux
-                if {[llength [$net getITerms]] > 40} continue
-                foreach driver [$net getITerms] {
-                    if {![$driver isOutputSignal]} continue
-                    set source [$driver getInst]
-                    set master [$source getMaster]
-                    if {[$master isBlock] || [mfib_is_register $master]} continue
-                    if {[dict exists $taken $source]} continue
-                    dict set taken $source 1
-                    lappend found $source
-                    lappend next $source
-                }
-            }
-        }
-        set queue $next
+set members {}
+dict for {inst group} [mfib_groups $block] { dict lappend members [join $group ,] $inst }
+
+proc fence {name boxes cells} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 < 1.0 || $y1 - $y0 < 0.27} continue
+        odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     }
-    return $found
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells { $group addInst $inst }
+    set line [format "fences: %-16s %5d cells in" $name [llength $cells]]
+    foreach box $boxes { append line [format " (%.1f %.1f)-(%.1f %.1f)" {*}$box] }
+    puts $line
 }
 
-set taken {}
-for {set group 0} {$group < 4} {incr group} {
-    set registers {}
-    foreach inst [$block getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        if {[regexp {^u_stats\.g_counter\[(\d+)\]\.} $name -> counter] && $counter / 8 == $group} {
-            lappend registers $inst
-        } elseif {[regexp {^u_stats\.group_(count|carry)\[(\d+)\]} $name -> kind bit]} {
-            set width [expr {$kind eq "count" ? 64 : 7}]
-            if {$bit / $width == $group} { lappend registers $inst }
+# The H's branch buffer and the partitions' clock, reset and scan enable pins sit at the clock x,
+# so no fence covers that stretch of a channel.
+set hole_x [expr {$::outline(part_x) + $::outline(clock_x)}]
+set hole [expr {$::env(FENCE_CLOCK_HOLE) / 2}]
+foreach pair {pair01 pair23} {
+    lassign $::outline($pair) bottom top rows_bottom rows_top
+    foreach kind {trunk segment3 segment2 segment1 segment0 east_end} {
+        if {![info exists ::outline($pair,$kind)] || ![dict exists $members $pair,$kind]} continue
+        lassign $::outline($pair,$kind) x0 x1
+        set boxes [list [list $x0 $rows_bottom $x1 $rows_top]]
+        if {$x0 < $hole_x + $hole && $x1 > $hole_x - $hole} {
+            set boxes [list [list $x0 $rows_bottom [expr {$hole_x - $hole}] $rows_top] \
+                            [list [expr {$hole_x + $hole}] $rows_bottom $x1 $rows_top]]
         }
+        fence ${pair}_$kind $boxes [dict get $members $pair,$kind]
     }
-    foreach inst $registers { dict set taken $inst 1 }
-    set members [concat $registers [fanin_logic $registers $taken]]
-    foreach inst $members { dict set taken $inst 1 }
-
-    set area 0.0
-    foreach inst $members {
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-    set height [expr {ceil($area / $density / ($x1 - $x0) / 0.27) * 0.27}]
-    set region [odb::dbRegion_create $block counters_$group]
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round(($y + $height) * $dbu)}]
-    set fence [odb::dbGroup_create $region counters_$group]
-    foreach inst $members { $fence addInst $inst }
-    puts [format "fences: counters %d to %d, %d cells, %.0f um2, y %.2f to %.2f um" \
-          [expr {8 * $group}] [expr {8 * $group + 7}] [llength $members] $area $y [expr {$y + $height}]]
-    set y [expr {$y + $height}]
 }
+
+# The north strip's rows over the partitions, but for its free rows at the top
+lassign $::outline(north_strip) bottom top rows_bottom rows_top
+set west $::outline(part_x)
+set east [expr {$::outline(part_x) + $::outline(part_width)}]
+fence north [list [list $west $rows_bottom $east [expr {$rows_top - $::outline(north_free)}]]] [dict get $members north,north]
+
+# The reset synchronizers and pipeline in the middle gap's stop at the clock x, the die's centre,
+# on either side of the H's split, whence they reach every unit and partition
+lassign $::outline(middle) bottom top
+set half [expr {$::outline(centre_length) / 2}]
+fence reset [list [list [expr {$hole_x - $half}] $bottom [expr {$hole_x - 2.0}] $top] \
+                  [list [expr {$hole_x + 2.0}] $bottom [expr {$hole_x + $half}] $top]] [dict get $members middle,reset]
+
+set core_top [expr {$::outline(die_height) - $::outline(margin)}]
+set core_east [expr {$::outline(die_width) - $::outline(margin)}]
+
+# The east column, but for a strip along the die's edge, where the results' port buffers stand
+fence east [list [list [expr {$east + $::outline(east_band)}] $::outline(margin) [expr {$core_east - $::env(FENCE_PORT_STRIP)}] $core_top]] \
+    [dict get $members east,east]

@@ -4,14 +4,18 @@ source $::env(RESULTS_DIR)/outline.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Without -exact the partitions move to the nearest place where their pins lie on the routing
+# tracks. At the rows' pitch, the pins of a mirrored copy fall between M4 tracks and the router
+# finds no access to them (DRT-0073).
 foreach name {u_part0 u_part1 u_part2 u_part3} {
     lassign $::outline($name) x y orient
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# The memories stand one above the other at the middle of the die, pins west, with a gap for their
-# hold buffers between them and the partitions.
+# The memories stand one above the other at the middle of the die, next to the wire band along the
+# partitions and mirrored so that their pins face east, into the rows where the punt queue's own
+# registers stand. The column's wires that pass them run in the band and over them.
 set memories {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -20,12 +24,11 @@ foreach inst [$block getInsts] {
 set memories [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $memories]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set height [expr {double([[[lindex $memories 0] getMaster] getHeight]) / $dbu}]
-set x [expr {$::outline(part_x) + $::outline(part_width) + $::env(FLOOR_SRAM_GAP)}]
+set x [expr {$::outline(part_x) + $::outline(part_width) + $::outline(east_band) + $halo_x}]
 set x [expr {ceil($x / 0.054) * 0.054}]
-set stack [expr {[llength $memories] * $height + ([llength $memories] - 1) * 2 * $halo_y}]
-set y [expr {$::outline(margin) + round(($::outline(die_height) - 2 * $::outline(margin) - $stack) / 2 / 0.27) * 0.27}]
+set y $::outline(memory_bottom)
 foreach inst $memories {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
     $inst setPlacementStatus FIRM
 
     # The memory's halo keeps rows, and so cells, off its pins.

@@ -1,14 +1,20 @@
-# Outline of mfib: the die and the top's regions from the netlist's area at the starting utilization
+# Outline of mfib: the die, the top's regions of rows and the fence plan of the pair channels
 
 source [file join [file dirname [info script]] groups.tcl]
+
+# The flow sources this inside a procedure, so what the procedures below share is declared global.
+global block groups group_area part_width part_pin_x trunk_span write_pins
+global route_usage band_usage across_per_um band_per_um margin
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set row 0.27
+set site 0.054
 proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 proc rows_up {length} { return [expr {ceil($length / 0.27 - 1e-6) * 0.27}] }
 proc sites_up {length} { return [expr {ceil($length / 0.054 - 1e-6) * 0.054}] }
+proc area_of {master} { return [expr {[um [$master getWidth]] * [um [$master getHeight]]}] }
 
 # partitions and memories, found by their masters
 set parts {}
@@ -25,126 +31,533 @@ set memory [[lindex $memories 0] getMaster]
 set memory_width [um [$memory getWidth]]
 set memory_height [um [$memory getHeight]]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set memory_block [expr {[llength $memories] * ($memory_width + 2 * $halo_x) * ($memory_height + 2 * $halo_y)}]
 
-# standard cells by region, with the scan flops that replace the plain ones after the floorplan
-set regions [mfib_regions $block]
-array set cells {east 0.0 north 0.0 west 0.0}
+# The partition's pins by edge, x along the south edge from its west end
+set part_pin_x {}
+foreach mterm [$part getMTerms] {
+    set box [$mterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$x < 1.0} {
+        set x 0.0
+    } elseif {$x > $part_width - 1.0} {
+        set x $part_width
+    }
+    dict set part_pin_x [$mterm getName] $x
+    if {$y < 1.0 && [string match wr_* [$mterm getName]]} { lappend write_pins $x }
+}
+set clock_x [dict get $part_pin_x core_clk]
+if {![info exists write_pins]} { set write_pins {} }
+
+# ---------------------------------------------------------------- cells by region
+
+# Each flop counts at the size of its scan twin, and each port at the size of the buffer that
+# placement will put beside it.
+set groups [mfib_groups $block]
+set names {west north east pair01 pair23 middle}
+foreach name $names { set cells($name) 0.0 }
+set group_area {}
 set scan_growth 0.0
-dict for {inst unit} $regions {
+dict for {inst group} $groups {
     set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [area_of $master]
     if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-        set growth [expr {[um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+        set growth [expr {[area_of [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]] - $area}]
         set area [expr {$area + $growth}]
         set scan_growth [expr {$scan_growth + $growth}]
     }
-    set cells($unit) [expr {$cells($unit) + $area}]
+    set region [lindex $group 0]
+    set cells($region) [expr {$cells($region) + $area}]
+    set key [join $group /]
+    dict set group_area $key [expr {([dict exists $group_area $key] ? [dict get $group_area $key] : 0.0) + $area}]
 }
-set cell_area [expr {$cells(east) + $cells(north) + $cells(west)}]
+set port_buffer [area_of [$db findMaster $::env(FLOOR_PORT_BUFFER)]]
+set port_area 0.0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set region [mfib_port_region $bterm]
+    if {$region eq ""} continue
+    set cells($region) [expr {$cells($region) + $port_buffer}]
+    set port_area [expr {$port_area + $port_buffer}]
+}
+set cell_area 0.0
+foreach name $names { set cell_area [expr {$cell_area + $cells($name)}] }
+
+puts [format "outline: partition %.3f x %.3f um, clock pin at x %.3f, memory %s %.3f x %.3f um with halo %.2f" \
+      $part_width $part_height $clock_x [$memory getName] $memory_width $memory_height $halo_x]
+puts [format "outline: top cells %.0f um2 (scan %.0f, port buffers %.0f): west %.0f, north %.0f, east %.0f, pair channels %.0f and %.0f" \
+      $cell_area $scan_growth $port_area $cells(west) $cells(north) $cells(east) $cells(pair01) $cells(pair23)]
+
+# ---------------------------------------------------------------- fixed regions
+
+# The west column holds the valid-and-ready gates, the port buffers of the keys and the H's riser,
+# at its floor width unless its cells need more. The middle gap is the fewest rows that tapcell
+# keeps between two blocks, and keeps them only at the H's buffer stops: the crossbar's west end,
+# every repeat along it, and the partitions' clock x. Each stop is long enough to take a pair of
+# M7 straps, which feed its rails. The stop at the west end reaches further east, for the reset
+# synchronizers and pipeline, and the stop at the clock x is longer, for the partitions' reset
+# registers.
 set utilization $::env(FLOOR_UTILIZATION)
-set free [expr {$cell_area / $utilization}]
-
-puts [format "outline: partition mfib_part %.3f x %.3f um, memory %s %.3f x %.3f um with halo %.2f" \
-      $part_width $part_height [$memory getName] $memory_width $memory_height $halo_x]
-puts [format "outline: top cells %.0f um2 (scan %.0f): east %.0f, north %.0f, west %.0f" \
-      $cell_area $scan_growth $cells(east) $cells(north) $cells(west)]
-puts [format "outline: free area for %.0f%% is %.0f um2" [expr {100 * $utilization}] $free]
-
-# The pair channels hold the clock H's branch buffers and face the partitions' clock, reset and scan
-# pins. They are as tall as the fewest rows that tapcell keeps between two blocks, and count as free
-# area. The gap between u_part1 and u_part2 carries only the H's crossbar, has no rows and counts
-# with the partitions' halos. u_part3 stands on the core's south edge, and the south pins sit under
-# the two columns.
-set pair_channel [expr {$::env(FLOOR_PAIR_CHANNEL_ROWS) * $row}]
+set margin $::env(FLOOR_MARGIN)
+set limit $::env(FLOOR_REGION_LIMIT)
 set middle_gap [expr {$::env(FLOOR_MIDDLE_GAP_ROWS) * $row}]
-set stack [expr {4 * $part_height + 2 * $pair_channel + $middle_gap}]
-set fixed [expr {2 * $pair_channel * $part_width}]
-set memory_block [expr {[llength $memories] * ($memory_width + 2 * $halo_x) * ($memory_height + 2 * $halo_y)}]
-set blocked [expr {4 * $part_width * $part_height + $middle_gap * $part_width + $memory_block}]
-puts [format "outline: pair channels %.2f um, together %.0f um2; middle gap %.2f um without rows" \
-      $pair_channel $fixed $middle_gap]
-
-# The north strip and the west column take what their own cells need at the utilization, and at
-# least their floors. The east column, which holds most of the top's logic and the memories, takes
-# the rest of the free area, and at least the memories' width.
-set north_floor [expr {$::env(FLOOR_MIN_NORTH_ROWS) * $row}]
-set north [rows_up [expr {max($north_floor, $cells(north) / $utilization / $part_width)}]]
-set height [expr {$stack + $north}]
+set hops [expr {int(ceil($clock_x / $::env(FLOOR_H_REPEAT)))}]
+set stops {}
+for {set hop 0} {$hop <= $hops} {incr hop} { lappend stops [expr {$clock_x * $hop / $hops}] }
+set stop_length [sites_up $::env(FLOOR_H_STOP)]
+set west_stop [sites_up $::env(FLOOR_RESET_STOP)]
+set centre_length [sites_up $::env(FLOOR_CENTRE_STOP)]
+set middle_rows [expr {($west_stop + ([llength $stops] - 2) * $stop_length + $centre_length) * $middle_gap}]
 set west_floor [sites_up $::env(FLOOR_MIN_COLUMN)]
 
-# The west column also carries every net that joins partition pins on their west edge to more than
-# one partition, which is the write bus, down its whole height. It gets the vertical tracks of M3, M5
-# and M7 for them at the router's usage, and the width of the M7 strap pair that stands in it.
-set west_pins {}
-foreach mterm [$part getMTerms] {
-    set box [$mterm getBBox]
-    if {[$box xMax] < [expr {$dbu}]} { lappend west_pins [$mterm getName] }
+# ---------------------------------------------------------------- pair channels
+
+# Each channel's rows take its cells at the fill, and the channel grows by a band without rows
+# where its long east-west wires need more tracks than the rows leave. The fence plan lays the
+# trunk register at the west end and the counter segments east of it, segment 0 at the east end,
+# with equal gaps for the hop registers and the repair buffers. The trunk's box is as wide as the
+# M7 tracks that its inputs need to come down over the partitions.
+set route_usage $::env(FLOOR_ROUTE_USAGE)
+set band_usage $::env(FLOOR_BAND_USAGE)
+set across_per_um [expr {1 / 0.048 + 1 / 0.064}]
+set band_per_um [expr {1 / 0.036 + $across_per_um}]
+set m7_per_um [expr {(1 - 2 * 0.544 / 10.8) / 0.064}]
+
+proc group_sum {pair kind} {
+    global group_area
+    set sum 0.0
+    dict for {key area} $group_area {
+        if {[string match $pair/$kind $key]} { set sum [expr {$sum + $area}] }
+    }
+    return $sum
 }
-set west_nets 0
+
+# nets from cells of other regions into each pair's trunk
+set trunk_nets {pair01 0 pair23 0}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
-    set shared 0
+    set into {}
+    set from_north 0
     foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] getMaster] eq $part && [lsearch -exact $west_pins [[$iterm getMTerm] getName]] >= 0} { incr shared }
+        set inst [$iterm getInst]
+        if {![dict exists $groups $inst]} continue
+        lassign [dict get $groups $inst] region kind
+        if {$kind eq "trunk" && [$iterm isInputSignal]} { lappend into $region }
+        if {$region eq "north" && [$iterm isOutputSignal]} { set from_north 1 }
     }
-    if {$shared > 1} { incr west_nets }
+    if {$from_north} {
+        foreach region [lsort -unique $into] { dict incr trunk_nets $region }
+    }
 }
-set west_usage $::env(FLOOR_WEST_ROUTE_USAGE)
-set tracks_per_um [expr {1 / 0.036 + 1 / 0.048 + 1 / 0.064}]
-set west_route [sites_up [expr {$west_nets / ($west_usage * $tracks_per_um) + $::env(FLOOR_WEST_STRAP)}]]
-puts [format "outline: %d partition pins on the west edge, %d nets shared down the west column, %.3f um of vertical tracks at %.0f%%" \
-      [llength $west_pins] $west_nets $west_route [expr {100 * $west_usage}]]
-set west [sites_up [expr {max($west_floor, $west_route, $cells(west) / $utilization / $height)}]]
-set east_floor [sites_up [expr {$::env(FLOOR_SRAM_GAP) + $memory_width + 2 * $halo_x}]]
-set east_free [expr {$free - $fixed - $north * $part_width - $west * $height}]
-if {$::env(FLOOR_EAST_OWN)} {
-    set east_free [expr {$cells(east) / $utilization}]
+set trunk_span [expr {max(0.0, ([dict get $trunk_nets pair01] + [dict get $trunk_nets pair23]) / ($route_usage * $m7_per_um))}]
+
+# Lays out one channel's fence boxes, x from the partitions' west end, for rows of a given height:
+# the trunk at the west end over the partitions' write pins where they face the channel, the
+# counters' own registers at the east end, and the segments between them with equal gaps for the
+# repair buffers and the scan ports' buffers. The two end boxes take the buffers of the wires that
+# leave the channel, so they are sized at the lower fence density.
+proc fence_plan {pair rows_height fill} {
+    global part_width trunk_span write_pins
+    set plan {}
+    set west 0.0
+    set trunk [group_sum $pair trunk]
+    if {$trunk > 0} {
+        set start 0.0
+        set length [expr {max($trunk / $::env(FENCE_DENSITY) / $rows_height, $trunk_span)}]
+        if {[llength $write_pins]} {
+            set pins [lsort -real $write_pins]
+            set start [expr {max(0.0, [lindex $pins 0] - 2.0)}]
+            set length [expr {max($length, [lindex $pins end] + 2.0 - $start)}]
+        }
+        set west [expr {$start + $length}]
+        dict set plan trunk [list $start $west]
+    }
+    set east $part_width
+    set ends [group_sum $pair east_end]
+    if {$ends > 0} {
+        set east [expr {$part_width - $ends / $::env(FENCE_DENSITY) / $rows_height}]
+        dict set plan east_end [list $east $part_width]
+    }
+    set segments {}
+    set used 0.0
+    for {set segment 3} {$segment >= 0} {incr segment -1} {
+        set area [group_sum $pair segment$segment]
+        if {$area > 0} {
+            lappend segments segment$segment [expr {$area / $fill / $rows_height}]
+            set used [expr {$used + $area / $fill / $rows_height}]
+        }
+    }
+    set gap [expr {max(0.0, ($east - $west - $used) / ([llength $segments] / 2 + 1))}]
+    set x [expr {$west + $gap}]
+    foreach {name length} $segments {
+        dict set plan $name [list $x [expr {$x + $length}]]
+        set x [expr {$x + $length + $gap}]
+    }
+    return $plan
 }
-set east [sites_up [expr {max($east_floor, ($east_free + $memory_block) / $height)}]]
-set width [expr {$west + $part_width + $east}]
 
-set core_free [expr {$width * $height - $blocked}]
-set start [expr {$cell_area / $core_free}]
-puts [format "outline: north strip %.2f um (floor %.2f), west column %.3f um (floor %.3f), east column %.3f um (floor %.3f)" \
-      $north $north_floor $west $west_floor $east $east_floor]
-set east_area [expr {$east * $height - $memory_block}]
-puts [format "outline: own cells over own free area: north %.0f%%, west %.0f%%, east %.0f%%, pair channels 0%%" \
-      [expr {100 * $cells(north) / ($north * $part_width)}] [expr {100 * $cells(west) / ($west * $height)}] \
-      [expr {100 * $cells(east) / $east_area}]]
-puts [format "outline: core %.3f x %.3f um, free %.0f um2, utilization %.1f%%" $width $height $core_free [expr {100 * $start}]]
+# Peak count of long nets that run along a channel, from where the plan puts their cells and pins.
+# Nets inside a box or between a trunk register and its pins are local and left to the rows.
+proc channel_wires {pair plan} {
+    global groups block part_pin_x part_width
+    set position {}
+    dict for {inst group} $groups {
+        lassign $group region kind
+        if {$kind eq "trunk"} {
+            set pins {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+                foreach other [$net getITerms] {
+                    if {[[[$other getInst] getMaster] getName] eq "mfib_part"} { lappend pins [dict get $part_pin_x [[$other getMTerm] getName]] }
+                }
+            }
+            if {[llength $pins]} {
+                dict set position $inst [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+                continue
+            }
+        }
+        if {[string match pair* $region]} {
+            if {[dict exists $plan $kind]} {
+                lassign [dict get $plan $kind] x0 x1
+                dict set position $inst [expr {($x0 + $x1) / 2}]
+            }
+        } elseif {$region eq "east"} {
+            dict set position $inst $part_width
+        } else {
+            dict set position $inst 0.0
+        }
+    }
+    # Hop registers have no box and stand between the cells that they join. Two passes reach the
+    # registers of a chain from both of its ends.
+    for {set pass 0} {$pass < 2} {incr pass} {
+        dict for {inst group} $groups {
+            if {[lindex $group 0] ne $pair || [dict exists $position $inst]} continue
+            set sum 0.0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour ne $inst && [dict exists $position $neighbour]} {
+                        set sum [expr {$sum + [dict get $position $neighbour]}]
+                        incr count
+                    }
+                }
+            }
+            if {$count} { dict set position $inst [expr {$sum / $count}] }
+        }
+    }
+    set spans {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set xs {}
+        set ours 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "mfib_part"} {
+                set pin [[$iterm getMTerm] getName]
+                lappend xs [dict get $part_pin_x $pin]
+                continue
+            }
+            if {![dict exists $groups $inst]} continue
+            if {[lindex [dict get $groups $inst] 0] eq $pair} { set ours 1 }
+            if {[dict exists $position $inst]} { lappend xs [dict get $position $inst] }
+        }
+        foreach bterm [$net getBTerms] {
+            switch -glob [mfib_port_region $bterm] {
+                east { lappend xs $part_width }
+                pair* {}
+                default { lappend xs 0.0 }
+            }
+        }
+        if {!$ours || [llength $xs] < 2} continue
+        set xs [lsort -real $xs]
+        if {[lindex $xs end] - [lindex $xs 0] < $::env(FLOOR_LONG_WIRE)} continue
+        lappend spans [list [lindex $xs 0] [lindex $xs end]]
+    }
+    set peak 0
+    for {set x 5.0} {$x < $part_width} {set x [expr {$x + 10.0}]} {
+        set count 0
+        foreach span $spans {
+            if {[lindex $span 0] < $x && [lindex $span 1] > $x} { incr count }
+        }
+        set peak [expr {max($peak, $count)}]
+    }
+    return $peak
+}
 
-# 3:2 would need a taller stack for the same partitions' width. Report how far the die is from it.
-set margin $::env(FLOOR_MARGIN)
+# The north strip is a few rows over the whole width, so its own nets run along it as well as its
+# wires to the east column. A rough placement of its cells along its length gives the count: each
+# cell moves to the mean of what it connects to, and the order is spread evenly over the length.
+# The peak count of nets across any point of the strip is the demand.
+proc strip_wires {region length fixed_of} {
+    global groups block
+    set cells {}
+    set area {}
+    dict for {inst group} $groups {
+        if {[lindex $group 0] ne $region} continue
+        lappend cells $inst
+        set master [$inst getMaster]
+        dict set area $inst [expr {double([$master getWidth]) * [$master getHeight]}]
+    }
+    set count [llength $cells]
+    if {!$count} { return 0 }
+
+    # each net's pins: a cell of the strip, or a fixed x
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set pins {}
+        set ours 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $groups $inst] && [lindex [dict get $groups $inst] 0] eq $region} {
+                lappend pins [list cell $inst]
+                set ours 1
+                continue
+            }
+            set at [$fixed_of $iterm]
+            if {$at ne ""} { lappend pins [list fixed $at] }
+        }
+        foreach bterm [$net getBTerms] {
+            set at [$fixed_of $bterm]
+            if {$at ne ""} { lappend pins [list fixed $at] }
+        }
+        if {$ours && [llength $pins] > 1 && [llength $pins] <= 40} { lappend nets $pins }
+    }
+
+    set x {}
+    set index 0
+    foreach inst $cells { dict set x $inst [expr {$length * [incr index] / $count}] }
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set sum {}
+        set weight {}
+        foreach pins $nets {
+            set total 0.0
+            foreach pin $pins {
+                lassign $pin kind value
+                set total [expr {$total + ($kind eq "cell" ? [dict get $x $value] : $value)}]
+            }
+            set mean [expr {$total / [llength $pins]}]
+            foreach pin $pins {
+                lassign $pin kind value
+                if {$kind ne "cell"} continue
+                dict set sum $value [expr {([dict exists $sum $value] ? [dict get $sum $value] : 0.0) + $mean}]
+                dict incr weight $value
+            }
+        }
+        set order {}
+        foreach inst $cells {
+            set target [expr {[dict exists $weight $inst] ? [dict get $sum $inst] / [dict get $weight $inst] : [dict get $x $inst]}]
+            lappend order [list $inst $target]
+        }
+        set total_area [tcl::mathop::+ {*}[dict values $area]]
+        set done 0.0
+        foreach entry [lsort -real -index 1 $order] {
+            set inst [lindex $entry 0]
+            set share [dict get $area $inst]
+            dict set x $inst [expr {$length * ($done + $share / 2) / $total_area}]
+            set done [expr {$done + $share}]
+        }
+    }
+
+    set spans {}
+    foreach pins $nets {
+        set xs [lmap pin $pins { lassign $pin kind value; expr {$kind eq "cell" ? [dict get $x $value] : $value} }]
+        set xs [lsort -real $xs]
+        lappend spans [list [lindex $xs 0] [lindex $xs end]]
+    }
+    set peak 0
+    for {set at 2.5} {$at < $length} {set at [expr {$at + 5.0}]} {
+        set crossing 0
+        foreach span $spans {
+            if {[lindex $span 0] < $at && [lindex $span 1] > $at} { incr crossing }
+        }
+        set peak [expr {max($peak, $crossing)}]
+    }
+    return $peak
+}
+# what the north strip's cells connect to, along the strip
+proc north_fixed {term} {
+    global groups part_width
+    if {[string match *dbBTerm* $term]} {
+        return [expr {[string match ring_* [$term getName]] ? $part_width / 2 : 0.0}]
+    }
+    set inst [$term getInst]
+    if {[dict exists $groups $inst] && [lindex [dict get $groups $inst] 0] ne "east"} { return 0.0 }
+    if {[[$inst getMaster] getName] eq "mfib_part"} { return 0.0 }
+    return $part_width
+}
+set north_wires [strip_wires north $part_width north_fixed]
+
+# ---------------------------------------------------------------- sizes
+
+# The pair channels and the north strip are sized at a common fill, and the east column takes what
+# is left of the rows that the whole top needs at the utilization. The common fill starts at the
+# utilization and rises until the east column is no fuller than the rest, because the west
+# column and the middle gap stay far below it.
+set north_floor [expr {$::env(FLOOR_MIN_NORTH_ROWS) * $row}]
+
+# The north strip's top rows are kept free of its own cells for the repeaters of its long wires to
+# the east column and for the ring ports' buffers.
+set north_free [expr {$::env(FLOOR_NORTH_FREE_ROWS) * $row}]
+set channel_floor [expr {$::env(FLOOR_PAIR_CHANNEL_ROWS) * $row}]
+set east_floor [sites_up [expr {$memory_width + 2 * $halo_x + $::env(FLOOR_SRAM_ROWS)}]]
+set rows_needed [expr {$cell_area / $utilization}]
+
+for {set fill $utilization} {$fill <= $limit + 1e-9} {set fill [expr {$fill + 0.0025}]} {
+    foreach pair {pair01 pair23} {
+        set rows_height($pair) [rows_up [expr {max($channel_floor, $cells($pair) / $fill / $part_width)}]]
+        set plan($pair) [fence_plan $pair $rows_height($pair) $fill]
+    }
+    set north_rows [expr {[rows_up [expr {max($north_floor, $cells(north) / $fill / $part_width)}]] + $north_free}]
+    set height [expr {4 * $part_height + $rows_height(pair01) + $rows_height(pair23) + $middle_gap + $north_rows}]
+    set west [sites_up [expr {max($west_floor, $cells(west) / $fill / $height)}]]
+    set fixed_rows [expr {$west * $height + $middle_rows + ($rows_height(pair01) + $rows_height(pair23) + $north_rows) * $part_width}]
+    set east_rows [expr {max($east_floor * $height - $memory_block, $rows_needed - $fixed_rows)}]
+    if {$cells(east) / $east_rows <= $fill + 0.0025} break
+}
+set fill [expr {min($fill, $limit)}]
+if {$cells(east) / $east_rows > $limit} { set east_rows [expr {$cells(east) / $limit}] }
+set east [sites_up [expr {max($east_floor, ($east_rows + $memory_block) / $height)}]]
+set east_rows [expr {$east * $height - $memory_block}]
+
+# Long wires take their share of M4 and M6 over the rows, whose cells need the rest, and what is
+# left gets a band without rows, where M2 is free as well and the wires may take more of it.
+proc band_for {wires rows_height} {
+    global route_usage band_usage across_per_um band_per_um margin
+    set left [expr {$wires - $rows_height * $route_usage * $across_per_um}]
+    return [rows_up [expr {max(0.0, $left / ($band_usage * $band_per_um))}]]
+}
+foreach pair {pair01 pair23} {
+    set wires($pair) [channel_wires $pair $plan($pair)]
+    set band($pair) [band_for $wires($pair) $rows_height($pair)]
+}
+set band(north) [band_for $north_wires $north_rows]
+set channel(pair01) [expr {$rows_height(pair01) + $band(pair01)}]
+set channel(pair23) [expr {$rows_height(pair23) + $band(pair23)}]
+set north [expr {$north_rows + $band(north)}]
+# Positions from the south, partitions on the placement grid of blocks (0.048 um across, 0.024 um
+# up) and rows on the row grid above each partition's top, so that every gap keeps its full rows:
+# u_part3 in MX facing u_part2 across a pair channel, the middle gap, u_part1 in MX facing u_part0
+# across the other, and the north strip. Each channel's rows sit in its middle, with half of any
+# band on either side.
+proc grid_up {value step} { return [expr {ceil($value / $step - 1e-6) * $step}] }
+proc row_up {value} {
+    global margin
+    return [expr {$margin + ceil(($value - $margin) / 0.27 - 1e-6) * 0.27}]
+}
+set places {}
+set y $margin
+foreach {name orient gap} {u_part3 MX pair23 u_part2 R0 middle u_part1 MX pair01 u_part0 R0 north} {
+    dict set places $name [list $orient $y]
+    set top [expr {$y + $part_height}]
+    set first [row_up $top]
+    switch $gap {
+        middle {
+            set spans(middle) [list $first [expr {$first + $middle_gap}]]
+            set y [grid_up [expr {$first + $middle_gap}] 0.024]
+        }
+        north {
+            set spans(north_strip) [list $top [expr {$first + $north}] [expr {$first + $band(north)}] [expr {$first + $north}]]
+            set core_top [expr {$first + $north}]
+        }
+        default {
+            set below [expr {floor($band($gap) / 2 / $row + 1e-6) * $row}]
+            set rows_bottom [expr {$first + $below}]
+            set next [grid_up [expr {$first + $channel($gap)}] 0.024]
+            set spans($gap) [list $top $next $rows_bottom [expr {$rows_bottom + $rows_height($gap)}]]
+            set y $next
+        }
+    }
+}
+set height [expr {$core_top - $margin}]
+set west [sites_up [expr {max($west_floor, $cells(west) / $fill / $height)}]]
+set east [sites_up [expr {max($east_floor, ($east_rows + $memory_block) / $height)}]]
+
+# The east column's own nets run up and down it, and past the memories only over them on M5 and M7
+# or beside them. The punt queue's event FIFOs of the lanes north and south of the memories meet
+# at the queue's write mux beside them, and a placement of the column alone cannot tell how many
+# wires that takes, so the band without rows that carries them along the partitions' east edge is
+# a setting, taken from the global route of a placed top.
+set east_band [sites_up $::env(FLOOR_EAST_BAND)]
+set east [expr {$east + $east_band}]
+set width [expr {[grid_up [expr {$margin + $west}] 0.048] - $margin + $part_width + $east}]
+
+# ---------------------------------------------------------------- report
+
+set region_rows(west) [expr {$west * $height}]
+set region_rows(east) [expr {($east - $east_band) * $height - $memory_block}]
+set region_rows(north) [expr {$north_rows * $part_width}]
+set region_rows(pair01) [expr {$rows_height(pair01) * $part_width}]
+set region_rows(pair23) [expr {$rows_height(pair23) * $part_width}]
+set region_rows(middle) $middle_rows
+set row_area 0.0
+foreach name {west north east pair01 pair23 middle} { set row_area [expr {$row_area + $region_rows($name)}] }
+set start [expr {$cell_area / $row_area}]
+
+puts [format "outline: %d nets into the trunks from the north need %.1f um of M7 over the west ends" \
+      [expr {[dict get $trunk_nets pair01] + [dict get $trunk_nets pair23]}] $trunk_span]
+foreach pair {pair01 pair23} {
+    puts [format "outline: %s channel %.2f um: rows %.2f um for %.0f um2 of cells, %d wires along it, band without rows %.2f um" \
+          $pair $channel($pair) $rows_height($pair) $cells($pair) $wires($pair) $band($pair)]
+    set line "outline: $pair fences"
+    dict for {name span} $plan($pair) { append line [format " %s %.1f-%.1f" $name {*}$span] }
+    puts $line
+}
+puts [format "outline: north strip %.2f um: rows %.2f um for %.0f um2 of cells, %d wires along it, band without rows %.2f um" \
+      $north $north_rows $cells(north) $north_wires $band(north)]
+puts [format "outline: east column %.3f um: band without rows %.3f um, rows %.3f um (floor %.3f)" \
+      $east $east_band [expr {$east - $east_band}] $east_floor]
+puts [format "outline: west column %.3f um (floor %.3f), middle gap %.2f um with %d stops of %.2f um" \
+      $west $west_floor $middle_gap [llength $stops] $stop_length]
+foreach name {west north east pair01 pair23 middle} {
+    puts [format "outline: fill %-7s %7.0f um2 of cells in %7.0f um2 of rows, %5.1f%%" $name $cells($name) $region_rows($name) \
+          [expr {100 * $cells($name) / $region_rows($name)}]]
+}
+puts [format "outline: core %.3f x %.3f um, rows %.0f um2, utilization %.1f%%" $width $height $row_area [expr {100 * $start}]]
+
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 set aspect [expr {$die_width / $die_height}]
-puts [format "outline: die %.3f x %.3f um, %.3f:1 (3:2 is 1.500:1; at this width it needs a die %.1f um tall)" \
-      $die_width $die_height $aspect [expr {$die_width / 1.5}]]
-if {$start < $utilization - 0.005} {
-    puts [format "outline: utilization %.1f%% is below %.0f%% because the regions are sized for their own cells and routing" \
-          [expr {100 * $start}] [expr {100 * $utilization}]]
+puts [format "outline: die %.3f x %.3f um, %.3f:1" $die_width $die_height $aspect]
+foreach {name value} [list pair01 $channel(pair01) pair23 $channel(pair23) middle $middle_gap] {
+    if {$value > $::env(FLOOR_MAX_CHANNEL)} { puts [format "outline: channel %s is %.2f um, over %.0f um" $name $value $::env(FLOOR_MAX_CHANNEL)] }
+}
+foreach name {west north east pair01 pair23} {
+    if {$cells($name) / $region_rows($name) > $limit} { puts [format "outline: %s is over %.0f%%" $name [expr {100 * $limit}]] }
 }
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
 
-# the regions in die coordinates, for the later steps
-set part_x [expr {$margin + $west}]
-set y $margin
+# ---------------------------------------------------------------- for the later steps
+
+# the memories one above the other at mid-height, with their halos between them
+set part_x [grid_up [expr {$margin + $west}] 0.048]
+set stack [expr {[llength $memories] * $memory_height + ([llength $memories] - 1) * 2 * $halo_y}]
+set memory_bottom [expr {$margin + round(($height - $stack) / 2 / $row) * $row}]
 set file [open $::env(RESULTS_DIR)/outline.tcl w]
 puts $file "# written by the floorplan's outline step"
-foreach {name value} [list margin $margin west $west east $east north $north \
-        pair_channel $pair_channel middle_gap $middle_gap part_width $part_width \
-        part_height $part_height part_x $part_x die_width $die_width die_height $die_height \
-        utilization $start] {
+foreach {name value} [list margin $margin west $west east $east east_band $east_band north $north north_rows $north_rows north_free $north_free \
+        middle_gap $middle_gap part_width $part_width part_height $part_height part_x $part_x \
+        die_width $die_width die_height $die_height utilization $start clock_x $clock_x \
+        memory_bottom $memory_bottom memory_top [expr {$memory_bottom + $stack}] \
+        stops $stops stop_length $stop_length west_stop $west_stop centre_length $centre_length] {
     puts $file [list set ::outline($name) $value]
 }
 
-# u_part3 at the south, in MX, facing u_part2 across a pair channel; u_part1 likewise below u_part0
-set slots [list u_part3 MX $pair_channel u_part2 R0 $middle_gap u_part1 MX $pair_channel u_part0 R0 0]
-foreach {name orient gap} $slots {
+dict for {name place} $places {
+    lassign $place orient y
     puts $file [list set ::outline($name) [list $part_x $y $orient]]
-    set y [expr {$y + $part_height + $gap}]
+}
+foreach name {pair01 pair23 middle north_strip} { puts $file [list set ::outline($name) $spans($name)] }
+foreach pair {pair01 pair23} {
+    dict for {kind span} $plan($pair) {
+        puts $file [list set ::outline($pair,$kind) [lmap x $span { expr {$part_x + $x} }]]
+    }
 }
 close $file

@@ -4,3 +4,91 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 report_worst_slack -max
 report_tns
+
+# Repair puts a new buffer in the fence of the cell that drives it, wherever it stands, so
+# legalizing would pull a repeater that stands far along a wire back into that fence. Such a cell
+# leaves its fence, and stays where repair put it.
+set block [ord::get_db_block]
+set boxes {}
+set left 0
+foreach fence [$block getGroups] {
+    set region [$fence getRegion]
+    if {$region eq "NULL"} continue
+    set own {}
+    foreach box [$region getBoundaries] {
+        lappend boxes [list $fence [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend own [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach inst [$fence getInsts] {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inside 0
+        foreach span $own {
+            lassign $span x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { set inside 1 }
+        }
+        if {!$inside} {
+            $fence removeInst $inst
+            incr left
+        }
+    }
+}
+puts "repair: $left cells outside their fence left it"
+
+# A new cell that stands in a fence's box joins that fence, so that legalizing keeps it where repair
+# put it, as long as the fence's cells then take at most FENCE_JOIN_LIMIT of its boxes. Past that,
+# and up to a tenth more, a cell joins only if it drives or loads one of the fence's cells. The
+# rest go to free rows.
+set dbu [$block getDbUnitsPerMicron]
+proc area_um2 {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+proc fence_neighbour {inst fence} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {[[$other getInst] getGroup] eq $fence} { return 1 }
+        }
+    }
+    return 0
+}
+set room {}
+set spare {}
+foreach fence [$block getGroups] {
+    set region [$fence getRegion]
+    if {$region eq "NULL"} continue
+    set capacity 0.0
+    foreach box [$region getBoundaries] { set capacity [expr {$capacity + double([$box getDX]) * [$box getDY] / $dbu / $dbu}] }
+    set used 0.0
+    foreach inst [$fence getInsts] { set used [expr {$used + [area_um2 $inst]}] }
+    dict set room $fence [expr {$::env(FENCE_JOIN_LIMIT) * $capacity - $used}]
+    dict set spare $fence [expr {0.1 * $capacity}]
+}
+set joined 0
+set served 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach candidate $boxes {
+        lassign $candidate fence x0 y0 x1 y1
+        if {!($x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1)} continue
+        set area [area_um2 $inst]
+        if {[dict get $room $fence] >= $area} {
+            $fence addInst $inst
+            dict set room $fence [expr {[dict get $room $fence] - $area}]
+            incr joined
+        } elseif {[dict get $room $fence] + [dict get $spare $fence] >= $area && [fence_neighbour $inst $fence]} {
+            $fence addInst $inst
+            dict set room $fence [expr {[dict get $room $fence] - $area}]
+            incr served
+        }
+        break
+    }
+}
+puts "repair: $joined new cells joined the fence that they stand in, and $served more that serve its cells"
