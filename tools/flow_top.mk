@@ -28,8 +28,10 @@ PART_CLOCK_TREE = $(if $(filter %/4_cts.odb %/5_route.odb %/6_final.odb,$(PART_D
 PART_VIEWS = $(PART_WORK)/views
 VIEW_SDC_DIR = $(TOP_WORK)/view_sdc
 
-# M1 to M6 closed but for a band of 0.54 um at the edge, where the top's rails meet the partition
-ABSTRACT_ARGS = -edge_detail 0.54
+# M1 to M6 closed but for a band of 0.54 um at the edge, where the top's rails meet the partition.
+# At the default bloat the band's wires merge into one shape over the edge pins, and the router
+# finds no access to half of them (DRT-0073); without bloat each pin keeps its own wire.
+ABSTRACT_ARGS = -bloat_factor 0 -edge_detail 0.54
 
 .PHONY: top-views top-view-sdc
 
@@ -66,11 +68,14 @@ TOP_RTL = $(filter-out $(foreach unit,$(PART_ONLY_RTL),%/$(unit).v),$(sort $(wil
 TOP_MACRO_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib $(PART_VIEWS)/mfib_part_slow.lib
 TOP_MACRO_LEFS = $(ASAP7)/lef/fakeram_256x64.lef $(PART_VIEWS)/mfib_part.lef
 
-.PHONY: top-synth top-floorplan top-place top-report top-picture
+.PHONY: top-synth top-floorplan top-place top-report top-picture top-congestion
+
+# A step that is piped into its log must still fail the target.
+PIPE = set -o pipefail;
 
 top-synth:
 	mkdir -p $(TOP_WORK) $(TOP_RESULTS)
-	cd $(TOP_WORK) && env DESIGN_NAME=mfib VERILOG_FILES='$(TOP_RTL)' SDC_FILE=$(MFIB_ROOT)/constraints/mfib.func.sdc \
+	$(PIPE) cd $(TOP_WORK) && env DESIGN_NAME=mfib VERILOG_FILES='$(TOP_RTL)' SDC_FILE=$(MFIB_ROOT)/constraints/mfib.func.sdc \
 	  SYNTH_OUT=$(TOP_WORK)/synth.v SYNTH_REPORTS=$(TOP_WORK)/reports/synth \
 	  SYNTH_THREADS=$(TOP_THREADS) SYNTH_EFFORT=$(or $(SYNTH_EFFORT),medium) SYNTH_STAGES=$(SYNTH_STAGES) \
 	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_LIBS='$(SS_LIBS) $(TOP_MACRO_LIBS)' \
@@ -91,11 +96,11 @@ TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 top-floorplan:
 	$(TOP_ORFS) $(TOP_KEEP) do-1_synth
-	$(TOP_ORFS) $(TOP_KEEP) do-floorplan 2>&1 | tee $(TOP_WORK)/floorplan.log
+	$(PIPE) $(TOP_ORFS) $(TOP_KEEP) do-floorplan 2>&1 | tee $(TOP_WORK)/floorplan.log
 	$(call save_stage,2_floorplan,floorplan)
 
 top-place:
-	$(TOP_ORFS) $(TOP_KEEP) do-place 2>&1 | tee $(TOP_WORK)/place.log
+	$(PIPE) $(TOP_ORFS) $(TOP_KEEP) do-place 2>&1 | tee $(TOP_WORK)/place.log
 	$(call save_stage,3_place,placed)
 
 # Each stage's database and a DEF of it under build/flow/mfib
@@ -107,12 +112,22 @@ endef
 REPORT_ODB ?= $(TOP_WORK)/placed.odb
 REPORT_DIR ?= $(TOP_WORK)/reports/place
 REPORT_MODE ?= func
+# setup at the slow corner, or hold at the fast one with REPORT_CORNER=fast
+REPORT_CORNER ?= slow
+report_libs_slow = $(SS_LIBS) $(TOP_MACRO_LIBS)
+report_libs_fast = $(FF_LIBS) $(ASAP7_LIB)/fakeram_256x64.lib $(PART_VIEWS)/mfib_part_fast.lib
 
 top-report:
 	mkdir -p $(REPORT_DIR)
-	cd $(TOP_WORK) && env ODB=$(REPORT_ODB) PLATFORM_DIR=$(ASAP7) REPORTS=$(REPORT_DIR) \
-	  MFIB_SDC=$(MFIB_ROOT)/constraints/mfib.$(REPORT_MODE).sdc LIBS='$(SS_LIBS) $(TOP_MACRO_LIBS)' \
-	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/report_place.tcl 2>&1 | tee $(REPORT_DIR)/report.log
+	$(PIPE) cd $(TOP_WORK) && env ODB=$(REPORT_ODB) PLATFORM_DIR=$(ASAP7) REPORTS=$(REPORT_DIR) REPORT_CORNER=$(REPORT_CORNER) \
+	  MFIB_SDC=$(MFIB_ROOT)/constraints/mfib.$(REPORT_MODE).sdc LIBS='$(report_libs_$(REPORT_CORNER))' \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/report_place.tcl 2>&1 | tee $(REPORT_DIR)/report_$(REPORT_MODE)_$(REPORT_CORNER).log
+
+# global route of the placed top, for its overflow and the congestion of the channels
+top-congestion:
+	mkdir -p $(REPORT_DIR)
+	$(PIPE) cd $(TOP_WORK) && env ODB=$(REPORT_ODB) REPORT=$(REPORT_DIR)/congestion.rpt \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/congestion.tcl 2>&1 | tee $(REPORT_DIR)/congestion.log
 
 top-picture:
 	cd $(TOP_WORK) && env DEF=$(TOP_WORK)/placed.def LEFS='$(CELL_LEFS) $(TOP_MACRO_LEFS)' PICTURE=$(TOP_WORK)/placed.png \
