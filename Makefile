@@ -1,6 +1,7 @@
 # Tarporley-MFIB: simulation, layout of both levels, hand-off views and sign-off
 
 include tools/flow_top.mk
+include tools/flow_top_route.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/equiv.mk
