@@ -3,8 +3,11 @@ Design review
 
 The design plan was reviewed before design work by reading it against the requirements, in three independent passes
 that each worked concrete cases through it: ordinary operation, limits with errors and mode changes, and budgets. A
-second reading of the plan and the requirements added DR-13 and DR-14. Each row below is a fault that a case showed, the
-fix now in the plan, and the test or run that covers it. Bench runs are named by their plusargs.
+second reading of the plan and the requirements added DR-13 and DR-14. The plan's second revision of the top floorplan
+was read in the same way and gave TF-1 to TF-5. The second revision of the top was then read as built (RTL, constraints,
+floorplan scripts and bench) against the requirements in one further pass, which added TF-6 onwards. Each row below is a
+fault that a case showed, the fix, and the test or run that covers it. Up to TF-5 the fix is in the plan and built, and
+from TF-6 on it is proposed. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +108,126 @@ fix now in the plan, and the test or run that covers it. Bench runs are named by
      - medium
      - The bridge copies target, row and data into its own holding register when it accepts ``WR_CMD``.
      - bench ``test=writes`` (staging refilled in the ring cycle after ``WR_CMD``)
+   * - TF-1
+     - The H's root and middle buffers stood in the west column. With no rows there or in the middle gap, the middle
+       buffer drove about 510 um of crossbar and branches, with about 240 ps of Elmore delay and 400 to 500 ps of slew
+       at the branch buffers against the library's 320 ps.
+     - high
+     - The middle gap keeps four rows at the H's stops only: the crossbar's west end, a stop about every 100 um and the
+       clock x. The risers stand in the west column, and the root, the middle buffer, a repeater at each stop, the split
+       and both branch buffers are placed BUFx16f cells that repair leaves alone.
+     - not yet covered (no clock tree run of the second revision)
+   * - TF-2
+     - A wire-heavy H keeps its delay at FF while the partitions' trees of cells speed up, so a top register launches up
+       to about 83 ps before the partitions' mean clock. A trunk register a few um from ``wr_valid`` then misses hold by
+       50 to 100 ps.
+     - high
+     - The partition budgets every input that a top register launches at a minimum of -85 ps (``wr_*`` at 130 ps max,
+       ``core_rst`` at 300 ps max), from the 82.7 ps drop of its mean clock from SS to FF. The top delays its own
+       registers at the H's root until their mean matches the partitions' at SS, and repairs hold at both corners.
+     - part-final-4 and part-signoff-1 for the partition (hold +8.3 ps with these budgets). Flat hold at FF on the top
+       is not yet covered, and the keys are TF-6.
+   * - TF-3
+     - A trunk register on the write alone brought ``wr_valid`` to the lanes at E+2, where a waiting key was also
+       accepted, and node memory 0 was written in the cycle that this key read it. A second register for the southern
+       pair would have put lanes 4 to 7 a cycle behind lanes 0 to 3.
+     - medium
+     - Each trunk stage loads its four ready bits from the scheduler's write register and ``keys_hold`` at the edge that
+       it loads the write, so ready is low at the ports while ``wr_valid`` is high at the partitions. Both pairs have
+       one stage and no reset there, and the settle count of 43 reports done after the entry banks' write.
+     - bench ``test=writes`` (route R offered on every pipe in every cycle around each bubble), ``test=core_reset`` (a
+       core reset in each of 72 cycles after ``WR_CMD``, then route R on all eight pipes), ``test=workload``
+       (``bubbles_per_write``)
+   * - TF-4
+     - Over a partition the top has only M7, so every east-west top wire runs in a channel. A pair channel with counters
+       carried about 90 long wires, and at 3 um its M4 and M6 left about 20 tracks for the counters' own nets.
+     - medium
+     - Each channel segment snapshots its counter and sends it east as four beats of 18 bits, so the read chain is about
+       20 wires. The outline script sizes each channel from its cells and a count of its long wires, and keeps rows only
+       where the top places cells.
+     - not yet covered (no global route of the second revision, see TF-8 and TF-9)
+   * - TF-5
+     - The valid-and-ready gates stood in the west column. Without its rows, pipes 3, 4 and 7 entered at least 51 um
+       from any row, and about 100 um of wire over a partition left about 10 ps.
+     - medium
+     - The west column stays at 1.62 um with rows for the valid-and-ready gates, the key port buffers and the H's
+       risers. Only the write trunk left it, onto M7 over the partitions' west ends.
+     - not yet covered (no placed or routed key slack of the second revision, see TF-6 and TF-7)
+   * - TF-6
+     - Keys reach the ports at 300 ps and must reach the partition by 360 ps at SS, where its key valid paths keep 13.6
+       ps (part-final-4). The port buffer and the valid-and-ready gate take about 40 ps of these 74 ps. At FF the key
+       ports' minimum of 0 ps counts from the top's registers, which the budgets put 82.7 ps ahead of the partitions'
+       mean clock. Less the partition's own 21.1 ps of hold slack and about 20 ps through the buffer and gate, the top
+       needs about 40 ps of hold buffers at FF, which cost about 80 ps at SS (2 ps for each FF ps in the partition's
+       write pin record). Every key path then misses setup by about 50 ps. They close only if the spread is below about
+       55 ps, and nothing has measured it on the top. The 82.7 ps is the partition's own drop, taken as if the top's
+       registers kept their delay at FF, but they now hang off a chain of buffers at the H's root and speed up too.
+     - high
+     - Measure the spread with flat timing at FF after the top's clock tree, and set the partition's minimum input
+       budgets from it. If it is above about 55 ps, register the keys in the west column (one of the five spare cycles,
+       latency 44), give ``wr_*`` a second trunk stage so that the write still enters in its bubble, raise the settle
+       count by one, and budget the keys like ``wr_*``.
+     - not yet covered
+   * - TF-7
+     - The 194 trunk inputs (valid, target, row, 81 data bits and ``lookup_en`` for each pair) leave the north strip in
+       one cycle, and the southern stage is about 310 um away, twice the 150 um that a top cycle may span. Under their
+       M7 tracks the only rows are the two trunk boxes and the first 6.5 um of the middle gap's west stop, so repair
+       chains their repeaters down the 1.62 um west column. At placement the path from ``u_bridge.command_data`` to
+       ``u_trunk1.wr_data`` takes eleven buffers and misses by about 35 ps, and the global route overflows the column's
+       vertical tracks beside ``u_part1`` (27 or 28 wires on 20 tracks) and the channels at the write pins.
+     - medium
+     - The bridge's target, row and data change only when it starts a request (edge B), and the trunk loads them at
+       edge B+2. Time them as a two-cycle path from the bridge to the trunks' data registers, with that reason in the
+       constraints, so that only the write valid, ``lookup_en`` and ``keys_hold`` need one cycle. Extend the middle
+       gap's west stop under the trunk's M7 span (about 30 um), so that the southern pair's inputs get one repeater
+       half-way, beneath their own tracks.
+     - not yet covered
+   * - TF-8
+     - The outline sizes each pair channel's rows for its cells at the common fill, which rises with the east column to
+       69%, but lays the trunk and end boxes at a density of 0.5 and cuts the 12 um clock hole out of segment 2's box.
+       Whether the boxes fit then depends on rounding to whole rows. For the current netlist the southern channel gets
+       2.70 um, its segments get no gaps, and segment 0 runs over the end box (582.8 to 594.6 um) to 595.2 um, past the
+       partition's east edge. Segment 2 starts at 75 to 76% in both channels, above the 75% up to which repair buffers
+       may join it. With the 23% that repair added in the first revision, the segments would reach about 85% with no
+       free rows beside them.
+     - medium
+     - Size each channel from its boxes: the trunk and end boxes at their density, each segment at the fill with room
+       for repair, the clock hole and the gaps. Stop the outline step when the boxes do not fit. Keep the channels near
+       62% rather than raising them with the east column.
+     - not yet covered
+   * - TF-9
+     - The punt queue takes one event a cycle from the eight lane FIFOs through one round-robin mux beside the two
+       memories at mid-height, so the 96-bit event keys of every lane run along the east column to it. The four northern
+       lanes alone bring 384 wires past the upper memory, which blocks M1 to M4. The global route of the current
+       placement overflows on about 1,800 vertical edges of the east column beside ``u_part1`` and ``u_part2``, most of
+       them on ``evt_key`` of ``u_part0`` and ``u_part1``. The east band without rows is a fixed 6.48 um and does not
+       follow this demand.
+     - medium
+     - Keep each lane's event register and FIFO beside its own event pins, and arbitrate in two levels, four lanes into
+       a small FIFO at each end of the memory stack and these two into the queue, so that two 107-bit streams reach the
+       memories. Order within a lane is kept and the order between lanes is already free, and the interface document
+       then states the second level. Derive the east band from a count of the wires along the column, as for the
+       channels.
+     - not yet covered
+   * - TF-10
+     - The fence script puts the whole reset unit at the clock x, while the outline sizes the middle gap's west stop and
+       the region script places the synchronizer and pipeline there. From the clock x, ``keys_hold`` runs about 300 um
+       along the middle gap and 100 um across a partition to each trunk stage in one cycle, and ``unit_reset`` about as
+       far to the north strip, the east column and the channels' east ends.
+     - low
+     - Fence the synchronizer, ``stage_reset``, ``lane_reset_copy`` and the ``keys_hold`` gate at the west stop, about
+       100 um from both trunk stages, and the four ``part_reset`` registers at the clock x beside the partitions' reset
+       pins. Give ``unit_reset`` one more register at the clock x on its way east, which only delays the statistics
+       unit, the punt queue and the counters by a cycle inside the 64-cycle minimum reset.
+     - not yet covered
+   * - TF-11
+     - The carry fold adds a ripple from each beat into the next, which acts only when a counter's pending carries cross
+       a 16-bit boundary, and the high half is non-zero only past 2\ :sup:`32`. The bench checks every high half as zero
+       and reaches neither, so a fold with the ripple tied low, which returns 0x3 for a counter of 0x1_0000_0000_0003
+       read mid-carry, passes every run. No run puts a core reset into the 17 cycles of a low-half read either, whose
+       channel registers have no reset.
+     - low
+     - Prove the counters and the fold with SBY on smtbmc z3: from any state reachable after reset, a low-half and a
+       high-half read return the count at the snapshot edge, through the 16-bit, 32-bit and 64-bit wraps. Add low-half
+       counter reads to the core reset sweep of ``test=core_reset``.
+     - not yet covered
