@@ -46,3 +46,5 @@ part-final-4,2026-12-24,mfib_part,extracted,12.6,0,12.2,,0,9191,60055,scan_en bu
 part-final-5,2026-12-24,mfib_part,extracted,-24.4,-84.3,-7.8,,0,,,trial in a scratch folder: lane reset trees by location; correlation 29.7 ps; lane 0's gate enable misses setup
 part-final-6,2026-12-24,mfib_part,extracted,8.0,0,4.2,,0,,,trial in a scratch folder: lane reset trees with the gate enable loads left on the register; correlation 40.9 ps with 17 endpoints beyond 25 ps
 part-signoff-1,2026-12-24,mfib_part,sign-off,17.8,0,8.3,,0,9191,60055,whole sign-off on part-final-4: every layout and timing check passes; mutants did not build, structure (wr_data[127:81] unread) and stale pending rows fail
+top-cts-1,2026-12-24,mfib,clock tree,,,,,,,,trial on the second floorplan's placement: 5796 leaf buffers for 10548 sinks and 1.22 m of clock wire; detailed placement 87917 sites short (DPL-0036)
+top-cts-2,2026-12-24,mfib,clock tree,,,,,,,,trial: smaller buffers and clusters of 30 within 60 um; same tree (1.18 m, 755 ps slew); stopped

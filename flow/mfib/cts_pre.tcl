@@ -11,4 +11,7 @@ lappend nets [[[$block findBTerm ring_clk] getNet] getName]
 
 set ::env(CTS_ARGS) [list -clk_nets $nets -buf_list $::env(CTS_BUFFERS) \
     -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_enable -repair_clock_nets]
+foreach {name flag} {CTS_CLUSTER_SIZE -sink_clustering_size CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { lappend ::env(CTS_ARGS) $flag $::env($name) }
+}
 puts "cts: trees on $nets"
