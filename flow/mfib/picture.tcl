@@ -5,4 +5,4 @@ set options {}
 foreach layer {M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 3000 {*}$options $::env(PICTURE)
+save_image -width 1600 {*}$options $::env(PICTURE)
