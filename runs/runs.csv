@@ -48,3 +48,7 @@ part-final-6,2026-12-24,mfib_part,extracted,8.0,0,4.2,,0,,,trial in a scratch fo
 part-signoff-1,2026-12-24,mfib_part,sign-off,17.8,0,8.3,,0,9191,60055,whole sign-off on part-final-4: every layout and timing check passes; mutants did not build, structure (wr_data[127:81] unread) and stale pending rows fail
 top-cts-1,2026-12-24,mfib,clock tree,,,,,,,,trial on the second floorplan's placement: 5796 leaf buffers for 10548 sinks and 1.22 m of clock wire; detailed placement 87917 sites short (DPL-0036)
 top-cts-2,2026-12-24,mfib,clock tree,,,,,,,,trial: smaller buffers and clusters of 30 within 60 um; same tree (1.18 m, 755 ps slew); stopped
+top-synth-4,2026-12-24,mfib,synthesis,,,,,,,37730,write trunk and counters by lane pair; 11030 registers; views of the partition with its write pins on its south edge
+top-floorplan-7,2026-12-24,mfib,floorplan,,,,,,,,second floorplan as landed: die 623.95 x 423.09 um (1.475:1); 62.0% over the top's rows; regions 5.7 to 69.3%; channels 3.24/1.37/2.71 um
+top-place-11,2026-12-24,mfib,placement,-200.8,-3389,15.1,9133,,,,first placement of the new RTL; reset fan-out from the south-west and through the write scheduler's gate
+top-place-12,2026-12-24,mfib,placement,-34.6,-208,21.3,4442,,,,landed; reset units at the centre; fences fill to 75%; FF hold -3.0 ps at the punt memories' pins
