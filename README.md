@@ -21,7 +21,7 @@ Figures come from the runs named beside them, on the partition of commit d820175
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | partition, whole sign-off: setup +17.8 ps, hold +8.3 ps at FF; top placed: setup -34.6 ps (within the 37 ps allowed before routing), hold -3.0 ps at FF | part-signoff-1, top placement of the second floorplan (runs/top-floorplan.rst) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | partition, whole sign-off: setup +17.8 ps, hold +8.3 ps at FF; top placed: setup -34.6 ps (within the 37 ps allowed before routing), hold -3.0 ps at FF | part-signoff-1, top-place-12 (runs/top-second-floorplan.rst) |
 | Lookups a cycle, every pipe busy | at least 8.0 | 8.0 | bench `test=workload` |
 | Latency, key accepted to result | at most 48 cycles | 43 | bench `test=workload` |
 | Bubbles a write, each lane | at most 1.0 | 1.0 | bench `test=workload` |
