@@ -23,7 +23,7 @@ export PART_INSERTION_SS = 270
 export HOLD_SLACK_MARGIN = 18
 
 # global route
-export POST_GLOBAL_ROUTE_TCL = $(MFIB_FLOW)/grt_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MFIB_ROOT)/flow/mfib_part/grt_post.tcl
 
 # final report: M8 and M9 carry no resistance in the platform, so the drop analysis stops without this
 export PRE_FINAL_REPORT_TCL = $(MFIB_FLOW)/final_pre.tcl
