@@ -110,57 +110,112 @@ and a DEF that does not exist gave ``FAIL scan_shift: cannot read .../missing.de
 Idle power
 ----------
 
-The idle target compares standard-cell power with clocks running and no keys against the power at full load on the
-sustained workload. Macros are left out, because their leakage does not depend on the lanes' clock gates.
+The idle target compares standard-cell power with clocks running and no keys against the power at full load. Both
+come from the testbench's workload run (``+test=workload +seed=8`` at 0.7407 ns), which prints the two windows as
+FIGURE lines. In the busy window (``busy_start_ns`` to ``busy_end_ns``) every pipe takes a key in every cycle and no
+table is written. In the idle window (``idle_start_ns`` to ``idle_end_ns``) the clocks run and no key is offered. Each
+window is 2,000 cycles long. Macros are left out, because their power does not depend on the lanes' clock gates.
 
-The activity must come from a simulation of the same netlist that is analysed. ``make idle-power-netlist`` writes the
-level's netlist and DEF under plain names (every character other than letters, digits and underscores becomes an
-underscore). We need this because the VCD reader takes the dots and brackets of the synthesized names as hierarchy
-and bus indices. With the original names, only 8,920 of 173,193 pins matched the dump.
-
-The simulation must write one VCD for each window, the busy one and the idle one. ``make idle-power`` reads both into
-the timer at the typical corner, with the extracted parasitics where they are given (``POWER_SPEF``) and estimated from
-the placement otherwise. For each window it reports the power, takes the total less the macros and pads, and prints
-``FIGURE idle_power_pct`` as idle over busy. It fails if fewer than 99% of pins take their activity from the dump, so a
-dump of another netlist cannot pass.
-
-Results
-~~~~~~~
-
-The workload run of the testbench does not exist yet, so **this figure is not from the workload**. The two dumps come
-from a short simulation of the final partition netlist alone: 80 cycles of core reset, 100 cycles to settle, then a
-400-cycle window at 740.7 ps. In the busy window both lanes take a random key in every cycle. In the idle window they
-take none. The macros start with random contents, so most keys end in a miss, and no table writes are made.
+The activity comes from a simulation of the same netlists that are analysed. The testbench runs unchanged, and a
+configuration (``tests/power/power_cfg.sv``) puts the partition's final netlist in ``u_part0`` and the top's latest
+netlist around it. The other three partitions stay RTL. The steps are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Window
-     - Standard cells
-     - Macros
-   * - busy, both lanes every cycle
-     - 32.0 mW
-     - 128 mW
-   * - idle, no keys
-     - 1.03 mW
-     - 4.38 mW
+   * - Target
+     - What it does
+   * - ``idle-power-netlist``
+     - writes each level's netlist with plain names, and lists the driver pin of every net
+   * - ``idle-power-sim``
+     - runs the workload once to get the windows, then again with ``tests/power/power_dump.sv`` to dump the nets of
+       ``mfib_tb.dut`` and ``mfib_tb.dut.u_part0`` over both windows, and cuts ``busy.vcd`` and ``idle.vcd`` out of
+       the dump
+   * - ``idle-power-part``
+     - analyses ``u_part0`` from the two dumps (figure ``idle_power_pct``)
+   * - ``idle-power-top``
+     - analyses the top's own cells and adds four times the partition's standard cells (figure
+       ``idle_power_block_pct``)
 
-The idle figure is 3.2% of full load, against a limit of 15%. Both dumps gave activity to all 193,848 pins. Once the
-workload exists, its windows (``busy_start_ns`` to ``busy_end_ns`` and ``idle_start_ns`` to ``idle_end_ns``) must be
-dumped on the netlist, as ``BUSY_VCD`` and ``IDLE_VCD``, with ``POWER_SCOPE`` set to the netlist's instance in the
-testbench.
+``make idle-power`` runs them all. Both levels must stay at or below 15%.
+
+Plain names are needed because the VCD reader takes the dots and brackets of the synthesized names as hierarchy and bus
+bits. Every character other than letters, digits and underscores becomes an underscore, except on nets that connect
+to ports. Those keep their names, because a renamed port net is written apart from its input port and floats in
+simulation. With the port nets renamed too, every data input of the partition floated, no data toggled, and the busy
+window looked far quieter than it is. To catch that, the check now fails when the busy window shows no switching in
+combinational cells.
+
+We need two runs because the dumping module slows the simulator about ten times, even before it dumps. The first
+run, without it, gives the FIGURE lines. The second run dumps from 1 ns before each window to 1 ns after it, and stops
+with ``$fatal`` unless ``busy_window`` and ``key_valid`` show the same course at each window's edges. The dump holds
+nets only, to keep it small. The power analysis reads pins, so each net that has a driver is given its driver pin as a
+second name in the cut dump's header. Each load then takes its driver's activity. We compared this with a dump of
+every cell pin of the partition over the busy window, and the three group totals matched within 0.1%.
+
+The analysis reads each level's own DEF and SPEF, gives the names the same plain form, and reads the two dumps at the
+typical corner. It fails if fewer than 99% of the drivers (input ports and output pins on nets) take their activity
+from the dump, so a dump of another netlist cannot pass. Where no SPEF is given, parasitics are estimated from the
+placement.
+
+Results
+~~~~~~~
+
+The windows of the gate-level run were 46,480.0 to 47,962.0 ns and 69,709.9 to 71,191.9 ns. The run passed with
+248,248 results checked. The partition is its final layout with the extracted SPEF. The top is the placed layout with
+parasitics estimated from the placement, because it is not routed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Busy, standard cells
+     - Idle, standard cells
+     - Idle share
+   * - ``mfib_part`` (``u_part0``)
+     - 62.59 mW
+     - 1.65 mW
+     - 2.6%
+   * - ``mfib`` own cells
+     - 26.34 mW
+     - 21.10 mW
+     - 80%
+   * - ``mfib`` with four partitions
+     - 276.69 mW
+     - 27.68 mW
+     - 10.0%
+
+Both dumps gave activity to 65,011 of 65,303 drivers in the partition and 50,642 of 51,030 at the top. In the
+partition the 292 left are exactly the output port bits, which are dumped as whole buses. The 388 left at the top were
+not examined. The macros took 128.0 mW busy and 4.38 mW idle in the partition.
+
+Most of the idle power is the top's own. Its core-clock registers (about 9,650) have no clock gate, and their
+internal power is still 16.6 mW in the idle window, against 17.0 mW busy. The four partitions are taken as four copies of ``u_part0``. In the busy window
+every pipe carries the same load, and the mirrored partitions have the same netlist.
+
+Some of the top is not counted yet. Its register clock net (``core_clk_top``, 9,682 loads) has no tree and no wire
+capacitance before clock tree synthesis, so only its 3.5 to 4.7 pF of pins are charged. A tree that adds 5 mW to both windows
+would raise the block's share to 11.6%. The top's parasitics are estimated, and glitches are not counted at either
+level. The three RTL partitions are not analysed.
+
+The netlist step takes a few seconds a level. The first simulation run takes under a minute and the dump run about
+6 minutes, so ``idle-power-sim`` took 7 minutes in all. The analysis took 3 minutes for the partition and 10 for the
+top.
 
 Seen to fail
 ~~~~~~~~~~~~
 
-With the two dumps swapped, the check printed::
+With the two dumps swapped, the partition check printed::
 
-   FIGURE idle_power_pct 3106.8
-   FAIL idle_power: idle power is 3106.8% of full load, above 15.0%
+   idle_power: busy window, standard cells 1.645 mW, macros 4.383 mW
+   idle_power: idle window, standard cells 62.588 mW, macros 128.006 mW
+   FIGURE idle_power_pct 3805.8
+   FAIL idle_power: idle power is 3805.8% of full load, above 15.0%
 
-The dumps of the placed partition, read against the final netlist, gave
-``FAIL idle_power: busy: only 88.7% of pins have activity from the dump``. A missing dump gave
-``FAIL idle_power: .../none.vcd is missing or empty``.
+The same dumps read against the placed partition DEF gave
+``FAIL idle_power: busy: only 96.3% of drivers have activity from the dump``. A missing dump gave
+``FAIL idle_power: .../none.vcd is missing or empty``. A window that reaches past the end of the dump gave
+``FAIL idle_power: w.vcd stops before the busy window ends at 450 ps`` in a test of the cutting step.
 
 Flat timing
 -----------

@@ -1,7 +1,4 @@
-# Placed netlist with plain instance and net names, for simulation and power from its activity
-#
-# The VCD reader takes the dots and brackets of the synthesized names as hierarchy and bus bits,
-# so every character other than letters, digits and underscores becomes an underscore.
+# Netlist of a layout with plain names, and the driver of each of its nets, for idle_power.tcl
 
 proc fail {message} {
     puts "FAIL idle_power: $message"
@@ -15,17 +12,21 @@ foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
-set renamed 0
-foreach objects [list [$block getInsts] [$block getNets]] {
-    foreach object $objects {
-        set name [$object getName]
-        set plain [regsub -all {[^A-Za-z0-9_]} $name _]
-        if {$plain eq $name} continue
-        if {![$object rename $plain]} { fail "cannot rename $name to $plain" }
-        incr renamed
+source [file join [file dirname [info script]] idle_power_names.tcl]
+puts "idle_power: [make_names_plain $block] names made plain"
+write_verilog $::env(PLAIN_NETLIST)
+
+# The simulation dumps nets, but the power analysis reads the activity of pins. It takes each load's
+# activity from its driver, so the driver of each net is listed here, to be named in the dump.
+set drivers [open $::env(DRIVERS) w]
+set count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        puts $drivers "[$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+        incr count
     }
 }
-puts "idle_power: $renamed names made plain"
-
-write_def $::env(PLAIN_DEF)
-write_verilog $::env(PLAIN_NETLIST)
+close $drivers
+puts "idle_power: $count drivers listed"

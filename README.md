@@ -26,7 +26,7 @@ Figures come from the runs named beside them, on the partition of commit d820175
 | Latency, key accepted to result | at most 48 cycles | 43 | bench `test=workload` |
 | Bubbles a write, each lane | at most 1.0 | 1.0 | bench `test=workload` |
 | SLVT share of cells | at most 35% | partition routed 4.6%, top placed 3.5% | part-final-4, top placement |
-| Idle power against full load | at most 15% | not yet from the workload (3.2% on the earlier partition from a short simulation of our own) | doc/checks.rst |
+| Idle power against full load | at most 15% | partition 2.6%, whole block 10.0% (top placed, estimated parasitics, no clock tree) from the workload's busy and idle windows at gate level | doc/checks.rst, Idle power |
 | Static IR drop | 1% partition, 2% top | partition 0.87%; top not routed | part-signoff-1 |
 | Starting utilization | 62% | partition 62.1%, top 62.0% over its rows, no region above 69.3% | floorplan check |
 | Outline | about 3:2 | top 623.95 x 423.09 um, 1.475:1; partition 594.65 x 101.52 um | floorplan check, part-final-4 |
@@ -64,5 +64,5 @@ The sign-off command checks the rest. Its own checks are not repeated here.
 The design is not signed off and RTL is not frozen. Open items stand in [signoff/pending](signoff/pending) with their
 figures, and the review table lists what is not yet covered. The top's own clock tree does not yet legalize
 (runs/top-cts.rst), so the top has no routing, GDS, IR drop or flat timing. Placed hold at FF misses by 3.0 ps and
-global routing of the placed top still overflows. The partition's slack correlation misses, and idle power has not yet
-been measured on the workload. Hand-off views are only the partition's own LEF and Liberty.
+global routing of the placed top still overflows. The partition's slack correlation misses. Idle power on the workload is an estimate at the top
+until it is routed. Hand-off views are only the partition's own LEF and Liberty.
