@@ -119,7 +119,7 @@ report_libs_fast = $(FF_LIBS) $(ASAP7_LIB)/fakeram_256x64.lib $(PART_VIEWS)/mfib
 
 top-report:
 	mkdir -p $(REPORT_DIR)
-	$(PIPE) cd $(TOP_WORK) && env ODB=$(REPORT_ODB) PLATFORM_DIR=$(ASAP7) REPORTS=$(REPORT_DIR) REPORT_CORNER=$(REPORT_CORNER) \
+	$(PIPE) cd $(TOP_WORK) && env ODB=$(REPORT_ODB) PLATFORM_DIR=$(ASAP7) REPORTS=$(REPORT_DIR) REPORT_CORNER=$(REPORT_CORNER) REPORT_MODE=$(REPORT_MODE) \
 	  MFIB_SDC=$(MFIB_ROOT)/constraints/mfib.$(REPORT_MODE).sdc LIBS='$(report_libs_$(REPORT_CORNER))' \
 	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/report_place.tcl 2>&1 | tee $(REPORT_DIR)/report_$(REPORT_MODE)_$(REPORT_CORNER).log
 
