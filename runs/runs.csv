@@ -52,3 +52,8 @@ top-synth-4,2026-12-24,mfib,synthesis,,,,,,,37730,write trunk and counters by la
 top-floorplan-7,2026-12-24,mfib,floorplan,,,,,,,,second floorplan as landed: die 623.95 x 423.09 um (1.475:1); 62.0% over the top's rows; regions 5.7 to 69.3%; channels 3.24/1.37/2.71 um
 top-place-11,2026-12-24,mfib,placement,-200.8,-3389,15.1,9133,,,,first placement of the new RTL; reset fan-out from the south-west and through the write scheduler's gate
 top-place-12,2026-12-24,mfib,placement,-34.6,-208,21.3,4442,,,,landed; reset units at the centre; fences fill to 75%; FF hold -3.0 ps at the punt memories' pins
+top-place-13,2026-12-24,mfib,placement,-274.7,-1275,-8.6,5576,,,,trial: channel rows rounded to nearest and segment boxes at 69%; unit reset tree through the north strip
+top-place-14,2026-12-24,mfib,placement,31.7,0,-9.4,3265,,,,1.62 um of rows beside the memories; 60.0%; hold at FF on the ring inputs
+top-place-15,2026-12-24,mfib,placement,31.8,0,1.7,3252,,8063,48954,hold repair at placement (12 buffers); hold is the worst of SS and FF; overflow at the memories and the trunks' write pins
+top-floorplan-8,2026-12-24,mfib,floorplan,,,,,,,,die 626.5 x 424.2 um (1.477:1); 59.9% over the top's rows (60.0% by the check); east band 8.64 um; pair channel bands 0.54 um
+top-place-16,2026-12-24,mfib,placement,-23.7,-129,1.6,299,,8002,48461,kept; within 37 ps; punt queue write mux misses on 13 bits; hold is the worst of SS and FF

@@ -1,264 +1,274 @@
 mfib placement
 ==============
 
-The top is placed on the 594 um partition's floorplan (top-floorplan-6), against the routed
-partition's slow view, with the statistics and punt queue reading in stages (top-synth-3). The
-counters and their group registers are fenced in four boxes at the south end of the east column,
-one for each group of eight counters. Flops are swapped for scan flops after the floorplan, the
-clock H is built before the first global placement and the chains are stitched after it, as before.
-Timing is at SS with 5% derates and 22 ps of uncertainty, clocks ideal, wires estimated from the
-placement.
+The top is placed on the second floorplan (top-floorplan-8), with the write trunk and the counters
+by lane pair in the RTL (top-synth-4) and the partition's views with its write pins on its own
+south edge. Flops are swapped for scan flops after the floorplan, the clock H is built before the
+first global placement and the chains are stitched after it. Each port's buffer is then moved
+beside its pin. Repair fixes setup, and then hold with a margin of 15 ps, at the slow corner.
+Timing is with clocks ideal, 5% derates and 22 ps of setup uncertainty, wires estimated from the
+placement, against the partitions' view of the same corner.
 
-The worst setup slack is now -310.8 ps against the target of -37 ps, with -14.7 ns in all. The
-register reads from the bridge no longer cross the die in one cycle, and the scan ports are timed in
-mode ``shift`` only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - top-place-5
-     - top-place-10
-     - Path in top-place-10
-   * - Keys to partitions
-     - 53.9 ps
-     - -35.6 ps
-     - ``key7_valid`` to ``u_part3/lane0_key_valid``
-   * - Results
-     - 109.9 ps
-     - -23.2 ps
-     - ``u_part3/lane0_res_data[26]`` to ``res7_data[26]``
-   * - Events
-     - 181.1 ps
-     - -201.6 ps
-     - ``u_part3/lane0_evt_key[40]`` to ``u_punt.key_q[712]``
-   * - Table writes
-     - 11.0 ps
-     - 58.1 ps
-     - ``u_bridge.command_data[73]`` to ``u_part0/wr_data[73]``
-   * - Partition reset
-     - 184.3 ps
-     - 41.7 ps
-     - ``u_reset.part_reset[1]`` to ``u_part1/core_rst``
-   * - Bridge to statistics
-     - -582.3 ps
-     - -255.3 ps
-     - ``u_bridge.command_address[3]`` to ``u_stats.address_q[3]``
-   * - Bridge to punt queue
-     - -95.5 ps
-     - -26.7 ps
-     - ``u_bridge.command_address[9]`` to ``u_punt.count_read``
-   * - Inside the statistics
-     - -517.1 ps
-     - -119.2 ps
-     - ``u_stats.address_q[1]`` to ``u_stats.group_count[48]``
-   * - Inside the punt queue
-     - -74.8 ps
-     - -310.8 ps
-     - ``u_punt.ram_data[122]`` to ``u_punt.u_ram_high.u_macro/wd_in[58]``
-   * - Scan in, func
-     - -688.8 ps
-     - not timed
-     -
-   * - Scan out, func
-     - -410.0 ps
-     - not timed
-     -
-
-In mode ``shift`` (10 ns) the scan inputs meet with 7,741.5 ps to spare (``scan_in[32]`` to
-``u_reset.u_ring_sync.meta``) and the outputs with 8,134.5 ps (``u_ring_master.out_data[51]`` to
-``scan_out[32]``). Chain 32's ports are now timed on ``ring_clk``. The only miss in ``shift`` is the
-core reset into its synchronizer, -34.8 ps, against the same bound of one core cycle as in ``func``.
+The kept run is top-place-16. The worst setup slack is -23.7 ps at SS, within the target of -37
+ps, with -0.13 ns in all over 13 endpoints of the punt queue's write data. Nothing misses hold at
+SS or FF in either mode. A global route of the placed top overflows by 299, against 228,150 on the
+first floorplan.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - top-place-5
      - top-place-10
+     - top-place-16
    * - Die
-     - 666.1 x 384.2 um, 1.734:1
      - 630.1 x 412.3 um, 1.528:1
-   * - Utilization at the floorplan
-     - 61.9%
-     - 45.6% (east column 62% of its own area)
-   * - Worst setup, func
-     - -688.8 ps
+     - 626.5 x 424.2 um, 1.477:1
+   * - Utilization over the top's rows at the start
+     - 45.6%
+     - 59.9% (60.0% by the floorplan check)
+   * - Worst setup, func, SS
      - -310.8 ps
-   * - Negative total, func
-     - -38.1 ns
+     - -23.7 ps
+   * - Negative total, func, SS
      - -14.7 ns
-   * - Worst hold, ideal clocks
-     - 20.3 ps
-     - 49.1 ps
+     - -0.13 ns
+   * - Worst hold, func, SS and FF
+     - 49.1 ps, FF not timed
+     - 17.9 ps and 1.6 ps
+   * - Worst setup and hold, shift
+     - not timed on this run
+     - 150.0 ps at SS, 1.6 ps at FF
    * - Global route overflow
-     - 200,401
      - 228,150
+     - 299
+   * - Standard-cell area after placement
+     - not read
+     - 8,002 um2, 48,461 cells without taps
 
-Changes
+Interfaces
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - top-place-10
+     - top-place-16, SS setup
+     - Path in top-place-16
+     - FF hold
+   * - Keys to partitions
+     - -35.6 ps
+     - 1.0 ps
+     - ``key2_valid`` to ``u_part1/lane1_key_valid``
+     - 72.5 ps
+   * - Key ready
+     -
+     - 105.8 ps
+     - ``u_trunk0.key_ready[0]`` to ``key0_ready``
+     - 75.7 ps
+   * - Results
+     - -23.2 ps
+     - 131.7 ps
+     - ``u_part1/lane0_res_valid`` to ``res3_valid``
+     - 80.0 ps
+   * - Events to the punt queue
+     - -201.6 ps
+     - 48.9 ps
+     - ``u_part0/lane0_evt_key[26]`` to ``u_punt.key_q[26]``
+     - 48.3 ps
+   * - Events to the hit bits
+     -
+     - 124.8 ps
+     - ``u_part3/lane0_evt_match`` to ``u_stats.match_q[7]``
+     - 51.5 ps
+   * - Write trunk, bridge to trunk
+     - 58.1 ps (bridge to partitions)
+     - 14.9 ps
+     - ``u_bridge.command_data[22]`` to ``u_trunk1.wr_data[22]``
+     - 107.7 ps
+   * - Write trunk, trunk to partitions
+     -
+     - 43.8 ps
+     - ``u_trunk1.wr_target[3]`` to ``u_part3/wr_target[3]``
+     - 189.7 ps
+   * - Counter step
+     -
+     - 290.0 ps
+     - ``u_part3/lane0_evt_valid`` to ``u_counters1.step_east[14]``
+     - 57.0 ps
+   * - Counter read, request
+     - -255.3 ps (bridge to statistics)
+     - 138.0 ps
+     - ``u_stats.address_q[5]`` to ``u_counters1.g_segment[0].request_lane[1]``
+     - 106.5 ps
+   * - Counter read, inside the channels
+     - -119.2 ps (inside the statistics)
+     - 65.7 ps
+     - ``u_counters1.g_segment[0].take_pad[2]`` to ``u_counters1.g_segment[0].snapshot_count[1]``
+     - 32.7 ps
+   * - Counter read, return
+     -
+     - 37.8 ps
+     - ``u_counters1.return_valid`` to ``u_stats.rdata[21]``
+     - 74.8 ps
+   * - Bridge to statistics
+     - -255.3 ps
+     - 243.2 ps
+     - ``u_bridge.command_address[0]`` to ``u_stats.counter_read[1]``
+     - 78.5 ps
+   * - Statistics to bridge
+     -
+     - 204.3 ps
+     - ``u_stats.done`` to ``u_write_sched.command_rdata[0]``
+     - 54.5 ps
+   * - Punt queue, bridge to queue
+     - -26.7 ps
+     - 163.9 ps
+     - ``u_bridge.command_address[4]`` to ``u_punt.pop_request``
+     - 135.5 ps
+   * - Punt queue, queue to bridge
+     -
+     - 137.9 ps
+     - ``u_punt.done`` to ``u_write_sched.command_rdata[25]``
+     - 130.5 ps
+   * - Punt queue, inside
+     - -310.8 ps
+     - -23.7 ps
+     - ``u_punt.g_fifo[0].read_pointer[0]`` to ``u_punt.ram_data[28]``
+     - 1.6 ps
+   * - Partition reset
+     - 41.7 ps
+     - 115.5 ps
+     - ``u_reset.part_reset[0]`` to ``u_part0/core_rst``
+     - 247.3 ps
+   * - Ring in
+     -
+     - 2168.5 ps
+     - ``ring_in_data[17]`` to ``u_ring_master.in_data[17]``
+     - 3.4 ps
+   * - Scan in, shift
+     - 7741.5 ps
+     - 8414.4 ps
+     - ``scan_in[34]`` to ``u_trunk0.wr_addr[5]`` (scan input)
+     - 59.3 ps
+   * - Scan out, shift
+     - 8134.5 ps
+     - 8104.2 ps
+     - ``u_bridge.hold_data[37]`` to ``scan_out[32]``
+     - 136.8 ps
+
+In mode ``func`` the scan ports are false paths, as before. The FF hold column is the fast corner
+with the partitions' fast view, in mode ``func`` but for the two scan rows, which are mode
+``shift``.
+
+The worst path is the punt queue's write mux. A FIFO's read pointer selects its slot, and the
+select fans out through four buffers to the 128 bits of ``ram_data``:
+
+.. code-block:: text
+
+     1    5.1   80.3  110.7  110.7 v u_punt.g_fifo[0].read_pointer[0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+     5   19.5   95.5   77.2  187.9 v rebuffer11484/Y (BUFx2_ASAP7_75t_L)
+    12   11.1   64.1   45.8  311.3 ^ remap21465/Y (OR2x2_ASAP7_75t_SL)
+    17   15.4   61.9   47.5  358.8 ^ rebuffer9773/Y (BUFx3_ASAP7_75t_SL)
+    15   13.2   54.1   49.4  512.6 ^ rebuffer20799/Y (BUFx3_ASAP7_75t_SL)
+     1    0.6   23.6   62.5  702.3 ^ _49206_/Y (AND5x1_ASAP7_75t_R)
+                11.6    0.0  712.4 v u_punt.ram_data[28]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                             688.7   data required time
+                             -23.7   slack (VIOLATED)
+
+The key paths meet by 1.0 ps: a key's valid through its port buffer and the valid-and-ready gate
+in the west column into the partition, against the partition's 360 ps input budget.
+
+Clock H
 -------
 
-The statistics register each read and its decoded address on arrival. At the next edge four group
-registers, each beside its eight counters, take the addressed counter with its pending carries, or
-the addressed hit word. That edge is the snapshot edge and also the edge at which a HIT read clears
-its word, so a set in that cycle still wins. The edge after it picks one group across the column.
-The counters now carry every 8 bits instead of every 16, and a low-half read folds the seven pending
-carries in over eight cycles before ``done``. A read is answered 12 core cycles after its request
-for a low half, 3 for a HIT word and 2 for a high half, far inside the 24 ring cycles allowed. The
-punt queue registers its request, ``PUNT_POP`` and the decoded address, and answers one cycle later
-than before.
-
-In mode ``func`` the scan inputs, the scan outputs and the scan input of every scan flop at the top
-are false paths, because ``scan_en`` is held low. Mode ``shift`` times the ports at 10 ns, chain 32
-against ``ring_clk``.
-
-The west column is sized from the write bus that it carries (top-floorplan-6) and is 5.8 um wide.
-The testbench ran every test with the new RTL and with the RTL before the change, and the same four
-tests fail in both at the same checks (``writes``, ``core_reset``, ``ring_reset`` and ``punt``).
-``routes``, ``idle``, ``both_resets`` and ``workload`` end with BENCH PASS.
-
-Without fences (top-place-9) the counters packed at the south end of the east column, near the core
-reset and scan ports, and the top segments of counters 4 and 8 to 11 spread along the pair channels
-and the north strip, 150 to 600 um from their lower segments. The counters then missed by 675.5 ps.
-With the four fences they meet. A single fence over the whole east column (top-place-9a) kept every
-other cell out of it, so the results' and events' buffers stood outside and the worst slack fell to
--4,577 ps.
-
-The fences cost routing. The overflow rose from 147,215 without them to 228,150, with the tightest
-spot at (524.4, 379.6) um, 381% of capacity, over ``u_part0`` under the north strip. Without fences
-the tightest spot was the partitions' east edge at (598.5, 248.5) um, 356%. The west column is no
-longer the worst place.
-
-.. code-block:: text
-
-   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   M2              429262        255950           59.63%             7 /  0 / 55446
-   M3              531223        343688           64.70%             0 /  6 / 19102
-   M4              422141        277382           65.71%             7 /  0 / 51607
-   M5              406123        284176           69.97%             0 /  5 / 24909
-   M6              325500        212387           65.25%             5 /  0 / 52576
-   M7             4056446        445941           10.99%             0 /  5 / 24510
-   Total          6170695       1819524           29.49%            19 / 16 / 228150
-
-What still misses
------------------
-
-The punt queue's write data reaches the memories from registers that the fences pushed north, and
-the statistics' request register now sits with the counters at the south end, far from the bridge.
-The key and result ports miss by 24 to 36 ps, and the core reset synchronizer's input by 34.8 ps.
-The standard-cell area after repair was not
-read off, and the layout was not routed.
-
-The first floorplan
--------------------
-
-Run 5 was placed on the 62% floorplan (top-floorplan-5) against the routed partition's slow view.
-Flops are swapped for scan flops after the floorplan. The clock H is built before the first global
-placement, and the four chains are stitched after it: the 531 ring-clock flops in chain 32 and the
-core-clock flops in chains 33 to 35 of 3,049 each, along a serpentine of 5 um bands, the east column
-apart from the rest. No chain ends on a synchronizer's first stage. Setup repair runs once after
-the electrical repair. Timing is at SS with 5% derates and 22 ps of uncertainty, clocks ideal,
-wires estimated from the placement.
-
-The placement misses the target by far: the worst setup slack is -688.8 ps against -37 ps, with
--38.1 ns in all. The partitions' own interfaces meet. What misses is the top's internal logic in
-the east column, the register reads from the bridge, and the scan ports.
+Slew and arrival at every H buffer and partition clock pin at SS, with the H's wires estimated from
+the placement. Every slew is under 60 ps, and the four partition pins are reached within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Worst slack
-     - Path
-   * - Keys to partitions
-     - 53.9 ps
-     - ``key5_valid`` to ``u_part2/lane1_key_valid``
-   * - Key ready
-     - 90.2 ps
-     - ``u_write_sched.key_ready[5]`` to ``key5_ready``
-   * - Results
-     - 109.9 ps
-     - ``u_part1/lane1_res_data[0]`` to ``res2_data[0]``
-   * - Events
-     - 181.1 ps
-     - ``u_part0/lane0_evt_key[27]`` to ``u_punt.key_q[27]``
-   * - Table writes
-     - 11.0 ps
-     - ``u_bridge.command_data[53]`` to ``u_part3/wr_data[53]``
-   * - Partition reset
-     - 184.3 ps
-     - ``u_reset.part_reset[2]`` to ``u_part2/core_rst``
-   * - Bridge to statistics
-     - -582.3 ps
-     - ``u_bridge.command_address[1]`` to ``u_stats.pick[56]``
-   * - Bridge to punt queue
-     - -95.5 ps
-     - ``u_bridge.command_address[4]`` to ``u_punt.ram_data[57]``
-   * - Inside the statistics
-     - -517.1 ps
-     - ``u_stats.g_counter[29].count[50]`` to ``count[63]``
-   * - Inside the punt queue
-     - -74.8 ps
-     - ``u_punt.g_fifo[7].fill[0]`` to ``u_punt.ram_data[57]``
-   * - Scan in
-     - -688.8 ps
-     - ``scan_in[0]`` to ``u_part0/scan_in[0]``
-   * - Scan out
-     - -410.0 ps
-     - ``u_part0/scan_out[0]`` to ``scan_out[0]``
-
-Without the scan ports the worst slack is -582.3 ps (-21.4 ns in all), and without the reads from
-the bridge's command register as well it is -517.1 ps (-12.2 ns).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Cells, without taps
-     - 47,647 (9,678 scan flops, 14.0% SLVT)
-   * - Taps
-     - 6,521
-   * - Standard-cell area
-     - 7,628 um2, 76.0% of the free core area (61.9% at the floorplan)
-   * - Worst hold, ideal clocks
+   * - Buffer
+     - Input slew
+     - Output slew
+     - Output arrival
+   * - ``clock_h_riser0``
+     - 19.3 ps
+     - 16.4 ps
+     - 30.5 ps
+   * - ``clock_h_riser1``
+     - 27.0 ps
+     - 16.7 ps
+     - 64.9 ps
+   * - ``clock_h_riser2``
+     - 27.3 ps
+     - 16.8 ps
+     - 99.4 ps
+   * - ``clock_h_root``
+     - 27.4 ps
+     - 11.5 ps
+     - 132.3 ps
+   * - ``clock_h_middle``
+     - 11.6 ps
      - 20.3 ps
-   * - Run time, floorplan to detailed placement
-     - about 3 minutes on 8 threads
+     - 156.7 ps
+   * - ``clock_h_bar1``
+     - 43.5 ps
+     - 21.5 ps
+     - 201.6 ps
+   * - ``clock_h_bar2``
+     - 45.5 ps
+     - 21.6 ps
+     - 247.4 ps
+   * - ``clock_h_split``
+     - 45.5 ps
+     - 36.5 ps
+     - 297.5 ps
+   * - ``clock_h_north``
+     - 57.3 ps
+     - 21.3 ps
+     - 348.5 ps
+   * - ``clock_h_south``
+     - 57.4 ps
+     - 21.3 ps
+     - 348.5 ps
+   * - ``u_part0`` to ``u_part3`` ``core_clk``
+     - 21.4 to 21.5 ps
+     -
+     - 349.3 to 349.4 ps
 
-Causes
-------
+``clock_top_root``, which drives the top's own registers, sees 11.6 ps at its input. Its tree is
+built with the clock tree.
 
-The statistics read a 64-bit counter in one cycle: ``command_address`` selects one of 32 counters,
-and ``pick`` loads the result at the next edge. The command register sits in the bridge, the
-counters fill a column 382 um tall, and the path crosses both. The punt queue's register reads have
-the same shape on a smaller mux. No placement gives these a cycle. Registering the request and
-address inside each unit, and splitting the counter mux into a stage beside the counters and a
-stage across them, would give each hop its own cycle. The bridge already waits for ``done``.
+Causes and fixes
+----------------
 
-The counters themselves are 16-bit segments and met the clock in synthesis. They miss here because
-their cells are spread out. The east column starts at 80% of its own area and the cells grow by
-23% in repair, so the column overflows into the pair channels and the north strip, which run the
-whole width of the die. In the path below a 16-bit increment spends 145 to 168 ps on single wires.
+On the first floorplan almost all of the top's logic sat in one east column. The counters now sit
+in the pair channels, one fenced segment per lane, and a counter read is a chain of hops of at
+most 142 um. That took the statistics' paths from -255 ps to meeting. Three more causes showed on
+the way.
 
-.. code-block:: text
+Fences per region. With fences only in the channels, the bridge drifted into a pair channel and
+the statistics' and punt queue's register ports spread over the die (-692 ps). Fences for the north
+strip and the east column fixed that, but repair puts each new buffer in the fence of its driver,
+so a repeater far along the trunk's drop was pulled back into the north strip and the write path
+zig-zagged (-428 ps). A buffer that repair leaves outside its driver's fence now leaves the fence,
+and a new buffer inside a fence's box joins it while the fence stays under 75% full.
 
-     67.1   67.1 ^ u_stats.g_counter[29].count[50]$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_SL)
-    138.1  205.3 ^ rebuffer7527/Y (BUFx2_ASAP7_75t_L)
-     ...
-    145.3  713.9 ^ rebuffer20393/Y (BUFx6f_ASAP7_75t_SL)
-    168.2  882.1 v remap30903/Y (NOR2x1_ASAP7_75t_SL)
-     ...
-    124.7 1208.1 v remap30469/Y (AO32x1_ASAP7_75t_SL)
-           -517.1   slack (VIOLATED)
+Logic that serves several regions. The inverted core reset, which every unit takes, was grouped
+with the first unit that reached it, the write scheduler, so the reset travelled through the north
+strip to the counters' east ends (-124 ps). Logic that fans out to several regions now goes with
+the registers that feed it, and the reset synchronizers and pipeline sit at the die's centre, in
+the middle gap's stop at the clock x. The partitions' reset pins are 100 um away, and
+``part_reset`` meets with 115.5 ps where the partition now asks for 300 ps of input delay.
 
-The scan ports are timed in mode ``func`` against ``core_clk`` with 370 ps outside, like the key
-ports. All 72 chain ports enter under the east column, up to 600 um from the partitions' scan pins
-in the pair channels. Chain 32 holds ring-clock flops, so its ports are also held to the crossing
-bound of one core cycle. Both are constraint questions as much as placement ones.
-
-Trials
-------
+Routing room. The global route of the first placement on this RTL overflowed by 122,859, in the
+north strip, the west column and beside the memories. The north strip got a wire band sized from
+a rough placement of its cells along it, the key and result pins moved to the heights of their
+partition pins, each port buffer moved beside its pin, the memories turned their pins away from
+the partitions, the east column got a wire band along the partitions' east edge and 1.62 um of
+rows beside the memories' pins, and each pair channel a band of 0.54 um for the trunk's wires to
+the partitions' write pins.
 
 .. list-table::
    :header-rows: 1
@@ -267,97 +277,120 @@ Trials
      - Change
      - Worst setup
      - Negative total
-     - Cell area
-   * - top-place-1
-     - north-west corner fenced for the ring master, bridge and write scheduler
-     - failed
-     -
-     -
-   * - top-place-2
-     - no fence, chains in two halves of each stripe
-     - -764.1 ps
-     - -125.0 ns
-     - 8,039 um2
-   * - top-place-3
-     - chains along 5 um bands
-     - -692.2 ps
-     - -157.2 ns
-     - 7,784 um2
-   * - top-place-4
-     - as 2, east column sized for its own cells at 62% (51.1% overall)
-     - -474.6 ps
-     - -44.7 ns
-     -
-   * - top-place-5
-     - as 3, routed partition's views
-     - -688.8 ps
-     - -38.1 ns
-     - 7,628 um2
-   * - top-place-6
-     - as 5, placement density 0.85
-     - -829.5 ps
-     - -138.3 ns
-     - 7,759 um2
-   * - top-place-7
-     - as 5, east column sized for its own cells at 62% (51.0% overall)
-     - -763.9 ps
-     - -96.4 ns
-     -
-   * - top-place-8
-     - as 5, west column 5.4 um, so the east column at 101% of its own area
-     - -1201.3 ps
-     - -550.9 ns
-     -
-   * - top-place-9
-     - 594 um partition, staged reads, west column from routing, east column at 62% of its own area
-     - -675.5 ps
-     - -20.9 ns
-     -
-   * - top-place-9a
-     - as 9, one fence for the east region over the whole east column
-     - -4577.2 ps
-     - -1682.5 ns
-     -
+     - Overflow
    * - top-place-10
-     - as 9, a fence for each group of eight counters
+     - first floorplan, counters fenced in the east column
      - -310.8 ps
      - -14.7 ns
+     - 228,150
+   * - trial a
+     - second floorplan, fences in the channels only
+     - -692.3 ps
+     - -76.8 ns
      -
+   * - trial b
+     - fences for the north strip and the east column
+     - -427.5 ps
+     - -9.5 ns
+     -
+   * - trial c
+     - repair's buffers leave their driver's fence
+     - -129.9 ps
+     - -0.3 ns
+     - 122,859
+   * - trial d
+     - north band from its rough placement, pins at the partition pins' heights
+     - -70.5 ps
+     - -0.7 ns
+     - 73,249
+   * - trial e
+     - port buffers beside their pins, east wire band of 6.48 um
+     - -238.1 ps
+     - -3.3 ns
+     - 8,273
+   * - top-place-11
+     - the checked RTL and the new partition views
+     - -200.8 ps
+     - -3.4 ns
+     - 9,133
+   * - top-place-12
+     - reset at the centre, logic of several regions with its driver, fences fill to 75%
+     - -34.6 ps
+     - -0.2 ns
+     - 4,442
+   * - top-place-13
+     - channel rows rounded to the nearest, segment boxes at 69%
+     - -274.7 ps
+     - -1.3 ns
+     - 5,576
+   * - top-place-14
+     - as 12, with 1.62 um of rows beside the memories
+     - 31.7 ps
+     - 0
+     - 3,265
+   * - top-place-15
+     - as 14, hold repair at placement
+     - 31.8 ps
+     - 0
+     - 3,252
+   * - top-place-16
+     - as 15, east band 8.64 um, pair channel bands 0.54 um
+     - -23.7 ps
+     - -0.13 ns
+     - 299
 
-Runs 1 to 4 used the placed partition's views. In run 1 detailed placement was 958 sites short,
-although the fenced strip was sized for its own cells at 62%. With the fence gone the ring master
-drifts south down the west column, and the bridge's command registers spread over most of the die,
-pulled between the write bus at the west edge and the read muxes in the east column.
+Trials a to e ran on the same scripts in a scratch build, a to d on an earlier netlist of the same
+RTL. In top-place-13 the same regions with slightly different fence boxes sent the unit reset's
+buffer tree through the north strip again, and the reset registers of the bridge and the write
+scheduler missed by 275 ps, so the sizing of top-place-12 stayed. Two more trials were dropped: memories
+at the die's east edge with their pins west left the result ports' buffers behind the memories
+(-1,094 ps), and the whole reset unit at the middle gap's west end left the partitions' reset pins
+390 um away (-93 ps).
 
-Giving the east column room for its own cells (runs 4 and 7) made the statistics and the reads
-meet or nearly meet (-9.5 ps and -23.1 ps in run 7), but moved the bridge and the key gating away
-from the west edge, and the table writes then missed by 285 ps. Run 5 is kept as the result.
+In top-place-14 the ring's inputs missed hold by up to 9.4 ps at FF, because each reaches its first
+register through its port buffer alone. Hold repair at placement now adds buffers there (36 in
+top-place-16).
 
-Routing
--------
+The last two runs trade 55 ps of setup for routing room. Top-place-15 met setup by 31.8 ps but
+overflowed by 3,252, at the memories and where the trunks meet the write pins. Wider bands there
+took the overflow to 299 and kept setup within the target, so top-place-16 is kept. Two wider east
+bands, tried in a scratch build, gave 1,225 overflow at -20.5 ps (9.72 um) and 133 overflow at
+-701.5 ps (10.80 um), where the unit reset's buffer tree again ran the long way round.
 
-A global route of the placed layout on M2 to M7 ended with heavy overflow. M7 over the partitions
-carried 13% of its capacity, and the horizontal layers of the narrow regions ran out first.
+What still misses
+-----------------
+
+The punt queue's write data misses by up to 23.7 ps on 13 bits, within the target but not met.
+The cause is in the RTL: one cycle holds both the select decode of eight FIFOs and its fanout to
+all 128 bits of the mux.
+
+The global route still overflows by 299, most of it vertical in the east column beside the
+memories (194, at most 3 tracks over a gcell) and in the die's margin beside the key pins (54).
+The tightest gcell, at (609.9, 335.2) um, is at 109% of what detailed routing can fill.
 
 .. code-block:: text
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   M2              307496        223107           72.56%             6 /  0 / 47608
-   M4              312558        241641           77.31%             5 /  0 / 44306
-   M6              248705        196024           78.82%             5 /  0 / 46248
-   M7             3997741        537108           13.44%             0 /  6 / 26588
-   Total          5577598       1655249           29.68%            16 / 22 / 200401
+   M2              669613        152685           22.80%             1 /  0 / 18
+   M3              800851        272478           34.02%             0 /  2 / 86
+   M4              652512        207707           31.83%             1 /  0 /  8
+   M5              621547        204019           32.82%             0 /  1 / 71
+   M6              454282        142262           31.32%             1 /  0 / 22
+   M7             4248806        185926            4.38%             0 /  1 / 94
+   Total          7447611       1165077           15.64%             3 /  4 / 299
 
-The most crowded cells lie at the west edge of the partitions (x 3.4 um, 639% of capacity), where
-each partition takes about 340 pins on M4 from a column 1.62 um wide. Run 7 showed the same spot at
-824%. Widening the west column to 5.4 um within the 62% (run 8) starved the east column, and the
-overflow tripled (734,364 in all, with the worst spot beside the memories). Pin access at the
-partitions' west edge needs a look of its own before routing, and the column's width has to come
-from its routing rather than from its cells.
+The unit reset is one net from the die's centre to a register in every unit, and its buffer tree
+from repair takes a different shape with each placement. In top-place-13 and in the 10.80 um trial
+it ran through the north strip and missed by 275 to 700 ps. Buffering it as a star from the
+centre was tried and did nothing, because timing-driven global placement had already split it into
+chains of buffers. A reset pipeline register at each unit's end, or one register for each region,
+would make it independent of the placement.
 
 Not done
 --------
 
-The clock trees are not built, so the top's registers are not yet balanced to the partitions' mean
-insertion delay, and hold is with ideal clocks. Mode ``shift`` was not timed on run 5. The early sign-off run
-was not made, because the configuration's design file does not exist yet. IR drop was not analysed.
+The top's own clock tree is not built, so its registers are not yet balanced to the partitions'
+mean insertion and hold is with ideal clocks. The partition's key inputs carry no allowance for the
+FF clock spread, so after the tree the key paths may need about 85 ps of padding in the west column
+at FF, which this placement does not show. The layout was not routed in detail, the early sign-off
+run was not made on this placement, and IR drop was not analysed.

@@ -29,24 +29,28 @@ export FLOOR_MIDDLE_GAP_ROWS = 4
 export FLOOR_MIN_COLUMN = 1.62
 export FLOOR_MIN_NORTH_ROWS = 4
 export FLOOR_NORTH_FREE_ROWS = 1
-# rows east of the memories, where their pins face
-export FLOOR_SRAM_ROWS = 0.54
+# rows east of the memories, where their pins face, for the punt queue's memory registers and their
+# 278 pin wires, which crowded the port strip and the die's margin with 0.54 um
+export FLOOR_SRAM_ROWS = 1.62
 # band without rows along the partitions' east edge for the east column's wires past the memories
 # (global route of a placed top: about 700 wires past them against about 430 tracks over and
-# beside them)
-export FLOOR_EAST_BAND = 6.48
+# beside them, and 2,058 still over with 6.48 um)
+export FLOOR_EAST_BAND = 8.64
 export FLOOR_PORT_BUFFER = BUFx3_ASAP7_75t_R
 # share of the tracks that long wires may take: M4 and M6 over rows, M7 over the partitions, and
 # M2, M4 and M6 in a band without rows
 export FLOOR_ROUTE_USAGE = 0.5
 export FLOOR_BAND_USAGE = 0.7
 export FLOOR_LONG_WIRE = 30
+# least band of a pair channel, for the trunk's wires to the partitions' write pins, which stand
+# 0.096 um apart (global route of a placed top: up to 11 tracks over a gcell there without it)
+export FLOOR_TRUNK_BAND = 0.54
 # clock H: a buffer every 100 um, each in a stop of rows that one pair of M7 straps crosses
 export FLOOR_H_REPEAT = 100
 export FLOOR_H_STOP = 13
-# the middle gap's west stop reaches this far east of the partitions' west edge, for the reset
-# units, and the stop at the clock x is this long, for the partitions' reset registers
-export FLOOR_RESET_STOP = 6.5
+# The middle gap's west stop reaches this far east of the partitions' west edge, and the stop at
+# the clock x is this long, for the reset synchronizers and pipeline.
+export FLOOR_WEST_STOP = 6.5
 export FLOOR_CENTRE_STOP = 40
 export CLOCK_H_BUFFER = BUFx16f_ASAP7_75t_L
 export PRE_FLOORPLAN_TCL = $(MFIB_FLOW)/outline.tcl
@@ -59,8 +63,6 @@ export FENCE_PORT_STRIP = 1.08
 export FENCE_DENSITY = 0.5
 # share of a fence's boxes that its cells may take once repair's buffers have joined it
 export FENCE_JOIN_LIMIT = 0.75
-# the reset units' fence starts this far east of the partitions' west edge, clear of the H's root
-export FENCE_RESET_OFFSET = 4.32
 
 # macros: partitions and punt memories, placed by script
 export MACRO_PLACE_HALO = 0.54 0.54
@@ -70,6 +72,8 @@ export MACRO_PLACEMENT_TCL = $(MFIB_FLOW)/macros.tcl
 export PRE_TAPCELL_TCL = $(MFIB_FLOW)/rows.tcl
 export POST_TAPCELL_TCL = $(MFIB_FLOW)/taps.tcl
 export POST_RESIZE_TCL = $(MFIB_FLOW)/repair.tcl
+# hold margin at placement, in ps
+export PLACE_HOLD_MARGIN = 15
 
 # power grid
 export PDN_TCL = $(MFIB_FLOW)/pdn.tcl

@@ -17,15 +17,17 @@ proc fence {name boxes cells} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
+    set kept {}
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
         if {$x1 - $x0 < 1.0 || $y1 - $y0 < 0.27} continue
         odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+        lappend kept $box
     }
     set group [odb::dbGroup_create $region $name]
     foreach inst $cells { $group addInst $inst }
     set line [format "fences: %-16s %5d cells in" $name [llength $cells]]
-    foreach box $boxes { append line [format " (%.1f %.1f)-(%.1f %.1f)" {*}$box] }
+    foreach box $kept { append line [format " (%.1f %.1f)-(%.1f %.1f)" {*}$box] }
     puts $line
 }
 

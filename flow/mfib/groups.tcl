@@ -2,9 +2,8 @@
 
 # Registers go by their unit. A pair channel's counters go by segment. The counters' registers
 # outside the segments (step and reset inputs, read return) stand at the channel's east end, and
-# the trunk register at its west end. The reset synchronizers and pipeline stand at the middle
-# gap's west end, beside the write scheduler's drop to the trunks, and the partitions' reset
-# registers at its centre, between the partitions' reset pins.
+# the trunk register at its west end. The reset synchronizers and pipeline stand in the middle
+# gap at the die's centre, between the partitions' reset pins.
 proc mfib_group_of_register {name} {
     if {[regexp {^u_counters([01])\.g_segment\[(\d+)\]\.} $name -> pair segment]} {
         return [list [expr {$pair ? "pair23" : "pair01"}] segment$segment]
@@ -120,15 +119,8 @@ proc mfib_groups {block} {
     return $found
 }
 
-# Returns a dict from instance to region only.
-proc mfib_regions {block} {
-    set regions {}
-    dict for {inst group} [mfib_groups $block] { dict set regions $inst [lindex $group 0] }
-    return $regions
-}
-
-# The region whose rows take a port's buffer: keys and ready west, results east, ring north, a
-# partition's scan pins in the pair channel that they face, and the rest of the south pins east.
+# The region whose rows take a port's buffer: keys, ready and resets west, results east, ring north,
+# a partition's scan pins in the pair channel that they face, and the rest of the south pins east.
 # The clock ports get no buffer.
 proc mfib_port_region {bterm} {
     set name [$bterm getName]
@@ -136,8 +128,7 @@ proc mfib_port_region {bterm} {
     if {[regexp {^key\d+_} $name]} { return west }
     if {[regexp {^res\d+_} $name]} { return east }
     if {[regexp {^ring_(in|out)_} $name]} { return north }
-    if {$name eq "ring_rst_n"} { return west }
-    if {$name eq "core_rst_n"} { return west }
+    if {$name in {ring_rst_n core_rst_n}} { return west }
     set net [$bterm getNet]
     if {$net ne "NULL"} {
         foreach iterm [$net getITerms] {

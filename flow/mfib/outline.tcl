@@ -10,7 +10,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set row 0.27
-set site 0.054
 proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 proc rows_up {length} { return [expr {ceil($length / 0.27 - 1e-6) * 0.27}] }
 proc sites_up {length} { return [expr {ceil($length / 0.054 - 1e-6) * 0.054}] }
@@ -95,9 +94,8 @@ puts [format "outline: top cells %.0f um2 (scan %.0f, port buffers %.0f): west %
 # at its floor width unless its cells need more. The middle gap is the fewest rows that tapcell
 # keeps between two blocks, and keeps them only at the H's buffer stops: the crossbar's west end,
 # every repeat along it, and the partitions' clock x. Each stop is long enough to take a pair of
-# M7 straps, which feed its rails. The stop at the west end reaches further east, for the reset
-# synchronizers and pipeline, and the stop at the clock x is longer, for the partitions' reset
-# registers.
+# M7 straps, which feed its rails. The stop at the clock x, at the die's centre, is longer, for the
+# reset synchronizers and pipeline, which reach every unit and partition from there.
 set utilization $::env(FLOOR_UTILIZATION)
 set margin $::env(FLOOR_MARGIN)
 set limit $::env(FLOOR_REGION_LIMIT)
@@ -106,7 +104,7 @@ set hops [expr {int(ceil($clock_x / $::env(FLOOR_H_REPEAT)))}]
 set stops {}
 for {set hop 0} {$hop <= $hops} {incr hop} { lappend stops [expr {$clock_x * $hop / $hops}] }
 set stop_length [sites_up $::env(FLOOR_H_STOP)]
-set west_stop [sites_up $::env(FLOOR_RESET_STOP)]
+set west_stop [sites_up $::env(FLOOR_WEST_STOP)]
 set centre_length [sites_up $::env(FLOOR_CENTRE_STOP)]
 set middle_rows [expr {($west_stop + ([llength $stops] - 2) * $stop_length + $centre_length) * $middle_gap}]
 set west_floor [sites_up $::env(FLOOR_MIN_COLUMN)]
@@ -426,15 +424,17 @@ set east [sites_up [expr {max($east_floor, ($east_rows + $memory_block) / $heigh
 set east_rows [expr {$east * $height - $memory_block}]
 
 # Long wires take their share of M4 and M6 over the rows, whose cells need the rest, and what is
-# left gets a band without rows, where M2 is free as well and the wires may take more of it.
+# left gets a band without rows, where M2 is free as well and the wires may take more of it. A pair
+# channel's band is at least FLOOR_TRUNK_BAND, for the trunk's wires that converge on the
+# partitions' write pins at its west end.
 proc band_for {wires rows_height} {
-    global route_usage band_usage across_per_um band_per_um margin
+    global route_usage band_usage across_per_um band_per_um
     set left [expr {$wires - $rows_height * $route_usage * $across_per_um}]
     return [rows_up [expr {max(0.0, $left / ($band_usage * $band_per_um))}]]
 }
 foreach pair {pair01 pair23} {
     set wires($pair) [channel_wires $pair $plan($pair)]
-    set band($pair) [band_for $wires($pair) $rows_height($pair)]
+    set band($pair) [expr {max([band_for $wires($pair) $rows_height($pair)], [rows_up $::env(FLOOR_TRUNK_BAND)])}]
 }
 set band(north) [band_for $north_wires $north_rows]
 set channel(pair01) [expr {$rows_height(pair01) + $band(pair01)}]

@@ -5,6 +5,11 @@ repair_timing -setup -repair_tns 100
 report_worst_slack -max
 report_tns
 
+# The ring's inputs reach their first registers through the port buffer alone, and miss hold by up
+# to 10 ps at both corners. The margin carries this slow-corner repair over to the fast corner.
+repair_timing -hold -hold_margin $::env(PLACE_HOLD_MARGIN)
+report_worst_slack -min
+
 # Repair puts a new buffer in the fence of the cell that drives it, wherever it stands, so
 # legalizing would pull a repeater that stands far along a wire back into that fence. Such a cell
 # leaves its fence, and stays where repair put it.

@@ -14,10 +14,11 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "slow"}]
-report_checks -path_delay max -group_path_count 30 -format end > $reports/worst_max_$corner.txt
-report_checks -path_delay min -group_path_count 30 -format end > $reports/worst_min_$corner.txt
-report_checks -path_delay max -digits 1 -fields {fanout cap slew} -group_path_count 3 > $reports/worst_path_max_$corner.txt
-report_checks -path_delay min -digits 1 -fields {fanout cap slew} -group_path_count 3 > $reports/worst_path_min_$corner.txt
+set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
+report_checks -path_delay max -group_path_count 30 -format end > $reports/worst_max_${mode}_$corner.txt
+report_checks -path_delay min -group_path_count 30 -format end > $reports/worst_min_${mode}_$corner.txt
+report_checks -path_delay max -digits 1 -fields {fanout cap slew} -group_path_count 3 > $reports/worst_path_max_${mode}_$corner.txt
+report_checks -path_delay min -digits 1 -fields {fanout cap slew} -group_path_count 3 > $reports/worst_path_min_${mode}_$corner.txt
 
 # worst slack of each interface of the top, with clocks ideal
 set check [expr {[info exists ::env(REPORT_CORNER)] && $::env(REPORT_CORNER) eq "fast" ? "min" : "max"}]
