@@ -110,21 +110,37 @@ module mfib (
     // resets
     wire       ring_reset;
     wire [3:0] part_reset;
-    wire       unit_reset;
-    wire       keys_hold;
+    wire [1:0] channel_hop;
+    wire       west_hop;
+    wire       east_hop;
+    wire       north_reset;
+    wire       column_reset;
     wire       core_in_reset;
 
     mfib_reset u_reset (
-        .core_clk      (core_clk),
-        .ring_clk      (ring_clk),
-        .core_rst_n    (core_rst_n),
-        .ring_rst_n    (ring_rst_n),
-        .ring_reset    (ring_reset),
-        .part_reset    (part_reset),
-        .unit_reset    (unit_reset),
-        .keys_hold     (keys_hold),
-        .core_in_reset (core_in_reset)
+        .core_clk    (core_clk),
+        .ring_clk    (ring_clk),
+        .core_rst_n  (core_rst_n),
+        .ring_rst_n  (ring_rst_n),
+        .ring_reset  (ring_reset),
+        .part_reset  (part_reset),
+        .channel_hop (channel_hop),
+        .west_hop    (west_hop),
+        .east_hop    (east_hop)
     );
+
+    // West column reset, beside the middle gap, 106 um from each trunk stage. keys_hold is
+    // high from two edges before the regions' own registers, so ready can fall a cycle ahead
+    // of them.
+    reg west_column_hop;
+    reg west_column_pad;
+    reg keys_hold;
+
+    always @(posedge core_clk) begin
+        west_column_hop <= west_hop;
+        west_column_pad <= west_column_hop;
+        keys_hold <= west_hop | west_column_hop;
+    end
 
     // register ring
     wire         request_accept;
@@ -200,7 +216,7 @@ module mfib (
         .response           (bridge_response),
         .response_taken     (bridge_response_taken),
         .core_clk           (core_clk),
-        .unit_reset         (unit_reset),
+        .unit_reset         (north_reset),
         .core_in_reset      (core_in_reset),
         .command_valid      (command_valid),
         .command_table      (command_table),
@@ -225,7 +241,9 @@ module mfib (
 
     mfib_write_sched u_write_sched (
         .core_clk              (core_clk),
-        .unit_reset            (unit_reset),
+        .reset_in              (channel_hop[0]),
+        .north_reset           (north_reset),
+        .core_in_reset         (core_in_reset),
         .command_valid         (command_valid),
         .command_table         (command_table),
         .command_write         (command_write),
@@ -253,6 +271,7 @@ module mfib (
     mfib_write_trunk u_trunk0 (
         .core_clk      (core_clk),
         .keys_hold     (keys_hold),
+        .reset_in      (west_column_pad),
         .write_valid   (write_valid),
         .write_target  (command_target),
         .write_row     (command_row),
@@ -269,6 +288,7 @@ module mfib (
     mfib_write_trunk u_trunk1 (
         .core_clk      (core_clk),
         .keys_hold     (keys_hold),
+        .reset_in      (west_column_pad),
         .write_valid   (write_valid),
         .write_target  (command_target),
         .write_row     (command_row),
@@ -296,7 +316,8 @@ module mfib (
 
     mfib_stats u_stats (
         .core_clk       (core_clk),
-        .unit_reset     (unit_reset),
+        .reset_in       (east_hop),
+        .column_reset   (column_reset),
         .event_valid    (event_valid),
         .event_match    (event_match),
         .event_entry    (event_entry),
@@ -314,7 +335,7 @@ module mfib (
 
     mfib_counters u_counters0 (
         .core_clk       (core_clk),
-        .unit_reset     (unit_reset),
+        .reset_in       (channel_hop[0]),
         .event_valid    (event_valid[3:0]),
         .event_match    (event_match[3:0]),
         .event_rpf_fail (event_rpf_fail[3:0]),
@@ -328,7 +349,7 @@ module mfib (
 
     mfib_counters u_counters1 (
         .core_clk       (core_clk),
-        .unit_reset     (unit_reset),
+        .reset_in       (channel_hop[1]),
         .event_valid    (event_valid[7:4]),
         .event_match    (event_match[7:4]),
         .event_rpf_fail (event_rpf_fail[7:4]),
@@ -342,7 +363,7 @@ module mfib (
 
     mfib_punt u_punt (
         .core_clk       (core_clk),
-        .unit_reset     (unit_reset),
+        .unit_reset     (column_reset),
         .event_valid    (event_valid),
         .event_match    (event_match),
         .event_rpf_fail (event_rpf_fail),

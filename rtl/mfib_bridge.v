@@ -151,8 +151,7 @@ module mfib_bridge (
     assign response_valid = answer_valid;
     assign response = {hold_write ? 2'd1 : 2'd2, hold_seq, answer_reset ? 4'd2 : 4'd0, 4'd0, 6'd0, hold_address, answer_rdata};
 
-    // core side
-    reg reset_q;
+    // core side, reset by the north strip's register
     reg armed;
     reg active;
 
@@ -162,11 +161,7 @@ module mfib_bridge (
     wire start = req_sync & armed & ~active & ~ack;
 
     always @(posedge core_clk) begin
-        reset_q <= unit_reset;
-    end
-
-    always @(posedge core_clk) begin
-        if (reset_q) begin
+        if (unit_reset) begin
             command_valid <= 1'b0;
             active <= 1'b0;
             armed <= 1'b0;

@@ -4,9 +4,11 @@
 // A low-half read moves west the same way and is padded so that every segment snapshots at one
 // edge. Four beat slots then start at the west end and pass every segment eastwards, and the
 // addressed segment fills them with its snapshot, 16 count bits and two pending carries a beat.
+// The reset arrives at the clock x, between segments 2 and 1, and reaches every segment and the
+// east end through three more registers.
 module mfib_counters (
     input  wire        core_clk,
-    input  wire        unit_reset,
+    input  wire        reset_in,
 
     input  wire [3:0]  event_valid,
     input  wire [3:0]  event_match,
@@ -24,10 +26,19 @@ module mfib_counters (
     localparam SEGMENTS = 4;
     localparam BYTES = 8;
 
+    // reset stages: a hop in segment 1 (index 0) and in segment 2 (index 1), then a pad in
+    // every segment, and segment 0's pad also feeds the east end
+    wire [1:0] hop_reset;
+    wire       east_pad;
+    reg        east_reset;
+
+    always @(posedge core_clk) begin
+        east_reset <= east_pad;
+    end
+
     // east end
     wire [15:0] step;
     reg  [15:0] step_east;
-    reg         reset_east;
 
     genvar lane;
     generate
@@ -40,14 +51,15 @@ module mfib_counters (
     endgenerate
 
     always @(posedge core_clk) begin
-        step_east <= step;
-        reset_east <= unit_reset;
+        if (east_reset)
+            step_east <= 16'd0;
+        else
+            step_east <= step;
     end
 
     // Links between neighbouring segments. Segment s takes index s of the westward chains and
     // drives index s+1, and takes index s+1 of the beat slots and drives index s. The step chain
     // into segment s holds lanes s to 3 only, at offset 16s - 2s(s-1).
-    wire [SEGMENTS-1:0]   reset_chain;
     wire [39:0]           step_chain;
     wire [SEGMENTS-1:0]   request_chain_valid;
     wire [2*SEGMENTS-1:0] request_chain_lane;
@@ -57,7 +69,6 @@ module mfib_counters (
     wire [2*SEGMENTS+1:0] slot_chain_beat;
     wire [18*SEGMENTS+17:0] slot_chain_data;
 
-    assign reset_chain[0] = reset_east;
     assign step_chain[15:0] = step_east;
     assign request_chain_valid[0] = read_request;
     assign request_chain_lane[1:0] = read_lane;
@@ -74,11 +85,27 @@ module mfib_counters (
             localparam STEP_IN = 16 * segment - 2 * segment * (segment - 1);
             localparam STEP_OUT = 16 * (segment + 1) - 2 * (segment + 1) * segment;
 
-            // reset hop
-            reg reset_q;
+            // reset
+            if (segment == 1 || segment == 2) begin : g_hop
+                reg reset_hop;
+
+                always @(posedge core_clk) begin
+                    reset_hop <= reset_in;
+                end
+
+                assign hop_reset[segment - 1] = reset_hop;
+            end
+
+            reg reset_pad;
+            reg segment_reset;
 
             always @(posedge core_clk) begin
-                reset_q <= reset_chain[segment];
+                reset_pad <= hop_reset[segment / 2];
+                segment_reset <= reset_pad;
+            end
+
+            if (segment == 0) begin : g_east_pad
+                assign east_pad = reset_pad;
             end
 
             // step hop, this lane and the lanes west of it
@@ -101,7 +128,6 @@ module mfib_counters (
 
             // onwards to the next segment west
             if (PADS > 0) begin : g_west
-                assign reset_chain[segment + 1] = reset_q;
                 assign step_chain[STEP_OUT +: PASS - 4] = step_pass[PASS-1:4];
                 assign request_chain_valid[segment + 1] = request_valid;
                 assign request_chain_lane[2 * segment + 2 +: 2] = request_lane;
@@ -151,7 +177,7 @@ module mfib_counters (
 
                 for (byte_index = 0; byte_index < BYTES; byte_index = byte_index + 1) begin : g_byte
                     always @(posedge core_clk) begin
-                        if (reset_q)
+                        if (segment_reset)
                             count[8 * byte_index +: 8] <= 8'd0;
                         else
                             count[8 * byte_index +: 8] <= count[8 * byte_index +: 8] + {7'd0, carry_in[byte_index]};
@@ -160,7 +186,7 @@ module mfib_counters (
 
                 for (byte_index = 0; byte_index < BYTES - 1; byte_index = byte_index + 1) begin : g_carry
                     always @(posedge core_clk) begin
-                        if (reset_q)
+                        if (segment_reset)
                             carry[byte_index] <= 1'b0;
                         else
                             carry[byte_index] <= carry_in[byte_index] & (&count[8 * byte_index +: 8]);
@@ -226,7 +252,7 @@ module mfib_counters (
                 reg [1:0] burst_beat;
 
                 always @(posedge core_clk) begin
-                    if (reset_q) begin
+                    if (segment_reset) begin
                         burst_valid <= 1'b0;
                     end else if (request_valid) begin
                         burst_valid <= 1'b1;
@@ -254,7 +280,13 @@ module mfib_counters (
 
     // east end of the read path
     always @(posedge core_clk) begin
-        return_valid <= slot_chain_valid[0];
+        if (east_reset)
+            return_valid <= 1'b0;
+        else
+            return_valid <= slot_chain_valid[0];
+    end
+
+    always @(posedge core_clk) begin
         return_beat <= slot_chain_beat[1:0];
         return_data <= slot_chain_data[0 +: 18];
     end

@@ -2,11 +2,12 @@
 // The input stage runs on the core clock and opens the lane's gate for the 43 edges
 // that a key or a table write needs. Everything behind it runs on the gated clock. A
 // write moves down the lane as a marker in the bubble that the scheduler left free,
-// while its row and data are copied one level a cycle ahead of it.
+// while its row and data are copied one level a cycle ahead of it. The partition's reset
+// reaches each stretch of the lane through three registers on the core clock.
 module mfib_lane (
     input  wire         core_clk,
     input  wire         lane_clock,
-    input  wire         lane_reset,
+    input  wire         reset_in,
     output wire         clock_enable,
 
     input  wire         key_valid,
@@ -26,7 +27,38 @@ module mfib_lane (
 );
 
     localparam LEVELS = 13;
+    localparam GROUPS = 4;
     localparam [5:0] IDLE_EDGES = 6'd43;
+
+    // Reset stages, all on the ungated clock so that an idle lane still sees the release.
+    // reset_centre stands at the partition's reset pin, reset_west and reset_east about
+    // 150 um either side of it, and each last stage with the registers that it resets.
+    // reset_gate drives only the gate's enable.
+    reg              reset_centre;
+    reg              reset_west;
+    reg              reset_east;
+    reg              reset_gate_pad;
+    reg              reset_input;
+    reg [GROUPS-1:0] reset_group;
+    reg              reset_result;
+    reg              reset_gate;
+
+    always @(posedge core_clk) begin
+        reset_centre <= reset_in;
+        reset_west <= reset_centre;
+        reset_east <= reset_centre;
+        reset_gate_pad <= reset_centre;
+    end
+
+    always @(posedge core_clk) begin
+        reset_input <= reset_west;
+        reset_group[0] <= reset_west;
+        reset_group[1] <= reset_west;
+        reset_group[2] <= reset_east;
+        reset_group[3] <= reset_east;
+        reset_result <= reset_east;
+        reset_gate <= reset_gate_pad;
+    end
 
     // input stage, on the ungated clock
     reg        accept;
@@ -40,7 +72,7 @@ module mfib_lane (
     reg [80:0] input_write_data;
 
     always @(posedge core_clk) begin
-        if (lane_reset) begin
+        if (reset_input) begin
             accept <= 1'b0;
             idle_count <= 6'd0;
             input_valid <= 1'b0;
@@ -71,8 +103,9 @@ module mfib_lane (
         end
     end
 
-    // The gate is held open through reset, so that the gated registers see it.
-    assign clock_enable = accept | (idle_count != 6'd0) | lane_reset;
+    // reset_gate is timed like reset_group and reset_result, so the gate passes exactly the
+    // edges at which the gated registers take their reset.
+    assign clock_enable = accept | (idle_count != 6'd0) | reset_gate;
 
     // level boundaries, each loaded at edge 3m
     wire [95:0] stage_key        [0:LEVELS];
@@ -99,14 +132,17 @@ module mfib_lane (
     assign chain_row[0] = input_write_row;
     assign chain_data[0] = input_write_data;
 
+    // levels 0 to 3, 4 to 6, 7 to 9 and 10 to 12
     genvar level;
     generate
         for (level = 0; level < LEVELS; level = level + 1) begin : walk
+            localparam GROUP = GROUPS * level / LEVELS;
+
             mfib_level #(
                 .LEVEL(level)
             ) u_level (
                 .clock            (lane_clock),
-                .reset            (lane_reset),
+                .reset            (reset_group[GROUP]),
                 .key_in           (stage_key[level]),
                 .valid_in         (stage_valid[level]),
                 .marker_in        (stage_marker[level]),
@@ -175,7 +211,7 @@ module mfib_lane (
     reg [9:0]  bank_index;
 
     always @(posedge lane_clock) begin
-        if (lane_reset) begin
+        if (reset_result) begin
             bank_valid <= 1'b0;
             bank_match <= 1'b0;
         end else begin
@@ -200,7 +236,7 @@ module mfib_lane (
     reg [17:0] word_oil;
 
     always @(posedge lane_clock) begin
-        if (lane_reset) begin
+        if (reset_result) begin
             word_valid <= 1'b0;
             word_match <= 1'b0;
         end else begin
@@ -229,7 +265,7 @@ module mfib_lane (
     reg [17:0] result_oil;
 
     always @(posedge lane_clock) begin
-        if (lane_reset) begin
+        if (reset_result) begin
             result_valid <= 1'b0;
             result_match <= 1'b0;
             result_rpf_pass <= 1'b0;

@@ -1,7 +1,8 @@
 // A partition of LANES lookup lanes (1 or 2), each behind its own root clock gate.
-// The core reset takes one more register here, beside the gates, and then resets every
-// register of its lane on the next edge. Lane 1's outputs are tied low when LANES is 1.
-// The scan chains are stitched after the floorplan, so scan_out is low in the RTL.
+// Each lane takes the core reset through three registers of its own, the first beside
+// the gates, so every register of both lanes takes it on the same edges. Lane 1's
+// outputs are tied low when LANES is 1. The scan chains are stitched after the
+// floorplan, so scan_out is low in the RTL.
 module mfib_part #(
     parameter LANES = 2
 ) (
@@ -79,13 +80,8 @@ module mfib_part #(
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
-            reg  lane_reset;
             wire clock_enable;
             wire lane_clock;
-
-            always @(posedge core_clk) begin
-                lane_reset <= core_rst;
-            end
 
             mfib_clock_gate u_gate (
                 .clock       (core_clk),
@@ -97,7 +93,7 @@ module mfib_part #(
             mfib_lane u_lane (
                 .core_clk       (core_clk),
                 .lane_clock     (lane_clock),
-                .lane_reset     (lane_reset),
+                .reset_in       (core_rst),
                 .clock_enable   (clock_enable),
                 .key_valid      (key_valid[lane]),
                 .key_data       (key_data[lane]),

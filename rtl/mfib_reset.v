@@ -1,4 +1,4 @@
-// Reset synchronizers of both domains and the core reset pipeline
+// Reset synchronizers of both domains and the first stage of the core reset tree
 module mfib_reset (
     input  wire       core_clk,
     input  wire       ring_clk,
@@ -7,9 +7,9 @@ module mfib_reset (
 
     output wire       ring_reset,
     output reg  [3:0] part_reset,
-    output wire       unit_reset,
-    output wire       keys_hold,
-    output reg        core_in_reset
+    output reg  [1:0] channel_hop,
+    output reg        west_hop,
+    output reg        east_hop
 );
 
     // ring domain
@@ -26,8 +26,6 @@ module mfib_reset (
     // core domain
     wire core_rst_n_sync;
     wire core_reset;
-    reg  stage_reset;
-    reg  lane_reset_copy;
 
     mfib_sync u_core_sync (
         .clk (core_clk),
@@ -37,17 +35,14 @@ module mfib_reset (
 
     assign core_reset = ~core_rst_n_sync;
 
-    // The partitions add one register, so a lane is in reset two cycles after
-    // core_reset. lane_reset_copy follows the lanes' own reset register, and
-    // keys_hold covers the cycle before, the cycles of and the cycle after it.
+    // First stage, 100 to 150 um out: part_reset and channel_hop in the pair channels at the
+    // clock x, west_hop and east_hop in the middle gap's stops either side of the centre.
+    // Every region then takes three more registers, so all of the core sees the same edges.
     always @(posedge core_clk) begin
         part_reset <= {4{core_reset}};
-        stage_reset <= core_reset;
-        lane_reset_copy <= stage_reset;
-        core_in_reset <= keys_hold;
+        channel_hop <= {2{core_reset}};
+        west_hop <= core_reset;
+        east_hop <= core_reset;
     end
-
-    assign keys_hold = core_reset | stage_reset | lane_reset_copy;
-    assign unit_reset = stage_reset;
 
 endmodule

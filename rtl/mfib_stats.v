@@ -2,10 +2,12 @@
 // low-half counter read is sent to the counters of its lane pair, which return the counter and
 // its pending carries as four beats, and we add the carries in as the beats arrive, so the
 // snapshot is a consistent value. A HIT read returns the word captured at the group edge and
-// clears it at that edge, a set winning.
+// clears it at that edge, a set winning. The east column's reset stages stand here, and the
+// column's register also resets the punt queue.
 module mfib_stats (
     input  wire        core_clk,
-    input  wire        unit_reset,
+    input  wire        reset_in,
+    output reg         column_reset,
 
     input  wire [7:0]  event_valid,
     input  wire [7:0]  event_match,
@@ -28,10 +30,14 @@ module mfib_stats (
     localparam WORDS = 32;
     localparam GROUPS = 4;
 
-    reg reset_q;
+    // reset_hop where the middle gap meets the column, 150 um from the stage before, then a pad
+    reg reset_hop;
+    reg reset_pad;
 
     always @(posedge core_clk) begin
-        reset_q <= unit_reset;
+        reset_hop <= reset_in;
+        reset_pad <= reset_hop;
+        column_reset <= reset_pad;
     end
 
     // event register
@@ -40,7 +46,7 @@ module mfib_stats (
     reg [79:0] entry_q;
 
     always @(posedge core_clk) begin
-        if (reset_q)
+        if (column_reset)
             valid_q <= 8'd0;
         else
             valid_q <= event_valid;
@@ -57,7 +63,7 @@ module mfib_stats (
     reg [5:0] address_q;
 
     always @(posedge core_clk) begin
-        if (reset_q) begin
+        if (column_reset) begin
             counter_read <= 2'd0;
             hit_read_q <= 1'b0;
             other_read_q <= 1'b0;
@@ -88,7 +94,7 @@ module mfib_stats (
             wire [4:0] bit_index = entry_q[10 * lane +: 5];
 
             always @(posedge core_clk) begin
-                if (reset_q)
+                if (column_reset)
                     word_select[WORDS * lane +: WORDS] <= {WORDS{1'b0}};
                 else
                     word_select[WORDS * lane +: WORDS] <= {{(WORDS-1){1'b0}}, hit_event} << word_index;
@@ -116,7 +122,7 @@ module mfib_stats (
             wire clear = hit_read_q & (hit_index == word);
 
             always @(posedge core_clk) begin
-                if (reset_q)
+                if (column_reset)
                     bits <= 32'd0;
                 else
                     bits <= (bits & {32{~clear}}) | set_mask;
@@ -144,7 +150,7 @@ module mfib_stats (
     endgenerate
 
     always @(posedge core_clk) begin
-        if (reset_q)
+        if (column_reset)
             hit_pick <= 1'b0;
         else
             hit_pick <= hit_read_q;
@@ -173,7 +179,7 @@ module mfib_stats (
     end
 
     always @(posedge core_clk) begin
-        if (reset_q)
+        if (column_reset)
             snapshot_high <= 32'd0;
         else if (beat_last)
             snapshot_high <= {beat_sum[15:0], fold_word[47:32]};
@@ -181,7 +187,7 @@ module mfib_stats (
 
     // read data
     always @(posedge core_clk) begin
-        if (reset_q)
+        if (column_reset)
             done <= 1'b0;
         else
             done <= beat_last | hit_pick | other_read_q;

@@ -2,10 +2,13 @@
 // the write trunk turns it into the bubble on all eight pipes and the write to every lane at edge
 // T-1, so the lanes take it at edge T in the slot that no key uses. We report it done at edge T+41,
 // after the entry banks have taken it at edge T+40. CONTROL is served here and the other registers
-// by the statistics and punt units.
+// by the statistics and punt units. The north strip's reset stages stand here as well and
+// also reset the core side of the bridge.
 module mfib_write_sched (
     input  wire        core_clk,
-    input  wire        unit_reset,
+    input  wire        reset_in,
+    output reg         north_reset,
+    output reg         core_in_reset,
 
     input  wire        command_valid,
     input  wire        command_table,
@@ -29,7 +32,8 @@ module mfib_write_sched (
     // edges from the write register until the write has reached every entry bank, trunk included
     localparam [5:0] SETTLE_EDGES = 6'd43;
 
-    reg       reset_q;
+    reg       reset_hop;
+    reg       reset_pad;
     reg [5:0] settle;
 
     wire write_start = command_valid & command_table;
@@ -39,13 +43,23 @@ module mfib_write_sched (
     wire at_punt = ~command_address[9] & ~at_control;
     wire settled = settle == 6'd1;
 
+    // North strip reset: reset_hop above the clock x, 100 um from the channel below, then a
+    // pad and the strip's own register beside the scheduler and the bridge.
     always @(posedge core_clk) begin
-        reset_q <= unit_reset;
+        reset_hop <= reset_in;
+        reset_pad <= reset_hop;
+        north_reset <= reset_pad;
+    end
+
+    // The flag covers north_reset and one edge more, so the ring side sees the core leave
+    // reset only after the bridge's core side has.
+    always @(posedge core_clk) begin
+        core_in_reset <= reset_pad | north_reset;
     end
 
     // write and settle count
     always @(posedge core_clk) begin
-        if (reset_q) begin
+        if (north_reset) begin
             write_valid <= 1'b0;
             settle <= 6'd0;
         end else begin
@@ -59,7 +73,7 @@ module mfib_write_sched (
 
     // register accesses
     always @(posedge core_clk) begin
-        if (reset_q) begin
+        if (north_reset) begin
             lookup_enable <= 1'b0;
             command_done <= 1'b0;
             stats_request <= 1'b0;

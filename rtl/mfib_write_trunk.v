@@ -2,6 +2,7 @@
 module mfib_write_trunk (
     input  wire        core_clk,
     input  wire        keys_hold,
+    input  wire        reset_in,
 
     input  wire        write_valid,
     input  wire [4:0]  write_target,
@@ -17,11 +18,19 @@ module mfib_write_trunk (
     output reg         wr_lookup_en
 );
 
-    // The ready bits load from the same write register as wr_valid, so the bubble reaches the
-    // pipes in the cycle that the write reaches the lanes. No reset here: keys_hold clears ready,
-    // and the scheduler's reset empties wr_valid one edge later in both pairs alike.
+    reg trunk_reset;
+
     always @(posedge core_clk) begin
-        key_ready <= {4{~(keys_hold | write_valid)}};
+        trunk_reset <= reset_in;
+    end
+
+    // The ready bits load from the same write register as wr_valid, so the bubble reaches the
+    // pipes in the cycle that the write reaches the lanes. keys_hold drops ready a cycle before
+    // the core enters reset and trunk_reset keeps it low until a cycle after the core has left.
+    // The write registers need no reset, because the scheduler and every lane take the reset on
+    // the same edges as trunk_reset.
+    always @(posedge core_clk) begin
+        key_ready <= {4{~(keys_hold | trunk_reset | write_valid)}};
         wr_valid <= write_valid;
         wr_lookup_en <= lookup_enable;
     end

@@ -1,4 +1,5 @@
-// Four-state check: no control output of mfib is unknown once both resets have acted
+// Four-state check: no control output of mfib is unknown once both resets have acted, and no
+// result appears but for a key taken after the reset
 `timescale 1ns/1ps
 module mfib_xcheck_tb;
 
@@ -37,12 +38,25 @@ module mfib_xcheck_tb;
     );
 
     int unknown = 0;
+    int stray = 0;
+    int edge_count = 0;
+    int taken_at = -1000;
 
+    always @(posedge core_clk) begin
+        edge_count <= edge_count + 1;
+    end
+
+    // Called after the falling edge, so edge_count names the last rising edge. The result of a key
+    // taken at edge E is sampled at E+43, so res_valid is high after edge E+42 and only then.
     task automatic look(string when);
         if ($isunknown(key_ready) || $isunknown(res_valid) || $isunknown(ring_out_valid)) begin
             unknown++;
             if (unknown <= 5)
                 $display("%t %s: key_ready %b res_valid %b ring_out_valid %b", $realtime, when, key_ready, res_valid, ring_out_valid);
+        end else if (res_valid !== ((edge_count == taken_at + 42) ? 8'hff : 8'h00)) begin
+            stray++;
+            if (stray <= 5)
+                $display("%t %s: res_valid %b, key taken at edge %0d, now %0d", $realtime, when, res_valid, taken_at, edge_count);
         end
     endtask
 
@@ -55,16 +69,33 @@ module mfib_xcheck_tb;
         ring_in_valid = 1'b0;
         ring_in_data = 'x;
 
-        // both resets at their minimum lengths, 64 core and 8 ring cycles
+        // both resets at their minimum lengths: 8 ring cycles, and 64 core cycles, which is longer
         repeat (8) @(posedge ring_clk);
-        core_rst_n = 1'b1;
         ring_rst_n = 1'b1;
+        while (edge_count < 64)
+            @(posedge core_clk);
+        #0.1 core_rst_n = 1'b1;
 
         // synchronizers and the reset pipeline settle within 8 cycles of each clock
         repeat (8) @(posedge ring_clk);
         repeat (400) begin
             @(negedge core_clk);
             look("idle");
+        end
+
+        // Every lane's gate has closed by now. One key on every pipe then needs the gate to open
+        // for a lane whose reset stages all saw the release.
+        key_valid = 8'hff;
+        @(posedge core_clk);
+        if (key_ready !== 8'hff) begin
+            $display("XCHECK FAIL: key_ready %b after the reset", key_ready);
+            $fatal(1);
+        end
+        taken_at = edge_count + 1;
+        #0.1 key_valid = 8'd0;
+        repeat (60) begin
+            @(negedge core_clk);
+            look("after one key a pipe");
         end
 
         // one ring read of ID
@@ -79,10 +110,10 @@ module mfib_xcheck_tb;
             look("after a ring read");
         end
 
-        if (unknown == 0) begin
-            $display("XCHECK PASS: no control output unknown after reset");
+        if (unknown == 0 && stray == 0) begin
+            $display("XCHECK PASS: no control output unknown after reset, and results only for the keys sent");
         end else begin
-            $display("XCHECK FAIL: %0d samples with an unknown control output", unknown);
+            $display("XCHECK FAIL: %0d samples with an unknown control output, %0d with a wrong res_valid", unknown, stray);
             $fatal(1);
         end
         $finish;
