@@ -13,26 +13,19 @@ OPENROAD ?= openroad
 
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB = $(ASAP7)/lib/NLDM
-ASAP7_VTS = L R SL
-SS_LIBS = $(foreach vt,$(ASAP7_VTS), \
-            $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
-            $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
-            $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-            $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
-            $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
-TT_LIBS = $(foreach vt,$(ASAP7_VTS), \
-            $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
-            $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz \
-            $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
-            $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz \
-            $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib)
-FF_LIBS = $(subst _TT_,_FF_,$(TT_LIBS))
-CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-            $(foreach vt,$(ASAP7_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# Scan flops are swapped in during layout, and DFFHQx4 has no scan twin.
-SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+# Library lists, cell lists and layer RC, read from the installed kit into SETUP_DIR by the rule
+# at the end of this file
+SETUP_DIR ?= $(abspath $(FLOW_BUILD)/../setup)
+export SETUP_DIR
+SS_LIBS = $(KIT_LIBS_SS)
+TT_LIBS = $(KIT_LIBS_TT)
+FF_LIBS = $(KIT_LIBS_FF)
+CELL_LEFS = $(KIT_CELL_LEFS)
+
+# Reasons are given in the lists under SETUP_DIR.
+SYNTH_DONT_USE = $(KIT_DONT_USE_SYNTHESIS)
+LAYOUT_DONT_USE = $(KIT_DONT_USE_LAYOUT)
 
 # ---------------------------------------------------------------- mfib_part
 
@@ -136,3 +129,16 @@ part-correlation:
 part-picture:
 	cd $(PART_WORK) && env DEF=$(PART_WORK)/final.def LEFS='$(CELL_LEFS) $(PART_MACRO_LEFS)' PICTURE=$(PART_WORK)/final.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(MFIB_ROOT)/flow/mfib_part/picture.tcl
+
+# ---------------------------------------------------------------- kit set-up
+
+# Made again when the kit or the scripts that read it change. The rule stands last, so that it
+# does not become the default goal.
+SETUP_SCRIPTS = $(wildcard $(MFIB_ROOT)/scripts/setup/*.tcl)
+SETUP_KIT = $(ASAP7_LIB) $(ASAP7)/lef $(wildcard $(ASAP7_LIB)/*.lib* $(ASAP7)/lef/*.lef) \
+            $(ASAP7)/rcx_patterns.rules $(ASAP7)/setRC.tcl
+
+$(SETUP_DIR)/cells.mk: $(SETUP_SCRIPTS) $(SETUP_KIT)
+	tclsh $(MFIB_ROOT)/scripts/setup/kit_setup.tcl $(ASAP7) $(SETUP_DIR)
+
+include $(SETUP_DIR)/cells.mk

@@ -11,12 +11,7 @@ TOP_WORK = $(FLOW_BUILD)/mfib
 TOP_RESULTS = $(TOP_WORK)/results/asap7/mfib/base
 
 # Libraries of one corner (SS, TT or FF), all three thresholds, with the partition's memories
-corner_libs = $(foreach vt,$(ASAP7_VTS), \
-                $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
-                $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
-                $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
-                $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
-                $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) $(PART_MACRO_LIBS)
+corner_libs = $(KIT_LIBS_$(1)) $(PART_MACRO_LIBS)
 
 # ---------------------------------------------------------------- mfib_part views
 
