@@ -12,11 +12,33 @@ set handle [open $netlist r]
 set text [read $handle]
 close $handle
 
+# threshold of every cell, from the kit's lists
+set classes_path [expr {[info exists ::env(KIT_VT_CLASSES)] ? $::env(KIT_VT_CLASSES) : \
+                        [file join [file dirname [info script]] .. build setup vt_classes.txt]}]
+if {[catch {open $classes_path r} handle]} {
+    puts stderr "slvt_share: cannot read $classes_path"
+    exit 2
+}
+set classes {}
+foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+(LVT|RVT|SLVT|SRAM)\s+(logic|physical)\s*$} $line -> cell vt kind]} {
+        dict set classes $cell [list $vt $kind]
+    }
+}
+close $handle
+if {![dict size $classes]} {
+    puts stderr "slvt_share: $classes_path lists no cell"
+    exit 2
+}
+
 # count instances by threshold flavour
 array set count {R 0 L 0 SL 0 SRAM 0}
-foreach {match cell flavour} [regexp -all -inline -line {^\s*(?:-\s+\S+\s+)?(\w+)_ASAP7_75t_(R|L|SL|SRAM)\s} $text] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} continue
-    incr count($flavour)
+array set flavour {RVT R LVT L SLVT SL SRAM SRAM}
+foreach {match cell} [regexp -all -inline -line {^\s*(?:-\s+\S+\s+)?(\w+)\s} $text] {
+    if {![dict exists $classes $cell]} continue
+    lassign [dict get $classes $cell] vt kind
+    if {$kind eq "physical"} continue
+    incr count($flavour($vt))
 }
 set total [expr {$count(R) + $count(L) + $count(SL) + $count(SRAM)}]
 if {$total == 0} {

@@ -3,7 +3,7 @@
 read_db $::env(PART_DB)
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(KIT_LAYER_RC)
 
 # Routed layouts bring their own parasitics; earlier ones are estimated from placement.
 if {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""} {

@@ -12,9 +12,11 @@ export VERILOG_FILES = $(filter-out %/mfib.v,$(sort $(wildcard $(MFIB_ROOT)/rtl/
 export SDC_FILE = $(MFIB_ROOT)/constraints/mfib_part.func.sdc
 export MFIB_SDC = $(SDC_FILE)
 
-# libraries, slow corner
+# libraries, slow corner, with thresholds and cell names from the kit's lists
+SETUP_DIR ?= $(MFIB_ROOT)/build/setup
+include $(SETUP_DIR)/cells.mk
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = $(KIT_VTS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
@@ -58,15 +60,15 @@ export SCAN_CHAINS = 8
 # scan_en tree: 16 flops on each BUFx8 and 8 buffers on each BUFx12f above them
 export POST_RESIZE_TCL = $(MFIB_FLOW)/scan_enable.tcl
 export SCAN_ENABLE_FANOUT = 16 8
-export SCAN_ENABLE_LEAF = BUFx8_ASAP7_75t_R
-export SCAN_ENABLE_BRANCH = BUFx12f_ASAP7_75t_R
+export SCAN_ENABLE_LEAF = $(KIT_SCAN_ENABLE_LEAF)
+export SCAN_ENABLE_BRANCH = $(KIT_SCAN_ENABLE_BRANCH)
 export SCAN_ENABLE_SLEW_MARGIN = 20
 
 # clock tree: SLVT buffers from the clock pin, 60 ps of slew at the registers
 # The skew limit keeps the builder from spending skew on timing, since registers on port paths
 # must stay within 30 ps of the mean arrival.
 export PRE_CTS_TCL = $(MFIB_FLOW)/cts_pre.tcl
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -max_slew 60 -max_skew 30
+export CTS_ARGS = -buf_list {$(KIT_CLOCK_TREE_BUFFERS)} -max_slew 60 -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MFIB_FLOW)/cts_post.tcl
 

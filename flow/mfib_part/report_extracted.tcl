@@ -11,7 +11,7 @@ file mkdir $reports
 # The technology LEF gives the cuts no resistance, so the extraction takes the platform's via
 # values, as sign-off does. Without them the clock branches read about 10 ps early at FF.
 set tech [ord::get_db_tech]
-set values [open $::env(PLATFORM_DIR)/setRC.tcl]
+set values [open $::env(KIT_LAYER_RC)]
 foreach line [split [read $values] \n] {
     if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
         [$tech findLayer $via] setResistance [expr {$kilohms * 1000}]

@@ -3,7 +3,7 @@
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(MFIB_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(KIT_LAYER_RC)
 estimate_parasitics -placement
 
 set reports $::env(REPORTS)
