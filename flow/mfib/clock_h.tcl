@@ -1,10 +1,12 @@
 # Clock H of core_clk, all buffers. The riser runs up the west column from the south pin to the
-# crossbar's west end in the middle gap, where the root drives the crossbar and the top's own
-# registers. The crossbar runs east along the gap with a repeater at every stop to the partitions'
-# clock x, where the split sends equal branches north and south on M7 to the two pair channels. Each
-# branch buffer there drives the clock pins of the two partitions that face its channel.
+# crossbar's west end in the middle gap, where the root drives the crossbar and clock_top_root,
+# whose registers the clock tree step splits by region. The crossbar runs east along the gap with a
+# repeater at every stop to the partitions' clock x, where the split sends equal branches north and
+# south on M7 to the two pair channels. Each branch buffer there drives the clock pins of the two
+# partitions that face its channel.
 
 source $::env(RESULTS_DIR)/outline.tcl
+source [file join [file dirname [info script]] cts_buffers.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer $::env(CLOCK_H_BUFFER)
@@ -20,75 +22,6 @@ foreach iterm [$port_net getITerms] {
     }
 }
 
-# Puts a buffer with its middle over x in the row at y, or the nearest free sites of that row.
-proc place_clock_buffer {name master x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set width [[$inst getMaster] getWidth]
-    set site [expr {round(0.054 * $dbu)}]
-    set bottom [expr {round($y * $dbu)}]
-    set top [expr {$bottom + [[$inst getMaster] getHeight]}]
-    set spans {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMin] != $bottom} continue
-        lappend spans [list [$box xMin] [$box xMax]]
-        $inst setOrient [$row getOrient]
-    }
-    set near {}
-    foreach other [$block getInsts] {
-        if {$other eq $inst || ![$other isPlaced]} continue
-        set box [$other getBBox]
-        if {[$box yMax] > $bottom && [$box yMin] < $top} { lappend near [list [$box xMin] [$box xMax]] }
-    }
-    set left [expr {round($x * $dbu) - $width / 2}]
-    set left [expr {$left - ($left % $site)}]
-    for {set shift 0} {$shift < 200} {incr shift} {
-        foreach direction {1 -1} {
-            set at [expr {$left + $direction * $shift * $site}]
-            set clear 0
-            foreach span $spans {
-                if {[lindex $span 0] <= $at && $at + $width <= [lindex $span 1]} { set clear 1 }
-            }
-            foreach span $near {
-                if {[lindex $span 1] > $at && [lindex $span 0] < $at + $width} {
-                    set clear 0
-                    break
-                }
-            }
-            if {$clear} {
-                $inst setLocation $at $bottom
-                $inst setPlacementStatus FIRM
-                return $inst
-            }
-        }
-    }
-    error "clock H: no room for $name near $x $y"
-}
-
-proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-# Joins a buffer's output to the given input pins on a new net.
-proc drive {name driver loads} {
-    set net [new_net $name]
-    [$driver findITerm Y] connect $net
-    foreach load $loads { $load connect $net }
-    $net setDoNotTouch 1
-    return $net
-}
-proc input_of {inst} { return [$inst findITerm A] }
-
-# the middle row of a band, in um
-proc band_row {bottom top} {
-    set rows [expr {round(($top - $bottom) / 0.27)}]
-    return [expr {$bottom + int($rows / 2) * 0.27}]
-}
-
 # stops: the riser in the west column, the crossbar's in the middle gap, the branches in the channels
 set column_x [expr {$::outline(margin) + $::outline(west) / 2}]
 lassign $::outline(middle) gap_bottom gap_top
@@ -98,7 +31,11 @@ lassign $::outline(pair01) - - rows_bottom rows_top
 set pair01_row [band_row $rows_bottom $rows_top]
 lassign $::outline(pair23) - - rows_bottom rows_top
 set pair23_row [band_row $rows_bottom $rows_top]
-set stop_x [lmap stop $::outline(stops) { expr {$::outline(part_x) + $stop} }]
+# The crossbar ends at the split. Stops east of the clock x are built with the region trees.
+set stop_x {}
+foreach stop $::outline(stops) {
+    if {$stop <= $::outline(clock_x) + 0.001} { lappend stop_x [expr {$::outline(part_x) + $stop}] }
+}
 
 set riser_stops [expr {max(1, int(ceil(($gap_row - $::outline(margin)) / $::env(FLOOR_H_REPEAT))))}]
 set risers {}

@@ -1,59 +1,53 @@
-# Top's tree balanced to the partitions, constraints again, then setup and hold repair at both corners
+# Constraints again on the built tree, the clock by region at both corners, then setup and hold
+# repair at both corners
 
 set ::clock_tree_built 1
 read_sdc $::env(MFIB_SDC)
 estimate_parasitics -placement
 
-# slow-corner clock arrival, in ps: mean of the H at the partition pins and of the top's registers
-proc part_pin_arrival {} {
-    set values [lmap pin [get_pins u_part*/core_clk] { get_property $pin arrival_max_rise }]
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-proc top_register_arrival {} {
-    set values {}
-    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-        if {[get_property [get_property $pin instance] is_macro]} continue
-        lappend values [get_property $pin arrival_max_rise]
+# Each region against the partitions' registers, which see the clock their own insertion after
+# their pin. Every figure is midway between early and late.
+set scenes [lmap scene [sta::scenes] { $scene name }]
+foreach scene $scenes {
+    set insertion [expr {$scene eq "fast" ? $::env(PART_INSERTION_FF) : $::env(PART_INSERTION_SS)}]
+    set arrivals [clock_region_arrivals $scene]
+    lassign [dict get $arrivals partition_pins] pins low high slew
+    set target [expr {$pins + $insertion}]
+    puts [format "cts: %s partition pins %.1f ps (%.1f to %.1f, slew %.1f ps), their registers %.1f ps" \
+          $scene $pins $low $high $slew $target]
+    puts [format "cts: %-5s %-16s %6s %6s %6s %6s %6s %6s %5s %5s" $scene region sinks mean least most "vs" slew chain buffers]
+    set means {}
+    foreach name [lsort [dict keys $arrivals]] {
+        if {$name eq "partition_pins"} continue
+        lassign [dict get $arrivals $name] mean low high slew count
+        lassign [clock_tree_below [[ord::get_db_block] findInst clock_region_$name]] buffers
+        puts [format "cts: %-5s %-16s %6d %6.1f %6.1f %6.1f %+6.1f %6.1f %5d %5d" $scene $name $count $mean $low $high \
+              [expr {$mean - $target}] $slew [chain_length $name] [llength $buffers]]
+        lappend means $mean $count
     }
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+    set sum 0.0
+    set total 0
+    foreach {mean count} $means {
+        set sum [expr {$sum + $mean * $count}]
+        incr total $count
+    }
+    puts [format "cts: %s top registers %.1f ps on average, %+.1f ps from the partitions' registers" $scene \
+          [expr {$sum / $total}] [expr {$sum / $total - $target}]]
 }
 
-# The partitions' registers see their clock PART_INSERTION_SS after their pin. The top's registers
-# are delayed at their root by a chain of buffers until their mean matches.
-set target [expr {[part_pin_arrival] + $::env(PART_INSERTION_SS)}]
-set root [get_cells clock_top_root]
-set root_net [get_nets -of_objects [get_pins clock_top_root/Y]]
-set before [top_register_arrival]
-puts [format "cts: partition pins %.1f ps, their registers %.1f ps, top registers %.1f ps" \
-      [part_pin_arrival] $target $before]
-
-lassign [[[ord::get_db_block] findInst clock_top_root] getLocation] root_x root_y
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
-set added 0
-set step 0.0
-while {$added < 40} {
-    set gap [expr {$target - [top_register_arrival]}]
-    if {$gap < 0.6 * max($step, 10.0)} break
-    set start [top_register_arrival]
-    insert_buffer -net [get_full_name [get_nets -of_objects [get_pins clock_top_root/Y]]] \
-        -buffer_cell BUFx4f_ASAP7_75t_SL -location $location \
-        -buffer_name clock_top_delay_$added -net_name clock_top_delay_net_$added
-    incr added
-    estimate_parasitics -placement
-    set step [expr {[top_register_arrival] - $start}]
-}
-puts [format "cts: %d delay buffers at the top's root, top registers now %.1f ps against %.1f ps" \
-      $added [top_register_arrival] $target]
-detailed_placement
-
-# port budgets count from the registers' mean arrival, which is only now set
-read_sdc $::env(MFIB_SDC)
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-
+set before {}
+foreach inst [[ord::get_db_block] getInsts] { dict set before $inst 1 }
 repair_timing_helper
+
+# Repair's new buffers join the fence that they stand in, so that legalizing keeps them beside the
+# cells they serve.
+source [file join [file dirname [info script]] groups.tcl]
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before $inst]} { lappend added $inst }
+}
+puts "cts: [mfib_join_fences $added] of [llength $added] new cells joined the fence that they stand in"
+
 detailed_placement
 check_placement -verbose
 

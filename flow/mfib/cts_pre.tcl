@@ -1,17 +1,139 @@
-# Clock nets for the tree builder: the top's own core_clk sinks and the ring clock
+# The top's region trees, each delayed to the partitions' registers at SS, ahead of the flow's own
+# call of the tree builder, which then builds only the ring clock's tree
 
-# The H's nets keep their buffers as placed. Without the list the tree builder would buffer them again.
+source [file join [file dirname [info script]] cts_regions.tcl]
 set block [ord::get_db_block]
-set nets {}
-foreach name {core_clk_top} {
-    if {[$block findNet $name] eq "NULL"} { error "cts: no net $name; the clock H has not been built" }
-    lappend nets $name
-}
-lappend nets [[[$block findBTerm ring_clk] getNet] getName]
 
-set ::env(CTS_ARGS) [list -clk_nets $nets -buf_list $::env(CTS_BUFFERS) \
-    -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_enable -repair_clock_nets]
+set options [list -buf_list $::env(CTS_BUFFERS) -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) \
+    -sink_clustering_enable -repair_clock_nets]
 foreach {name flag} {CTS_CLUSTER_SIZE -sink_clustering_size CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} { lappend ::env(CTS_ARGS) $flag $::env($name) }
+    if {[info exists ::env($name)] && $::env($name) ne ""} { lappend options $flag $::env($name) }
 }
-puts "cts: trees on $nets"
+
+# Region nets and their trees. A memory's driver drives its clock pin alone, where the builder
+# would only put a leaf buffer between them wherever it found room.
+set regions [build_clock_regions]
+set tree_nets {}
+foreach name $regions {
+    if {![string match east_memory_* $name]} { lappend tree_nets core_clk_$name }
+}
+clock_tree_synthesis -clk_nets $tree_nets {*}$options
+
+# Each tree joins its region's fence before detailed placement, which would otherwise push the
+# buffers out of the band. The west column has no fence, and a memory's driver takes the fence that
+# it stands in, if any.
+proc clock_region_fence {name} {
+    set driver [[ord::get_db_block] findInst clock_region_$name]
+    if {[$driver getGroup] ne "NULL"} { return [$driver getGroup] }
+    if {$name eq "west"} { return NULL }
+    if {[string match east_memory_* $name]} {
+        set box [$driver getBBox]
+        return [mfib_fence_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [[ord::get_db_block] findGroup [expr {$name in {east_north east_south} ? "east" : $name}]]
+}
+proc join_region_fence {name insts} {
+    set fence [clock_region_fence $name]
+    if {$fence eq "NULL"} return
+    foreach inst $insts {
+        if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+        $fence addInst $inst
+    }
+}
+dict for {name driver} [clock_region_drivers] {
+    lassign [clock_tree_below $driver] buffers
+    join_region_fence $name [concat [list $driver] $buffers]
+    puts [format "cts: %-16s %4d tree buffers" $name [llength $buffers]]
+}
+
+# Delay chains. A region's registers must see the clock when the partitions' registers do, at the
+# H's arrival at the partition pins plus the partition's own insertion. Buffers go in ahead of each
+# region's driver, so the tree keeps the driver it was built for, and the count follows from the
+# measured delay of the first one. Each round legalizes first, because a chain spread along its row
+# is slower than the same chain stacked at its driver (up to 25 ps on 19 buffers in top-cts-3).
+set chain_cell $::env(CTS_DELAY_BUFFER)
+proc chain_length {name} {
+    set count 0
+    set inst [[ord::get_db_block] findInst clock_region_$name]
+    while 1 {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match clock_${name}_delay* [$inst getName]]} break
+        incr count
+    }
+    return $count
+}
+# Repair must leave the chains alone, so each buffer, its driver and the nets between them are held
+# except while a buffer goes in or out.
+proc hold_chain {name held} {
+    set driver [[ord::get_db_block] findInst clock_region_$name]
+    $driver setDoNotTouch $held
+    [[$driver findITerm A] getNet] setDoNotTouch $held
+}
+proc add_chain_buffer {name cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set driver [$block findInst clock_region_$name]
+    set feed [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] x y
+    hold_chain $name 0
+    set added [insert_buffer -load_pins [get_pins clock_region_$name/A] -buffer_cell $cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_${name}_delay -net_name clock_${name}_delay_net]
+    set inst [$block findInst [get_full_name $added]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    $inst setDoNotTouch 1
+    $feed setDoNotTouch 1
+    hold_chain $name 1
+    join_region_fence $name [list $inst]
+}
+proc drop_chain_buffer {name} {
+    set block [ord::get_db_block]
+    set driver [$block findInst clock_region_$name]
+    set net [[$driver findITerm A] getNet]
+    set inst [[$net getFirstOutput] getInst]
+    set feed [[$inst findITerm A] getNet]
+    hold_chain $name 0
+    $inst setDoNotTouch 0
+    $feed setDoNotTouch 0
+    [$driver findITerm A] connect $feed
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    hold_chain $name 1
+}
+
+set scenes [lmap scene [sta::scenes] { $scene name }]
+set scene [expr {"slow" in $scenes ? "slow" : [lindex $scenes 0]}]
+set step {}
+set last {}
+for {set round 0} {$round < 5} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [clock_region_arrivals $scene 40]
+    set target [expr {[lindex [dict get $arrivals partition_pins] 0] + $::env(PART_INSERTION_SS)}]
+    set changed 0
+    foreach name $regions {
+        lassign [dict get $arrivals $name] mean low high slew
+        if {[dict exists $last $name] && [chain_length $name] > [dict get $last $name count]} {
+            set delay [expr {($mean - [dict get $last $name mean]) / ([chain_length $name] - [dict get $last $name count])}]
+            if {$delay > 1.0} { dict set step $name $delay }
+        }
+        set delay [expr {[dict exists $step $name] ? [dict get $step $name] : 20.0}]
+        set buffers [expr {$round == 0 ? min(1, int(floor(($target - $mean) / $delay))) : int(round(($target - $mean) / $delay))}]
+        if {$round > 0 && abs($target - $mean) < 0.6 * $delay} { set buffers 0 }
+        set buffers [expr {max($buffers, -[chain_length $name])}]
+        dict set last $name [dict create mean $mean count [chain_length $name]]
+        puts [format "cts: round %d %-16s mean %6.1f ps (%6.1f to %6.1f) against %6.1f, chain %2d, step %4.1f ps, %+d" \
+              $round $name $mean $low $high $target [chain_length $name] $delay $buffers]
+        for {set count 0} {$count < $buffers} {incr count} { add_chain_buffer $name $chain_cell }
+        for {set count 0} {$count < -$buffers && [chain_length $name] > 0} {incr count} { drop_chain_buffer $name }
+        if {$buffers != 0} { set changed 1 }
+    }
+    if {!$changed} break
+}
+if {$changed} { error "cts: delay chains still moving after $round rounds" }
+
+# the ring clock in the flow's own call
+set ::env(CTS_ARGS) [list -clk_nets [[[$block findBTerm ring_clk] getNet] getName] {*}$options]
+puts "cts: region trees on [llength $regions] nets, the flow builds the ring clock's"

@@ -7,7 +7,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PART_VIEWS)/mfib_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PART_VIEWS)/mfib_part_fast.lib
 
-# clock tree: the H stands since placement; the tree builder only makes the top's own trees
+# clock tree: the H stands since placement. The top's registers get a tree for each region, built
+# in PRE_CTS_TCL, and the flow's own call of the tree builder makes the ring clock's.
 export PRE_CTS_TCL = $(MFIB_FLOW)/cts_pre.tcl
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_MAX_SLEW = 60
@@ -15,9 +16,16 @@ export CTS_MAX_SKEW = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MFIB_FLOW)/cts_post.tcl
 
-# Mean insertion delay inside the partition at SS, from the pin to its registers (part-final-2:
-# 260 to 280 ps). The top's registers are balanced to the H's arrival at the partition pins plus this.
-export PART_INSERTION_SS = 270
+# Region drivers are small, so that they legalize among a band's own cells. Of the kit's buffers,
+# SLVT BUFx12 comes closest to the H's and the partition's delay ratio from SS to FF (0.63 against
+# 0.69), so the chains take it. BUFx2 (0.57) left the trunks 37 ps early at FF in top-cts-4.
+export CTS_REGION_BUFFER = BUFx4f_ASAP7_75t_SL
+export CTS_DELAY_BUFFER = BUFx12_ASAP7_75t_SL
+
+# Mean insertion delay inside the partition, from its pin to its registers (part-final-4). The top's
+# registers are balanced at SS to the H's arrival at the partition pins plus this.
+export PART_INSERTION_SS = 252.7
+export PART_INSERTION_FF = 170.0
 
 # Hold at the partition pins reads worse on extracted wires than on the estimate.
 export HOLD_SLACK_MARGIN = 18
