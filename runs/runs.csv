@@ -57,3 +57,11 @@ top-place-14,2026-12-24,mfib,placement,31.7,0,-9.4,3265,,,,1.62 um of rows besid
 top-place-15,2026-12-24,mfib,placement,31.8,0,1.7,3252,,8063,48954,hold repair at placement (12 buffers); hold is the worst of SS and FF; overflow at the memories and the trunks' write pins
 top-floorplan-8,2026-12-24,mfib,floorplan,,,,,,,,die 626.5 x 424.2 um (1.477:1); 59.9% over the top's rows (60.0% by the check); east band 8.64 um; pair channel bands 0.54 um
 top-place-16,2026-12-24,mfib,placement,-23.7,-129,1.6,299,,8002,48461,kept; within 37 ps; punt queue write mux misses on 13 bits; hold is the worst of SS and FF
+top-cts-3,2026-12-24,mfib,clock tree,-65.4,-341,18.0,,,,,trial on top-place-16 with scratch rows at three new H stops east of the clock x; 16 region nets; 226 leaf buffers and 13.7 mm of tree wire; legal; BUFx2 chains ran up to 25 ps late once legalized; memory clock slew 198 ps
+top-cts-4,2026-12-24,mfib,clock tree,-74.6,-1645,18.1,,,,,trial: chains legalized before each measurement; memories on a net of their own; SS means within -8.8 and +9.7 ps of the partitions' registers; trunks 37 ps early at FF
+top-cts-5,2026-12-24,mfib,clock tree,-65.0,-458,18.0,,,,,trial: SLVT BUFx12 chains; trunks 18 ps early at FF; a leaf buffer between the memory driver and each memory (130 ps slew)
+top-cts-6,2026-12-24,mfib,clock tree,-64.6,-458,18.0,,,,,trial: one BUFx12f driver a memory without a tree; legalized 30 um away in the middle gap (135 ps slew)
+top-cts-7,2026-12-24,mfib,clock tree,-61.1,-1159,18.0,,,,,trial: BUFx4f memory drivers beside their pins (54 ps slew); 18 regions within -11.6 and +10.6 ps of the partitions' registers at SS and -18.7 to +17.3 at FF
+top-cts-8,2026-12-24,mfib,clock tree,-64.0,-1115,18.1,,,,,trial: as top-cts-7 with each memory's driver at the east end of the rows beside the memories, for floorplans that fence them
+top-cts-9,2026-12-24,mfib,clock tree,-52.9,-265,18.0,,,,,kept; top-cts-8 with the write command's two-cycle paths in the constraints; 224 leaf buffers and 13.5 mm of tree wire; legal (3.8 um at most); SS -11.6 to +10.6 ps and FF -18.7 to +17.4 ps against the partitions' registers; key valid paths miss; 1250 hold buffers
+top-route-1,2026-12-24,mfib,global route,-62.6,-437,18.4,502,,,,global route of top-cts-9; key valid paths miss by 32 to 63 ps and res2_data[6] by 5.2 ps; 1790 more hold buffers; overflow mostly in the east column (354) and pair01 (110)
