@@ -9,10 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-# Port delays count from the mean clock arrival at the partition's registers. The top keeps 300 ps
-# outside its key pins and 330 ps outside its result pins. We give the top 60 ps more on each side
-# for its port buffer, the valid-and-ready gate and the wire across its west or east column, so keys
-# arrive 360 ps and results leave 390 ps after the clock here. Events go to the counters and punt
+# Port delays count from the mean clock arrival at the partition's registers. The top keeps 330 ps
+# outside its result pins. We give the top 60 ps more for its port buffer and the wire across its
+# east column, so results leave 390 ps after the clock here. Events go to the counters and punt
 # FIFOs in that east column and get the same 390 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
@@ -24,11 +23,11 @@ set outside [at_mean_arrival core_clk]
 # arrival. Inputs launched by top registers get a -min of -85 ps for that spread.
 set spread 85
 
-# Keys keep a -min of 0. At -min 0 the key valid paths met setup by 5 ps after hold repair, so they
-# have no room for the spread, and the top pads them in its west column, whose rows are kept for
-# the hold buffers of the key paths.
-set_input_delay {*}$outside -max 360 [get_ports {lane*_key_*}]
-set_input_delay {*}$outside -min 0 [get_ports {lane*_key_*}]
+# The top registers every key in its west column, a few um from our key pins. That register and its
+# pin buffer are the trunk register's path to the write pins below (122.7 ps at SS, 128.8 ps with
+# the 5% late derate), so keys get the same 130 ps and the same spread.
+set_input_delay {*}$outside -max 130 [get_ports {lane*_key_*}]
+set_input_delay {*}$outside -min -$spread [get_ports {lane*_key_*}]
 
 # results and events
 set_output_delay {*}$outside -max 390 [get_ports {lane*_res_* lane*_evt_*}]

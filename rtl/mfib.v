@@ -1,8 +1,8 @@
 // Tarporley-MFIB top level, with four partitions of two lanes each, the register ring, and the
-// units that count, mark and queue the lanes' results. Each lane pair has its write trunk stage
-// and its counters in its pair channel. A pipe's key goes straight to its lane, qualified by the
-// pipe's ready register in the trunk. We place u_part1 and u_part3 mirrored, so their lanes take
-// the pipes in swapped order.
+// units that count, mark and queue the lanes' results. Each lane pair has its two write trunk
+// stages and its counters in its pair channel. A pipe's key, qualified by the pipe's ready register
+// in the trunk, is registered once in the west column and enters its lane one edge after the port
+// took it. We place u_part1 and u_part3 mirrored, so their lanes take the pipes in swapped order.
 module mfib (
     input  wire         core_clk,
     input  wire         ring_clk,
@@ -102,6 +102,27 @@ module mfib (
     assign res5_data = result_data[215:180];
     assign res6_data = result_data[251:216];
     assign res7_data = result_data[287:252];
+
+    // Key stage in the west column, beside the partitions' key pins. It has no reset, because
+    // ready is low after F+4 to R+5, so no key reaches a lane in reset.
+    wire [7:0]   lane_key_valid;
+    wire [767:0] lane_key_data;
+
+    genvar pipe;
+    generate
+        for (pipe = 0; pipe < 8; pipe = pipe + 1) begin : g_key
+            reg        key_valid_q;
+            reg [95:0] key_data_q;
+
+            always @(posedge core_clk) begin
+                key_valid_q <= key_accept[pipe];
+                key_data_q <= key_data[96*pipe +: 96];
+            end
+
+            assign lane_key_valid[pipe] = key_valid_q;
+            assign lane_key_data[96*pipe +: 96] = key_data_q;
+        end
+    endgenerate
 
     // The top's own four chains are stitched after the floorplan.
     assign scan_out[35:32] = 4'd0;
@@ -261,7 +282,7 @@ module mfib (
         .punt_rdata            (punt_rdata)
     );
 
-    // write trunk, one stage for each lane pair
+    // write trunk, two stages for each lane pair
     wire         pair_write_valid [0:1];
     wire [4:0]   pair_write_target [0:1];
     wire [7:0]   pair_write_row [0:1];
@@ -379,8 +400,8 @@ module mfib (
     mfib_part u_part0 (
         .core_clk           (core_clk),
         .core_rst           (part_reset[0]),
-        .lane0_key_valid    (key_accept[0]),
-        .lane0_key_data     (key_data[95:0]),
+        .lane0_key_valid    (lane_key_valid[0]),
+        .lane0_key_data     (lane_key_data[95:0]),
         .lane0_res_valid    (result_valid[0]),
         .lane0_res_data     (result_data[35:0]),
         .lane0_evt_valid    (event_valid[0]),
@@ -388,8 +409,8 @@ module mfib (
         .lane0_evt_rpf_fail (event_rpf_fail[0]),
         .lane0_evt_entry    (event_entry[9:0]),
         .lane0_evt_key      (event_key[95:0]),
-        .lane1_key_valid    (key_accept[1]),
-        .lane1_key_data     (key_data[191:96]),
+        .lane1_key_valid    (lane_key_valid[1]),
+        .lane1_key_data     (lane_key_data[191:96]),
         .lane1_res_valid    (result_valid[1]),
         .lane1_res_data     (result_data[71:36]),
         .lane1_evt_valid    (event_valid[1]),
@@ -410,8 +431,8 @@ module mfib (
     mfib_part u_part1 (
         .core_clk           (core_clk),
         .core_rst           (part_reset[1]),
-        .lane0_key_valid    (key_accept[3]),
-        .lane0_key_data     (key_data[383:288]),
+        .lane0_key_valid    (lane_key_valid[3]),
+        .lane0_key_data     (lane_key_data[383:288]),
         .lane0_res_valid    (result_valid[3]),
         .lane0_res_data     (result_data[143:108]),
         .lane0_evt_valid    (event_valid[3]),
@@ -419,8 +440,8 @@ module mfib (
         .lane0_evt_rpf_fail (event_rpf_fail[3]),
         .lane0_evt_entry    (event_entry[39:30]),
         .lane0_evt_key      (event_key[383:288]),
-        .lane1_key_valid    (key_accept[2]),
-        .lane1_key_data     (key_data[287:192]),
+        .lane1_key_valid    (lane_key_valid[2]),
+        .lane1_key_data     (lane_key_data[287:192]),
         .lane1_res_valid    (result_valid[2]),
         .lane1_res_data     (result_data[107:72]),
         .lane1_evt_valid    (event_valid[2]),
@@ -441,8 +462,8 @@ module mfib (
     mfib_part u_part2 (
         .core_clk           (core_clk),
         .core_rst           (part_reset[2]),
-        .lane0_key_valid    (key_accept[4]),
-        .lane0_key_data     (key_data[479:384]),
+        .lane0_key_valid    (lane_key_valid[4]),
+        .lane0_key_data     (lane_key_data[479:384]),
         .lane0_res_valid    (result_valid[4]),
         .lane0_res_data     (result_data[179:144]),
         .lane0_evt_valid    (event_valid[4]),
@@ -450,8 +471,8 @@ module mfib (
         .lane0_evt_rpf_fail (event_rpf_fail[4]),
         .lane0_evt_entry    (event_entry[49:40]),
         .lane0_evt_key      (event_key[479:384]),
-        .lane1_key_valid    (key_accept[5]),
-        .lane1_key_data     (key_data[575:480]),
+        .lane1_key_valid    (lane_key_valid[5]),
+        .lane1_key_data     (lane_key_data[575:480]),
         .lane1_res_valid    (result_valid[5]),
         .lane1_res_data     (result_data[215:180]),
         .lane1_evt_valid    (event_valid[5]),
@@ -472,8 +493,8 @@ module mfib (
     mfib_part u_part3 (
         .core_clk           (core_clk),
         .core_rst           (part_reset[3]),
-        .lane0_key_valid    (key_accept[7]),
-        .lane0_key_data     (key_data[767:672]),
+        .lane0_key_valid    (lane_key_valid[7]),
+        .lane0_key_data     (lane_key_data[767:672]),
         .lane0_res_valid    (result_valid[7]),
         .lane0_res_data     (result_data[287:252]),
         .lane0_evt_valid    (event_valid[7]),
@@ -481,8 +502,8 @@ module mfib (
         .lane0_evt_rpf_fail (event_rpf_fail[7]),
         .lane0_evt_entry    (event_entry[79:70]),
         .lane0_evt_key      (event_key[767:672]),
-        .lane1_key_valid    (key_accept[6]),
-        .lane1_key_data     (key_data[671:576]),
+        .lane1_key_valid    (lane_key_valid[6]),
+        .lane1_key_data     (lane_key_data[671:576]),
         .lane1_res_valid    (result_valid[6]),
         .lane1_res_data     (result_data[251:216]),
         .lane1_evt_valid    (event_valid[6]),

@@ -1,9 +1,9 @@
-// Core side of the register ring. A table write sets write_valid for one cycle at edge T-2, and
-// the write trunk turns it into the bubble on all eight pipes and the write to every lane at edge
-// T-1, so the lanes take it at edge T in the slot that no key uses. We report it done at edge T+41,
-// after the entry banks have taken it at edge T+40. CONTROL is served here and the other registers
-// by the statistics and punt units. The north strip's reset stages stand here as well and
-// also reset the core side of the bridge.
+// Core side of the register ring. A table write sets write_valid for one cycle at edge T-2. The
+// write trunk turns it into the bubble on all eight pipes at edge T-1 and carries the write through
+// its second stage at edge T, so the lanes take it at edge T+1 in the slot that no key uses. We
+// report it done at edge T+42, after the entry banks have taken it at edge T+41. CONTROL is served
+// here and the other registers by the statistics and punt units. The north strip's reset stages
+// stand here as well and also reset the core side of the bridge.
 module mfib_write_sched (
     input  wire        core_clk,
     input  wire        reset_in,
@@ -29,8 +29,9 @@ module mfib_write_sched (
     input  wire [31:0] punt_rdata
 );
 
-    // edges from the write register until the write has reached every entry bank, trunk included
-    localparam [5:0] SETTLE_EDGES = 6'd43;
+    // edges from the write register until the write has reached every entry bank, through both
+    // trunk stages
+    localparam [5:0] SETTLE_EDGES = 6'd44;
 
     reg       reset_hop;
     reg       reset_pad;

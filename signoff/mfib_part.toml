@@ -15,13 +15,13 @@ sdc = ["constraints/mfib_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/mfib_part.shift.sdc"]
 
-# Port budgets as the SDC derives them. Keys get 300 ps and results 330 ps from the top, plus 60 ps
-# for the top's port buffer, the valid-and-ready gate and the column wire. Writes come from the
-# trunk register in the pair channel (130 ps). Writes and the core reset carry the 85 ps by which
-# the top's registers lead our mean clock arrival at FF.
+# Port budgets as the SDC derives them. Results get 330 ps from the top, plus 60 ps for the top's
+# port buffer and the column wire. Keys come from the top's key stage in the west column and writes
+# from the trunk register in the pair channel, each a few um from its pins (130 ps). Keys, writes
+# and the core reset carry the 85 ps by which the top's registers lead our mean clock arrival at FF.
 [[timing.port]]
 name = "lane*_key_*"
-input_ns = [0.0, 0.360]
+input_ns = [-0.085, 0.130]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

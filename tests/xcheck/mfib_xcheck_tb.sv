@@ -47,13 +47,13 @@ module mfib_xcheck_tb;
     end
 
     // Called after the falling edge, so edge_count names the last rising edge. The result of a key
-    // taken at edge E is sampled at E+43, so res_valid is high after edge E+42 and only then.
+    // taken at edge E is sampled at E+44, so res_valid is high after edge E+43 and only then.
     task automatic look(string when);
         if ($isunknown(key_ready) || $isunknown(res_valid) || $isunknown(ring_out_valid)) begin
             unknown++;
             if (unknown <= 5)
                 $display("%t %s: key_ready %b res_valid %b ring_out_valid %b", $realtime, when, key_ready, res_valid, ring_out_valid);
-        end else if (res_valid !== ((edge_count == taken_at + 42) ? 8'hff : 8'h00)) begin
+        end else if (res_valid !== ((edge_count == taken_at + 43) ? 8'hff : 8'h00)) begin
             stray++;
             if (stray <= 5)
                 $display("%t %s: res_valid %b, key taken at edge %0d, now %0d", $realtime, when, res_valid, taken_at, edge_count);
