@@ -1,8 +1,9 @@
-// Punt queue. A result with no match or a failed RPF check enters its lane's event
-// FIFO (four deep), or is counted as dropped when that FIFO is full. A round-robin
-// arbiter moves one event a cycle into the 256-event queue in two 256x64 memories. The
-// memory command is registered a cycle ahead, and a PUNT_POP takes that cycle first. Register
-// reads are registered on arrival and answered a cycle later.
+// Punt queue. A punted result is registered beside its lane's event pins and waits in the lane's
+// four-event FIFO, or is counted as dropped when that FIFO is full. The four lanes of each half
+// (0 to 3 north, 4 to 7 south) take turns into a two-event FIFO at that end of the memory stack,
+// and the two halves take turns into the 256-event queue in two 256x64 memories, a PUNT_POP going
+// first. We let an event leave its lane only once it has a place in the queue, so a full queue
+// leaves events waiting in the lane FIFOs alone.
 module mfib_punt (
     input  wire         core_clk,
     input  wire         unit_reset,
@@ -20,43 +21,16 @@ module mfib_punt (
 );
 
     localparam LANES = 8;
-    localparam WIDTH = 107;
+    localparam EVENT = 107;
+    localparam STAGED = EVENT + 2;
+    localparam GROUP = 16;
+    localparam GROUPS = 7;
 
     reg reset_q;
 
     always @(posedge core_clk) begin
         reset_q <= unit_reset;
     end
-
-    // event register
-    reg [7:0]   punt_q;
-    reg [7:0]   reason_q;
-    reg [79:0]  entry_q;
-    reg [767:0] key_q;
-
-    genvar lane;
-    generate
-        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_event
-            always @(posedge core_clk) begin
-                if (reset_q)
-                    punt_q[lane] <= 1'b0;
-                else
-                    punt_q[lane] <= event_valid[lane] & (~event_match[lane] | event_rpf_fail[lane]);
-                reason_q[lane] <= event_match[lane];
-                entry_q[10 * lane +: 10] <= event_entry[10 * lane +: 10] & {10{event_match[lane]}};
-            end
-        end
-    endgenerate
-
-    always @(posedge core_clk) begin
-        key_q <= event_key;
-    end
-
-    // queue state
-    reg [8:0] count;
-    reg [7:0] queue_write;
-    reg [7:0] queue_read;
-    reg [7:0] mask;
 
     // read request register
     reg       request_q;
@@ -80,84 +54,217 @@ module mfib_punt (
         end
     end
 
-    wire [LANES-1:0]       nonempty;
-    wire [WIDTH*LANES-1:0] head_all;
+    // between the levels
+    wire [LANES-1:0]       ready;
+    wire [LANES-1:0]       take;
+    wire [LANES-1:0]       drop;
+    wire [EVENT*LANES-1:0] head;
+    wire [1:0]             place;
+    wire [1:0]             granted;
+    wire [1:0]             staged;
+    wire [1:0]             drain;
+    wire [2*STAGED-1:0]    staged_head;
     wire [32*LANES-1:0]    drop_all;
 
-    // round-robin arbiter, starting above the lane served last
-    wire       pop_go = pop_request & (count != 9'd0);
-    wire       push_allowed = ~pop_request & ~count[8];
-    wire [7:0] masked = nonempty & mask;
-    wire [7:0] candidates = (masked != 8'd0) ? masked : nonempty;
-    wire [7:0] lowest = candidates & (~candidates + 8'd1);
-    wire [7:0] grant = lowest & {8{push_allowed}};
-    wire       push_go = grant != 8'd0;
-
-    // lane event FIFOs
+    // Lane event register and FIFO. A lane's grant is set a cycle ahead, so `ready` looks at the
+    // next fill.
+    genvar lane;
     generate
-        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_fifo
-            reg [WIDTH-1:0] slot [0:3];
-            reg [1:0]       write_pointer;
-            reg [1:0]       read_pointer;
-            reg [2:0]       fill;
-            reg [31:0]      drop_count;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            reg               punt;
+            reg               reason;
+            reg [9:0]         entry;
+            reg [95:0]        key;
+            reg [4*EVENT-1:0] slots;
+            reg [2:0]         fill;
+            integer           position;
 
-            wire full = fill[2];
-            wire push = punt_q[lane] & ~full;
-            wire drop = punt_q[lane] & full;
-            wire pop = grant[lane];
+            wire       full = fill[2];
+            wire       push = punt & ~full;
+            wire [2:0] fill_next = fill + {2'd0, push} - {2'd0, take[lane]};
 
             always @(posedge core_clk) begin
-                if (reset_q) begin
-                    write_pointer <= 2'd0;
-                    read_pointer <= 2'd0;
+                if (reset_q)
+                    punt <= 1'b0;
+                else
+                    punt <= event_valid[lane] & (~event_match[lane] | event_rpf_fail[lane]);
+                reason <= event_match[lane];
+                entry <= event_entry[10 * lane +: 10] & {10{event_match[lane]}};
+                key <= event_key[96 * lane +: 96];
+            end
+
+            always @(posedge core_clk) begin
+                if (reset_q)
                     fill <= 3'd0;
-                    drop_count <= 32'd0;
-                end else begin
-                    if (push)
-                        write_pointer <= write_pointer + 2'd1;
-                    if (pop)
-                        read_pointer <= read_pointer + 2'd1;
-                    fill <= fill + {2'd0, push} - {2'd0, pop};
-                    drop_count <= drop_count + {31'd0, drop};
+                else
+                    fill <= fill_next;
+            end
+
+            // Slot 0 is the head, so the wires to the half start at a register. The grant from
+            // the half only chooses between two words made here, shifted down or not.
+            wire [EVENT-1:0]   arrival = {entry, reason, key};
+            wire [4:0]         append = {4'd0, push} << fill;
+            wire [5*EVENT-1:0] above = {slots[4*EVENT-1:3*EVENT], slots};
+
+            always @(posedge core_clk) begin
+                for (position = 0; position < 4; position = position + 1) begin
+                    if (take[lane])
+                        slots[EVENT * position +: EVENT] <= append[position + 1] ? arrival
+                                                          : above[EVENT * (position + 1) +: EVENT];
+                    else if (append[position])
+                        slots[EVENT * position +: EVENT] <= arrival;
                 end
             end
 
-            always @(posedge core_clk) begin
-                if (push)
-                    slot[write_pointer] <= {entry_q[10 * lane +: 10], reason_q[lane], key_q[96 * lane +: 96]};
-            end
-
-            assign nonempty[lane] = fill != 3'd0;
-            assign head_all[WIDTH * lane +: WIDTH] = slot[read_pointer];
-            assign drop_all[32 * lane +: 32] = drop_count;
+            assign ready[lane] = fill_next != 3'd0;
+            assign drop[lane] = punt & full;
+            assign head[EVENT * lane +: EVENT] = slots[EVENT-1:0];
         end
     endgenerate
 
-    reg     [WIDTH-1:0] chosen;
-    integer             source;
+    // First level, one for each end of the memory stack. The grant is registered with a copy for
+    // every 16 bits of the incoming mux, and reserves the event's place in the queue.
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : g_half
+            reg [3:0]          grant;
+            reg [4*GROUPS-1:0] grant_copy;
+            reg [3:0]          mask;
+            reg [STAGED-1:0]   first;
+            reg [STAGED-1:0]   second;
+            reg [1:0]          fill;
+            reg [127:0]        drop_count;
+            reg [EVENT-1:0]    incoming;
+            integer            source;
+            integer            i;
+            integer            counter;
 
-    always @* begin
-        chosen = {WIDTH{1'b0}};
-        for (source = 0; source < LANES; source = source + 1)
-            chosen = chosen | (head_all[WIDTH * source +: WIDTH] & {WIDTH{grant[source]}});
+            wire [3:0] lanes = ready[4 * half +: 4];
+            wire       push = grant != 4'd0;
+            wire [1:0] fill_next = fill + {1'b0, push} - {1'b0, drain[half]};
+            wire [1:0] index = {grant[2] | grant[3], grant[1] | grant[3]};
+
+            // round robin, starting above the lane served last
+            wire [3:0] masked = lanes & mask;
+            wire [3:0] candidates = (masked != 4'd0) ? masked : lanes;
+            wire [3:0] lowest = candidates & (~candidates + 4'd1);
+            wire [3:0] choice = lowest & {4{place[half] & (fill_next != 2'd2)}};
+
+            always @(posedge core_clk) begin
+                if (reset_q) begin
+                    grant <= 4'd0;
+                    grant_copy <= {(4*GROUPS){1'b0}};
+                    mask <= 4'd0;
+                    fill <= 2'd0;
+                end else begin
+                    grant <= choice;
+                    grant_copy <= {GROUPS{choice}};
+                    if (choice != 4'd0)
+                        mask <= ~({choice[2:0], 1'b0} - 4'd1);
+                    fill <= fill_next;
+                end
+            end
+
+            always @* begin
+                incoming = {EVENT{1'b0}};
+                for (source = 0; source < 4; source = source + 1)
+                    for (i = 0; i < EVENT; i = i + 1)
+                        incoming[i] = incoming[i]
+                                    | (head[EVENT * (4 * half + source) + i] & grant_copy[4 * (i / GROUP) + source]);
+            end
+
+            // Two-event FIFO. Its loads follow the fill and the drain, not the grant, and a slot
+            // at or above the fill may take a word that is never read.
+            always @(posedge core_clk) begin
+                if (fill == 2'd0 || (fill == 2'd1 && drain[half]))
+                    first <= {index, incoming};
+                else if (drain[half])
+                    first <= second;
+                if (fill != 2'd2)
+                    second <= {index, incoming};
+            end
+
+            // drop counters of the half's lanes
+            always @(posedge core_clk) begin
+                if (reset_q)
+                    drop_count <= 128'd0;
+                else
+                    for (counter = 0; counter < 4; counter = counter + 1)
+                        drop_count[32 * counter +: 32] <= drop_count[32 * counter +: 32]
+                                                        + {31'd0, drop[4 * half + counter]};
+            end
+
+            assign take[4 * half +: 4] = grant;
+            assign granted[half] = choice != 4'd0;
+            assign staged[half] = fill_next != 2'd0;
+            assign staged_head[STAGED * half +: STAGED] = first;
+            assign drop_all[128 * half +: 128] = drop_count;
+        end
+    endgenerate
+
+    // queue state
+    reg [8:0] count;
+    reg [7:0] queue_write;
+    reg [7:0] queue_read;
+
+    // second level
+    reg [1:0]          offer;
+    reg [2*GROUPS-1:0] offer_copy;
+    reg                last_south;
+
+    wire       pop_go = pop_request & (count != 9'd0);
+    wire       push_go = (offer != 2'd0) & ~pop_request;
+    wire       served_south = push_go ? offer[1] : last_south;
+    wire [1:0] offer_next = (staged == 2'b11) ? (served_south ? 2'b01 : 2'b10) : staged;
+
+    assign drain = offer & {2{~pop_request}};
+
+    always @(posedge core_clk) begin
+        if (reset_q) begin
+            offer <= 2'b00;
+            offer_copy <= {(2*GROUPS){1'b0}};
+            last_south <= 1'b0;
+        end else begin
+            offer <= offer_next;
+            offer_copy <= {GROUPS{offer_next}};
+            last_south <= served_south;
+        end
     end
 
-    wire [2:0] chosen_lane = {grant[4] | grant[5] | grant[6] | grant[7],
-                              grant[2] | grant[3] | grant[6] | grant[7],
-                              grant[1] | grant[3] | grant[5] | grant[7]};
+    // Free places. `space` counts the places not used by the memories or the half FIFOs, and
+    // `free` also leaves out the events being moved, so the grants hang on registers alone.
+    reg [8:0] space;
+    reg [1:0] moving;
+    reg       favour_south;
+
+    wire [8:0] free = space - {8'd0, moving[0]} - {8'd0, moving[1]};
+
+    // With one place left, only the favoured half may take it, so that neither half's grant
+    // waits on the other's. The favour turns every cycle until the place is taken.
+    assign place = (free > 9'd1) ? 2'b11 : (free == 9'd1) ? (favour_south ? 2'b10 : 2'b01) : 2'b00;
+
+    always @(posedge core_clk) begin
+        if (reset_q) begin
+            space <= 9'd256;
+            moving <= 2'b00;
+            favour_south <= 1'b0;
+        end else begin
+            space <= free + {8'd0, pop_go};
+            moving <= granted;
+            if (free == 9'd1)
+                favour_south <= ~favour_south;
+        end
+    end
 
     always @(posedge core_clk) begin
         if (reset_q) begin
             count <= 9'd0;
             queue_write <= 8'd0;
             queue_read <= 8'd0;
-            mask <= 8'd0;
         end else begin
             if (push_go) begin
                 count <= count + 9'd1;
                 queue_write <= queue_write + 8'd1;
-                mask <= ~({grant[6:0], 1'b0} - 8'd1);
             end else if (pop_go) begin
                 count <= count - 9'd1;
                 queue_read <= queue_read + 8'd1;
@@ -166,10 +273,16 @@ module mfib_punt (
     end
 
     // memory command, one cycle ahead of the memories
+    wire [STAGED-1:0] north = staged_head[STAGED-1:0];
+    wire [STAGED-1:0] south = staged_head[2*STAGED-1:STAGED];
+    wire [127:0]      north_word = {18'd0, north[106:96], 1'b0, north[108:107], north[95:0]};
+    wire [127:0]      south_word = {18'd0, south[106:96], 1'b1, south[108:107], south[95:0]};
+
     reg         ram_enable;
     reg         ram_write;
     reg [7:0]   ram_address;
     reg [127:0] ram_data;
+    integer     group;
 
     always @(posedge core_clk) begin
         if (reset_q) begin
@@ -180,7 +293,15 @@ module mfib_punt (
             ram_write <= push_go;
         end
         ram_address <= pop_go ? queue_read : queue_write;
-        ram_data <= {18'd0, chosen[106:97], chosen[96], chosen_lane, chosen[95:0]};
+    end
+
+    // Each 16 data bits take their own copy of the offer, so that the memory's data registers see
+    // one gate and no fan-out tree. The word is loaded whether or not it is written.
+    always @(posedge core_clk) begin
+        for (group = 0; group < GROUPS; group = group + 1)
+            ram_data[GROUP * group +: GROUP] <= (north_word[GROUP * group +: GROUP] & {GROUP{offer_copy[2 * group]}})
+                                              | (south_word[GROUP * group +: GROUP] & {GROUP{offer_copy[2 * group + 1]}});
+        ram_data[127:112] <= 16'd0;
     end
 
     wire [63:0] read_low;
