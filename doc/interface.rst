@@ -137,15 +137,15 @@ Key handshake and latency
 -------------------------
 
 A key moves at a rising edge of ``core_clk`` at which ``key<P>_valid`` and ``key<P>_ready`` are both high. Its result is
-presented with ``res<P>_valid`` high for exactly one cycle and is sampled by the receiver at the 43rd rising edge after
-the edge that accepted the key. The latency is therefore 43 core cycles, for every key, with or without a match, and
+presented with ``res<P>_valid`` high for exactly one cycle and is sampled by the receiver at the 44th rising edge after
+the edge that accepted the key. The latency is therefore 44 core cycles, for every key, with or without a match, and
 results on a pipe leave in the order that the keys were accepted. There is no ready on results.
 
 ``key<P>_ready`` is low only in these cases:
 
 - for exactly one cycle for each table write, on all eight pipes in the same cycle (the write's bubble),
-- while the core is in reset, from at least one cycle before the lanes enter reset until at least one cycle after they
-  have all left it (see `Resets`_).
+- during a core reset, from the cycle after edge F+4 until edge R+6, which covers one cycle before the lanes enter reset
+  and one cycle after they have left it (see `Resets`_).
 
 A pipe may hold ``key<P>_valid`` high while ready is low, and the key is then taken at the first edge with ready high.
 Ready does not depend on valid.
@@ -167,7 +167,7 @@ result with ``match`` high sets the hit bit of its entry row and, if ``rpf_pass`
 with ``match`` low or with ``rpf_pass`` low is also queued as a punt event. A result sampled with ``res<P>_valid`` high
 at edge k is in its lane's counters from edge k+5 on, for every counter. Hit bits take a result into account at most 8
 core cycles after it leaves its port, and a punt event is in its lane's event FIFO (or counted as dropped) 2 cycles
-after it. The queue then takes it as described in `Table writes`_.
+after it. The queue then takes it as described in `Punt events`_.
 
 Register ring
 -------------
@@ -284,7 +284,7 @@ one request at a time.
      - ``PUNT_COUNT``
      - R
      - core
-     - [8:0] events in the punt queue
+     - [8:0] events in the punt queue's memories (see `Punt events`_)
    * - 0x102
      - ``PUNT_POP``
      - R
@@ -349,14 +349,15 @@ The outcome where requests meet:
    * - A hit bit set in the cycle that a ``HIT`` read clears its word
      - The set wins. The read returns the bit's old value and the bit is set afterwards, so the next read returns 1.
    * - A punt event arrives while the punt queue is full
-     - It waits in its lane's event FIFO (four events deep). An event that finds its FIFO full is dropped and counted
-       in ``DROP_COUNT``, even if an event leaves that FIFO at the same edge.
+     - It waits in its lane's event FIFO (four events deep) until a place is free. An event that finds its FIFO full
+       is dropped and counted in ``DROP_COUNT``, even if an event leaves that FIFO at the same edge.
    * - ``PUNT_POP`` in the cycle of a push
      - The pop is served first and the push waits one cycle. A pop of an empty queue does not see the event pushed
        after it.
    * - Eight punt events in one cycle
-     - Each enters its own lane's FIFO. The queue takes one event a cycle from the FIFOs in round-robin order. Events of
-       one lane keep their order. The order between lanes is not specified.
+     - Each enters its own lane's FIFO. Each half of the lanes moves one event a cycle towards the queue, and the queue
+       takes one a cycle from the two halves (see `Punt events`_). Events of one lane keep their order. The order
+       between lanes is not specified.
    * - A counter read against its increment
      - The low-half read takes a snapshot of all 64 bits at a fixed edge after the core takes the request (see
        `Counter reads`_). The high-half read returns the snapshot, so the two halves always belong together.
@@ -401,6 +402,31 @@ A punt event is 128 bits.
 
 The queue holds 256 events. ``PUNT_POP`` returns the oldest.
 
+Events reach the queue in two steps. The lanes form two halves, lanes 0 to 3 (north) and lanes 4 to 7 (south). Each
+half moves at most one event a cycle from the heads of its lanes' FIFOs into a FIFO of its own, which holds two events.
+Of its lanes that hold an event, a half takes the first one above the lane that it took last, wrapping from its
+highest lane to its lowest. The queue writes at most one event a cycle into its memories, from the head of a half's
+FIFO. When both halves hold an event it takes them in turn, starting with the half that it did not write last, and it
+writes nothing in a cycle in which it serves a ``PUNT_POP``.
+
+An event takes its place in the queue when it leaves its lane's FIFO, and keeps it while it is in a half's FIFO or on
+its way there. An event leaves its lane's FIFO only when a place is free, so a full queue leaves events waiting in the
+lane FIFOs alone, at most 32 in all. When one place is free and both halves have an event for it, the halves take such
+a place in turn. ``PUNT_COUNT`` and the count that ``PUNT_POP`` returns give only the events in the memories, so they
+can read up to 6 less than the number of places taken.
+
+Events of one lane leave the queue in the order in which they arrived, and every event that is not dropped is popped
+exactly once. The order between lanes, including lanes of the same half, is free within the rules above, so a test
+checks order only within each lane.
+
+Let edge E be the edge at which an event enters its lane's FIFO. With that FIFO and its half's FIFO empty, a place free
+and no ``PUNT_POP`` served in between, the event is counted in ``PUNT_COUNT`` from edge E+2 and written to the memories
+at edge E+3. The queue takes one event in every cycle in which a half holds one and no ``PUNT_POP`` is served, so a
+single lane that punts every result loses none while the queue has places. Once events stop arriving, every waiting
+event that has a place is counted within 36 cycles after the last one entered its lane's FIFO, plus one cycle for each
+``PUNT_POP`` served in that time. When a ``PUNT_POP`` frees a place in a full queue and ``PUNT_COUNT`` falls at edge
+P, a waiting event takes the place and is counted from edge P+3, or from P+4 when the half whose turn it is has none.
+
 Resets
 ------
 
@@ -418,11 +444,44 @@ handshake:
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
 
+A core reset is timed from two rising edges of ``core_clk``. Edge F is the first at which the reset synchronizer
+samples ``core_rst_n`` low, and edge R the first at which it samples it high again. Each is the first rising edge after
+the port changes, or the next one when the change falls inside the synchronizer's setup and hold window. The reset
+reaches all eight lanes, the write path and the counters through the same number of registers, so they enter and leave
+reset on the same edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Event
+   * - F+4
+     - The last edge at which a key is taken. ``key<P>_ready`` is low on all eight pipes from the cycle after it.
+   * - F+5
+     - ``core_in_reset`` rises in the core domain, and ``STATUS`` shows it two or three ring cycles later
+   * - F+6
+     - The first edge at which the lanes, the write path and the counters take their reset values. The receiver
+       samples the last result before the reset at this edge.
+   * - R+5
+     - The last edge at which they take their reset values
+   * - R+6
+     - ``key<P>_ready`` rises on all eight pipes, so the first key after the reset is taken at edge R+7.
+       ``core_in_reset`` falls in the core domain.
+
+For example, a key accepted at edge F-38 is sampled as a result at edge F+6 and is delivered, while a key accepted at
+edge F-37 gets no result. A reset that is sampled low for 64 cycles (R = F+64) holds ``key<P>_ready`` low for 66
+cycles.
+
 A core reset alone:
 
-- drops ``key<P>_ready`` before any lane enters reset, so that no key is taken into a lane in reset,
-- cancels every key in flight, which then gets no result, and every table write in flight in all eight lanes alike, so
-  that the eight copies of the tables stay equal. A write may have reached its memory before the reset or not.
+- drops ``key<P>_ready`` one cycle before the lanes enter reset, so that no key is taken into a lane in reset,
+- cancels every key accepted at edge F-37 or later, which then gets no result,
+- applies a table write in all eight lanes or in none, so that the eight copies of the tables stay equal. A write whose
+  memory is due at edge F+6 or earlier is applied, and a later one is never applied, neither during the reset nor
+  after it. Node memory m is written at edge T+3m+2 and an entry bank at edge T+41, where T is the edge that ends the
+  write's bubble, at which no key is taken. A memory that is written at edge F+6 still takes the write, because it
+  samples its inputs at the same edge at which the registers in front of it clear.
 - clears ``CONTROL``, the counters, the hit bits, the punt queue, the event FIFOs, ``PUNT_W`` and ``DROP_COUNT``,
 - keeps the table memories,
 - answers a core-side request in flight with ``RESET``, and sets ``write_aborted`` for a write in flight. The ring

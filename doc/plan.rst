@@ -2,7 +2,7 @@ Tarporley-MFIB design plan
 ==========================
 
 Tarporley-MFIB is the multicast route lookup of the router ASIC. Eight ingress pipes each send a key (VRF, source,
-group, ingress interface, tag) and get back a result (tag, outgoing-interface list pointer, RPF and match flags) 43
+group, ingress interface, tag) and get back a result (tag, outgoing-interface list pointer, RPF and match flags) 44
 core cycles later. Each pipe has its own lane, and every lane holds a full copy of the route tables, so the block does
 eight lookups a cycle at 1.35 GHz on ASAP7. A lane walks a source trie and then a group trie, reads the matched route
 from its entry table and checks the key's ingress interface against the route's expected one (the RPF check). The top
@@ -115,7 +115,9 @@ prefixes that have group tries.
 Lane pipeline
 -------------
 
-Every level takes exactly three cycles. Edges are counted from the edge that accepts the key (edge 0).
+Every level takes exactly three cycles. Edges are counted from the edge at which the lane takes the key (edge 0). This
+is one edge after the port accepted it, because the top registers every key in its west column first (see `Top
+level`_).
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +144,7 @@ Every level takes exactly three cycles. Edges are counted from the edge that acc
 The input register and the lane's accept flag load the key at edge 0, and its VRF addresses node memory 0 at edge 1. Level
 m's address register is loaded at edge 3m (the input register for m = 0), the entry address at edge 39, the entry bank
 captures it at edge 40, the entry word register loads at edge 41 and the result register at edge 42, so the receiver
-samples the result at edge 43.
+samples the result at edge 43, which is 44 edges after the port accepted the key.
 
 Each trie's best match so far travels with the key with its own valid bit. The group walk reads level 7 only if the
 source walk found a match, and the entry table is read only if the group walk found one. Otherwise the result has
@@ -154,16 +156,21 @@ Table writes
 
 The ring master stages a write and hands it to the core over the bridge. The write scheduler in the north-west corner
 turns it into a bubble on all eight ``key<P>_ready`` and a write to every lane, and the write trunk carries both to the
-partitions. Every lane takes the write at the edge of the bubble (edge T), in the slot that no key uses. The target,
-address and data are held at the lane's input and copied down the lane one level a cycle, and a write marker travels
-with the bubble. Node memory m is written at edge T+3m+1 and an entry bank at edge T+40.
+partitions. No key is accepted at the ports at the edge of the bubble (edge T), so the key stage passes no key to the
+lanes at T+1, and every lane takes the write in that slot. The target, address and data are held at the lane's input
+and copied down the lane one level a cycle, and a write marker travels with the bubble. Node memory m is written at
+edge T+3m+2 and an entry bank at edge T+41.
 
-The write trunk is one register stage for each lane pair, placed in the pair channel near its west end. ``u_trunk0``
+The write trunk has two register stages for each lane pair, both in the pair channel near its west end. ``u_trunk0``
 feeds ``u_part0`` and ``u_part1`` (pipes 0 to 3), and ``u_trunk1`` feeds ``u_part2`` and ``u_part3`` (pipes 4 to 7).
-Each stage holds the write's valid bit, target, row and data bits 80:0, ``CONTROL.lookup_en`` and the ready bits of its
-four pipes. The ready bits load at the same edge as the write, from the scheduler's write register and the core
-reset's ``keys_hold``, so the bubble stays with its write. Both pairs have the same depth, and all eight lanes take the
-write at the same edge. Bits 127:81 of ``wr_data`` are tied low at the top, because the lanes never keep them.
+The first stage (``wr_valid_first``, ``wr_target_first``, ``wr_addr_first``, ``wr_data_first`` and
+``wr_lookup_en_first``) holds the write's valid bit, target, row and data bits 80:0 and ``CONTROL.lookup_en``. The
+second stage (``wr_valid``, ``wr_target``, ``wr_addr``, ``wr_data`` and ``wr_lookup_en``) copies it one edge later and
+drives the partitions' write pins. The ready bits of the pair's four pipes load at the same edge as the first stage,
+from the scheduler's write register and the core reset's ``keys_hold`` and ``trunk_reset``. The second stage delays
+the write by the edge that the key stage adds to the keys, so the bubble stays with its write. Both pairs have the same
+depth, and all eight lanes take the write at the same edge. Bits 127:81 of ``wr_data`` are tied low at the top,
+because the lanes never keep them.
 
 .. list-table::
    :header-rows: 1
@@ -174,18 +181,21 @@ write at the same edge. Bits 127:81 of ``wr_data`` are tied low at the top, beca
    * - T-2
      - The scheduler sees the write command, sets its write register and loads the settle count
    * - T-1
-     - Both trunk stages load the write and clear their ready bits. ``key<P>_ready`` is low and ``wr_valid`` is high
-       at the partitions until edge T.
+     - Both trunks load the write into their first stage and clear their ready bits. ``key<P>_ready`` is low until
+       edge T.
    * - T
-     - No key is accepted. Every lane's input stage takes the write.
-   * - T+3m+1
+     - No key is accepted at the ports. The second stages load the write, and ``wr_valid`` is high at the partitions
+       until edge T+1.
+   * - T+1
+     - The key stage passes no key. Every lane's input stage takes the write.
+   * - T+3m+2
      - Node memory m is written (m = 0 to 12)
-   * - T+40
-     - The entry banks are written
    * - T+41
+     - The entry banks are written
+   * - T+42
      - The scheduler reports the write done
 
-The settle count is 43 edges, loaded at edge T-2, so done is reported one edge after every entry bank has taken the
+The settle count is 44 edges, loaded at edge T-2, so done is reported one edge after every entry bank has taken the
 write. The scheduler takes no other request until then, so writes are at least 48 core cycles apart.
 
 Partition
@@ -210,7 +220,7 @@ mirrored (MX) so that pipe order holds on both die edges.
      - Core reset from the top's reset pipeline, active high, synchronous
    * - ``lane<L>_key_valid``
      - in
-     - A key is accepted into lane L at this edge (the pipe's valid and ready)
+     - A key enters lane L at this edge (the pipe's valid and ready, registered in the top's key stage)
    * - ``lane<L>_key_data[95:0]``
      - in
      - The key
@@ -259,9 +269,9 @@ top registers launch carry that spread as a negative minimum delay.
      - Min
      - Launched by
    * - ``lane<L>_key_*``
-     - 360 ps
-     - 0 ps
-     - The top's key gating in its west column, which also holds the hold buffers for the spread
+     - 130 ps
+     - -85 ps
+     - The key stage register in the top's west column, as for ``wr_*``
    * - ``wr_*``
      - 130 ps
      - -85 ps
@@ -275,12 +285,13 @@ Clock gating and idle
 ---------------------
 
 Each lane has a root clock gate beside the partition's clock pin, which feeds every register of the lane but those on
-the ungated branch: the input register, the accept flag, the write input register, the idle counter and the lane's reset
-register. The accept flag loads the key handshake or a write's arrival at edge 0. The idle counter is loaded with 43 at
-that edge and counts down to zero, so the gate passes edges 1 to 43, which covers every level, the entry stage and the
-clearing of the result's valid bit. The gate's enable is the OR of the accept flag, a non-zero idle counter and the lane
-reset, and the test enable of the gate is ``scan_en``. The enable path starts at registers beside the gate on the
-ungated branch and has a full cycle less the tree's insertion delay.
+the ungated branch: the input register, the accept flag, the write input register, the idle counter and every stage of
+the lane's reset. The accept flag loads the key handshake or a write's arrival at edge 0. The idle counter is loaded
+with 43 at that edge and counts down to zero, so the gate passes edges 1 to 43, which covers every level, the entry
+stage and the clearing of the result's valid bit. The gate's enable is the OR of the accept flag, a non-zero idle
+counter and the lane's last reset stage beside the gate (``reset_gate``, see `Clocks and resets`_), and the test enable
+of the gate is ``scan_en``. The enable path starts at registers beside the gate on the ungated branch and has a full
+cycle less the tree's insertion delay.
 
 Top level
 ---------
@@ -305,7 +316,7 @@ The top holds the units that every lane shares.
      - Starts each table write and its bubble, counts the write out and serves ``CONTROL``
    * - ``mfib_write_trunk``
      - core
-     - One stage of the write, ``lookup_en`` and the key ready bits for a lane pair (``u_trunk0``, ``u_trunk1``)
+     - Two stages of the write and ``lookup_en``, and the key ready bits, for a lane pair (``u_trunk0``, ``u_trunk1``)
    * - ``mfib_counters``
      - core
      - 64-bit counters of four pipes in a pair channel (``u_counters0``, ``u_counters1``)
@@ -314,17 +325,26 @@ The top holds the units that every lane shares.
      - The 1,024 hit bits, the counter read sequence, its carry fold and the counter snapshot
    * - ``mfib_punt``
      - core
-     - Event FIFOs, drop counters and the punt queue in two 256x64 memories
+     - Event FIFOs, their two-level arbitration, drop counters and the punt queue in two 256x64 memories
    * - ``mfib_reset``
      - ring, core
-     - Reset synchronizers and the core reset pipeline
+     - Reset synchronizers and the first stage of the core reset's tree (see `Clocks and resets`_)
 
 The bridge copies a request into its own holding register when the ring master accepts it, raises a request level
 that is synchronized into the core domain, and waits for the acknowledge level to come back through a synchronizer of
 its own (a four-phase handshake). The core side captures the held data only once it has seen the request, and holds its
 answer stable until it sees the request fall, so every data bit that crosses is held for at least two cycles of the
 receiving clock. The ring side raises a new request only when it sees the acknowledge low. For a table write the core
-side acknowledges only after edge T+40.
+side acknowledges only after edge T+41.
+
+Every key is registered once at the top before it reaches its lane. The key stage stands in the west column beside
+the partitions' key pins, with one register set for each pipe P: ``g_key[P].key_valid_q`` loads the pipe's valid and
+ready, and ``g_key[P].key_data_q`` loads the 96 key bits at every edge. A key accepted at edge E enters its lane at
+E+1, and its result is sampled at E+44. Without the stage the key valid paths ran from the ports (300 ps outside) to
+the partition (360 ps inside) in one cycle and missed by 32 to 63 ps at global route (top-route-1), because the 5%
+derates on about 600 ps of clock insertion at each end cost about 76 ps. The partition now takes its keys from a
+register a few um away, as it takes ``wr_*``. The stage has no reset of its own, because its valid register follows
+ready, which is low through a core reset (see `Clocks and resets`_).
 
 Counters
 ~~~~~~~~
@@ -376,9 +396,59 @@ into byte 2b in bit 16 (zero in beat 0) and the pending carry into byte 2b+1 in 
 segments whatever the counter, so a low-half read takes 17 core cycles from B to the core side's answer for every
 counter. High-half and ``HIT`` reads are answered by the statistics unit alone.
 
-The core reset reaches the counters through a register at the channel's east end and one in each segment, so segment s
-clears its counters s+1 cycles after the statistics unit. Every register of the step and read paths is empty well
-before the shortest core reset ends.
+Each segment and the channel's east end have their own reset register, loaded through the same four stages as every
+other region (see `Clocks and resets`_), so every counter clears on the same edges as the statistics unit. The step and
+read registers have no reset, and they are empty well before the shortest core reset ends.
+
+Punt queue
+~~~~~~~~~~
+
+Each lane's punted results are registered and queued beside that lane's event pins, and only the head of each lane
+FIFO travels towards the memories. We arbitrate in two levels so that the lanes' 96-bit keys do not all run along the
+east column to one mux beside the memories. The four northern lanes meet at the north end of the memory stack and the
+four southern ones at the south end, and only two streams of 109 bits (the 107-bit event and the lane within its half)
+reach the memories' data registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Registers
+     - Placed
+     - Contents
+   * - ``u_punt.g_lane[L].*``
+     - beside lane L's event pins
+     - Event register and the lane's four-event FIFO, whose slot 0 is the head
+   * - ``u_punt.g_half[0].*``
+     - north end of the memory stack
+     - Grant for lanes 0 to 3 and its copies, round-robin mask, two-event FIFO, drop counters of lanes 0 to 3
+   * - ``u_punt.g_half[1].*``
+     - south end of the memory stack
+     - The same for lanes 4 to 7
+   * - other ``u_punt`` registers
+     - beside the memories' pins
+     - Offer and its copies, free places, count and pointers, memory command, read registers
+
+Every wide select is a register. A half decides its grant a cycle ahead from each lane's ``ready`` (the lane will hold
+an event in the next cycle) and registers it with a copy for each 16 bits of its incoming mux, so a lane's head
+reaches the half's FIFO through one AND-OR. The queue decides its offer the same way from the halves' next fill, with
+a copy for each 16 bits of the memory word, so a memory data register sees one AND-OR of the two halves' heads. The
+half's FIFO loads follow its own fill and drain, and in a lane FIFO the grant only chooses between two words made
+locally. A ``PUNT_POP`` stops the write and the half's drain but never the data.
+
+The half's FIFO holds two events because the grant is decided before the half knows whether its head will leave. With
+one slot a lone lane would get only every second cycle, and with two it streams an event every cycle.
+
+An event holds a place in the 256-event queue from the edge at which it leaves its lane. The unit counts the places not
+taken by the memories or the half FIFOs (``space``) and the transfers in progress (``moving``), and both halves grant
+from the difference, so no grant waits on the other half. With one place left only the favoured half may take it, and
+the favour turns every cycle until it is taken. Space, the memories' count and the two half fills always add up to
+256.
+
+For example, an event that enters lane 5's empty FIFO at edge E was already granted at E, from ``ready`` in the cycle
+before. It moves into the south FIFO at E+1, is offered in the next cycle, and is counted and sent to the memories at
+E+2 (written at E+3). The second level costs this one edge against a single arbiter beside the memories, and a place
+freed by a pop of a full queue is taken two edges later than there.
 
 Clocks and resets
 -----------------
@@ -388,20 +458,156 @@ bridge. The two meet only in the bridge. Each reset input is taken through a two
 and every register behind it has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. A reset
 therefore needs its clock running.
 
-The core reset leaves its synchronizer and is registered once at the top and once in each partition before it reaches
-the lanes, so all eight lanes enter and leave reset on the same edge. The key ready bits in the write trunk load from
-``keys_hold``, which covers the synchronizer's output and every stage up to the one that the lanes see, so ready falls
-one cycle before the lanes enter reset and rises one cycle after they leave it. The write scheduler is reset on the same
-edge as the lanes, and the two trunk stages have no reset and the same depth, so a reset in any cycle of a write's
-passage stops it at the same point in all eight lanes. The core-in-reset flag is synchronized into the ring domain,
-where it refuses core-side requests and ends the request in flight.
+The core reset leaves its synchronizer in the middle gap at the die's centre and reaches every region of the block
+through four registers. Each region has its own last stage, which drives that region's resets as a buffered
+tree, and no stage stands more than about 150 um from the one before it. The reset therefore takes at most 150 um of
+wire in one cycle, and every region enters and leaves reset on the same edges. In the interface document's terms
+(edge F samples ``core_rst_n`` low, edge R samples it high again), stage k is high after edges F+1+k to R+k, so the
+region registers are high after F+5 to R+4 and the registers behind them take their reset values at edges F+6 to R+5.
+The arrangement adds two cycles to the lanes and most units, as below.
 
-The minimum reset lengths of the interface document follow from these delays. A core reset must outlast its own
-synchronizer and pipeline (4 core cycles), the lanes' flush (1 cycle with the gates forced open), and the ring side's
-view of it: the flag takes up to 3 ring cycles to cross, the ring side then drops its request, and the drop takes up to 3
-core cycles to cross back, about 4 ring cycles or 20 ns in all. 64 core cycles (47 ns) and 8 ring cycles (40 ns)
-cover both with margin. A ring reset must outlast its synchronizer (3 ring cycles) and clear the response queue, which 8
-ring cycles cover. The core side then sees the request fall and drops its acknowledge by itself.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Before
+     - Now
+   * - Lanes, write path, bridge and statistics take the reset
+     - F+4 to R+3
+     - F+6 to R+5
+   * - Punt queue takes the reset
+     - F+4 to R+3
+     - F+7 to R+6
+   * - Counter segment s takes the reset
+     - F+5+s to R+4+s
+     - F+6 to R+5
+   * - Last key taken before the reset, first after it
+     - F+2, R+5
+     - F+4, R+7
+   * - Core-in-reset flag high (core domain)
+     - after F+2 to R+3
+     - after F+5 to R+5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 20 18
+
+   * - Region
+     - Stage 1
+     - Stage 2
+     - Stage 3
+     - Stage 4
+   * - Lane L of ``u_part<p>``
+     - ``u_reset.part_reset[p]``
+     - ``lanes[L].u_lane.reset_centre``
+     - ``reset_west``, ``reset_east``, ``reset_gate_pad``
+     - ``reset_input``, ``reset_group[0]`` to ``[3]``, ``reset_result``, ``reset_gate``
+   * - Counter segment s of ``u_counters<c>``
+     - ``u_reset.channel_hop[c]``
+     - ``g_segment[2].g_hop.reset_hop`` (s = 2, 3), ``g_segment[1].g_hop.reset_hop`` (s = 0, 1)
+     - ``g_segment[s].reset_pad``
+     - ``g_segment[s].segment_reset``
+   * - East end of ``u_counters<c>``
+     - ``u_reset.channel_hop[c]``
+     - ``g_segment[1].g_hop.reset_hop``
+     - ``g_segment[0].reset_pad``
+     - ``east_reset``
+   * - Trunk stage ``u_trunk<c>``
+     - ``u_reset.west_hop``
+     - ``west_column_hop``
+     - ``west_column_pad``
+     - ``trunk_reset``
+   * - North strip (write scheduler, core side of the bridge)
+     - ``u_reset.channel_hop[0]``
+     - ``u_write_sched.reset_hop``
+     - ``u_write_sched.reset_pad``
+     - ``u_write_sched.north_reset``
+   * - East column (statistics, hit bits, punt queue)
+     - ``u_reset.east_hop``
+     - ``u_stats.reset_hop``
+     - ``u_stats.reset_pad``
+     - ``u_stats.column_reset``
+
+The punt queue takes ``column_reset`` and registers it once more, so its registers clear one edge after the rest of the
+east column (F+7 to R+6). No request reaches it before the core-in-reset flag has fallen, and no event arrives between
+the two edges, so the difference cannot be seen.
+
+Stage 1 stands 100 to 150 um from the centre: ``part_reset`` and ``channel_hop`` in the pair channels at the clock x,
+beside the partitions' reset pins, and ``west_hop`` and ``east_hop`` in the middle gap's stops about 150 um either side
+of the centre. The depth comes from the farthest regions. The trunk stages sit about 400 um from the centre (150 um
+west along the middle gap, 140 um on to its west stop, then 106 um across a partition), and the east column about
+300 um, so three hops are needed and the ready bits must still fall a cycle ahead of the regions (see below). Where a
+region is closer, its stage 2 and 3 registers stand together as pads, as the counters' step pads do. Inside a
+partition the reset pin is at the middle of the south edge, so ``reset_centre`` stands beside it and the root gates,
+``reset_west`` and ``reset_east`` about 150 um either side, and the last stages with their groups of levels: the input
+end, levels 0 to 3, 4 to 6, 7 to 9, 10 to 12, and the entry and result end.
+
+The key ready bits must be low from the cycle before the regions enter reset until the cycle after they leave it,
+which a stage 4 register 400 um from the centre cannot give. ``keys_hold`` stands in the west column beside the middle
+gap and loads the OR of ``west_hop`` and ``west_column_hop``, so it is high after F+3 to R+3. Each trunk loads its
+ready bits low for ``keys_hold``, its own ``trunk_reset`` (high after F+5 to R+4) or a write, so ready is low after
+edges F+4 to R+5: the last key is taken at F+4, and the first after the reset at R+7. The key stage's valid register
+loads the pipe's valid and ready, so it is low after F+5 to R+6 and no key reaches a lane at F+6 to R+7. The key taken
+at F+4 enters its lane at F+5 and is cleared at F+6. The write scheduler, both trunks and every lane take the reset at
+the same edges, and the trunk's two write stages have no reset and the same depth to both pairs, so a reset stops a
+write at the same point in all eight lanes. For example, a write that the scheduler registers at F+5 reaches the
+trunk's first stage at F+6, its second stage at F+7 and the lanes' input stages at F+8, where every lane drops it.
+
+The core-in-reset flag is a register in the north strip beside the bridge, loaded with the OR of the north strip's
+stages 3 and 4, so it is high after F+5 to R+5. It is synchronized into the ring domain, where it refuses core-side
+requests and ends the request in flight. The flag falls at R+6, one edge after the core side of the bridge has left
+reset, so a request that the ring side raises once it sees the flag low always finds the core side running.
+
+Every reset stage of a lane is clocked by ``core_clk`` on the ungated branch, and the lane's last stage beside the root
+gate, ``reset_gate``, is the reset term of the gate's enable and has no other load. It is timed like the stages that
+reset the gated registers, so the gate passes exactly the edges F+6 to R+5 at which those registers take their reset
+values, whatever the accept flag and the idle counter hold. A reset stage on the gated clock would miss the release
+while an idle lane's gate is closed (TR-1), and an enable taken from such a stage would keep an idle lane closed
+through the reset (DR-03). The two cases work out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Release with every lane idle, then one key and an entry-bank write
+   * - R+4
+     - Stage 3 loads low. ``reset_gate`` and ``reset_group`` are still high, so the enable is high.
+   * - R+5
+     - The gate passes this edge, and the gated registers take their reset values for the last time. The stage 4
+       registers load low.
+   * - R+6
+     - The accept flag and idle counter are zero after their reset and ``reset_gate`` is low, so the gate blocks this
+       edge. The gated registers keep their reset values. ``key<P>_ready`` loads high.
+   * - R+7
+     - A key is taken at the port and loads the key stage. The gate blocks this edge as well.
+   * - R+8
+     - The accept flag and input register load the key and the idle counter loads 43.
+   * - R+9
+     - The gate passes this edge (and the next 42). Node memory 0 captures the key's VRF, and level 0 keeps the key's
+       valid bit because ``reset_group[0]`` has been low since R+5.
+   * - R+51
+     - The receiver samples the key's result
+   * - T+1 to T+41
+     - Later, an entry-bank write arrives in its bubble. Each lane's input stage takes it at T+1, which opens the gate
+       for T+2 to T+44, and all eight lanes write the entry bank at T+41.
+
+At power-up with no keys the accept flag and idle counter are zero (or unknown), so the gate is closed. From F+5
+``reset_gate`` holds the enable high, the gate passes F+6 to R+5, and every gated register, stale result and write
+marker included, takes its reset value. A reset of the minimum length holds this for at least 64 edges.
+
+The minimum reset lengths of the interface document follow from these delays. The pipeline delays the reset but never
+shortens it, since every stage is high for as many cycles as the synchronizer's output. The core needs only a few
+cycles: the step and beat registers in the counters' segments have no reset and must empty while the counters are
+held, which takes about 8 cycles after the lanes stop. The ring side needs more. The
+flag must be high for two ring cycles to be seen for certain, the ring side then drops its request, and the drop takes
+up to 3 core cycles to cross back, about 4 ring cycles or 20 ns in all. The core side need not still be in reset when
+the drop arrives, because its reset clears the bridge's armed flag and only a low request sets it again. 64 core
+cycles (47 ns) and 8 ring cycles (40 ns) cover both with margin. A ring reset must outlast its synchronizer (3 ring
+cycles) and clear the response queue, which 8 ring cycles cover. The core side then sees the request fall and drops
+its acknowledge by itself. The ring side's reset is unchanged by this arrangement, and a reset of one domain alone
+does what the interface document states.
 
 Modes
 -----
@@ -410,3 +616,72 @@ Modes
 ``scan_en`` high, which opens every clock gate. Each partition has eight scan chains and the top four, 36 in all. Flops
 are swapped for scan flops after the floorplan and the chains are stitched by location after the first global
 placement. No chain ends on a synchronizer's first stage. The chain ports stand in the RTL with their outputs tied low.
+
+Generated set-up
+----------------
+
+The flow takes its libraries, most of its cell names and its wire values from the installed kit.
+``scripts/setup/kit_setup.tcl`` reads the ASAP7 platform (its Liberty files, LEFs and extraction rules) and writes the
+library lists, the cell lists and the wire values into ``setup`` beside the flow's build folder (``build/setup`` by
+default). Make includes the set-up and writes it again whenever the kit or the script changes, before any stage that
+needs it. The lists only ever pick from what the kit holds, so a renamed or re-dated file is followed without an
+edit, and a missing one stops the flow. Every list starts with a line that names the script and the kit files it came
+from.
+
+A library is placed by its own library name and nominal conditions, not by its file name. A file and a link to it
+count once. Each corner must hold exactly one library of every family and threshold, at one supply and temperature (SS
+0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C). A family is kept only if all its cells are in its
+threshold's cell LEF, which leaves out the multi-bit flop models. We build with LVT, RVT and SLVT in that order,
+because the platform takes its fill, tap and tie cells from the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - List
+     - Rule
+     - Cells today
+   * - Barred in synthesis
+     - Fractional drives below 2 (``xp33`` to ``x1p5``), clock gates, scan flops, and rising-edge flops with no scan
+       flop of the same threshold, drive and output pin
+     - 246, of which ``DFFHQx4`` is the flop without a twin
+   * - Barred in layout
+     - The same without the scan flops, which the layout swaps in
+     - 222
+   * - Clock tree
+     - SLVT buffers of drive 12 and up, the fastest of each drive
+     - ``BUFx12f``, ``BUFx16f``, ``BUFx24`` (SLVT)
+   * - Clock H
+     - The fastest LVT buffer of drive 16
+     - ``BUFx16f_ASAP7_75t_L``
+   * - Clock delay buffer
+     - The fastest SLVT buffer of drive 4
+     - ``BUFx4f_ASAP7_75t_SL``
+   * - Port buffer
+     - The fastest RVT buffer of drive 3
+     - ``BUFx3_ASAP7_75t_R``
+   * - Scan enable leaf and branch
+     - The fastest RVT buffers of drive 8 and 12
+     - ``BUFx8_ASAP7_75t_R``, ``BUFx12f_ASAP7_75t_R``
+   * - Hold buffer
+     - The fastest LVT buffer of drive 2
+     - ``BUFx2_ASAP7_75t_L``
+   * - Lane clock gate
+     - The SLVT clock gate of drive 2
+     - ``ICGx2_ASAP7_75t_SL``
+
+The drive is the number after ``x`` in the cell name. A buffer is a cell with one input and one output that repeats
+it. "Fastest" means the least mean of rise and fall delay at TT, for 40 ps of input slew into 40 fF, among buffers
+that the layout may use and whose rise and fall delays differ by at most 10%. Every cell also gets its threshold from
+the LEF that holds it, and the SLVT share check reads it from there. Taps, fill and decaps are listed as physical.
+
+Each routing layer gets the resistance and capacitance per um that the extraction rules give a minimum-width wire
+between full planes of the layers below and above, with one free track to either side (a spacing of twice the pitch
+less the width). The rules' tables give the coupling to the neighbour and the fringe to the planes for each side, so
+the capacitance is twice their sum, with the coupling counted to ground. For M4 (0.024 um wide at a 0.048 um pitch)
+the spacing is 0.072 um, the rules give 0.0224 fF/um of coupling and 0.0626 fF/um of fringe, and the layer gets
+0.170 fF/um and 18.0 ohm/um. Neither the rules nor the technology LEF give the cuts a resistance, so the vias keep the
+platform's values. Wires without a route are priced as the mean of M2 and M3 for signals, where most short nets run,
+and as M5 for clocks. The partition's layout steps estimate routed nets from the extraction rules themselves, but its
+timing-driven placement, the placed reports and the views read these values, and the extraction takes its via
+resistances from them.
