@@ -122,7 +122,12 @@ part-extract:
 	$(call part_clock_report,6_final,fast,$(FF_LIBS),REPORTS=$(PART_WORK)/reports/final \
 	  SPEF=$(PART_WORK)/reports/final/final.spef) 2>&1 | tee $(PART_WORK)/report_final_clock_fast.log
 
+# The placed and clock tree estimates are measured against the extraction too, not judged.
 part-correlation:
+	tclsh $(MFIB_ROOT)/scripts/correlation.tcl $(PART_WORK)/reports/place/endpoints.rpt \
+	  $(PART_WORK)/reports/final/extracted_endpoints.rpt $(PART_WORK)/reports/final/correlation_place 500 none
+	tclsh $(MFIB_ROOT)/scripts/correlation.tcl $(PART_WORK)/reports/asap7/mfib_part/base/cts_endpoints.rpt \
+	  $(PART_WORK)/reports/final/extracted_endpoints.rpt $(PART_WORK)/reports/final/correlation_cts 500 none
 	tclsh $(MFIB_ROOT)/scripts/correlation.tcl $(PART_WORK)/reports/asap7/mfib_part/base/grt_endpoints.rpt \
 	  $(PART_WORK)/reports/final/extracted_endpoints.rpt $(PART_WORK)/reports/final/correlation
 
