@@ -65,3 +65,23 @@ top-cts-7,2026-12-24,mfib,clock tree,-61.1,-1159,18.0,,,,,trial: BUFx4f memory d
 top-cts-8,2026-12-24,mfib,clock tree,-64.0,-1115,18.1,,,,,trial: as top-cts-7 with each memory's driver at the east end of the rows beside the memories, for floorplans that fence them
 top-cts-9,2026-12-24,mfib,clock tree,-52.9,-265,18.0,,,,,kept; top-cts-8 with the write command's two-cycle paths in the constraints; 224 leaf buffers and 13.5 mm of tree wire; legal (3.8 um at most); SS -11.6 to +10.6 ps and FF -18.7 to +17.4 ps against the partitions' registers; key valid paths miss; 1250 hold buffers
 top-route-1,2026-12-24,mfib,global route,-62.6,-437,18.4,502,,,,global route of top-cts-9; key valid paths miss by 32 to 63 ps and res2_data[6] by 5.2 ps; 1790 more hold buffers; overflow mostly in the east column (354) and pair01 (110)
+part-final-8,2026-12-24,mfib_part,extracted,15.6,0,-3.7,,0,9170,60141,generated kit set-up on part-final-4's RTL (9f076e7) at 4 threads; layer values from the extraction rules; correlation 49.1 ps (fails; 11 of 500 beyond 25 ps); FF hold misses at lane 0's reset register
+part-final-9,2026-12-24,mfib_part,extracted,12.6,0,12.2,,0,9191,60055,hand-written set-up run again at 4 threads on 9f076e7; same layout and figures as part-final-4
+part-final-10,2026-12-24,mfib_part,extracted,12.6,0,12.2,,0,9191,60055,generated lists with the platform's wire values on 9f076e7; same layout and figures as part-final-4
+part-final-11,2026-12-24,mfib_part,clock tree,8.1,0,0.5,,,,,trial: generated layer values with the platform's signal wire; placement and tree as part-final-8; later stages ran with a new global-route hook and are not compared
+part-final-12,2026-12-24,mfib_part,extracted,8.1,0,9.0,,0,9101,59201,hand-written set-up on eb22e76 (lane reset by region) at 4 threads; same figures as part-final-7; correlation 99.6 ps (fails)
+part-final-13,2026-12-24,mfib_part,extracted,7.9,0,14.4,,0,9185,59987,generated kit set-up on eb22e76 at 4 threads; correlation 40.2 ps (fails; 12 of 500 beyond 25 ps); tree 9 ps slower at every corner
+part-final-18,2026-12-24,mfib_part,extracted,7.9,0,14.4,,0,9185,59987,reset-by-region RTL with the kit set-up in the work tree; same netlist as part-final-7 but the layout differs from global placement on; correlation 40.2 ps (fails: 12 of 500 beyond 25 ps; mean +5.0 ps)
+part-final-19,2026-12-24,mfib_part,extracted,6.0,0,5.1,,0,9178,59988,trial on part-final-18's tree: double spacing on M4 to M6 for 309 long nets within 150 ps; they moved to M2 and M6 in the margins; correlation 64.2 ps (32 beyond 25 ps)
+part-final-20,2026-12-24,mfib_part,extracted,11.9,0,8.7,,3,9228,60591,trial on part-final-18's tree: M2/M4/M6 closed over the south and north margins; 3 M4 shorts at south pins (wr_data[40] wr_data[41] scan_in[5]); correlation 43.4 ps (10 beyond 25 ps)
+part-final-21,2026-12-24,mfib_part,extracted,10.0,0,-5.0,,3,10197,71523,trial: data slew limit 100 ps in the SDC and margins closed; +11% cell area; hold repair found the rows packed (FF hold -5.0 ps); correlation 28.6 ps (1 beyond 25 ps)
+part-final-22,2026-12-24,mfib_part,extracted,3.9,0,0.5,,0,10064,70959,trial: data slew limit 120 ps and margins closed with 1 um gaps at the south pins; +10% cell area; correlation 28.7 ps (3 beyond 25 ps)
+part-final-23,2026-12-24,mfib_part,extracted,9.6,0,13.3,,0,9254,60644,trial on part-final-18's tree: margins closed and 174 drivers of long legs on paths within 150 ps sized up to an edge under 80 ps; correlation 34.1 ps (6 beyond 25 ps)
+part-final-24,2026-12-25,mfib_part,extracted,12.0,0,-63.7,,0,,,void: the key budget in the SDC changed between this run's tree and its extraction (keys 360/0 to 130/-85 ps); its figures are not comparable
+part-place-5,2026-12-25,mfib_part,placement,36.6,0,-62.8,,,,,key budget 130/-85 ps; ideal clock; placement of part-final-25 and part-final-26
+part-cts-9,2026-12-25,mfib_part,clock tree,-2.0,,0.4,,,,,key budget 130/-85 ps; hold margin 18 ps; tree of part-final-25 and part-final-26
+part-route-5,2026-12-25,mfib_part,global route,1.1,0,17.1,59,0,,,margins closed and 251 long-leg drivers sized up before routing; 59 tracks over the cut capacity and none over the tracks
+part-final-25,2026-12-25,mfib_part,extracted,0.7,0,10.9,,0,9122,59701,kept: margins closed and long-leg drivers sized up; correlation 21.3 ps (passes: 0 beyond 25 ps; mean -0.1 ps; 95% within 11.7 ps); worst setup core_rst to reset_centre
+part-route-6,2026-12-25,mfib_part,global route,7.5,0,15.6,2,0,,,baseline for part-route-5 without the routing step's new hook
+part-final-26,2026-12-25,mfib_part,extracted,7.4,0,14.4,,0,9296,61945,baseline for part-final-25 (key budget 130/-85 ps; no change to the global route step); correlation 34.9 ps (fails: 4 beyond 25 ps; mean +4.0 ps)
+part-signoff-2,2026-12-25,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,groups electrical slack parasitics routing clocks and sdc on part-final-25 from a copy of the configuration pointing at its folder: all pass; antenna not applicable; DRC LVS power IR and bench not run

@@ -27,7 +27,7 @@ proc read_endpoints {path} {
 }
 
 if {[llength $argv] < 3 || [llength $argv] > 5} {
-    fail "usage: correlation.tcl ESTIMATED.rpt EXTRACTED.rpt OUTPUT \[COUNT\] \[LIMIT\]"
+    fail "usage: correlation.tcl ESTIMATED.rpt EXTRACTED.rpt OUTPUT \[COUNT\] \[LIMIT|none\]"
 }
 lassign $argv estimated_path extracted_path output count limit
 if {$count eq ""} { set count 500 }
@@ -78,14 +78,26 @@ foreach row $rows {
 }
 close $table
 
+# spread, and the most optimistic estimate, which a stage's setup margin has to cover
 set mean [expr {$total / [llength $rows]}]
-set summary [format "FIGURE grt_extracted_slack_ps %.1f\nendpoints %d, mean difference %+.1f ps, largest %+.1f ps at %s" \
-    [expr {abs($worst)}] [llength $rows] $mean $worst $worst_endpoint]
+set sizes [lsort -real [lmap row $rows { expr {abs([lindex $row 3])} }]]
+set p95 [lindex $sizes [expr {int(ceil(0.95 * [llength $sizes])) - 1}]]
+set optimistic [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 3 }]]
+set summary [format "endpoints %d, mean difference %+.1f ps, 95%% within %.1f ps, most optimistic %+.1f ps, largest %+.1f ps at %s" \
+    [llength $rows] $mean $p95 $optimistic $worst $worst_endpoint]
+
+# Without a limit the estimate is an earlier stage's, which is measured but not judged.
+if {$limit ne "none"} {
+    set summary [format "FIGURE grt_extracted_slack_ps %.1f\n%s" [expr {abs($worst)}] $summary]
+    set beyond 0
+    foreach size $sizes { if {$size > $limit} { incr beyond } }
+    append summary [format "\n%d endpoints beyond %.1f ps" $beyond $limit]
+}
 set figure [open $output.txt w]
 puts $figure $summary
 close $figure
 puts $summary
 
-if {abs($worst) > $limit} {
+if {$limit ne "none" && abs($worst) > $limit} {
     fail [format "%.1f ps exceeds the limit of %.1f ps" [expr {abs($worst)}] $limit]
 }

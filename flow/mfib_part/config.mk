@@ -77,6 +77,11 @@ export POST_CTS_TCL = $(MFIB_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 18
 
 # global route
+# before routing: margins closed, long legs sized up (wire in fF, slack and edge in ps)
+export PRE_GLOBAL_ROUTE_TCL = $(MFIB_FLOW)/grt_pre.tcl
+export LONG_LEG_WIRE = 5
+export LONG_LEG_SLACK = 150
+export LONG_LEG_SLEW = 80
 export POST_GLOBAL_ROUTE_TCL = $(MFIB_FLOW)/grt_post.tcl
 
 # reports

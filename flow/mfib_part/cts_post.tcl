@@ -16,3 +16,4 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_clock_skew
+report_checks -path_delay max -format end -group_path_count 1000 > $::env(REPORTS_DIR)/cts_endpoints.rpt

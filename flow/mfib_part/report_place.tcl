@@ -13,6 +13,7 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_checks -group_path_count 20 -format end > $reports/worst.txt
+report_checks -path_delay max -format end -group_path_count 1000 > $reports/endpoints.rpt
 report_checks -digits 1 -fields {fanout capacitance slew} > $reports/worst_path.txt
 
 # stage C: node registers to the next address
