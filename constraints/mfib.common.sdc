@@ -82,6 +82,18 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] 
 # no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
+# table writes, bridge to the trunks' first stage
+set write_command [get_cells {u_bridge.command_target* u_bridge.command_row* u_bridge.command_data*}]
+set write_first [get_cells {u_trunk*.wr_target_first* u_trunk*.wr_addr_first* u_trunk*.wr_data_first*}]
+set write_stage [get_pins -of_objects $write_first -filter "lib_pin_name == D"]
+
+# The bridge loads target, row and data only at the edge that starts a request (B), and each trunk's
+# first stage loads them at B+2, so these paths get two cycles. Proved by target formal-trunk-prove
+# (formal/trunk.sby). The write valid, lookup_en and keys_hold keep one cycle.
+set_multicycle_path -setup 2 -from $write_command -to $write_stage
+# hold stays at the launch edge
+set_multicycle_path -hold 1 -from $write_command -to $write_stage
+
 # on-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
