@@ -5,6 +5,7 @@ include tools/flow_top_route.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/equiv.mk
+include formal/formal.mk
 
 SIGNOFF ?= signoff
 OPENROAD ?= openroad
@@ -12,16 +13,20 @@ OWN = scripts/own_check.sh
 PART_CHECK_LEFS = $(CELL_LEFS) $(PART_MACRO_LEFS)
 TOP_CHECK_LEFS = $(CELL_LEFS) $(TOP_MACRO_LEFS)
 
-.PHONY: all ci lock function function-top function-part flow-part flow-top early-part early-top \
-        layout-part own-checks floorplan-check slvt-check correlation-check signoff clean
+.PHONY: all ci lock proofs function function-top function-part flow-part flow-top early-part early-top \
+        layout-part own-checks floorplan-check slvt-check correlation-check signoff signoff-levels clean
 
 all: flow-part flow-top
 
 # what CI runs on every landing
-ci: lock function xcheck flow-part early-part layout-part flow-top early-top own-checks equiv-part
+ci: lock function xcheck proofs flow-part early-part layout-part flow-top early-top own-checks equiv-part
 
 lock:
 	$(SIGNOFF) lock
+
+# the formal proofs, four at a time
+proofs:
+	$(MAKE) --no-print-directory -j4 formal
 
 # bench, design rules and mutants at both levels
 FUNCTION_CHECKS ?= lock,design,bench,mutants
@@ -67,5 +72,21 @@ slvt-check:
 correlation-check:
 	$(OWN) correlation_part $(MAKE) --no-print-directory part-correlation
 
+# Whole sign-off from a clean checkout: every level to GDS, the sign-off command on the partition
+# and then the top (whose check of its levels reads the partition's report), and the project's own
+# checks. Every step runs even after one fails, and the target fails if any did.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory flow-part top-views flow-top top-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-levels || status=1; \
+	$(MAKE) --no-print-directory -k proofs own-checks flat-timing idle-power || status=1; \
+	exit $$status
+
+signoff-levels:
+	status=0; \
+	$(SIGNOFF) run signoff/mfib_part.toml || status=1; \
+	$(SIGNOFF) run signoff/mfib.toml || status=1; \
+	exit $$status
+
 clean:
-	rm -rf build/flow build/signoff build/checks build/sim
+	rm -rf build/flow build/signoff build/checks build/sim build/formal build/setup
