@@ -13,9 +13,10 @@
   "bench": {"top": "mfib_tb", "files": ["model/mfib_model_pkg.sv", "tb/mfib_tb.sv"], "inc": ["tb"], "data": [],
             "seconds": 40,
             "plusargs": ["+test=routes +seed=1", "+test=writes +seed=2", "+test=idle +seed=3",
-                         "+test=core_reset +seed=4", "+test=ring_reset +seed=5", "+test=both_resets +seed=6",
-                         "+test=punt +seed=7", "+test=workload +seed=8",
-                         "+test=nodes +seed=9"]},
+                         "+test=core_reset +seed=4", "+test=ring_reset +seed=5",
+                         "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+                         "+test=punt +seed=7", "+test=workload +seed=8", "+test=nodes +seed=9",
+                         "+test=idle_reset +seed=10", "+test=write_landing +seed=11"]},
   "spec": "doc/plan.rst",
   "model": "model/mfib_model_pkg.sv",
   "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram_256x64", "mfib_part"],

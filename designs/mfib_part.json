@@ -50,10 +50,12 @@
       "+test=idle +seed=3",
       "+test=core_reset +seed=4",
       "+test=ring_reset +seed=5",
-      "+test=both_resets +seed=6",
+      "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=punt +seed=7",
       "+test=workload +seed=8",
-      "+test=nodes +seed=9"
+      "+test=nodes +seed=9",
+      "+test=idle_reset +seed=10",
+      "+test=write_landing +seed=11"
     ],
     "instance": "dut.u_part0"
   },

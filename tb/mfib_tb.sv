@@ -4,7 +4,7 @@
 module mfib_tb;
   import mfib_model_pkg::*;
 
-  localparam int LATENCY = 43;
+  localparam int LATENCY = 44;
   localparam int COUNT_DELAY = 8;
   localparam int COUNTER_LAG = 5;
 
@@ -107,6 +107,7 @@ module mfib_tb;
   // Run control
   string test_name = "routes";
   int seed = 1;
+  bit full_sweep = 0;
   real period_ns = 0.7407;
   real watchdog_ns = 100000.0;
   int errors = 0;
@@ -149,6 +150,12 @@ module mfib_tb;
   int cyc = 0;
   int ring_cyc = 0;
 
+  // Edge F samples core_rst_n low and edge R samples it high again, counted like cyc. The port is low from the
+  // start, so the power-up reset has F at edge 1.
+  int core_fall_cyc = 1;
+  int core_rise_cyc = 1 << 30;
+  logic core_rst_sampled = 1'b0;
+
   // time and period of the core edges, to tell the core cycle of a coming ring edge
   real edge_time = 0.0;
   real edge_period = 1.0;
@@ -158,6 +165,15 @@ module mfib_tb;
     if (edge_time > 0.0)
       edge_period = $realtime - edge_time;
     edge_time = $realtime;
+    if (core_rst_n !== core_rst_sampled) begin
+      if (core_rst_n)
+        core_rise_cyc = cyc;
+      else begin
+        core_fall_cyc = cyc;
+        core_rise_cyc = 1 << 30;
+      end
+      core_rst_sampled = core_rst_n;
+    end
   end
 
   always @(posedge ring_clk)
@@ -197,8 +213,9 @@ module mfib_tb;
     $finish;
   endtask
 
+  // the full sweeps of the regression run several times longer
   always @(negedge ring_clk)
-    if ($realtime > watchdog_ns) begin
+    if ($realtime > (full_sweep ? 6.0 : 1.0) * watchdog_ns) begin
       fail($sformatf("watchdog: test %s still running", test_name));
       finish_bench();
     end
@@ -206,8 +223,9 @@ module mfib_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    full_sweep = $test$plusargs("full");
     model.model_init(seed);
-    $display("test %s, seed %0d, core period %0.4f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, core period %0.4f ns%s", test_name, seed, period_ns, full_sweep ? ", full sweeps" : "");
     software.run_test();
     finish_bench();
   end

@@ -4,9 +4,8 @@ typedef struct packed {
   bit [95:0] key;
   bit [31:0] acc;
   bit [31:0] ver;
-  bit [31:0] unc;
   bit [1:0]  en;
-  bit        may_cancel;
+  bit        cancel;
 } flight_t;
 
 // Traffic settings, changed by the tests away from the falling edge
@@ -29,23 +28,19 @@ flight_t flight[8][$];
 // Key of each pipe's result this edge, for the agreement check
 bit [79:0] seen_key[8];
 
-// What keys see: writes passed, a generation that may or may not have landed, and lookup_en
+// What keys see: writes passed and lookup_en
 int ver_now = 0;
-int unc_gen = -1;
 bit en_known = 0;
 bit en_pending = 0;
 bit en_new = 0;
 
 // Core reset tracking
 bit core_window = 1;
-bit core_rst_seen = 1;
-bit ready_dropped = 0;
-int ready_low_run = 0;
+int core_fall_seen = 1;
 int cmds_accepted = 0;
 bit core_initial = 1;
-int core_fall_cyc = 0;
-int core_rise_cyc = 0;
 int core_resets = 0;
+int first_accept[8] = '{default: -1};
 
 // Write commands sent, and writes whose bubble has passed
 int pending_seq[$];
@@ -54,6 +49,7 @@ int pending_cyc[$];
 bit pending_ok[$];
 table_write_t pending_write[$];
 int last_write_bubble = -1000;
+bit [4:0] last_bubble_target;
 int bubbles = 0;
 int last_bubble = -10;
 int last_cmd_gen = -1;
@@ -122,6 +118,11 @@ function automatic void clear_core_stats(int now);
   end
 endfunction
 
+// An edge offset with its sign, as in F+6 or T-34
+function automatic string offset_text(int v);
+  return v < 0 ? $sformatf("%0d", v) : $sformatf("+%0d", v);
+endfunction
+
 function automatic bit [35:0] make_result(bit [15:0] tag, lookup_t e);
   return {tag, e.match ? e.oil : 18'h0, e.match & e.rpf_pass, e.match};
 endfunction
@@ -177,15 +178,10 @@ function automatic void check_result(int p, flight_t f, bit [35:0] data, int k);
   lookup_t alt[$];
   lookup_t e;
   bit found;
-  int unc;
-  unc = int'(f.unc);
   if (f.en != 1)
     alt.push_back(0);
-  if (f.en != 0) begin
+  if (f.en != 0)
     alt.push_back(model.expect_lookup(f.key, f.ver, -1));
-    if (unc >= 0)
-      alt.push_back(model.expect_lookup(f.key, f.ver, unc));
-  end
   found = 0;
   foreach (alt[i])
     if (!found && data == make_result(f.key[15:0], alt[i])) begin
@@ -222,10 +218,9 @@ function automatic void apply_bubble(int k);
   if (k <= pending_cyc[i])
     fail("bubble before its write command was sent");
   last_write_bubble = k;
+  last_bubble_target = pending_write[i].target;
   if (pending_gen[i] >= 0) begin
     model.gen_commit[pending_gen[i]] = ver_now;
-    if (pending_gen[i] == unc_gen)
-      unc_gen = -1;
   end
   req_bubbled[pending_seq[i]] = 1;
   if (pending_seq[i] == last_cmd_seq_id)
@@ -281,57 +276,39 @@ function automatic void core_step();
   k = cyc + 1;
   rdy = key_ready;
 
-  // core reset tracking
-  if (!core_rst_n && !core_rst_seen) begin
-    core_rst_seen = 1;
+  // core reset: the last key is taken at F+4, ready is low at edges F+5 to R+6 and the first key is taken at R+7
+  // keys that would leave after F+6 are cancelled, and so is every key taken while the window is open
+  if (core_fall_cyc != core_fall_seen) begin
+    core_fall_seen = core_fall_cyc;
     core_window = 1;
-    ready_dropped = 0;
-    ready_low_run = 0;
-    core_fall_cyc = k;
     core_resets++;
     for (int p = 0; p < 8; p++)
       for (int i = 0; i < flight[p].size(); i++)
-        flight[p][i].may_cancel = 1;
+        if (int'(flight[p][i].acc) + LATENCY > core_fall_cyc + 6)
+          flight[p][i].cancel = 1;
   end
-  // a single low cycle just after the reset port falls can still be a write's bubble
-  if (core_rst_seen) begin
-    ready_low_run = (rdy === 8'h00) ? ready_low_run + 1 : 0;
-    if (!core_rst_n && ready_low_run >= 2)
-      ready_dropped = 1;
-    if (!core_rst_n && ready_dropped && rdy !== 8'h00 && !core_initial)
-      fail("key ready rose while the core reset was asserted");
-    if (core_rst_n) begin
-      core_rst_seen = 0;
-      core_rise_cyc = k;
-      if (!ready_dropped && !core_initial)
-        fail("key ready did not fall during the core reset");
-    end
-  end
-  if (core_window && core_rst_n && !core_rst_seen) begin
-    if (rdy === 8'hff) begin
-      core_window = 0;
-      if (core_initial)
-        for (int p = 0; p < 8; p++)
-          flight[p].delete();
-      core_initial = 0;
-      clear_core_stats(k);
-      en_known = 0;
-      en_pending = 0;
-      last_bubble = -10;
-    end else if (k - core_rise_cyc > 500 && !core_initial) begin
-      fail("key ready not back 500 cycles after the core reset");
-      core_rise_cyc = k;
-    end
+  if (core_window && k >= core_fall_cyc + 5 && k <= core_rise_cyc + 6 && rdy !== 8'h00)
+    fail($sformatf("key ready %b at edge F+%0d of a core reset, should be low until R+6", rdy, k - core_fall_cyc));
+  if (core_window && k == core_rise_cyc + 7) begin
+    if (rdy !== 8'hff)
+      fail($sformatf("key ready %b at edge R+7 of a core reset, should be high", rdy));
+    core_window = 0;
+    core_initial = 0;
+    clear_core_stats(k);
+    en_known = 0;
+    en_pending = 0;
+    last_bubble = -10;
+    for (int p = 0; p < 8; p++)
+      first_accept[p] = -1;
   end
 
-  // results, not judged before the first reset has acted
-  for (int p = 0; p < 8 && !core_initial; p++) begin
+  // results, judged from the first edge at which the power-up reset has cleared the lanes
+  for (int p = 0; p < 8 && (!core_initial || k > core_fall_cyc + 6); p++) begin
     logic rv;
     rv = res_valid[p];
     seen_valid[p] = 0;
     if (rv !== 1'b0 && rv !== 1'b1) begin
-      if (!core_initial)
-        fail($sformatf("res%0d_valid unknown", p));
+      fail($sformatf("res%0d_valid unknown", p));
       continue;
     end
     if (flight[p].size() > 0 && int'(flight[p][0].acc) + LATENCY < k) begin
@@ -339,7 +316,12 @@ function automatic void core_step();
       void'(flight[p].pop_front());
     end
     if (flight[p].size() > 0 && int'(flight[p][0].acc) + LATENCY == k) begin
-      if (rv) begin
+      if (flight[p][0].cancel) begin
+        if (rv)
+          fail($sformatf("pipe %0d: result for the key accepted at edge F%s, which the core reset cancels", p,
+                         offset_text(int'(flight[p][0].acc) - core_fall_cyc)));
+        void'(flight[p].pop_front());
+      end else if (rv) begin
         if ($isunknown(res_data[p]))
           fail($sformatf("res%0d_data unknown with valid", p));
         check_result(p, flight[p][0], res_data[p], k);
@@ -347,14 +329,12 @@ function automatic void core_step();
         seen[p] = res_data[p];
         seen_valid[p] = 1;
         void'(flight[p].pop_front());
-      end else if (flight[p][0].may_cancel) begin
-        while (flight[p].size() > 0 && flight[p][0].may_cancel)
-          void'(flight[p].pop_front());
       end else begin
-        fail($sformatf("pipe %0d: no result for key accepted at edge %0d", p, flight[p][0].acc));
+        fail($sformatf("pipe %0d: no result for key accepted at edge %0d (F%s of the last core reset)", p,
+                       flight[p][0].acc, offset_text(int'(flight[p][0].acc) - core_fall_cyc)));
         void'(flight[p].pop_front());
       end
-    end else if (rv && !core_initial) begin
+    end else if (rv) begin
       fail($sformatf("pipe %0d: result at edge %0d that no key is due for", p, k));
     end
   end
@@ -367,7 +347,7 @@ function automatic void core_step();
 
   // ready and bubbles
   bubble_now = 0;
-  if (!core_window) begin
+  if (!core_window || (!core_initial && k < core_fall_cyc + 5)) begin
     if ($isunknown(rdy))
       fail("key ready unknown");
     else if (rdy != 8'hff && rdy != 8'h00)
@@ -420,10 +400,11 @@ function automatic void core_step();
       f.key = key_data[p];
       f.acc = k;
       f.ver = ver_now;
-      f.unc = unc_gen;
       f.en = en_pending && en_new != en_known ? 2'd2 : {1'b0, en_known};
-      f.may_cancel = core_window || !core_rst_n;
+      f.cancel = core_window;
       flight[p].push_back(f);
+      if (first_accept[p] < 0)
+        first_accept[p] = k;
       hold[p] = 0;
       if (k == last_bubble + 1)
         bubble_after[p]++;

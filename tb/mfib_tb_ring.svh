@@ -93,6 +93,16 @@ function automatic void ring_response(bit [63:0] d, int q);
     fail($sformatf("response %h carries read data", d));
   if (op == OP_READ && a == A_ID && st == ST_OK && rd != 32'h4D464942)
     fail($sformatf("ID reads %h", rd));
+  // core_in_reset is high in the core domain after edges F+5 to R+5 and reaches STATUS two or three ring cycles
+  // later, so a read wholly inside or wholly outside that span, with 22 core cycles to spare, must show it so
+  if (op == OP_READ && a == A_STATUS && st == ST_OK) begin
+    if (!rd[3] && req_cyc[s] >= core_fall_cyc + 5 + 22 && cyc <= core_rise_cyc + 6)
+      fail($sformatf("STATUS %h at edge F%s of a core reset: core_in_reset should be high", rd,
+                     offset_text(req_cyc[s] - core_fall_cyc)));
+    if (rd[3] && (cyc < core_fall_cyc + 5 || req_cyc[s] >= core_rise_cyc + 6 + 22))
+      fail($sformatf("STATUS %h at edge F%s of the last core reset: core_in_reset should be low", rd,
+                     offset_text(req_cyc[s] - core_fall_cyc)));
+  end
   // a core-side request already in flight when a core reset begins is answered RESET by the core side
   if (q - req_edge[s] > ((cls == 3 && (st == ST_OK || st == ST_RESET)) ? 24 : 3))
     fail($sformatf("response to op %0d addr %h status %0d after %0d ring cycles", op, a, st, q - req_edge[s]));

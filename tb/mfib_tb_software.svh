@@ -214,19 +214,30 @@ task set_lookup_en(bit v);
     fail($sformatf("CONTROL reads %h after writing %0d", rd, v));
 endtask
 
-task load_tables(bit poll);
+// Without every_root, only the roots of VRFs that hold routes are written. Keys then stay inside those VRFs, because
+// the other rows of node memory 0 keep whatever the memory powered up with.
+task plan_tables(bit every_root);
+  if (every_root)
+    model.plan_empty_roots();
+  for (int v = 0; v < 256; v++)
+    if (model.routes_of_vrf(v) > 0)
+      void'(model.commit_vrf(v, 0, -1));
+endtask
+
+task flush_tables(bit poll);
   real start;
   int first;
   start = $realtime;
   first = cmds_accepted;
-  model.plan_empty_roots();
-  for (int v = 0; v < 256; v++)
-    if (model.routes_of_vrf(v) > 0)
-      void'(model.commit_vrf(v, 0, -1));
   sw_flush(poll);
   $display("%0d routes, %s; %0d writes in %0.1f us", model.work.size(), model.usage(), cmds_accepted - first,
            ($realtime - start) / 1000.0);
   set_lookup_en(1);
+endtask
+
+task load_tables(bit poll, bit every_root = 0);
+  plan_tables(every_root);
+  flush_tables(poll);
 endtask
 
 // Traffic
@@ -632,6 +643,8 @@ task check_all_stats(int pops);
 endtask
 
 // Resets
+// Both pulses are as short as the interface allows: 64 core edges and at least 8 ring edges sample the core
+// reset low, and 8 ring edges the ring reset.
 task core_reset_pulse();
   int c0;
   int r0;
@@ -651,20 +664,17 @@ task ring_reset_pulse();
   #0.1 ring_rst_n = 1;
 endtask
 
+// Each port is held for its own minimum, from a ring edge and the core edge after it
 task both_reset_pulse();
-  int c0;
-  int r0;
-  @(posedge core_clk);
-  #0.1;
-  core_rst_n = 0;
-  ring_rst_n = 0;
-  c0 = cyc;
-  r0 = ring_cyc;
-  while (cyc - c0 < 64 || ring_cyc - r0 < 8)
-    @(posedge core_clk);
-  #0.1;
-  core_rst_n = 1;
-  ring_rst_n = 1;
+  @(posedge ring_clk);
+  fork
+    begin
+      #0.1 ring_rst_n = 0;
+      repeat (8) @(posedge ring_clk);
+      #0.1 ring_rst_n = 1;
+    end
+    core_reset_pulse();
+  join
 endtask
 
 task wait_core_window();
@@ -680,12 +690,22 @@ task wait_core_window();
   end
 endtask
 
-// Decides what became of the last write after a core reset, from STATUS if the ring kept it. An aborted or unknown
-// write may have landed in every lane or in none, so it is written again and keys meanwhile accept either outcome.
+// A write whose bubble came at edge T reaches node memory m at T+3m+2 and an entry bank at T+41. A core reset lets it
+// land in every lane if that edge is F+6 or earlier, and stops it in every lane otherwise.
+function automatic int write_edge(bit [4:0] target);
+  return target >= 16 ? 41 : 3 * int'(target) + 2;
+endfunction
+
+// Decides what became of the writes in flight at the last core reset, and plans again every write that did not land.
+// STATUS is read too if the ring side kept it.
+bit write_landed;
+
 task settle_writes(bit status_known);
   bit [31:0] v;
-  bit aborted;
-  aborted = 1;
+  bit landed;
+  landed = 1;
+  if (last_cmd_seq_id >= 0 && last_cmd_bubbled)
+    landed = last_write_bubble + write_edge(last_bubble_target) <= core_fall_cyc + 6;
   if (status_known) begin
     for (int i = 0; i < 300; i++) begin
       read_status(v);
@@ -696,17 +716,12 @@ task settle_writes(bit status_known);
       fail($sformatf("STATUS %h long after the core reset", v));
     if (last_cmd_seq_id >= 0 && v[1] == v[2])
       fail($sformatf("STATUS %h: the last write should be either done or aborted", v));
-    aborted = v[2];
+    if (last_cmd_seq_id >= 0 && v[1] && !landed)
+      fail($sformatf("STATUS %h shows the write done, but its bubble came at edge F%s", v,
+                     offset_text(last_write_bubble - core_fall_cyc)));
   end
   for (int i = pending_seq.size() - 1; i >= 0; i--) begin
-    if (pending_ok[i] && !aborted && pending_seq[i] == last_cmd_seq_id) begin
-      // done, with its bubble hidden in the reset
-      if (pending_gen[i] >= 0)
-        model.gen_commit[pending_gen[i]] = ver_now;
-      ver_now++;
-    end else if (pending_ok[i] || (!status_known && req_bubbled[pending_seq[i]] == 0)) begin
-      if (pending_gen[i] >= 0)
-        unc_gen = pending_gen[i];
+    if (pending_ok[i] || !status_known) begin
       model.planned.push_front(pending_write[i]);
       model.planned_gen.push_front(pending_gen[i]);
     end
@@ -716,17 +731,13 @@ task settle_writes(bit status_known);
     pending_ok.delete(i);
     pending_write.delete(i);
   end
-  // without STATUS, only a write whose bubble came shortly before the reset can have been cut
-  if (!status_known && last_cmd_bubbled && core_fall_cyc - last_write_bubble > 60)
-    aborted = 0;
-  if (aborted && last_cmd_seq_id >= 0 && last_cmd_bubbled) begin
-    if (last_cmd_gen >= 0) begin
+  if (!landed) begin
+    if (last_cmd_gen >= 0)
       model.gen_commit[last_cmd_gen] = NEVER;
-      unc_gen = last_cmd_gen;
-    end
     model.planned.push_front(last_cmd_w);
     model.planned_gen.push_front(last_cmd_gen);
   end
+  write_landed = last_cmd_seq_id >= 0 && last_cmd_bubbled && landed;
   last_cmd_seq_id = -1;
 endtask
 

@@ -35,12 +35,9 @@ function void change_r2();
   void'(model.commit_vrf(11, ENTRY_LEVEL, sel));
 endfunction
 
-// Nested prefixes in fixed VRFs, the pushed-route example, and random VRFs
-function void standard_tables(int extra, int routes_each);
-  // pushed-route example: the /32's group trie holds a copy of the /16's route
-  void'(model.add_route(5, 32'h0a010000, 16, 28'hf010101, 28, 12'h011, 18'h0a0a));
-  void'(model.add_route(5, 32'h0a010203, 32, 28'hf020202, 28, 12'h022, 18'h0b0b));
-
+// Routes R and R2 among nested prefixes in VRFs 10 and 11. VRF 11 has no route that covers every key, so keys that
+// miss can be drawn inside these tables.
+function void small_tables();
   void'(model.add_route(10, 32'h0, 0, 28'h0, 0, 12'h001, 18'h00011));
   void'(model.add_route(10, 32'h0a140000, 16, 28'h1230000, 16, 12'h002, 18'h00012));
   void'(model.add_route(10, 32'h0a141e00, 24, 28'h1234560, 24, 12'h003, 18'h00013));
@@ -51,6 +48,14 @@ function void standard_tables(int extra, int routes_each);
   void'(model.add_route(11, 32'hc0a80100, 24, 28'habc0000, 12, 12'h006, 18'h00016));
   void'(model.add_route(11, R2_SRC, 32, R2_GRP, 28, 12'h0b6, r2_oil));
   void'(model.add_route(11, 32'h0, 0, 28'habcdef0, 25, 12'h007, 18'h00017));
+endfunction
+
+// Nested prefixes in fixed VRFs, the pushed-route example, and random VRFs
+function void standard_tables(int extra, int routes_each);
+  // pushed-route example: the /32's group trie holds a copy of the /16's route
+  void'(model.add_route(5, 32'h0a010000, 16, 28'hf010101, 28, 12'h011, 18'h0a0a));
+  void'(model.add_route(5, 32'h0a010203, 32, 28'hf020202, 28, 12'h022, 18'h0b0b));
+  small_tables();
 
   model.random_vrf(0, 5, 5, routes_each);
   model.random_vrf(255, 5, 5, routes_each);
@@ -58,21 +63,28 @@ function void standard_tables(int extra, int routes_each);
     model.random_vrf(20 + 29 * i, 6, 6, routes_each);
 endfunction
 
-// Releases both resets after their minimum lengths from time zero
-task power_up();
+// Releases both resets after their minimum lengths from time zero. With order 1 the core reset is released about
+// 100 core cycles after the ring reset, and with order 2 the ring reset 20 ring cycles after the core reset.
+task power_up(int order = 0);
   while (cyc < 64 || ring_cyc < 8)
     @(posedge core_clk);
   #0.1;
-  core_rst_n = 1;
-  ring_rst_n = 1;
+  if (order != 2)
+    ring_rst_n = 1;
+  if (order == 1)
+    repeat (100) @(posedge core_clk);
+  #0.1 core_rst_n = 1;
+  if (order == 2) begin
+    repeat (20) @(posedge ring_clk);
+    #0.1 ring_rst_n = 1;
+  end
   wait_core_window();
   ring_idle(2);
 endtask
 
-// The rise is taken at the next ring edge, and a request queued then is sampled at the edge after it
+// A request queued as ring_rst_n rises is sampled at the first ring edge that also samples the reset high
 task after_ring_rise();
   wait (ring_rst_n);
-  @(posedge ring_clk);
 endtask
 
 task probe_all(bit [95:0] key, int times);
@@ -90,15 +102,12 @@ task wait_sent(int s, output int c, output int r);
   r = req_edge[s];
 endtask
 
-task core_reset_at(int c);
-  int r0;
-  while (cyc < c)
-    @(posedge core_clk);
-  #0.1 core_rst_n = 0;
-  r0 = ring_cyc;
-  while (cyc - c < 64 || ring_cyc - r0 < 8)
-    @(posedge core_clk);
-  #0.1 core_rst_n = 1;
+// The reset is sampled low from edge f, or from the next edge if that has passed. Waiting on the falling edge keeps
+// clear of the rising edge that counts cyc.
+task core_reset_at(int f);
+  while (cyc < f - 2)
+    @(negedge core_clk);
+  core_reset_pulse();
 endtask
 
 task ring_reset_at(int r);
@@ -255,27 +264,31 @@ endtask
 // Route and precedence checks under random traffic
 task test_routes();
   watchdog_ns = 200000.0;
-  standard_tables(2, 12);
+  // A dense VRF at source level 3 takes 31 group roots in a row, so it comes with one random VRF fewer. Two left too
+  // few free rows for the model's table builder with some seeds.
+  standard_tables((seed % 2) ? 1 : 2, 12);
   model.dense_vrf(77, (seed % 2) ? 3 : 6, 8 + seed % 4);
+  // the tables are planned before any key draws from the random stream, so that they do not follow the reset timing
+  plan_tables(full_sweep);
   traffic(60, 0, 80);
   power_up();
   // keys before lookup_en meet the macros' random contents
   wait_cycles(200);
   traffic(5, 10, 80);
-  load_tables(seed % 2);
+  flush_tables(seed % 2 == 0);
   dr01_pct = 25;
   probe_all(make_key(5, 32'h0a010203, 28'hf010101, 12'h011), 2);
   probe_all(make_key(5, 32'h0a010203, 28'hf020202, 12'h022), 2);
   probe_all(make_key(5, 32'h0a010909, 28'hf010101, 12'h011), 2);
   probe_all(make_key(5, 32'h0a010909, 28'hf020202, 12'h022), 2);
   traffic(70, 10, 80);
-  wait_cycles(1200);
+  wait_cycles(full_sweep ? 1200 : 600);
   for (int i = 0; i < 3; i++) begin
     check_counter(model.rnd_range(0, 7), model.rnd_range(0, 3));
     check_hit_word(model.rnd_range(0, 31));
   end
   traffic(100, 15, 70);
-  wait_cycles(800);
+  wait_cycles(full_sweep ? 800 : 400);
   check_hit_lanes();
   check_all_stats(12);
 endtask
@@ -288,7 +301,7 @@ task test_writes();
   watchdog_ns = 300000.0;
   standard_tables(1, 8);
   power_up();
-  load_tables(1);
+  load_tables(0);
   hot_keys = '{r_key(), r2_key(), make_key(10, R_SRC, R_GRP, 12'h0a4), make_key(10, R_SRC, 28'h1234000, 12'h004)};
   hot_pct = 40;
   traffic(100, 10, 80);
@@ -299,15 +312,19 @@ task test_writes();
 
   check_register_map();
 
-  // every level, with STATUS polling and with BUSY retries in turn
+  // every other level (each level with +full), with STATUS polling and with BUSY retries in turn
   for (int level = 0; level <= ENTRY_LEVEL; level++) begin
+    if (!swept(level, 2))
+      continue;
     change_r(level, level % 3 == 0);
     hot_keys[0] = r_key();
     sw_flush(level % 2);
   end
 
-  // routes added and removed at the root
+  // routes added and removed at the root (only the removal without +full)
   for (int i = 0; i < 2; i++) begin
+    if (!full_sweep && i == 0)
+      continue;
     void'(model.add_route(10, model.rnd32(), model.rnd_range(8, 32), 28'(model.rnd32()), model.rnd_range(0, 28), 12'(model.rnd32()), 18'(model.rnd32())));
     if (i % 2 == 1) begin
       for (int j = 0; j < model.work.size(); j++)
@@ -366,9 +383,12 @@ endtask
 task test_idle();
   int offsets[$];
   watchdog_ns = 200000.0;
-  standard_tables(0, 8);
+  if (full_sweep)
+    standard_tables(0, 8);
+  else
+    small_tables();
   power_up();
-  load_tables(1);
+  load_tables(0);
 
   for (int p = 0; p < 8; p++) begin
     gap_list[p].delete();
@@ -404,8 +424,8 @@ task test_idle();
   stop_traffic();
 
   // writes into idle lanes, with keys from the bubble's own cycle up to the first idle cycle after the write
-  offsets = '{0, 1, 2, 3, 4, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47};
-  for (int i = 0; i < 8; i++) begin
+  offsets = '{0, 1, 2, 3, 4, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 48};
+  for (int i = 0; i < (full_sweep ? 8 : 4); i++) begin
     wait_cycles(120);
     case (i % 4)
       0: change_r(ENTRY_LEVEL, 1);
@@ -437,28 +457,168 @@ task test_idle();
   check_all_stats(8);
 endtask
 
-// Core reset alone, in traffic and across a write or a read crossing the bridge
-task test_core_reset();
-  int landed;
+// Sweep points: all of them with +full, else every step-th, from a point that the seed picks
+function automatic bit swept(int d, int step);
+  return full_sweep || d % step == seed % step;
+endfunction
+
+// Every pipe holds one key from the middle of a core reset, so each is taken at R+7
+task key_on_every_pipe();
+  traffic(0, miss_pct, pass_pct);
+  wait (core_rst_n === 1'b0);
+  wait_cycles(8);
+  for (int p = 0; p < 8; p++) begin
+    directed[p].delete();
+    if (!key_valid[p])
+      directed[p].push_back(model.key_near_route(pass_pct));
+  end
+  wait_core_window();
+  for (int p = 0; p < 8; p++)
+    if (first_accept[p] != core_rise_cyc + 7)
+      fail($sformatf("pipe %0d: first key after the core reset taken at R%s", p,
+                     offset_text(first_accept[p] - core_rise_cyc)));
+endtask
+
+// Queues a request about 1 ns after a falling ring edge, so that it goes out at the next one, and returns the core
+// cycle in which it goes out
+task send_timed(bit [1:0] op, bit [15:0] addr, int gen, table_write_t w, output int s, output int c);
+  real phase;
+  wait_tx_empty();
+  @(negedge ring_clk);
+  #1;
+  c = cycle_at($realtime + 4.0, phase);
+  ring_send_full(op, addr, 0, 0, -1, gen, w, s);
+endtask
+
+// A table write for route R whose last word meets a core reset. The reset is sampled low from the edge that lies
+// offset cycles after WR_CMD goes out, or with after_bubble, offset edges after the write's bubble.
+task write_across_core_reset(int offset, int level, bit after_bubble);
+  table_write_t w;
+  int g;
   int s;
   int c;
-  int r;
+  int earlier_bubble;
+  int errors_before;
+  bit accepted;
   bit [3:0] st;
   bit [31:0] rd;
   bit got;
+  change_r(level, offset % 2);
+  hot_keys[0] = r_key();
+  while (model.planned.size() > 1) begin
+    w = model.planned.pop_front();
+    g = model.planned_gen.pop_front();
+    issue_write(w, g, 1, accepted);
+  end
+  w = model.planned.pop_front();
+  g = model.planned_gen.pop_front();
+  stage_write(w);
+  wait_idle(300);
+  earlier_bubble = last_write_bubble;
+  send_timed(OP_WRITE, A_WR_CMD, g, w, s, c);
+  fork
+    if (after_bubble) begin
+      while (last_write_bubble == earlier_bubble)
+        @(negedge core_clk);
+      core_reset_at(last_write_bubble + offset);
+    end else
+      core_reset_at(c + offset);
+    ring_wait(s, st, rd, got);
+  join
+  if (!got || !(st == ST_OK || st == ST_RESET))
+    fail($sformatf("WR_CMD as a core reset begins: status %0d", st));
+  if (got && st == ST_RESET) begin
+    model.planned.push_front(w);
+    model.planned_gen.push_front(g);
+  end
+  wait_core_window();
+  settle_writes(1);
+  if (after_bubble && core_fall_cyc != last_write_bubble + offset)
+    fail($sformatf("core reset sampled from edge T%s, meant for T%s", offset_text(core_fall_cyc - last_write_bubble),
+                   offset_text(offset)));
+
+  // every pipe must read route R alike, as the write left it
+  errors_before = errors;
+  set_lookup_en(1);
+  split_key = r_key() >> 16;
+  split_ver = ver_now;
+  split_have = 0;
+  split_count = '{default: 0};
+  split_watch = 1;
+  probe_all(r_key(), 3);
+  wait_cycles(60);
+  split_watch = 0;
+  for (int p = 0; p < 8; p++)
+    if (split_count[p] == 0)
+      fail($sformatf("pipe %0d read route R not once after the core reset", p));
+  if (errors > errors_before)
+    $display("route R read wrongly after a core reset sampled low from edge T%s of its write to target %0d",
+             offset_text(core_fall_cyc - last_write_bubble), w.target);
+  sw_flush(1);
+endtask
+
+// A counter read in flight across a core reset that starts d cycles after the request goes out. The core answers it
+// RESET unless it answered before the reset, and the next low and high halves count only what came after the reset.
+task counter_across_core_reset(int d, bit high);
+  int lane;
+  int kind;
+  int s;
+  int c;
+  bit [3:0] st;
+  bit [31:0] rd;
+  bit got;
+  lane = (3 * (d + 8) + seed) % 8;
+  kind = (d + 8) % 4;
+  if (high)
+    check_counter(lane, kind, 0);
+  send_timed(OP_READ, A_COUNTER + 16'(16 * lane + 2 * kind + (high ? 1 : 0)), -1, '0, s, c);
+  fork
+    core_reset_at(c + d);
+    begin
+      ring_wait(s, st, rd, got);
+      if (!got || !(st == ST_OK || st == ST_RESET))
+        fail($sformatf("counter read as a core reset begins: status %0d", st));
+      else if (st == ST_OK && high && rd != 0)
+        fail($sformatf("high half of counter lane %0d kind %0d reads %h as a core reset begins", lane, kind, rd));
+      else if (st == ST_OK && !high && req_resp_cyc[s] < core_rise_cyc + 7)
+        counter_window(lane, kind, rd, req_cyc[s], req_resp_cyc[s]);
+    end
+  join
+  wait_core_window();
+  settle_writes(1);
+  check_counter(lane, kind);
+  check_counter(lane ^ 5, kind ^ 2);
+  set_lookup_en(1);
+  wait_cycles(30);
+endtask
+
+// Core reset alone, in traffic and across a write or a read crossing the bridge
+task test_core_reset();
+  int landed;
+  int writes;
+  int s;
+  int c;
+  bit [3:0] st;
+  bit [31:0] rd;
+  bit got;
+  int points[$];
   watchdog_ns = 300000.0;
-  standard_tables(0, 8);
+  if (full_sweep)
+    standard_tables(0, 8);
+  else
+    small_tables();
   power_up();
-  load_tables(1);
+  load_tables(0);
   hot_keys = '{r_key()};
   hot_pct = 30;
-  traffic(100, 10, 80);
+  traffic(100, 20, 70);
   wait_cycles(300);
   check_counter(2, 0);
 
-  // mid-traffic, with ring requests during the reset
+  // mid-traffic, with ring requests during the reset, then one key on every pipe in the first cycle after it
   fork
     core_reset_pulse();
+    key_on_every_pipe();
     begin
       int s1;
       int s2;
@@ -484,75 +644,35 @@ task test_core_reset();
         fail($sformatf("CONTROL read after the core reset: status %0d data %h", st, rd));
     end
   join
-  wait_core_window();
   settle_writes(1);
-  wait_cycles(200);
-  check_counters();
-  check_hits();
   stop_traffic();
-  check_all_stats(4);
+  check_all_stats(8);
   set_lookup_en(1);
-  traffic(40, 10, 80);
+  traffic(60, 20, 70);
   wait_cycles(300);
 
   // a write command crossing the bridge and travelling down the lanes
   landed = 0;
-  for (int d = 0; d < 72; d++) begin
-    table_write_t w;
-    int g;
-    bit accepted;
-    change_r(d % 3 == 2 ? 12 : ENTRY_LEVEL, d % 2);
-    hot_keys[0] = r_key();
-    while (model.planned.size() > 1) begin
-      w = model.planned.pop_front();
-      g = model.planned_gen.pop_front();
-      issue_write(w, g, 1, accepted);
-    end
-    w = model.planned.pop_front();
-    g = model.planned_gen.pop_front();
-    stage_write(w);
-    wait_idle(300);
-    wait_tx_empty();
-    ring_send_full(OP_WRITE, A_WR_CMD, 0, 0, -1, g, w, s);
-    wait_sent(s, c, r);
-    fork
-      core_reset_at(c + d);
-      ring_wait(s, st, rd, got);
-    join
-    if (!got || !(st == ST_OK || st == ST_RESET))
-      fail($sformatf("WR_CMD as a core reset begins: status %0d", st));
-    if (got && st == ST_RESET) begin
-      model.planned.push_front(w);
-      model.planned_gen.push_front(g);
-    end
-    wait_core_window();
-    settle_writes(1);
-    set_lookup_en(1);
-    split_key = r_key() >> 16;
-    split_ver = ver_now;
-    split_have = 0;
-    split_count = '{default: 0};
-    split_watch = 1;
-    probe_all(r_key(), 3);
-    wait_cycles(60);
-    split_watch = 0;
-    for (int p = 0; p < 8; p++)
-      if (split_count[p] == 0)
-        fail($sformatf("pipe %0d read route R not once after the core reset", p));
-    if (split_have && split_seen == make_result(0, model.expect_lookup(r_key(), ver_now, g))[19:0])
-      landed++;
-    sw_flush(1);
+  writes = 0;
+  for (int d = -8; d < 64; d++)
+    if (swept(d + 8, 8))
+      points.push_back(d);
+  foreach (points[i]) begin
+    write_across_core_reset(points[i], i % 3 == 2 ? 12 : ENTRY_LEVEL, 0);
+    landed += write_landed;
+    writes++;
   end
-  $display("%0d of 72 core resets met the write after it had landed", landed);
-  if (landed == 0 || landed == 72)
+  $display("%0d of %0d core resets met the write after it had landed", landed, writes);
+  if (landed == 0 || landed == writes)
     fail("the core resets did not sweep across the write's landing");
 
   // a core-side read crossing the bridge
-  for (int d = 0; d < 40; d++) begin
+  for (int d = -8; d < 32; d++) begin
     bit [15:0] a;
-    a = (d % 2 == 0) ? A_CONTROL : A_HIT + 16'(d % 32);
-    ring_send(OP_READ, a, 0, 0, -1, s);
-    wait_sent(s, c, r);
+    if (!swept(d + 8, 8))
+      continue;
+    a = (d % 2 == 0) ? A_CONTROL : A_HIT + 16'((d + 8) % 32);
+    send_timed(OP_READ, a, -1, '0, s, c);
     fork
       core_reset_at(c + d);
       begin
@@ -568,6 +688,97 @@ task test_core_reset();
     set_lookup_en(1);
     wait_cycles(50);
   end
+
+  // counter reads, with the reset in each cycle of the low half's 17 and of its answer's way back
+  for (int d = -8; d < 56; d++)
+    if (swept(d + 8, 7))
+      counter_across_core_reset(d, 0);
+  for (int d = -8; d < 24; d++)
+    if (swept(d + 8, 8))
+      counter_across_core_reset(d, 1);
+  check_all_stats(8);
+endtask
+
+// A core reset from the last edge that lets a write reach its memory, and from the first that stops it, for the
+// entry banks and node memory 12 (and node memories 3 to 11 with +full)
+task test_write_landing();
+  int levels[$];
+  watchdog_ns = 200000.0;
+  small_tables();
+  power_up();
+  load_tables(0);
+  hot_keys = '{r_key()};
+  hot_pct = 30;
+  traffic(60, 20, 70);
+  wait_cycles(100);
+  levels = '{ENTRY_LEVEL, 12};
+  if (full_sweep)
+    levels = '{ENTRY_LEVEL, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3};
+  foreach (levels[i])
+    for (int late = 0; late < 2; late++) begin
+      write_across_core_reset(write_edge(levels[i] == ENTRY_LEVEL ? 5'd16 : 5'(levels[i])) - 6 - late, levels[i], 1);
+      if (write_landed == late)
+        fail("the bench placed the core reset on the wrong side of the write's landing");
+    end
+  check_all_stats(8);
+endtask
+
+// A core reset released with every lane idle and its clock gate closed, then one key and one entry-bank write. The
+// key must get its result, and the write must reach all eight copies. Rounds vary the order of the two, the pipe,
+// and whether the key comes in the first cycle after the reset, before lookup_en is set again.
+task test_idle_reset();
+  int rounds;
+  watchdog_ns = 200000.0;
+  small_tables();
+  power_up();
+  load_tables(0);
+  rounds = full_sweep ? 16 : 3;
+  for (int i = 0; i < rounds; i++) begin
+    int pipe;
+    int order;
+    pipe = (seed + 3 * i) % 8;
+    order = i % 3;
+    traffic(100, 10, 80);
+    wait_cycles(100);
+    stop_traffic();
+    wait_cycles(60 + 7 * i);
+
+    fork
+      core_reset_pulse();
+      if (order == 2) begin
+        wait (core_rst_n === 1'b0);
+        wait_cycles(8);
+        directed[pipe].push_back(r_key());
+      end
+    join
+    wait_core_window();
+    if (order == 2 && first_accept[pipe] != core_rise_cyc + 7)
+      fail($sformatf("pipe %0d: the key waiting through the reset was taken at R%s", pipe,
+                     offset_text(first_accept[pipe] - core_rise_cyc)));
+    settle_writes(1);
+    set_lookup_en(1);
+    wait_cycles(60);
+
+    // the key and the write, in either order, into lanes whose gates have closed
+    if (order == 0) begin
+      directed[pipe].push_back(r_key());
+      wait_cycles(LATENCY + 10);
+    end
+    change_r(ENTRY_LEVEL, i % 2);
+    sw_flush(1);
+    if (order == 1) begin
+      wait_cycles(60);
+      directed[pipe].push_back(r_key());
+      wait_cycles(LATENCY + 10);
+    end
+
+    // later lookups on every pipe read the new entry
+    wait_cycles(60);
+    probe_all(r_key(), 1);
+    wait_cycles(LATENCY + 10);
+    check_counter(pipe, 0);
+    check_counter(pipe, 1);
+  end
   check_all_stats(8);
 endtask
 
@@ -580,9 +791,12 @@ task test_ring_reset();
   bit [31:0] rd;
   bit got;
   watchdog_ns = 300000.0;
-  standard_tables(0, 8);
+  if (full_sweep)
+    standard_tables(0, 8);
+  else
+    small_tables();
   power_up();
-  load_tables(1);
+  load_tables(0);
   hot_keys = '{r_key()};
   hot_pct = 30;
   traffic(90, 10, 80);
@@ -618,10 +832,12 @@ task test_ring_reset();
   if (rd != 1)
     fail("CONTROL changed by a ring reset");
 
-  // a write command crossing the bridge
-  for (int d = 0; d < 14; d++) begin
+  // a write command crossing the bridge, with the reset sampled low from ring edge r+d+1, where edge r takes it
+  for (int d = -1; d < 20; d++) begin
     table_write_t w;
     int g;
+    if (!swept(d + 1, 4))
+      continue;
     change_r(ENTRY_LEVEL, d % 2);
     hot_keys[0] = r_key();
     w = model.planned.pop_front();
@@ -655,20 +871,31 @@ task test_ring_reset();
     probe_all(r_key(), 2);
   end
 
-  // core-side reads crossing the bridge
-  for (int d = 0; d < 10; d++) begin
+  // core-side reads crossing the bridge, the counters' answers among them
+  for (int d = -1; d < 20; d++) begin
     bit [15:0] a;
-    a = (d % 3 == 0) ? A_CONTROL : (d % 3 == 1) ? A_HIT + 16'(d) : A_COUNTER + 16'(16 * (d % 8));
+    int lane;
+    int kind;
+    if (!swept(d + 1, 3))
+      continue;
+    lane = (d + 1 + seed) % 8;
+    kind = (d + 5) % 4;
+    case ((d + 1) % 4)
+      0: a = A_CONTROL;
+      1: a = A_HIT + 16'(d + 1);
+      2: a = A_COUNTER + 16'(16 * lane + 2 * kind);
+      default: a = A_COUNTER + 16'(16 * lane + 2 * kind + 1);
+    endcase
     wait_idle(100);
     ring_send(OP_READ, a, 0, 1, -1, s);
     wait_sent(s, c, r);
     ring_reset_at(r + d);
-    // the first request after the reset is served normally, whatever the core was still answering
+    // the first request after the reset is served normally, and never with the answer that the core was still giving
     after_ring_rise();
-    core_read(A_CONTROL, st, rd, c, r);
+    ring_rw(OP_READ, A_CONTROL, 0, st, rd);
     if (st != ST_OK || rd != 1)
-      fail($sformatf("CONTROL read after a ring reset: status %0d data %h", st, rd));
-    check_counter(d % 8, d % 4);
+      fail($sformatf("CONTROL read in the first ring cycle after a ring reset: status %0d data %h", st, rd));
+    check_counter(lane, kind);
     settle_ring_reset();
   end
   check_all_stats(8);
@@ -683,12 +910,15 @@ task test_both_resets();
   bit [31:0] rd;
   bit got;
   watchdog_ns = 300000.0;
-  standard_tables(0, 8);
+  if (full_sweep)
+    standard_tables(0, 8);
+  else
+    small_tables();
 
   // keys wait at every pipe from the start; the first request goes out in the first ring cycle after the reset
   traffic(100, 0, 80);
   fork
-    power_up();
+    power_up(seed % 3);
     begin
       after_ring_rise();
       ring_send(OP_READ, A_ID, 0, 0, ST_OK, s);
@@ -701,27 +931,31 @@ task test_both_resets();
   stop_traffic();
   check_all_stats(4);
   traffic(5, 10, 80);
-  load_tables(1);
+  load_tables(0);
   hot_keys = '{r_key()};
   hot_pct = 30;
   traffic(100, 10, 80);
   wait_cycles(200);
 
-  for (int i = 0; i < 6; i++) begin
+  // a write command, and a read behind it, crossing the bridge as both resets begin
+  for (int d = 0; d < 60; d++) begin
     table_write_t w;
     int g;
-    change_r(ENTRY_LEVEL, i % 2);
+    if (!swept(d, 10))
+      continue;
+    change_r(ENTRY_LEVEL, d % 2);
     hot_keys[0] = r_key();
     w = model.planned.pop_front();
     g = model.planned_gen.pop_front();
     stage_write(w);
     wait_idle(300);
     wait_tx_empty();
-    ring_send_full(OP_WRITE, A_WR_CMD, 0, 0, -1, g, w, s);
-    if (i % 2 == 1)
-      ring_send(OP_READ, A_PUNT_COUNT, 0, 0, -1, s);
+    ring_send_full(OP_WRITE, A_WR_CMD, 0, 1, -1, g, w, s);
+    if (d % 3 == 1)
+      ring_send(OP_READ, A_PUNT_COUNT, 0, 1, -1, s);
     wait_sent(s, c, r);
-    repeat (i * 9) @(posedge core_clk);
+    while (cyc < c + d)
+      @(negedge core_clk);
     fork
       both_reset_pulse();
       begin
@@ -756,9 +990,9 @@ task test_punt();
   bit valid;
   int count;
   watchdog_ns = 300000.0;
-  standard_tables(0, 8);
+  standard_tables(0, full_sweep ? 8 : 4);
   power_up();
-  load_tables(1);
+  load_tables(0);
 
   // one lane alone never drops
   miss_pct = 100;
@@ -777,7 +1011,7 @@ task test_punt();
   punt_check_quiet(drops, queued);
   if (drops != 0 || queued != events_generated())
     fail($sformatf("eight lanes' 32 events: %0d dropped, %0d queued", drops, queued));
-  punt_drain(1);
+  punt_drain(full_sweep ? 1 : 4);
 
   // pops racing a slow stream of events from one lane
   pass_pct = 0;
@@ -788,9 +1022,9 @@ task test_punt();
   @(posedge core_clk);
   gap_next[5] = cyc + 5;
   while (gap_next[5] >= 0)
-    punt_pop(1, valid, count);
+    punt_pop(full_sweep || popped[5] % 3 == 0, valid, count);
   stop_traffic();
-  punt_drain(1);
+  punt_drain(full_sweep ? 1 : 4);
   punt_check_quiet(drops, queued);
   if (drops != 0)
     fail($sformatf("a slow stream of events lost %0d to drops", drops));
@@ -802,18 +1036,18 @@ task test_punt();
   punt_check_quiet(drops, queued);
   if (queued != 256 || drops == 0)
     fail($sformatf("after overflow: %0d queued, %0d dropped", queued, drops));
-  punt_drain(9);
+  punt_drain(full_sweep ? 9 : 16);
   traffic(100, 60, 0);
   wait_cycles(25);
   stop_traffic();
-  punt_drain(1);
+  punt_drain(full_sweep ? 1 : 5);
 
   // hit bits read and cleared while hot routes keep setting them, and counters read in traffic
   hot_keys = '{r_key(), r2_key(), make_key(5, 32'h0a010203, 28'hf010101, 12'h011)};
   hot_pct = 60;
   traffic(100, 5, 90);
   wait_cycles(100);
-  for (int i = 0; i < 3; i++)
+  for (int i = 0; i < (full_sweep ? 3 : 2); i++)
     check_hits();
   for (int i = 0; i < 8; i++)
     check_counter(i, i % 4);
@@ -834,9 +1068,9 @@ task test_workload();
   int writes0;
   int lost;
   watchdog_ns = 300000.0;
-  standard_tables(2, 10);
+  standard_tables(1, 10);
   power_up();
-  load_tables(1);
+  load_tables(0);
   hot_keys = '{r_key()};
   hot_pct = 5;
 
@@ -852,14 +1086,15 @@ task test_workload();
   busy_window = 0;
   busy_end = $realtime;
 
-  // the low half of every counter under full traffic
+  // the low half of a counter of every lane (of every counter with +full) under full traffic
   for (int lane = 0; lane < 8; lane++)
     for (int kind = 0; kind < 4; kind++)
-      check_counter(lane, kind, 0);
+      if (full_sweep || kind == (lane + seed) % 4)
+        check_counter(lane, kind, 0);
 
   lost0 = lost_slots;
   writes0 = cmds_accepted;
-  for (int i = 0; i < 12; i++) begin
+  for (int i = 0; i < (full_sweep ? 12 : 8); i++) begin
     if (i % 4 == 3) begin
       model.random_vrf(10, 1, 1, 1);
       void'(model.commit_vrf(10, 0, -1));
@@ -893,8 +1128,10 @@ task test_workload();
   check_all_stats(8);
 endtask
 
-// Sends each key to every pipe, half of them with the ingress interface of the route that they match
+// Sends each key to a lane of the first partition and to one of the others in turn (to every pipe with +full), half
+// of them with the ingress interface of the route that they match
 task probe_keys(bit [95:0] keys[$]);
+  bit busy;
   @(posedge core_clk);
   foreach (keys[i]) begin
     bit [95:0] k;
@@ -904,10 +1141,16 @@ task probe_keys(bit [95:0] keys[$]);
     if (e.match && i % 2 == 0)
       k[27:16] = model.entry_image[e.entry][11:0];
     for (int p = 0; p < 8; p++)
-      directed[p].push_back(k);
+      if (full_sweep || p == i % 2 || p == 2 + i % 6)
+        directed[p].push_back(k);
   end
-  while (directed[0].size() > 0)
+  do begin
     @(posedge core_clk);
+    busy = 0;
+    for (int p = 0; p < 8; p++)
+      if (directed[p].size() > 0)
+        busy = 1;
+  end while (busy);
   stop_traffic();
 endtask
 
@@ -973,6 +1216,8 @@ task run_test();
     "writes": test_writes();
     "idle": test_idle();
     "core_reset": test_core_reset();
+    "write_landing": test_write_landing();
+    "idle_reset": test_idle_reset();
     "ring_reset": test_ring_reset();
     "both_resets": test_both_resets();
     "punt": test_punt();
