@@ -19,7 +19,7 @@ TOP_CHECK_LEFS = $(CELL_LEFS) $(TOP_MACRO_LEFS)
 all: flow-part flow-top
 
 # what CI runs on every landing
-ci: lock function xcheck proofs flow-part early-part layout-part flow-top early-top own-checks equiv-part
+ci: lock function xcheck regress proofs flow-part early-part layout-part flow-top early-top own-checks equiv-part
 
 lock:
 	$(SIGNOFF) lock
