@@ -7,7 +7,9 @@ second reading of the plan and the requirements added DR-13 and DR-14. The plan'
 was read in the same way and gave TF-1 to TF-5. The second revision of the top was then read as built (RTL, constraints,
 floorplan scripts and bench) against the requirements in one further pass, which added TF-6 onwards. Each row below is a
 fault that a case showed, the fix, and the test or run that covers it. Up to TF-5 the fix is in the plan and built, and
-from TF-6 on it is proposed. Bench runs are named by their plusargs.
+from TF-6 on the fix was proposed with the fault and is marked as built where it now is. The plan's third revision
+(reset by region and the top's own clock tree) was read in one more pass, which gave TR-1 to TR-4. Bench runs are named
+by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,7 @@ from TF-6 on it is proposed. Bench runs are named by their plusargs.
        result valid or write marker survives the reset.
      - high
      - The lane reset forces the root gate open.
-     - four-state reset check (``make xcheck``), bench ``test=both_resets`` from a random start
+     - four-state reset check (``make xcheck``), bench ``test=both_resets`` from a random start and ``test=idle_reset``
    * - DR-04
      - The core reset asserts before edge N, and at edge N a pipe still sees ready high and hands over a key that the
        input register drops.
@@ -57,7 +59,7 @@ from TF-6 on it is proposed. Bench runs are named by their plusargs.
      - medium
      - The core reset reaches every lane through the same number of registers, and the bridge reports a write done only
        once it has reached every lane.
-     - bench ``test=core_reset`` (a reset across a write crossing the bridge and travelling down the lanes, then lookups on all eight pipes)
+     - bench ``test=core_reset`` (a reset across a write crossing the bridge and travelling down the lanes, then lookups on all eight pipes) and ``test=write_landing`` (resets on each side of a write's landing edge)
    * - DR-07
      - A second write command one or two flits after the first overwrote or dropped it, and core-side requests during
        a core reset got no answer.
@@ -167,7 +169,7 @@ from TF-6 on it is proposed. Bench runs are named by their plusargs.
        budgets from it. If it is above about 55 ps, register the keys in the west column (one of the five spare cycles,
        latency 44), give ``wr_*`` a second trunk stage so that the write still enters in its bubble, raise the settle
        count by one, and budget the keys like ``wr_*``.
-     - not yet covered
+     - built: each pipe's key is registered in the west column (latency 44) and the write trunk has two stages; bench ``test=workload`` (``latency_cycles`` 44, ``bubbles_per_write`` 1.0), ``test=writes``; key paths in top-cts-9 and top-route-1 before the change (missed by 32 to 63 ps). Placed and routed key slack with the key stage is not yet covered.
    * - TF-7
      - The 194 trunk inputs (valid, target, row, 81 data bits and ``lookup_en`` for each pair) leave the north strip in
        one cycle, and the southern stage is about 310 um away, twice the 150 um that a top cycle may span. Under their
@@ -181,7 +183,7 @@ from TF-6 on it is proposed. Bench runs are named by their plusargs.
        constraints, so that only the write valid, ``lookup_en`` and ``keys_hold`` need one cycle. Extend the middle
        gap's west stop under the trunk's M7 span (about 30 um), so that the southern pair's inputs get one repeater
        half-way, beneath their own tracks.
-     - not yet covered
+     - built: two-cycle paths from the bridge's command registers to the trunks' first stage, proved by ``make formal`` (trunk proof on abc pdr, with a mutated bridge seen to fail); the west stop under the trunk span is not yet covered
    * - TF-8
      - The outline sizes each pair channel's rows for its cells at the common fill, which rises with the east column to
        69%, but lays the trunk and end boxes at a density of 0.5 and cuts the 12 um clock hole out of segment 2's box.
@@ -208,7 +210,7 @@ from TF-6 on it is proposed. Bench runs are named by their plusargs.
        memories. Order within a lane is kept and the order between lanes is already free, and the interface document
        then states the second level. Derive the east band from a count of the wires along the column, as for the
        channels.
-     - not yet covered
+     - built in the RTL (two-level arbitration, order within a lane kept, bench ``test=punt``); the east band and the global-route overflow of the new arbitration are not yet covered
    * - TF-10
      - The fence script puts the whole reset unit at the clock x, while the outline sizes the middle gap's west stop and
        the region script places the synchronizer and pipeline there. From the clock x, ``keys_hold`` runs about 300 um
@@ -219,7 +221,7 @@ from TF-6 on it is proposed. Bench runs are named by their plusargs.
        100 um from both trunk stages, and the four ``part_reset`` registers at the clock x beside the partitions' reset
        pins. Give ``unit_reset`` one more register at the clock x on its way east, which only delays the statistics
        unit, the punt queue and the counters by a cycle inside the 64-cycle minimum reset.
-     - not yet covered
+     - built in the RTL: every region of the top has its own reset register four stages after the synchronizer, with hop registers about every 150 um; bench ``test=core_reset``, ``test=write_landing``; placed net lengths not yet covered
    * - TF-11
      - The carry fold adds a ripple from each beat into the next, which acts only when a counter's pending carries cross
        a 16-bit boundary, and the high half is non-zero only past 2\ :sup:`32`. The bench checks every high half as zero
@@ -230,4 +232,36 @@ from TF-6 on it is proposed. Bench runs are named by their plusargs.
      - Prove the counters and the fold with SBY on smtbmc z3: from any state reachable after reset, a low-half and a
        high-half read return the count at the snapshot edge, through the 16-bit, 32-bit and 64-bit wraps. Add low-half
        counter reads to the core reset sweep of ``test=core_reset``.
-     - not yet covered
+     - ``make formal`` (counter reads through the 16-, 32- and 64-bit wraps and the 0x1_0000_0000_0003 case, on smtbmc z3, with a fold whose ripple is tied low seen to fail); bench ``test=core_reset`` (a core reset in every cycle of low- and high-half counter reads)
+   * - TR-1
+     - With reset stages behind a lane's root clock gate, an idle lane's closed gate keeps the later stages in reset
+       after the release. The first key then loses its valid bit, and a write that meets such a lane is lost there
+       while the other lanes take it.
+     - high
+     - Every reset stage of a lane is clocked from the ungated branch, and a stage of its own (``reset_gate``) is the
+       gate enable's only reset term, so the gate passes exactly the edges of the reset.
+     - four-state check (``make xcheck``, one key a pipe after the gates have closed, and three random starts); bench
+       ``test=idle_reset`` (release with every gate closed, then one key and an entry-bank write); a seeded TR-1 fault
+       fails the regression
+   * - TR-2
+     - The H's stops arrive at 40 to 340 ps at SS, while the top's registers must be clocked near the partitions' mean
+       insertion of about 600 ps, and no driver size bridges that within the 60 ps slew limit.
+     - high
+     - Each region's driver follows a chain of SLVT buffers in the region's rows, whose length comes from the region's
+       measured mean arrival at SS.
+     - top-cts-9 on a copy of top-place-16 with rows added at the new stops: every region within -11.6 to +10.6 ps of
+       the partitions' registers at SS and -18.7 to +17.4 ps at FF. Flat timing of a routed top is not yet covered.
+   * - TR-3
+     - The H's easternmost stops are at the clock x, about 300 um from the east column and the channels' east
+       segments, so region nets from them run far outside their bands.
+     - medium
+     - The crossbar continues east of the clock x with matched stops at about 399, 498 and 591 um, and each region is
+       driven from the stop at its own x.
+     - top-cts-9 (legal, 43 ps of slew at a register); the stops' rows in the floorplan are not yet covered
+   * - TR-4
+     - A 10% row reserve for the tree would put the east column and a pair channel above the 70% fill limit, or read
+       62% with cells at about 52%.
+     - medium
+     - Utilization stays cells over rows, each band keeps rows for its own tree in proportion to its sink count, and
+       the tree buffers join their region's fence before detailed placement.
+     - top-cts-9 (224 leaf buffers, every one legal in its region); the floorplan check's reserve is not yet covered

@@ -238,3 +238,12 @@ random VRF for odd seeds, and seeds 1 to 14 and the odd seeds to 23 pass.
 
 Not run: the gate-level runs of the bench (gatesim) with the new runs. The bench still reaches neither the counter
 fold's carry between 16-bit beats, nor a non-zero high half, nor the 64-bit wrap (TF-11 in the review table).
+
+Weaknesses found outside the drawn mutants
+------------------------------------------
+
+Two hand-made changes to the two-level punt queue survive every bench run: halves that no longer take
+turns when one place is left, and a round-robin mask stuck at one lane. The interface document leaves
+the order between lanes free, so the bench checks order only within a lane and cannot see either
+fairness rule. A run that keeps every lane of both halves punting and checks that each lane's events
+all reach the queue within the stated drain bound would catch them; it is not written yet.
