@@ -5,27 +5,26 @@ The four partitions stand in one column, stacked north to south in pipe order, w
 the north. ``u_part1`` and ``u_part3`` are placed in MX, so that the pins on the partitions' own
 south edges (clock, reset, scan and the write pins) of ``u_part0`` and ``u_part1`` face each other
 across one pair channel, and those of ``u_part2`` and ``u_part3`` across the other. The top's logic
-sits in the regions that it serves, as the second revision of the top floorplan in the design plan
-asks.
+sits in the regions that it serves, and every register of the core reset stands in the region that
+it resets.
 
 .. code-block:: text
 
       north strip: ring master, bridge, write scheduler; wire band below its rows
-     +--+------------------------------------------------+----+------+
-     |  | u_part0  (R0)                                  |    |      |
-     |W |== pair channel: trunk | seg 3 | 2 | 1 | 0 | end| b  | east |
-     |  | u_part1  (MX)                                  | a  | col. |
-     |c |-- middle gap: H stops, reset units at the centre| n  | SRAM |
-     |o | u_part2  (R0)                                  | d  | SRAM |
-     |l |== pair channel: trunk | seg 3 | 2 | 1 | 0 | end|    |      |
-     |  | u_part3  (MX)                                  |    |      |
-     +--+------------------------------------------------+----+------+
-      south: clocks and resets under the west column, partition chains under their pins,
-      scan enable and the top's chains under the east column
+     +--+------------------------------------------------+----+--------+
+     |  | u_part0  (R0)                                  |    |        |
+     |W |== pair channel: trunk | seg 3 | 2 | 1 | 0 | end| b  | east   |
+     |  | u_part1  (MX)                                  | a  | punt N |
+     |c |-- middle gap: H stops, reset stops, centre --  | n  | SRAMs  |
+     |o | u_part2  (R0)                                  | d  | punt S |
+     |l |== pair channel: trunk | seg 3 | 2 | 1 | 0 | end|    |        |
+     |  | u_part3  (MX)                                  |    |        |
+     +--+------------------------------------------------+----+--------+
 
-The run is top-floorplan-8, on the RTL with the write trunk and the counters by lane pair, and on
-views of the partition with its write pins on its own south edge near the west end (594.648 x
-101.520 um).
+The kept run is top-floorplan-13, on the netlist top-synth-6 (reset registers by region, the key
+stage in the west column, a write trunk of two stages and the punt queue in two arbitration
+halves) and on views of the partition with its write pins on its own south edge (594.648 x 101.520
+um).
 
 Regions
 -------
@@ -38,199 +37,162 @@ Regions
      - Holds
      - Cells in rows at the start
    * - West column
-     - 1.620 um, full height
-     - valid-and-ready gates, key port buffers, the H's riser
-     - 10.2%
+     - 1.890 um, full height
+     - key registers, key port buffers, the H's risers
+     - 48.4%
    * - Pair channels
-     - 3.51 um each: 11 rows, full width, and a wire band of 0.54 um
-     - counters of their four pipes in four segments, write trunk at the west end, the counters'
-       step, reset and return registers at the east end, the H's branch buffer
-     - 63.0% and 62.9%
+     - 3.24 um of rows (12) and a wire band of 0.54 um
+     - write trunk at the west end, counters of four pipes in four segments, the counters' own
+       registers at the east end, the first reset stage at the clock x
+     - 59.8% and 59.9%
    * - Middle gap
-     - 1.08 um, four rows only at the H's stops
-     - H repeaters every 99 um, the split and the reset units at the clock x
-     - 5.7%
+     - 1.08 um, four rows only at nine stops
+     - H stops, the two reset stops, the synchronizers at the centre
+     - 1.8%
    * - North strip
-     - 7.29 um: 5 rows and a wire band of 5.94 um
+     - 5 rows (one kept free) and a wire band of 6.21 um
      - ring master, bridge, write scheduler, ring port buffers
-     - 49.0%
+     - 49.2%
    * - East column
-     - 28.080 um: a wire band of 8.64 um and 19.44 um of rows
-     - hit bits, event FIFOs, punt queue and its memories, result port buffers
-     - 65.3%
+     - 29.160 um: a wire band of 7.02 um and 22.14 um of rows, which start 2.92 um further east
+       north and south of the memories
+     - statistics, lane event FIFOs, the punt queue's halves at the ends of the memory stack, the
+       queue beside the memories' pins, result port buffers
+     - 66.8%
 
-The die is 626.544 x 424.170 um, 1.477:1. Utilization over the top's rows is 59.9% at the start
-(7,048 um2 of cells and port buffers in 11,767 um2 of rows), and 60.0% by the floorplan check on the
-placed layout. Channels between the placed partitions are 3.77, 1.37 and 3.53 um.
+The die is 627.864 x 425.250 um, 1.476:1. Utilization over the top's rows is 61.3% at the start
+(7,669 um2 of cells and port buffers in 12,512 um2 of rows), and 61.4% by the floorplan check on
+the placed layout. Channels between the placed partitions are 4.06, 1.32 and 3.82 um.
 
 Sizes
 -----
 
-The outline step sorts the netlist's standard cells by region: registers by their unit, a pair
-channel's counters by segment, and logic with the registers that it feeds first. Logic that fans out
-to several regions goes with what feeds it. Each flop counts at the size of its scan twin and each
-port at the size of its buffer. A channel's rows and the north strip's cell rows take their cells
-at a common fill, and the east column takes what is left of the rows that the whole top needs at
-62%, so the common fill rises until the east column is no fuller than the rest. The west column
-and the middle gap hold so little that the other regions start above 62%.
+The outline step sorts the netlist's standard cells by region and fence group, as before, and
+counts each flop at the size of its scan twin and each port at the size of its buffer. Each group
+also keeps room for its own clock tree (TR-4): 0.009 um2 a register (a leaf buffer of about 0.22 um2
+for every 25 registers) and 2.5 um2 for its driver and delay chain. The room counts in the rows but
+not as cells, so utilization stays cells over rows.
 
 .. code-block:: text
 
-   outline: top cells 7048 um2 (scan 804, port buffers 112): west 70, north 393, east 4357, pair channels 1112 and 1112
-   outline: 194 nets into the trunks from the north need 27.6 um of M7 over the west ends
-   outline: pair01 channel 3.51 um: rows 2.97 um for 1112 um2 of cells, 45 wires along it, band without rows 0.54 um
-   outline: north strip 7.29 um: rows 1.35 um for 393 um2 of cells, 291 wires along it, band without rows 5.94 um
-   outline: east column 28.080 um: band without rows 8.640 um, rows 19.440 um (floor 19.440)
-   outline: core 624.384 x 422.010 um, rows 11767 um2, utilization 59.9%
-   outline: die 626.544 x 424.170 um, 1.477:1
+   outline: top cells 7669 um2 (scan 913, port buffers 112): west 387, north 395, east 4579, pair channels 1152 and 1153
+   outline: pair01 channel 3.78 um: rows 3.24 um for 1152 um2 of cells, 48 wires along it, band without rows 0.54 um
+   outline: pair01 fences, gaps 9.5 um: trunk 0.1-57.8 east_end 583.6-594.6 segment3 67.3-181.5 segment2 191.0-318.6 segment1 328.1-445.7 segment0 455.2-574.1
+   outline: north strip 7.56 um: rows 1.35 um for 395 um2 of cells, 299 wires along it, band without rows 6.21 um
+   outline: east column 29.160 um: 346 wires along it at y 230.1, band without rows 7.020 um and 2.916 um more beside the rows north and south of the memories, rows 22.140 um (floor 22.140)
+   outline: west column 1.890 um (floor 1.890), middle gap 1.08 um with 9 stops of 13.01 um, the west one 57.78 um
+   outline: fill east       4579 um2 of cells in    6852 um2 of rows,  66.8%, clock tree room   73 um2
+   outline: core 625.704 x 423.090 um, rows 12512 um2, utilization 61.3%
 
-Over a partition the top has only M7, which is vertical, so every east-west wire runs in a channel
-or a strip. Each channel and strip therefore gets a band without rows for the long wires that its
-rows cannot carry. Long wires may take half of M4 and M6 over rows and 70% of M2, M4 and M6 in a
-band. In a pair channel the long wires are counted across the fence plan, with each box's cells at
-its middle, and come to 45, which the rows carry. The trunk's 143 wires to the partitions' write
-pins, which stand 0.096 um apart within 14 um at the west end, are short and so not counted, but
-they overflowed by up to 11 tracks a gcell there, so each pair channel keeps a band of at least
-0.54 um. The north strip is a few rows over the whole
-width, so its own nets run along it. A rough placement of its cells along the strip (each cell at
-the mean of what it connects to, the order spread evenly) gives 291 nets across its busiest point,
-and so its band of 5.94 um. The east column's wires past the memories are taken from the global
-route of a placed top instead, because the event FIFOs of the lanes north and south of the memories
-meet at the queue's write mux beside them. About 700 wires pass the memories there, against about
-430 tracks over and beside them. With a band of 6.48 um along the partitions' east edge the column
-still overflowed by 2,058 at the memories' height, and with 8.64 um by 194.
+Pair channels are sized from their boxes (TF-8). The trunk and the east end boxes are laid at a
+density of 0.5 and the segments at 70% at most, each with its tree room, and the clock stretch of 12
+um at the clock x is added to the segment that crosses it. A channel takes the fewest rows in which
+these fit with gaps of at least 2 um, and the outline step stops with an error if that takes more
+than 12 um. The channel's fill then follows from its own cells (about 60%), not from the east
+column. The trunk box grew to 57.8 um with the second trunk stage, and 11 rows no longer fit.
 
-The memories stand one above the other at mid-height, mirrored so that their pins face east into
-1.62 um of rows, next to the wire band. With their pins facing the partitions across a gap of 1.08
-um, the 278 memory pin wires and the column's own vertical wires overflowed by 28,838 there.
+The north strip's cell rows take its cells at 62% to the nearest row, as long as they stay under
+70%, because one row over the whole width is about 1.3% of the top's rows. One more row is kept free
+for repeaters, the ring port buffers and the strip's tree.
+
+The west column is at least 1.890 um, so that a key register's scan flop (1.35 um) and a port
+buffer fit between the end caps of one row. At 1.512 um, which its area alone asked for, no scan
+flop fitted, and the 776 key registers were legalized into the channels (top-place-22).
+
+The east column takes what is left of the rows that the whole top needs at 62%, as long as its
+cells stay under 70% of what its fence holds (its rows less the tree room and the port strip of
+0.54 um at the die's edge). Its rows are at least as wide as the memories, their halos and 4.32 um
+of rows at their pins over the memories' height. Where fewer rows are needed, the rows north and
+south of the memories start further east and the band is wider there. Here the east limit binds,
+which is why the top starts at 61.3% and not 62%.
+
+The middle gap keeps rows at the H's stops, which now continue east of the clock x to the
+partitions' east edge (TR-3, at 396, 496 and 588 um from the partitions' west edge), at two reset
+stops 150 um either side of the centre, and at its west stop, which now reaches the east end of
+the trunk boxes (57.8 um) so that the southern trunk's inputs can get a repeater half-way (TF-7).
+
+Each channel and strip gets a band without rows for the long wires that its rows cannot carry,
+counted as before. For the east column the count now runs at every height: the punt queue's halves
+stand at the middle of their boxes, each lane's event registers at the mean height of that lane's
+event pins, the column's logic at the mean of the registers and pins around it, and the memories,
+partitions' pins and other regions where they are. The band takes what the tracks over the rows, or
+over the memories on M7 and beside them, leave. The count asks for 3.51 um, but it leaves out the
+column's own nets between its cells, and with 3.51 um the global route overflowed by 80,508 over the
+whole column (top-place-23). The band is therefore at least 7.02 um, which routed with 1,888 on the
+previous netlist (top-place-21).
 
 Fences
 ------
 
-Every region but the west column is fenced, because without fences the bridge, the statistics and
-the punt queue spread across the die (-692 ps, in the placement record). In each pair channel the trunk register
-covers the partitions' write pins at the west end, and the four counter segments follow, segment 0
-to the east, each sized at the fill with equal gaps for the hop and scan port buffers. The hop from
-one segment's middle to the next is 142 um or less. The counters' own step, reset and return
-registers stand at the east end. No fence covers the clock x, where the H's branch buffer and the
-partitions' clock, reset and scan enable pins are.
-
 .. code-block:: text
 
-   fences: pair01_trunk       295 cells in (2.9 311.0)-(37.8 314.0)
-   fences: pair01_segment3   1620 cells in (42.5 311.0)-(171.1 314.0)
-   fences: pair01_segment2   1650 cells in (175.9 311.0)-(294.1 314.0)
-   fences: pair01_segment1   1670 cells in (310.5 311.0)-(442.8 314.0)
-   fences: pair01_segment0   1700 cells in (447.6 311.0)-(581.9 314.0)
-   fences: pair01_east_end     75 cells in (586.6 311.0)-(597.4 314.0)
-   fences: north             2190 cells in (2.7 421.7)-(597.4 422.8)
-   fences: reset               20 cells in (280.1 207.9)-(298.1 209.0) (302.1 207.9)-(320.1 209.0)
-   fences: east             21500 cells in (606.0 1.1)-(624.4 423.1)
+   fences: pair01_trunk       485 cells in (3.1 311.3)-(60.7 314.6)
+   fences: pair01_segment2   1631 cells in (194.0 311.3)-(294.3 314.6) (306.3 311.3)-(321.6 314.6)
+   fences: pair01_reset         6 cells in (294.3 311.3)-(298.8 314.6)
+   fences: reset                6 cells in (280.3 208.2)-(298.3 209.3) (302.3 208.2)-(320.3 209.3)
+   fences: reset_west           1 cells in (143.8 208.2)-(156.8 209.3)
+   fences: reset_east           1 cells in (443.8 208.2)-(456.8 209.3)
+   fences: west_stop            7 cells in (47.7 208.2)-(60.8 209.3)
+   fences: punt_north        1481 cells in (607.6 256.0)-(626.2 277.9)
+   fences: punt_south        1477 cells in (607.6 147.7)-(626.2 169.6)
+   fences: east             20887 cells in (607.6 1.1)-(626.2 147.7) (622.5 169.6)-(626.2 256.0) (607.6 277.9)-(626.2 424.2)
 
-The north strip's top row is free of the fence for the ring port buffers and the repeaters of its
-long wires. The east column's fence leaves a strip of 1.08 um along the die's edge for the result
-port buffers. The reset synchronizers and pipeline stand at the die's centre, in the middle gap's
-stop at the clock x, from where the partitions' reset pins are 100 um away and every unit's reset
-register at most about 500 um.
+The core reset's synchronizers stay at the centre. Its first stage stands 100 to 150 um out: the
+partitions' reset registers and each channel's hop in the clock stretch of the pair channels, west
+of the branch buffer and beside the partitions' reset pins (``pair01_reset``, ``pair23_reset``),
+and ``west_hop`` and ``east_hop`` in the reset stops (``reset_west``, ``reset_east``). The west
+column's stages (``west_column_hop``, ``west_column_pad``, ``keys_hold``) stand at the east end of
+the west stop, about 100 um from both trunk stages. Every later stage already falls into its region
+by its unit. The punt queue's halves (``u_punt.g_half[0]`` and ``[1]``) take the rows next to the
+north and south ends of the memory stack, each at 62% of its box.
 
-Pins
-----
+Beside the memories the east fence covers only the rows at their pins. With the fence over the
+memories, global placement put cells on them and legalizing moved those up to 157 um, which is
+what the punt queue's worst paths of top-place-16 and top-place-18 were.
 
-Each key and result pin stands at the height of the partition pin that it feeds, so that its wire
-crosses its column straight. A pipe's ready pin goes beside its valid pin, away from its data. The
-130 ring pins spread over the middle third of the north edge. The partitions' 64 chain ports stand
-on the south edge under the partitions' own scan pins and run up on M7, so they add no east-west
-wire to the channels. Both clocks and both resets enter under the west column, and the scan enable
-and the top's four chains under the east column. Pins on the west and east edges are on M4, on the
-north and south edges on M5. After global placement each port's buffer is moved beside its pin,
-because global placement had spread a lane's key buffers up to 30 um along the west column.
+Cells that are added later join the fence that they stand in: ``mfib_join_fences`` in
+``groups.tcl`` does this for the region trees' buffers, and the placement's repair step for its own.
 
-Clock H
--------
+Pins and power grid
+-------------------
 
-The H is built before the first global placement, all of ``BUFx16f_ASAP7_75t_L``. Three risers take
-the clock up the west column from the south pin to the root at the middle gap's west end, which
-drives the middle buffer and the root of the top's own registers. The middle buffer and two
-repeaters, every 99 um, carry the crossbar to the split at the partitions' clock x, which sends
-branches north and south on M7 to the branch buffers in the pair channels. The H's buffers and
-nets are fixed and kept from repair.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Crossbar
-     - Branch
-     - Stub
-     - After the root
-   * - ``u_part0/core_clk``
-     - 293.46 um
-     - 104.96 um
-     - 1.91 um
-     - 400.32 um
-   * - ``u_part1/core_clk``
-     - 293.46 um
-     - 104.96 um
-     - 2.12 um
-     - 400.53 um
-   * - ``u_part2/core_clk``
-     - 293.46 um
-     - 105.07 um
-     - 2.06 um
-     - 400.59 um
-   * - ``u_part3/core_clk``
-     - 293.46 um
-     - 105.07 um
-     - 2.05 um
-     - 400.57 um
-
-Power grid
-----------
-
-M1 and M2 followpins run in the top's rows. M7 straps of 0.544 um in VDD and VSS pairs every 10.8 um
-run over the whole core and drop to the rows wherever they cross them. Every stop of the middle gap
-is long enough for one pair to cross it. Over each partition the M7 straps connect to its M6
-straps, and over each memory M5 and M6 straps carry its M4 supply stripes up to M7. M8 and M9 straps
-of 1.6 um every 21.6 um come down to M7. The memories' last M5 strap at their edge still gets no M4
-via in places (PDN-0110).
+Pins and the power grid are as on top-floorplan-8. Every stop of the middle gap, the reset stops
+included, is long enough for one pair of M7 straps to cross it.
 
 Floorplan check
 ---------------
 
-``make floorplan-check`` holds the placed top to its targets: aspect 1.45 to 1.55, utilization over
-the top's rows within two points of 62%, each region at most 70% of its own rows at the start,
-channels between partitions at most 12 um, pin sides and pipe order, the partitions in R0 and MX
-and the memories in MY, and no wire above M7. On top-place-16 it passes.
+``make floorplan-check`` holds the placed top to its targets as before, and now also prints every
+fence's fill at the start and once placed, failing a fence that starts above ``FENCE_JOIN_LIMIT``,
+and every band's distance to the nearest stop of the H (its placed buffers and the unfenced pieces of
+the middle gap), failing one beyond 150 um, and each region driver's distance to its band where the
+layout has one. On top-place-25 it passes.
 
 .. code-block:: text
 
-   FIGURE fill_west_pct 10.2 (69 um2 of cells in 684 um2 of rows, placed 13.5%)
-   FIGURE fill_north_pct 48.9 (393 um2 of cells in 803 um2 of rows, placed 62.6%)
-   FIGURE fill_east_pct 65.4 (4340 um2 of cells in 6641 um2 of rows, placed 74.9%)
-   FIGURE fill_pair01_pct 62.8 (1108 um2 of cells in 1766 um2 of rows, placed 68.5%)
-   FIGURE fill_pair23_pct 63.0 (1112 um2 of cells in 1766 um2 of rows, placed 68.2%)
-   FIGURE fill_middle_pct 5.7 (4 um2 of cells in 78 um2 of rows, placed 22.9%)
-   FIGURE start_utilization_pct 60.0 (7048 um2 of cells and port buffers in 11738 um2 of rows, 21 um2 of them no longer in the layout)
-   FIGURE aspect 1.477
-   FIGURE channel_u_part0_u_part1_um 3.77
-   FIGURE channel_u_part1_u_part2_um 1.37
-   FIGURE channel_u_part2_u_part3_um 3.53
+   FIGURE fill_west_pct 48.2 (386 um2 of cells in 800 um2 of rows, placed 51.7%)
+   FIGURE fill_east_pct 66.8 (4558 um2 of cells in 6823 um2 of rows, placed 76.9%)
+   FIGURE fill_pair01_pct 59.6 (1148 um2 of cells in 1927 um2 of rows, placed 65.3%)
+   FIGURE start_utilization_pct 61.4 (7669 um2 of cells and port buffers in 12482 um2 of rows, 22 um2 of them no longer in the layout)
+   FIGURE fence_east_pct 69.3 (4017 um2 of cells in 5795 um2, placed 79.0%)
+   FIGURE fence_punt_north_pct 62.5 (256 um2 of cells in 410 um2, placed 76.7%)
+   FIGURE clock_stop_east_um 31.4 (gap_591)
+   FIGURE clock_stop_north_um 109.8 (clock_h_north)
+   FIGURE aspect 1.476
    FLOORPLAN CHECK PASS
 
-To see it fail, the placed DEF was copied with ``u_part1`` turned to R0 and the die made 20 um
-taller:
+To see it fail, the placed DEF was copied without the middle gap's rows east of x = 310 um and with
+``pair23_segment1``'s box cut to x = 380 um:
 
 .. code-block:: text
 
-   sed -e 's/^\(    - u_part1 mfib_part + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' \
-       -e 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) [0-9]* ) ;/DIEAREA ( 0 0 ) ( \1 444170 ) ;/' \
-       build/flow/mfib/placed.def > build/h_top/bad/placed.def
-   env LEVEL=mfib DEF=build/h_top/bad/placed.def ... openroad -exit -no_init scripts/check_floorplan.tcl
+   awk '/^ROW/ && $5>=207900 && $5<=208710 && $4>310000 && $4<600000 {next} {print}' placed.def |
+     sed -E 's/^(    - pair23_segment1 \( [0-9]+ [0-9]+ \) \( )[0-9]+( [0-9]+ \))/\1380000\2/' > bad/placed.def
 
-   FIGURE aspect 1.411
-   FAIL: die aspect 1.411 is outside 1.45 to 1.55
-   FAIL: u_part1 is R0, not MX
-   FLOORPLAN CHECK FAIL: 2 findings
+   FAIL: fence pair23_segment1 starts at 139.5%, over the 85% up to which repair's buffers join it
+   FAIL: band pair01_east_end is 285.3 um from the nearest stop of the H, over 150 um
+   FAIL: band east is 306.8 um from the nearest stop of the H, over 150 um
+   FLOORPLAN CHECK FAIL: 6 findings
 
 How we got there
 ----------------
@@ -239,39 +201,47 @@ How we got there
    :header-rows: 1
 
    * - Run
+     - Netlist
      - Change
      - Die
      - Utilization
      - Fullest region
-   * - top-floorplan-5
-     - east column at 80% of its own rows
-     - 666.1 x 384.2 um, 1.734:1
-     - 61.9%
-     - east, 80%
-   * - top-floorplan-6
-     - 594.5 um partition, west column from the write bus, east column at its own 62%
-     - 630.1 x 412.3 um, 1.528:1
-     - 45.6%
-     - east, 62%
-   * - top-floorplan-7
-     - counters in the pair channels, trunk on M7, wire bands, reset at the centre
-     - 624.4 x 423.1 um, 1.476:1
-     - 60.0%
-     - east, 65.5%
    * - top-floorplan-8
+     - top-synth-4
      - east band 8.64 um, pair channel bands 0.54 um
      - 626.5 x 424.2 um, 1.477:1
      - 59.9%
      - east, 65.3%
+   * - top-floorplan-9
+     - top-synth-4
+     - channels from their boxes, tree room, east column from what is left, west column 1.404 um,
+       east band from a count with M5 over the memories (3.46 um)
+     - 621.1 x 424.2 um, 1.464:1
+     - 62.0%
+     - east, 69.3%
+   * - top-floorplan-11
+     - top-synth-5
+     - reset stops and fences, east fence off the memories, 2.70 um of rows at their pins
+     - 625.8 x 424.7 um, 1.474:1
+     - 61.9%
+     - east, 69.1%
+   * - top-floorplan-13
+     - top-synth-6
+     - punt halves, west column 1.890 um, east limited by what its fence holds, east band at least
+       7.02 um, 4.32 um of rows at the memories' pins
+     - 627.9 x 425.3 um, 1.476:1
+     - 61.3%
+     - east, 66.8%
 
-Utilization is two points short of 62%, at the edge of what the check allows, because the west column (682 um2) and the middle
-gap's stops hold almost nothing, and the rows beside the memories (1.62 um) were added to clear
-their pin wires. With 0.54 um there the top started at 61.8%, but placement missed setup by 35 ps
-and the global route overflowed by 4,442 (top-place-12, in the placement record). Each region's
-sizes are printed at every floorplan, so a change in the netlist shows at once.
+On the reset netlist the top reached 62% with the east column at 69%. On top-synth-6 the west
+column needs 800 um2 of rows for the key registers and the channels a twelfth row for the second
+trunk stage, and the east column stops at 66.8% of its rows (70% of its fence), so 0.7 points are
+missing. With the east fence at 74.5% of what it holds (top-place-19), repair's buffers found no
+room in it, and legalizing moved them up to 255 um.
 
 Not checked
 -----------
 
-IR drop was not analysed. The wire bands are sized by estimate and by global routes of placed
-layouts, and no layout has been routed in detail.
+IR drop was not analysed. The east band is held at a floor taken from a placed global route,
+because the count of wires along the column does not cover the column's own nets. No layout has
+been routed in detail.

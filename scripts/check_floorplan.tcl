@@ -199,6 +199,7 @@ if {$level eq "mfib_part"} {
     }
 
     # each synthesized cell by where it stands, and each port's buffer
+    set synthesized $start_cells
     set buffer_area [expr {double([[$db findMaster [setting FLOOR_PORT_BUFFER]] getWidth]) * [[$db findMaster [setting FLOOR_PORT_BUFFER]] getHeight] / $dbu / $dbu}]
     set missing 0.0
     foreach inst [$block getInsts] {
@@ -244,6 +245,99 @@ if {$level eq "mfib_part"} {
           $start_utilization $start_total $row_area $missing]
     if {abs($start_utilization - 62.0) > 2.0} {
         fail [format "starting utilization %.1f%% over the top's rows is not within 2 points of 62%%" $start_utilization]
+    }
+
+    # Each fence's fill: the synthesized cells that it holds, each flop at its scan twin's size,
+    # against its boxes, and all its cells once placed. A fence must leave room for repair's buffers.
+    set join_limit [setting FENCE_JOIN_LIMIT]
+    set fences {}
+    foreach fence [$block getGroups] {
+        set region [$fence getRegion]
+        if {$region eq "NULL"} continue
+        set boxes {}
+        set capacity 0.0
+        foreach box [$region getBoundaries] {
+            lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+            set capacity [expr {$capacity + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+        }
+        dict set fences [$fence getName] $boxes
+        set fence_start 0.0
+        set fence_placed 0.0
+        foreach inst [$fence getInsts] {
+            set master [$inst getMaster]
+            set fence_placed [expr {$fence_placed + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            set name [string map {\\ {}} [$inst getName]]
+            if {[dict exists $synthesized $name]} { set fence_start [expr {$fence_start + [dict get $synthesized $name]}] }
+        }
+        if {$capacity <= 0} { fail "fence [$fence getName] has no area"; continue }
+        set fill [expr {100.0 * $fence_start / $capacity}]
+        puts [format "FIGURE fence_%s_pct %.1f (%.0f um2 of cells in %.0f um2, placed %.1f%%)" \
+              [$fence getName] $fill $fence_start $capacity [expr {100.0 * $fence_placed / $capacity}]]
+        if {$fill > 100.0 * $join_limit} {
+            fail [format "fence %s starts at %.1f%%, over the %.0f%% up to which repair's buffers join it" [$fence getName] $fill [expr {100.0 * $join_limit}]]
+        }
+    }
+    if {![dict size $fences]} { fail "the DEF has no fences" }
+
+    # The H's stops: its placed buffers and the middle gap's unfenced pieces of rows (a fenced piece
+    # holds reset registers). Every band of rows must have one within reach of a clock wire without
+    # repeaters, and every region driver must stand near its band.
+    set reach [expr {1.5 * [setting FLOOR_H_REPEAT]}]
+    set stops {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_(h_\w+|top_root)$} [$inst getName]]} continue
+        set box [$inst getBBox]
+        dict set stops [$inst getName] [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set x0 [expr {double([$box xMin]) / $dbu}]
+        set x1 [expr {double([$box xMax]) / $dbu}]
+        set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        if {[region_at [expr {($x0 + $x1) / 2}] $y] ne "middle"} continue
+        set fenced 0
+        dict for {name boxes} $fences {
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {($x0 + $x1) / 2 >= $bx0 && ($x0 + $x1) / 2 < $bx1 && $y >= $by0 && $y < $by1} { set fenced 1 }
+            }
+        }
+        if {$fenced} continue
+        dict set stops [format "gap_%.0f" [expr {($x0 + $x1) / 2}]] [list [expr {($x0 + $x1) / 2}] $y]
+    }
+    proc box_distance {x y boxes} {
+        set best 1e9
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+            set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0.0)}]
+            set best [expr {min($best, $dx + $dy)}]
+        }
+        return $best
+    }
+    set bands $fences
+    dict set bands west [list [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] $part_west [expr {double([$core yMax]) / $dbu}]]]
+    dict for {band boxes} $bands {
+        set nearest ""
+        set distance 1e9
+        dict for {stop xy} $stops {
+            set d [box_distance {*}$xy $boxes]
+            if {$d < $distance} {
+                set distance $d
+                set nearest $stop
+            }
+        }
+        puts [format "FIGURE clock_stop_%s_um %.1f (%s)" $band $distance $nearest]
+        if {$distance > $reach} { fail [format "band %s is %.1f um from the nearest stop of the H, over %.0f um" $band $distance $reach] }
+    }
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_region_(\w+)$} [$inst getName] -> name]} continue
+        set band [expr {[string match east_* $name] ? "east" : $name}]
+        if {![dict exists $bands $band]} { fail "clock driver [$inst getName] has no band $band"; continue }
+        set box [$inst getBBox]
+        set distance [box_distance [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}] [dict get $bands $band]]
+        puts [format "FIGURE clock_driver_%s_um %.1f" $name $distance]
+        if {$distance > $reach} { fail [format "clock driver %s is %.1f um from its band, over %.0f um" [$inst getName] $distance $reach] }
     }
 
     # outline and channels

@@ -13,9 +13,12 @@ export VERILOG_FILES = $(MFIB_ROOT)/rtl/mfib.v
 export SDC_FILE = $(MFIB_ROOT)/constraints/mfib.func.sdc
 export MFIB_SDC = $(SDC_FILE)
 
-# libraries, slow corner, with the partition's slow view and the punt memories
+# libraries, slow corner, with the partition's slow view and the punt memories, and thresholds
+# and cell names from the kit's lists
+SETUP_DIR ?= $(MFIB_ROOT)/build/setup
+include $(SETUP_DIR)/cells.mk
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = $(KIT_VTS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PART_VIEWS)/mfib_part.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PART_VIEWS)/mfib_part_slow.lib
 
@@ -26,43 +29,60 @@ export FLOOR_MARGIN = 1.08
 export FLOOR_MAX_CHANNEL = 12
 export FLOOR_PAIR_CHANNEL_ROWS = 4
 export FLOOR_MIDDLE_GAP_ROWS = 4
-export FLOOR_MIN_COLUMN = 1.62
+# a key register's scan flop (1.35 um) and a port buffer (0.324 um) between the end caps of a
+# row (0.108 um each), which also holds the H's riser buffer
+export FLOOR_MIN_COLUMN = 1.89
 export FLOOR_MIN_NORTH_ROWS = 4
 export FLOOR_NORTH_FREE_ROWS = 1
-# rows east of the memories, where their pins face, for the punt queue's memory registers and their
-# 278 pin wires, which crowded the port strip and the die's margin with 0.54 um
-export FLOOR_SRAM_ROWS = 1.62
-# band without rows along the partitions' east edge for the east column's wires past the memories
-# (global route of a placed top: about 700 wires past them against about 430 tracks over and
-# beside them, and 2,058 still over with 6.48 um)
-export FLOOR_EAST_BAND = 8.64
+# rows east of the memories, where their pins face, for the punt queue's memory registers, their 278
+# pin wires and the port strip. With 0.54 um the wires crowded the die's margin, and with 2.70 um the
+# global route overflowed by about 7,700 in these rows (top-place-24).
+export FLOOR_SRAM_ROWS = 4.32
+# least band without rows along the partitions' east edge: the count of wires along the east column
+# asked for 3.51 um, and with that the global route overflowed by 80,508, vertically over the whole
+# column (top-place-23). With 7.07 um on the previous netlist it overflowed by 1,888 (top-place-21).
+export FLOOR_EAST_BAND = 7.02
 export FLOOR_PORT_BUFFER = BUFx3_ASAP7_75t_R
 # share of the tracks that long wires may take: M4 and M6 over rows, M7 over the partitions, and
 # M2, M4 and M6 in a band without rows
 export FLOOR_ROUTE_USAGE = 0.5
 export FLOOR_BAND_USAGE = 0.7
 export FLOOR_LONG_WIRE = 30
+# room for each fence group's clock tree, in um2: a leaf buffer of about 0.22 um2 for every 25
+# registers, and a driver with its delay chain
+export FLOOR_TREE_AREA = 0.009
+export FLOOR_TREE_CHAIN = 2.5
 # least band of a pair channel, for the trunk's wires to the partitions' write pins, which stand
 # 0.096 um apart (global route of a placed top: up to 11 tracks over a gcell there without it)
 export FLOOR_TRUNK_BAND = 0.54
 # clock H: a buffer every 100 um, each in a stop of rows that one pair of M7 straps crosses
 export FLOOR_H_REPEAT = 100
 export FLOOR_H_STOP = 13
-# The middle gap's west stop reaches this far east of the partitions' west edge, and the stop at
-# the clock x is this long, for the reset synchronizers and pipeline.
+# The middle gap's west stop reaches at least this far east of the partitions' west edge, and the
+# stop at the clock x is this long, for the reset synchronizers.
 export FLOOR_WEST_STOP = 6.5
 export FLOOR_CENTRE_STOP = 40
-export CLOCK_H_BUFFER = BUFx16f_ASAP7_75t_L
+# the core reset's first stage west and east of the centre, which keeps every reset net to about
+# 150 um
+export FLOOR_RESET_HOP = 150
+export CLOCK_H_BUFFER = $(KIT_CLOCK_H_BUFFER)
 export PRE_FLOORPLAN_TCL = $(MFIB_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(MFIB_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(MFIB_FLOW)/post_floorplan.tcl
 # stretch of the pair channels at the clock x, and strip along the east edge, that no fence covers
 export FENCE_CLOCK_HOLE = 12
-export FENCE_PORT_STRIP = 1.08
+export FENCE_PORT_STRIP = 0.54
 # cell area over box area in the trunk's and the counters' end boxes
 export FENCE_DENSITY = 0.5
-# share of a fence's boxes that its cells may take once repair's buffers have joined it
-export FENCE_JOIN_LIMIT = 0.75
+# least gap between a channel's boxes, for the hop registers and the scan ports' buffers
+export FENCE_GAP = 2
+# Segment boxes start at this fill at most. Repair added 2 to 3 points to each in top-place-16,
+# which leaves them under FENCE_JOIN_LIMIT.
+export FENCE_SEGMENT_FILL = 0.70
+# share of a fence's boxes that its cells may take once repair's buffers have joined it, and how far
+# a buffer off the rows may stand from a fence and still join it
+export FENCE_JOIN_LIMIT = 0.85
+export FENCE_JOIN_REACH = 20
 
 # macros: partitions and punt memories, placed by script
 export MACRO_PLACE_HALO = 0.54 0.54
@@ -72,8 +92,9 @@ export MACRO_PLACEMENT_TCL = $(MFIB_FLOW)/macros.tcl
 export PRE_TAPCELL_TCL = $(MFIB_FLOW)/rows.tcl
 export POST_TAPCELL_TCL = $(MFIB_FLOW)/taps.tcl
 export POST_RESIZE_TCL = $(MFIB_FLOW)/repair.tcl
-# hold margin at placement, in ps
-export PLACE_HOLD_MARGIN = 15
+# Hold margin at placement, in ps. The punt memories' write data pins still miss hold at FF by
+# 6.8 ps with it, because they keep more than this at SS.
+export PLACE_HOLD_MARGIN = 25
 
 # power grid
 export PDN_TCL = $(MFIB_FLOW)/pdn.tcl

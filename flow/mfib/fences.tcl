@@ -1,7 +1,7 @@
 # Fences by region. In each pair channel the trunk register stands at the west end, the counters'
 # own registers at the east end and each counter segment in its own stretch between them, segment 0
-# to the east. The ring master, bridge and write scheduler keep to the north strip, the reset units
-# to the middle gap, and the statistics and punt queue to the east column.
+# to the east. The ring master, bridge and write scheduler keep to the north strip, the reset
+# stages to their stops, and the statistics and punt queue to the east column.
 
 source $::env(RESULTS_DIR)/outline.tcl
 source [file join [file dirname [info script]] groups.tcl]
@@ -55,16 +55,52 @@ set west $::outline(part_x)
 set east [expr {$::outline(part_x) + $::outline(part_width)}]
 fence north [list [list $west $rows_bottom $east [expr {$rows_top - $::outline(north_free)}]]] [dict get $members north,north]
 
-# The reset synchronizers and pipeline in the middle gap's stop at the clock x, the die's centre,
-# on either side of the H's split, whence they reach every unit and partition
+# The reset synchronizers in the middle gap's stop at the clock x, the die's centre, on either side
+# of the H's split. The core reset's first stage stands in the reset stops either side of it, and
+# in each pair channel's clock stretch west of the branch buffer, beside the partitions' reset pins.
+# The west column's stages stand at the east end of the middle gap's west stop, whence both trunk
+# stages are about 100 um away.
 lassign $::outline(middle) bottom top
 set half [expr {$::outline(centre_length) / 2}]
 fence reset [list [list [expr {$hole_x - $half}] $bottom [expr {$hole_x - 2.0}] $top] \
                   [list [expr {$hole_x + 2.0}] $bottom [expr {$hole_x + $half}] $top]] [dict get $members middle,reset]
+foreach kind {reset_west reset_east} stop $::outline(reset_stops) {
+    if {![dict exists $members middle,$kind]} continue
+    set x [expr {$::outline(part_x) + $stop}]
+    set reach [expr {$::outline(stop_length) / 2}]
+    fence $kind [list [list [expr {$x - $reach}] $bottom [expr {$x + $reach}] $top]] [dict get $members middle,$kind]
+}
+if {[dict exists $members middle,west_stop]} {
+    set x [expr {$::outline(part_x) + $::outline(west_stop)}]
+    fence west_stop [list [list [expr {$x - $::outline(stop_length)}] $bottom $x $top]] [dict get $members middle,west_stop]
+}
+foreach pair {pair01 pair23} {
+    if {![dict exists $members $pair,reset]} continue
+    lassign $::outline($pair) - - rows_bottom rows_top
+    fence ${pair}_reset [list [list [expr {$hole_x - $hole}] $rows_bottom [expr {$hole_x - 1.5}] $rows_top]] [dict get $members $pair,reset]
+}
 
 set core_top [expr {$::outline(die_height) - $::outline(margin)}]
 set core_east [expr {$::outline(die_width) - $::outline(margin)}]
 
-# The east column, but for a strip along the die's edge, where the results' port buffers stand
-fence east [list [list [expr {$east + $::outline(east_band)}] $::outline(margin) [expr {$core_east - $::env(FENCE_PORT_STRIP)}] $core_top]] \
-    [dict get $members east,east]
+# The east column, but for a strip along the die's edge, where the results' port buffers and
+# repair's buffers of the column's wires stand. North and south of the memories its rows may start
+# further east. Beside the memories it covers only the rows at their pins, because global placement
+# put cells over the memories wherever the fence covered them, and legalizing then moved them up to
+# 157 um.
+set column [expr {$east + $::outline(east_band)}]
+set trimmed [expr {$column + $::outline(east_trim)}]
+set strip [expr {$core_east - $::env(FENCE_PORT_STRIP)}]
+
+# The punt queue's halves take the column's rows next to either end of the memory stack.
+set south_top $::outline(trim_south)
+set north_bottom $::outline(trim_north)
+foreach kind {punt_north punt_south} {
+    if {![info exists ::outline(east,$kind)] || ![dict exists $members east,$kind]} continue
+    lassign $::outline(east,$kind) y0 y1
+    fence $kind [list [list $trimmed $y0 $strip $y1]] [dict get $members east,$kind]
+    if {$kind eq "punt_north"} { set north_bottom $y1 } else { set south_top $y0 }
+}
+fence east [list [list $trimmed $::outline(margin) $strip $south_top] \
+                 [list $::outline(memory_east) $::outline(trim_south) $strip $::outline(trim_north)] \
+                 [list $trimmed $north_bottom $strip $core_top]] [dict get $members east,east]

@@ -2,9 +2,20 @@
 
 # Registers go by their unit. A pair channel's counters go by segment. The counters' registers
 # outside the segments (step and reset inputs, read return) stand at the channel's east end, and
-# the trunk register at its west end. The reset synchronizers and pipeline stand in the middle
-# gap at the die's centre, between the partitions' reset pins.
+# the trunk register at its west end. The reset synchronizers stand in the middle gap at the die's
+# centre. The first stage of the core reset stands in each pair channel at the clock x, beside the
+# partitions' reset pins, and in the middle gap's reset stops either side of the centre, and the
+# west column's stages at the middle gap's west stop, so that no stage is more than about 150 um
+# from the next. The punt queue's two arbitration halves stand at the north and south ends of the
+# memory stack, beside the lanes that they serve.
 proc mfib_group_of_register {name} {
+    if {[regexp {^u_reset\.(part_reset\[([0-3])\]|channel_hop\[([01])\])} $name -> - part pair]} {
+        if {$part eq ""} { set part [expr {2 * $pair}] }
+        return [list [expr {$part < 2 ? "pair01" : "pair23"}] reset]
+    }
+    if {[regexp {^u_reset\.west_hop} $name]} { return {middle reset_west} }
+    if {[regexp {^u_reset\.east_hop} $name]} { return {middle reset_east} }
+    if {[regexp {^(west_column_hop|west_column_pad|keys_hold)(\$|$)} $name]} { return {middle west_stop} }
     if {[regexp {^u_counters([01])\.g_segment\[(\d+)\]\.} $name -> pair segment]} {
         return [list [expr {$pair ? "pair23" : "pair01"}] segment$segment]
     }
@@ -14,6 +25,8 @@ proc mfib_group_of_register {name} {
     if {[regexp {^u_trunk([01])\.} $name -> pair]} {
         return [list [expr {$pair ? "pair23" : "pair01"}] trunk]
     }
+    if {[regexp {^u_punt\.g_half\[0\]\.} $name]} { return {east punt_north} }
+    if {[regexp {^u_punt\.g_half\[1\]\.} $name]} { return {east punt_south} }
     if {[regexp {^(u_stats|u_punt)\.} $name]} { return {east east} }
     if {[regexp {^(u_ring_master|u_bridge|u_write_sched)\.} $name]} { return {north north} }
     if {[regexp {^u_reset\.} $name]} { return {middle reset} }
@@ -139,4 +152,34 @@ proc mfib_port_region {bterm} {
         }
     }
     return east
+}
+
+# The fence group whose boxes hold a point in database units, or NULL. Fences are named by region
+# and group: pair01_trunk, pair01_segment0 to 3, pair01_east_end and pair01_reset, the same for
+# pair23, north, east, punt_north, punt_south and the middle gap's reset, reset_west, reset_east and
+# west_stop.
+proc mfib_fence_at {x y} {
+    foreach fence [[ord::get_db_block] getGroups] {
+        set region [$fence getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return $fence }
+        }
+    }
+    return NULL
+}
+
+# Buffers added after the fences, such as a region's clock tree, join the fence that they stand
+# in, so that detailed placement keeps them in that region's rows. Returns how many joined.
+proc mfib_join_fences {insts} {
+    set joined 0
+    foreach inst $insts {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set fence [mfib_fence_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$fence eq "NULL"} continue
+        $fence addInst $inst
+        incr joined
+    }
+    return $joined
 }

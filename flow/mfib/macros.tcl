@@ -24,8 +24,7 @@ foreach inst [$block getInsts] {
 set memories [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $memories]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set height [expr {double([[[lindex $memories 0] getMaster] getHeight]) / $dbu}]
-set x [expr {$::outline(part_x) + $::outline(part_width) + $::outline(east_band) + $halo_x}]
-set x [expr {ceil($x / 0.054) * 0.054}]
+set x $::outline(memory_x)
 set y $::outline(memory_bottom)
 foreach inst $memories {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] groups.tcl]
 
 # The flow sources this inside a procedure, so what the procedures below share is declared global.
-global block groups group_area part_width part_pin_x trunk_span write_pins
+global block groups group_area group_sinks part_width part_pin_x trunk_span write_pins clock_x
 global route_usage band_usage across_per_um band_per_um margin
 
 set block [ord::get_db_block]
@@ -83,6 +83,24 @@ foreach bterm [$block getBTerms] {
 set cell_area 0.0
 foreach name $names { set cell_area [expr {$cell_area + $cells($name)}] }
 
+# Each fence group keeps room for its own clock tree: a leaf buffer for every few of its
+# registers, and the driver and delay chain that balance it to the partitions. The room counts in
+# the rows but not as cells.
+set group_sinks {}
+dict for {inst group} $groups {
+    if {[mfib_is_register [$inst getMaster]]} { dict incr group_sinks [join $group /] }
+}
+proc tree_reserve {key} {
+    global group_sinks
+    set sinks [expr {[dict exists $group_sinks $key] ? [dict get $group_sinks $key] : 0}]
+    return [expr {$sinks ? $::env(FLOOR_TREE_CHAIN) + $sinks * $::env(FLOOR_TREE_AREA) : 0.0}]
+}
+foreach name $names { set reserve($name) 0.0 }
+dict for {key area} $group_area {
+    set region [lindex [split $key /] 0]
+    set reserve($region) [expr {$reserve($region) + [tree_reserve $key]}]
+}
+
 puts [format "outline: partition %.3f x %.3f um, clock pin at x %.3f, memory %s %.3f x %.3f um with halo %.2f" \
       $part_width $part_height $clock_x [$memory getName] $memory_width $memory_height $halo_x]
 puts [format "outline: top cells %.0f um2 (scan %.0f, port buffers %.0f): west %.0f, north %.0f, east %.0f, pair channels %.0f and %.0f" \
@@ -93,29 +111,37 @@ puts [format "outline: top cells %.0f um2 (scan %.0f, port buffers %.0f): west %
 # The west column holds the valid-and-ready gates, the port buffers of the keys and the H's riser,
 # at its floor width unless its cells need more. The middle gap is the fewest rows that tapcell
 # keeps between two blocks, and keeps them only at the H's buffer stops: the crossbar's west end,
-# every repeat along it, and the partitions' clock x. Each stop is long enough to take a pair of
-# M7 straps, which feed its rails. The stop at the clock x, at the die's centre, is longer, for the
-# reset synchronizers and pipeline, which reach every unit and partition from there.
+# every repeat along it to the partitions' clock x, and on at the same pitch to the partitions'
+# east edge, whence the east column is fed. Each stop is long enough to take a pair of M7 straps,
+# which feed its rails. The stop at the clock x, at the die's centre, is longer, for the reset
+# synchronizers and pipeline, which reach every unit and partition from there.
 set utilization $::env(FLOOR_UTILIZATION)
 set margin $::env(FLOOR_MARGIN)
 set limit $::env(FLOOR_REGION_LIMIT)
 set middle_gap [expr {$::env(FLOOR_MIDDLE_GAP_ROWS) * $row}]
+set stop_length [sites_up $::env(FLOOR_H_STOP)]
+set centre_length [sites_up $::env(FLOOR_CENTRE_STOP)]
 set hops [expr {int(ceil($clock_x / $::env(FLOOR_H_REPEAT)))}]
 set stops {}
 for {set hop 0} {$hop <= $hops} {incr hop} { lappend stops [expr {$clock_x * $hop / $hops}] }
-set stop_length [sites_up $::env(FLOOR_H_STOP)]
-set west_stop [sites_up $::env(FLOOR_WEST_STOP)]
-set centre_length [sites_up $::env(FLOOR_CENTRE_STOP)]
-set middle_rows [expr {($west_stop + ([llength $stops] - 2) * $stop_length + $centre_length) * $middle_gap}]
+set east_hops [expr {int(ceil(($part_width - $clock_x) / $::env(FLOOR_H_REPEAT)))}]
+for {set hop 1} {$hop < $east_hops} {incr hop} {
+    lappend stops [expr {$clock_x + ($part_width - $clock_x) * $hop / $east_hops}]
+}
+lappend stops [expr {$part_width - $stop_length / 2}]
+
+# The core reset's first stage stands in two more stops, either side of the centre, on its way to
+# the west column and the east column.
+set reset_stops [list [expr {$clock_x - $::env(FLOOR_RESET_HOP)}] [expr {$clock_x + $::env(FLOOR_RESET_HOP)}]]
 set west_floor [sites_up $::env(FLOOR_MIN_COLUMN)]
 
 # ---------------------------------------------------------------- pair channels
 
-# Each channel's rows take its cells at the fill, and the channel grows by a band without rows
-# where its long east-west wires need more tracks than the rows leave. The fence plan lays the
-# trunk register at the west end and the counter segments east of it, segment 0 at the east end,
-# with equal gaps for the hop registers and the repair buffers. The trunk's box is as wide as the
-# M7 tracks that its inputs need to come down over the partitions.
+# Each channel is as tall as its fence boxes need, and grows by a band without rows where its long
+# east-west wires need more tracks than the rows leave. The fence plan lays the trunk register at
+# the west end and the counter segments east of it, segment 0 at the east end, with equal gaps for
+# the hop registers and the repair buffers. The trunk's box is as wide as the M7 tracks that its
+# inputs need to come down over the partitions.
 set route_usage $::env(FLOOR_ROUTE_USAGE)
 set band_usage $::env(FLOOR_BAND_USAGE)
 set across_per_um [expr {1 / 0.048 + 1 / 0.064}]
@@ -150,19 +176,33 @@ foreach net [$block getNets] {
 }
 set trunk_span [expr {max(0.0, ([dict get $trunk_nets pair01] + [dict get $trunk_nets pair23]) / ($route_usage * $m7_per_um))}]
 
-# Lays out one channel's fence boxes, x from the partitions' west end, for rows of a given height:
-# the trunk at the west end over the partitions' write pins where they face the channel, the
-# counters' own registers at the east end, and the segments between them with equal gaps for the
-# repair buffers and the scan ports' buffers. The two end boxes take the buffers of the wires that
-# leave the channel, so they are sized at the lower fence density.
-proc fence_plan {pair rows_height fill} {
+# Where a box that starts at x and holds length of rows ends, past the unfenced stretch at the
+# clock x if it reaches that far
+proc past_hole {x length} {
+    global clock_x
+    set hole_west [expr {$clock_x - $::env(FENCE_CLOCK_HOLE) / 2.0}]
+    set hole_east [expr {$clock_x + $::env(FENCE_CLOCK_HOLE) / 2.0}]
+    if {$x >= $hole_west && $x < $hole_east} { set x $hole_east }
+    set end [expr {$x + $length}]
+    if {$x < $hole_west && $end > $hole_west} { set end [expr {$end + $hole_east - $hole_west}] }
+    return [list $x $end]
+}
+
+# Lays out one channel's fence boxes, x from the partitions' west end, for rows of a given height,
+# and returns the plan and its gap: the trunk at the west end over the partitions' write pins where
+# they face the channel, the counters' own registers at the east end, and the segments between them
+# with equal gaps. The two end boxes take the buffers of the wires that leave the channel, so they
+# are sized at the lower fence density, and the segments at FENCE_SEGMENT_FILL, which leaves them
+# room for repair's buffers. Every box also keeps its clock tree's room.
+proc fence_plan {pair rows_height} {
     global part_width trunk_span write_pins
     set plan {}
     set west 0.0
     set trunk [group_sum $pair trunk]
     if {$trunk > 0} {
         set start 0.0
-        set length [expr {max($trunk / $::env(FENCE_DENSITY) / $rows_height, $trunk_span)}]
+        set area [expr {$trunk / $::env(FENCE_DENSITY) + [tree_reserve $pair/trunk]}]
+        set length [expr {max($area / $rows_height, $trunk_span)}]
         if {[llength $write_pins]} {
             set pins [lsort -real $write_pins]
             set start [expr {max(0.0, [lindex $pins 0] - 2.0)}]
@@ -174,25 +214,30 @@ proc fence_plan {pair rows_height fill} {
     set east $part_width
     set ends [group_sum $pair east_end]
     if {$ends > 0} {
-        set east [expr {$part_width - $ends / $::env(FENCE_DENSITY) / $rows_height}]
+        set area [expr {$ends / $::env(FENCE_DENSITY) + [tree_reserve $pair/east_end]}]
+        set east [expr {$part_width - $area / $rows_height}]
         dict set plan east_end [list $east $part_width]
     }
     set segments {}
-    set used 0.0
+    set used $::env(FENCE_CLOCK_HOLE)
     for {set segment 3} {$segment >= 0} {incr segment -1} {
         set area [group_sum $pair segment$segment]
         if {$area > 0} {
-            lappend segments segment$segment [expr {$area / $fill / $rows_height}]
-            set used [expr {$used + $area / $fill / $rows_height}]
+            set length [expr {($area / $::env(FENCE_SEGMENT_FILL) + [tree_reserve $pair/segment$segment]) / $rows_height}]
+            lappend segments segment$segment $length
+            set used [expr {$used + $length}]
         }
     }
-    set gap [expr {max(0.0, ($east - $west - $used) / ([llength $segments] / 2 + 1))}]
-    set x [expr {$west + $gap}]
+    set gap [expr {($east - $west - $used) / ([llength $segments] / 2 + 1)}]
+    set x $west
     foreach {name length} $segments {
-        dict set plan $name [list $x [expr {$x + $length}]]
-        set x [expr {$x + $length + $gap}]
+        set x [lindex [past_hole $x $gap] 1]
+        lassign [past_hole $x $length] x end
+        dict set plan $name [list $x $end]
+        set x $end
     }
-    return $plan
+    if {$x > $east + 1e-6} { set gap -1.0 }
+    return [list $plan $gap]
 }
 
 # Peak count of long nets that run along a channel, from where the plan puts their cells and pins.
@@ -393,36 +438,6 @@ set north_wires [strip_wires north $part_width north_fixed]
 
 # ---------------------------------------------------------------- sizes
 
-# The pair channels and the north strip are sized at a common fill, and the east column takes what
-# is left of the rows that the whole top needs at the utilization. The common fill starts at the
-# utilization and rises until the east column is no fuller than the rest, because the west
-# column and the middle gap stay far below it.
-set north_floor [expr {$::env(FLOOR_MIN_NORTH_ROWS) * $row}]
-
-# The north strip's top rows are kept free of its own cells for the repeaters of its long wires to
-# the east column and for the ring ports' buffers.
-set north_free [expr {$::env(FLOOR_NORTH_FREE_ROWS) * $row}]
-set channel_floor [expr {$::env(FLOOR_PAIR_CHANNEL_ROWS) * $row}]
-set east_floor [sites_up [expr {$memory_width + 2 * $halo_x + $::env(FLOOR_SRAM_ROWS)}]]
-set rows_needed [expr {$cell_area / $utilization}]
-
-for {set fill $utilization} {$fill <= $limit + 1e-9} {set fill [expr {$fill + 0.0025}]} {
-    foreach pair {pair01 pair23} {
-        set rows_height($pair) [rows_up [expr {max($channel_floor, $cells($pair) / $fill / $part_width)}]]
-        set plan($pair) [fence_plan $pair $rows_height($pair) $fill]
-    }
-    set north_rows [expr {[rows_up [expr {max($north_floor, $cells(north) / $fill / $part_width)}]] + $north_free}]
-    set height [expr {4 * $part_height + $rows_height(pair01) + $rows_height(pair23) + $middle_gap + $north_rows}]
-    set west [sites_up [expr {max($west_floor, $cells(west) / $fill / $height)}]]
-    set fixed_rows [expr {$west * $height + $middle_rows + ($rows_height(pair01) + $rows_height(pair23) + $north_rows) * $part_width}]
-    set east_rows [expr {max($east_floor * $height - $memory_block, $rows_needed - $fixed_rows)}]
-    if {$cells(east) / $east_rows <= $fill + 0.0025} break
-}
-set fill [expr {min($fill, $limit)}]
-if {$cells(east) / $east_rows > $limit} { set east_rows [expr {$cells(east) / $limit}] }
-set east [sites_up [expr {max($east_floor, ($east_rows + $memory_block) / $height)}]]
-set east_rows [expr {$east * $height - $memory_block}]
-
 # Long wires take their share of M4 and M6 over the rows, whose cells need the rest, and what is
 # left gets a band without rows, where M2 is free as well and the wires may take more of it. A pair
 # channel's band is at least FLOOR_TRUNK_BAND, for the trunk's wires that converge on the
@@ -432,14 +447,46 @@ proc band_for {wires rows_height} {
     set left [expr {$wires - $rows_height * $route_usage * $across_per_um}]
     return [rows_up [expr {max(0.0, $left / ($band_usage * $band_per_um))}]]
 }
+
+# Each pair channel takes the fewest rows in which its boxes fit with at least FENCE_GAP between
+# them. Its fill then follows from its own cells and not from the rest of the top.
+set channel_floor $::env(FLOOR_PAIR_CHANNEL_ROWS)
+set channel_most [expr {int(floor($::env(FLOOR_MAX_CHANNEL) / $row))}]
 foreach pair {pair01 pair23} {
+    for {set rows $channel_floor} {$rows <= $channel_most} {incr rows} {
+        lassign [fence_plan $pair [expr {$rows * $row}]] plan($pair) plan_gap($pair)
+        if {$plan_gap($pair) >= $::env(FENCE_GAP)} break
+    }
+    set rows_height($pair) [expr {$rows * $row}]
     set wires($pair) [channel_wires $pair $plan($pair)]
     set band($pair) [expr {max([band_for $wires($pair) $rows_height($pair)], [rows_up $::env(FLOOR_TRUNK_BAND)])}]
+    set channel($pair) [expr {$rows_height($pair) + $band($pair)}]
+    if {$plan_gap($pair) < $::env(FENCE_GAP) || $channel($pair) > $::env(FLOOR_MAX_CHANNEL)} {
+        error [format "outline: the fence boxes of %s do not fit in a channel of %.2f um" $pair $::env(FLOOR_MAX_CHANNEL)]
+    }
 }
+
+# The north strip's cell rows take its cells at the utilization, to the nearest row as long as they
+# stay within the region limit, because a row over the whole width is a large step. Its top rows
+# are kept free of its own cells for the repeaters of its long wires to the east column, the ring
+# ports' buffers and its clock tree.
+set north_floor $::env(FLOOR_MIN_NORTH_ROWS)
+set north_free [expr {max($::env(FLOOR_NORTH_FREE_ROWS) * $row, [rows_up [expr {$reserve(north) / $part_width}]])}]
+set north_cell_rows [expr {max($north_floor, round($cells(north) / $utilization / $part_width / $row))}]
+if {$cells(north) / ($north_cell_rows * $row * $part_width) > $limit} { incr north_cell_rows }
+set north_rows [expr {$north_cell_rows * $row + $north_free}]
 set band(north) [band_for $north_wires $north_rows]
-set channel(pair01) [expr {$rows_height(pair01) + $band(pair01)}]
-set channel(pair23) [expr {$rows_height(pair23) + $band(pair23)}]
 set north [expr {$north_rows + $band(north)}]
+
+# The middle gap's west stop reaches under the trunk's M7 span, so that the trunk inputs of the
+# southern pair get a repeater half-way down.
+set trunk_end 0.0
+foreach pair {pair01 pair23} {
+    if {[dict exists $plan($pair) trunk]} { set trunk_end [expr {max($trunk_end, [lindex [dict get $plan($pair) trunk] 1])}] }
+}
+set west_stop [sites_up [expr {max($::env(FLOOR_WEST_STOP), $trunk_end)}]]
+set middle_rows [expr {($west_stop + ([llength $stops] - 2 + [llength $reset_stops]) * $stop_length + $centre_length) * $middle_gap}]
+
 # Positions from the south, partitions on the placement grid of blocks (0.048 um across, 0.024 um
 # up) and rows on the row grid above each partition's top, so that every gap keeps its full rows:
 # u_part3 in MX facing u_part2 across a pair channel, the middle gap, u_part1 in MX facing u_part0
@@ -475,22 +522,175 @@ foreach {name orient gap} {u_part3 MX pair23 u_part2 R0 middle u_part1 MX pair01
     }
 }
 set height [expr {$core_top - $margin}]
-set west [sites_up [expr {max($west_floor, $cells(west) / $fill / $height)}]]
-set east [sites_up [expr {max($east_floor, ($east_rows + $memory_block) / $height)}]]
+set west [sites_up [expr {max($west_floor, ($cells(west) / $utilization + $reserve(west)) / $height)}]]
+set west_rows [expr {$west * $height}]
 
-# The east column's own nets run up and down it, and past the memories only over them on M5 and M7
-# or beside them. The punt queue's event FIFOs of the lanes north and south of the memories meet
-# at the queue's write mux beside them, and a placement of the column alone cannot tell how many
-# wires that takes, so the band without rows that carries them along the partitions' east edge is
-# a setting, taken from the global route of a placed top.
-set east_band [sites_up $::env(FLOOR_EAST_BAND)]
+# The east column takes what is left of the rows that the whole top needs at the utilization, as
+# long as its cells stay within the region limit of what its tree and the port strip leave, which
+# is what its fence holds. Its rows are at least as
+# wide as the memories, their halos and the rows beside their pins over their height. Where it
+# needs fewer rows than that, the rows north and south of the memories start further east, and
+# the band along the partitions is that much wider there.
+set memory_stack [expr {[llength $memories] * $memory_height + ([llength $memories] - 1) * 2 * $halo_y}]
+set memory_bottom [expr {$margin + round(($height - $memory_stack) / 2 / $row) * $row}]
+set memory_top [expr {$memory_bottom + $memory_stack}]
+set trim_south [expr {$margin + floor(($memory_bottom - $halo_y - $margin) / $row + 1e-6) * $row}]
+set trim_north [expr {$margin + ceil(($memory_top + $halo_y - $margin) / $row - 1e-6) * $row}]
+set trimmed_height [expr {$height - ($trim_north - $trim_south)}]
+
+set east_floor [sites_up [expr {$memory_width + 2 * $halo_x + $::env(FLOOR_SRAM_ROWS)}]]
+set fixed_rows [expr {$west_rows + $middle_rows + ($rows_height(pair01) + $rows_height(pair23) + $north_rows) * $part_width}]
+set strip_rows [expr {$::env(FENCE_PORT_STRIP) * $height}]
+set east_rows [expr {max($cell_area / $utilization - $fixed_rows, $cells(east) / $limit + $reserve(east) + $strip_rows)}]
+set east_trim 0.0
+if {$east_rows + $memory_block > $east_floor * $height} {
+    set east [sites_up [expr {($east_rows + $memory_block) / $height}]]
+} else {
+    set east $east_floor
+    set east_trim [expr {floor(($east_floor * $height - $memory_block - $east_rows) / $trimmed_height / 0.054 + 1e-6) * 0.054}]
+}
+
+# The punt queue's two halves stand at the ends of the memory stack, each in a box as tall as its
+# cells need at the utilization over the rows' width there.
+set column_plan {}
+set rows_width [expr {$east - $east_trim}]
+set half_area [group_sum east punt_north]
+if {$half_area > 0} {
+    set length [expr {($half_area / $utilization + [tree_reserve east/punt_north]) / $rows_width}]
+    dict set column_plan punt_north [list $trim_north [expr {$trim_north + $length}]]
+}
+set half_area [group_sum east punt_south]
+if {$half_area > 0} {
+    set length [expr {($half_area / $utilization + [tree_reserve east/punt_south]) / $rows_width}]
+    dict set column_plan punt_south [list [expr {$trim_south - $length}] $trim_south]
+}
+
+# The east column's own nets run up and down it, past the memories over them on M7, beside
+# them over the rows at their pins, or in a band without rows along the partitions' east edge,
+# where M3 and M5 are free as well. M5 over the memories carries their own grid, and a band sized
+# with it counted there overflowed. The wires along the column are counted as in a channel, at
+# every height: each of the column's fence groups stands at the middle of its boxes, the memories
+# at their own height, and the partitions' pins, the ports and the other regions where they are.
+# The band takes what the tracks over the rows, or over and beside the memories, leave. The count
+# leaves out the column's own nets between its cells, so the band is at least FLOOR_EAST_BAND.
+proc column_y {term} {
+    global groups column_at
+    if {[string match *dbBTerm* $term]} {
+        switch -glob [$term getName] {
+            ring_* { return [dict get $column_at north] }
+            scan_* { return [dict get $column_at south] }
+            default { return "" }
+        }
+    }
+    set inst [$term getInst]
+    if {[dict exists $column_at $inst]} { return [dict get $column_at $inst] }
+    if {[[$inst getMaster] getName] eq "mfib_part"} {
+        set box [[$term getMTerm] getBBox]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+        lassign [dict get $column_at [$inst getName]] orient bottom height
+        return [expr {$orient eq "MX" ? $bottom + $height - $pin_y : $bottom + $pin_y}]
+    }
+    if {![dict exists $groups $inst]} { return "" }
+    set group [dict get $groups $inst]
+    foreach key [list [join $group /] [lindex $group 0]] {
+        if {[dict exists $column_at $key]} { return [dict get $column_at $key] }
+    }
+    return ""
+}
+global column_at
+set column_at [list north $core_top south $margin middle [lindex $spans(middle) 0] \
+    pair01 [lindex $spans(pair01) 2] pair23 [lindex $spans(pair23) 2] east/east [expr {($memory_bottom + $memory_top) / 2}]]
+dict for {kind span} $column_plan { dict set column_at east/$kind [expr {([lindex $span 0] + [lindex $span 1]) / 2}] }
+dict for {name place} $places {
+    lassign $place orient bottom
+    dict set column_at $name [list $orient $bottom $part_height]
+}
+set y $memory_bottom
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $memories] {
+    dict set column_at $inst [expr {$y + $memory_height / 2}]
+    set y [expr {$y + $memory_height + 2 * $halo_y}]
+}
+
+
+# Each lane's event register and FIFO stand beside that lane's event pins, at the mean height of
+# the pins that its registers take directly, and the column's logic at the mean of the registers
+# and pins around it.
+set lane_pins {}
+dict for {inst group} $groups {
+    if {![regexp {^u_punt\.g_lane\[(\d+)\]\.} [mfib_plain_name $inst] -> lane]} continue
+    dict lappend lane_registers $lane $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq "mfib_part"} { dict lappend lane_pins $lane [column_y $other] }
+        }
+    }
+}
+dict for {lane ys} $lane_pins {
+    set at [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach inst [dict get $lane_registers $lane] { dict set column_at $inst $at }
+}
+set logic_at {}
+dict for {inst group} $groups {
+    if {[join $group /] ne "east/east" || [mfib_is_register [$inst getMaster]]} continue
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} continue
+            if {[mfib_is_register [$neighbour getMaster]] || [[$neighbour getMaster] isBlock]} {
+                set y [column_y $other]
+                if {$y ne ""} { lappend ys $y }
+            }
+        }
+    }
+    dict set logic_at $inst [expr {[llength $ys] ? [tcl::mathop::+ {*}$ys] / [llength $ys] : ""}]
+}
+dict for {inst y} $logic_at { dict set column_at $inst $y }
+
+set spans_past {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set ys {}
+    set ours 0
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        if {[string match *dbITerm* $term] && [dict exists $groups [$term getInst]] && [lindex [dict get $groups [$term getInst]] 0] eq "east"} { set ours 1 }
+        set y [column_y $term]
+        if {$y ne ""} { lappend ys $y }
+    }
+    if {!$ours || [llength $ys] < 2} continue
+    set ys [lsort -real $ys]
+    if {[lindex $ys end] - [lindex $ys 0] >= $::env(FLOOR_LONG_WIRE)} { lappend spans_past [list [lindex $ys 0] [lindex $ys end]] }
+}
+set m7_over [expr {$route_usage / 0.064}]
+set beside [expr {($memory_width + 2 * $halo_x) * $m7_over + $::env(FLOOR_SRAM_ROWS) * $route_usage * $across_per_um}]
+set over_rows [expr {($east - $east_trim) * $route_usage * $across_per_um}]
+set east_wires 0
+set east_short 0.0
+set east_at 0.0
+for {set at [expr {$margin + 1.0}]} {$at < $core_top} {set at [expr {$at + 2.0}]} {
+    set crossing 0
+    foreach span $spans_past {
+        if {[lindex $span 0] < $at && [lindex $span 1] > $at} { incr crossing }
+    }
+    set tracks [expr {$at > $memory_bottom && $at < $memory_top ? $beside : $over_rows}]
+    if {$crossing - $tracks > $east_short} {
+        set east_short [expr {$crossing - $tracks}]
+        set east_wires $crossing
+        set east_at $at
+    }
+}
+set east_band [sites_up [expr {max($east_short / ($band_usage * $band_per_um), $::env(FLOOR_EAST_BAND))}]]
 set east [expr {$east + $east_band}]
 set width [expr {[grid_up [expr {$margin + $west}] 0.048] - $margin + $part_width + $east}]
 
 # ---------------------------------------------------------------- report
 
-set region_rows(west) [expr {$west * $height}]
-set region_rows(east) [expr {($east - $east_band) * $height - $memory_block}]
+set region_rows(west) $west_rows
+set region_rows(east) [expr {($east - $east_band) * $height - $memory_block - $east_trim * $trimmed_height}]
 set region_rows(north) [expr {$north_rows * $part_width}]
 set region_rows(pair01) [expr {$rows_height(pair01) * $part_width}]
 set region_rows(pair23) [expr {$rows_height(pair23) * $part_width}]
@@ -504,19 +704,19 @@ puts [format "outline: %d nets into the trunks from the north need %.1f um of M7
 foreach pair {pair01 pair23} {
     puts [format "outline: %s channel %.2f um: rows %.2f um for %.0f um2 of cells, %d wires along it, band without rows %.2f um" \
           $pair $channel($pair) $rows_height($pair) $cells($pair) $wires($pair) $band($pair)]
-    set line "outline: $pair fences"
+    set line [format "outline: %s fences, gaps %.1f um:" $pair $plan_gap($pair)]
     dict for {name span} $plan($pair) { append line [format " %s %.1f-%.1f" $name {*}$span] }
     puts $line
 }
 puts [format "outline: north strip %.2f um: rows %.2f um for %.0f um2 of cells, %d wires along it, band without rows %.2f um" \
       $north $north_rows $cells(north) $north_wires $band(north)]
-puts [format "outline: east column %.3f um: band without rows %.3f um, rows %.3f um (floor %.3f)" \
-      $east $east_band [expr {$east - $east_band}] $east_floor]
-puts [format "outline: west column %.3f um (floor %.3f), middle gap %.2f um with %d stops of %.2f um" \
-      $west $west_floor $middle_gap [llength $stops] $stop_length]
+puts [format "outline: east column %.3f um: %d wires along it at y %.1f, band without rows %.3f um and %.3f um more beside the rows north and south of the memories, rows %.3f um (floor %.3f)" \
+      $east $east_wires $east_at $east_band $east_trim [expr {$east - $east_band}] $east_floor]
+puts [format "outline: west column %.3f um (floor %.3f), middle gap %.2f um with %d stops of %.2f um, the west one %.2f um" \
+      $west $west_floor $middle_gap [expr {[llength $stops] + [llength $reset_stops]}] $stop_length $west_stop]
 foreach name {west north east pair01 pair23 middle} {
-    puts [format "outline: fill %-7s %7.0f um2 of cells in %7.0f um2 of rows, %5.1f%%" $name $cells($name) $region_rows($name) \
-          [expr {100 * $cells($name) / $region_rows($name)}]]
+    puts [format "outline: fill %-7s %7.0f um2 of cells in %7.0f um2 of rows, %5.1f%%, clock tree room %4.0f um2" $name $cells($name) \
+          $region_rows($name) [expr {100 * $cells($name) / $region_rows($name)}] $reserve($name)]
 }
 puts [format "outline: core %.3f x %.3f um, rows %.0f um2, utilization %.1f%%" $width $height $row_area [expr {100 * $start}]]
 
@@ -524,11 +724,10 @@ set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 set aspect [expr {$die_width / $die_height}]
 puts [format "outline: die %.3f x %.3f um, %.3f:1" $die_width $die_height $aspect]
-foreach {name value} [list pair01 $channel(pair01) pair23 $channel(pair23) middle $middle_gap] {
-    if {$value > $::env(FLOOR_MAX_CHANNEL)} { puts [format "outline: channel %s is %.2f um, over %.0f um" $name $value $::env(FLOOR_MAX_CHANNEL)] }
-}
 foreach name {west north east pair01 pair23} {
-    if {$cells($name) / $region_rows($name) > $limit} { puts [format "outline: %s is over %.0f%%" $name [expr {100 * $limit}]] }
+    if {$cells($name) / ($region_rows($name) - $reserve($name)) > $limit} {
+        puts [format "outline: %s is over %.0f%% of the rows that its clock tree leaves" $name [expr {100 * $limit}]]
+    }
 }
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -536,17 +735,18 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width
 
 # ---------------------------------------------------------------- for the later steps
 
-# the memories one above the other at mid-height, with their halos between them
 set part_x [grid_up [expr {$margin + $west}] 0.048]
-set stack [expr {[llength $memories] * $memory_height + ([llength $memories] - 1) * 2 * $halo_y}]
-set memory_bottom [expr {$margin + round(($height - $stack) / 2 / $row) * $row}]
+set memory_x [expr {ceil(($part_x + $part_width + $east_band + $halo_x) / 0.054 - 1e-6) * 0.054}]
 set file [open $::env(RESULTS_DIR)/outline.tcl w]
 puts $file "# written by the floorplan's outline step"
-foreach {name value} [list margin $margin west $west east $east east_band $east_band north $north north_rows $north_rows north_free $north_free \
+foreach {name value} [list margin $margin west $west east $east east_band $east_band east_trim $east_trim \
+        trim_south $trim_south trim_north $trim_north north $north north_rows $north_rows north_free $north_free \
         middle_gap $middle_gap part_width $part_width part_height $part_height part_x $part_x \
         die_width $die_width die_height $die_height utilization $start clock_x $clock_x \
-        memory_bottom $memory_bottom memory_top [expr {$memory_bottom + $stack}] \
-        stops $stops stop_length $stop_length west_stop $west_stop centre_length $centre_length] {
+        memory_bottom $memory_bottom memory_top $memory_top memory_x $memory_x \
+        memory_east [expr {$memory_x + $memory_width + $halo_x}] \
+        stops $stops east_stops [lmap stop $stops { if {$stop > $clock_x + 0.001} { set stop } else continue }] \
+        reset_stops $reset_stops stop_length $stop_length west_stop $west_stop centre_length $centre_length] {
     puts $file [list set ::outline($name) $value]
 }
 
@@ -560,4 +760,5 @@ foreach pair {pair01 pair23} {
         puts $file [list set ::outline($pair,$kind) [lmap x $span { expr {$part_x + $x} }]]
     }
 }
+dict for {kind span} $column_plan { puts $file [list set ::outline(east,$kind) $span] }
 close $file

@@ -1,5 +1,6 @@
 # Rows only where the top places cells: the middle gap keeps its rows at the clock H's stops, and the
-# wire bands of the channels, the north strip and the east column have none.
+# wire bands of the channels, the north strip and the east column have none. North and south of the
+# memories the east column's rows may start further east, where the column needs fewer rows.
 
 source $::env(RESULTS_DIR)/outline.tcl
 set block [ord::get_db_block]
@@ -9,6 +10,9 @@ proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsP
 set west_end [dbu $::outline(part_x)]
 set east_end [dbu [expr {$::outline(part_x) + $::outline(part_width)}]]
 set band_end [dbu [expr {$::outline(part_x) + $::outline(part_width) + $::outline(east_band)}]]
+set trimmed_end [dbu [expr {$::outline(part_x) + $::outline(part_width) + $::outline(east_band) + $::outline(east_trim)}]]
+set trim_south [dbu $::outline(trim_south)]
+set trim_north [dbu $::outline(trim_north)]
 
 # spans of y without rows between the columns, each with the x spans that keep their rows there
 set cuts {}
@@ -16,9 +20,13 @@ lassign $::outline(middle) bottom top
 set keep {}
 foreach stop $::outline(stops) {
     set x [expr {$::outline(part_x) + $stop}]
-    set half [expr {($stop == [lindex $::outline(stops) end] ? $::outline(centre_length) : $::outline(stop_length)) / 2}]
+    set half [expr {(abs($stop - $::outline(clock_x)) < 0.001 ? $::outline(centre_length) : $::outline(stop_length)) / 2}]
     set east [expr {$stop == 0 ? $::outline(west_stop) : $half}]
     lappend keep [list [dbu [expr {$x - $half}]] [dbu [expr {$x + $east}]]]
+}
+foreach stop $::outline(reset_stops) {
+    set x [expr {$::outline(part_x) + $stop}]
+    lappend keep [list [dbu [expr {$x - $::outline(stop_length) / 2}]] [dbu [expr {$x + $::outline(stop_length) / 2}]]]
 }
 lappend cuts [list [dbu $bottom] [dbu $top] $keep]
 foreach pair {pair01 pair23} {
@@ -37,16 +45,17 @@ foreach row [$block getRows] {
     foreach candidate $cuts {
         if {$y >= [lindex $candidate 0] && $y < [lindex $candidate 1]} { set cut $candidate }
     }
-    if {$cut eq "" && $band_end == $east_end} continue
+    set column_start [expr {$y >= $trim_south && $y < $trim_north ? $band_end : $trimmed_end}]
+    if {$cut eq "" && $column_start == $east_end} continue
 
     # what stays of the row: the column parts and the kept spans, on whole sites
     set site [$row getSite]
     set width [$site getWidth]
     set origin [$box xMin]
     if {$cut eq ""} {
-        set spans [list [list $origin $east_end] [list $band_end [$box xMax]]]
+        set spans [list [list $origin $east_end] [list $column_start [$box xMax]]]
     } else {
-        set spans [list [list $origin $west_end] [list $band_end [$box xMax]]]
+        set spans [list [list $origin $west_end] [list $column_start [$box xMax]]]
         foreach span [lindex $cut 2] { lappend spans $span }
     }
     set merged {}
