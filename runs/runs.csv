@@ -85,3 +85,19 @@ part-final-25,2026-12-25,mfib_part,extracted,0.7,0,10.9,,0,9122,59701,kept: marg
 part-route-6,2026-12-25,mfib_part,global route,7.5,0,15.6,2,0,,,baseline for part-route-5 without the routing step's new hook
 part-final-26,2026-12-25,mfib_part,extracted,7.4,0,14.4,,0,9296,61945,baseline for part-final-25 (key budget 130/-85 ps; no change to the global route step); correlation 34.9 ps (fails: 4 beyond 25 ps; mean +4.0 ps)
 part-signoff-2,2026-12-25,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,groups electrical slack parasitics routing clocks and sdc on part-final-25 from a copy of the configuration pointing at its folder: all pass; antenna not applicable; DRC LVS power IR and bench not run
+top-floorplan-9,2026-12-25,mfib,floorplan,,,,,,,,top-synth-4 netlist; 62.0% over the top's rows; channels from their boxes; east band 3.456 um from a count with M5 and M7 over the memories; west column 1.404 um
+top-place-17,2026-12-25,mfib,placement,38.6,0,20.3,8618,,,,trial: setup from repair's own estimate; overflow vertical at the memories; M5 over the memories no longer counted
+top-synth-5,2026-12-25,mfib,synthesis,,,,,,,38831,reset registers by region; punt queue of HEAD; 11052 registers
+top-floorplan-10,2026-12-25,mfib,floorplan,,,,,,,,reset stops at the centre +-150 um and fences for each reset stage; west stop to the trunk box end; east band 7.506 um from the count; 62.0%
+top-place-18,2026-12-25,mfib,placement,-62.3,-104,20.7,1335,,,,trial: cells placed over the memories inside the east fence and legalized up to 157 um away (punt FIFO path)
+top-place-19,2026-12-25,mfib,placement,-830.7,-5676,20.6,7129,,,,trial: east fence off the memories; east fence 74.5% at the start and 81.7% placed; repair buffers outside a full fence legalized up to 255 um away
+top-place-20,2026-12-25,mfib,placement,25.1,0,16.5,6833,,,,trial: FENCE_JOIN_LIMIT 0.85 and buffers off the rows join the nearest fence; west column narrowed beside the northern pair (vertical overflow there)
+top-floorplan-11,2026-12-25,mfib,floorplan,,,,,,,,as 10 with the east fence off the memories and 2.70 um of rows at their pins; 61.9%; east 69.1%
+top-place-21,2026-12-25,mfib,placement,34.9,0,12.1,1888,,8063,,on top-synth-5; overflow at the rows beside the memory pins
+top-synth-6,2026-12-25,mfib,synthesis,,,,,,,41887,key stage and two-stage write trunk; punt queue in two arbitration halves; 12521 registers
+top-floorplan-12,2026-12-25,mfib,floorplan,,,,,,,,top-synth-6; punt halves fenced at the stack's ends; east band 3.51 um from the count; west column 1.512 um, narrower than a scan flop and its end caps
+top-place-22,2026-12-25,mfib,placement,-1007.6,-96382,21.8,208153,,,,trial: the key registers found no row in the west column and were legalized into the channels up to 450 um away
+top-place-23,2026-12-25,mfib,placement,2.8,0,17.3,80508,,,,trial: west column 1.89 um, east limited with its port strip; overflow vertical over the whole east column with a 3.51 um band
+top-place-24,2026-12-25,mfib,placement,50.8,0,15.7,20104,,,,trial: least east band 7.02 um
+top-floorplan-13,2026-12-25,mfib,floorplan,,,,,,,,kept: die 627.864 x 425.250 um (1.476:1); 61.3% over the top's rows (61.4% by the check); regions 2.3 to 66.8%; channels 4.06/1.32/3.82 um; 4.32 um of rows at the memory pins
+top-place-25,2026-12-25,mfib,placement,52.1,0,-6.8,15196,,8719,53253,kept; hold is the worst of SS and FF; FF hold misses by 6.8 ps at the punt memories' write data pins; PLACE_HOLD_MARGIN 25
