@@ -50,3 +50,64 @@ passed, and so did the function checks that could build. The run is not a sign-o
 The equivalence check notes that 284 of 50,650 compare points rest on 20,000 random cycles rather
 than a proof (the level 0 address outputs), so it is not a full proof there. The DRC and LVS run on
 the GDS with the memories taken as their LEF pins, because they have no layout.
+
+mfib_part, SIGNOFF PASS (part-signoff-3)
+=======================================
+
+The partition of commit 1b8323e (reset by region, the kit set-up, the key budget of the key stage,
+the margins closed before global routing) was rebuilt in a clean checkout of that commit with
+``make flow-part`` and signed off whole with ``signoff run signoff/mfib_part.toml -j 4 --record``, in
+40 minutes. The layout is part-final-25's. Every check passed. ``lock`` was not applicable only
+because that checkout had no locked limits beside it, and ``record`` had nothing to compare with,
+since this run wrote runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 234 s
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  slack        36 of 36 items passed, 496 s
+   PASS  power        3 of 3 items passed, 720 s
+   PASS  routing      6 of 6 items passed, 1000 s
+   PASS  coverage     3 of 3 items passed, 1071 s
+   PASS  bench        14 of 14 items passed, 1173 s
+   PASS  ir           2 of 2 items passed, 1308 s
+   PASS  clocks       10 of 10 items passed, 1464 s
+   PASS  gatesim      22 of 22 items passed, 1572 s
+   PASS  mutants      2 of 2 items passed, 2364 s
+   PASS  drc          3 of 3 items passed, 2368 s
+   SIGNOFF PASS mfib_part: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - part-signoff-1
+     - part-signoff-3
+   * - Setup, func, SS
+     - +17.8 ps
+     - +7.1 ps
+   * - Hold, FF
+     - +8.3 ps
+     - +8.5 ps
+   * - Static IR drop
+     - 0.87%
+     - 0.80%
+   * - Clock slew at a register
+     - not read
+     - 51.0 ps
+   * - Port registers from the mean arrival
+     - not read
+     - 21.5 ps
+   * - Mutants caught, all and control logic
+     - did not build
+     - 96.7% and 95.0%
+   * - Cells placed, area
+     - 60,055, 9,191 um2
+     - 59,701, 9,122 um2
+   * - Power on the workload
+     - not read
+     - 127.6 mW (98.0 mW of it in the memories)
+
+Setup fell by 10.7 ps because the keys now come from a register a few um away with a -85 ps hold
+budget, so every key input gets hold buffers, and the worst setup path is the core reset's input
+to ``reset_centre``, padded for the same spread.

@@ -101,3 +101,4 @@ top-place-23,2026-12-25,mfib,placement,2.8,0,17.3,80508,,,,trial: west column 1.
 top-place-24,2026-12-25,mfib,placement,50.8,0,15.7,20104,,,,trial: least east band 7.02 um
 top-floorplan-13,2026-12-25,mfib,floorplan,,,,,,,,kept: die 627.864 x 425.250 um (1.476:1); 61.3% over the top's rows (61.4% by the check); regions 2.3 to 66.8%; channels 4.06/1.32/3.82 um; 4.32 um of rows at the memory pins
 top-place-25,2026-12-25,mfib,placement,52.1,0,-6.8,15196,,8719,53253,kept; hold is the worst of SS and FF; FF hold misses by 6.8 ps at the punt memories' write data pins; PLACE_HOLD_MARGIN 25
+part-signoff-3,2026-12-25,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,SIGNOFF PASS on commit 1b8323e in a clean checkout (part-final-25 layout); IR 0.80%; mutants 96.7%; recorded in runs/signoff.csv
