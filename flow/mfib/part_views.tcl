@@ -25,6 +25,19 @@ write_timing_model -library_name mfib_part_$corner -cell_name mfib_part $views/m
 # close M1 to M6 over all but a thin band at the edge, so that the top routes over the partitions on
 # M7 alone and its row rails can run along their edges.
 if {$corner eq "slow"} {
+    # The partition's margins are closed to M2, M4 and M6 for its own global route only. Left in,
+    # those obstructions reach the edge and keep the top's via stacks off the rails beside it.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set cleared 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ni {M2 M4 M6}} continue
+        if {[$box yMin] != [$die yMin] && [$box yMax] != [$die yMax]} continue
+        odb::dbObstruction_destroy $obstruction
+        incr cleared
+    }
+    puts "views: $cleared margin obstructions left out of the abstract"
     write_abstract_lef {*}$::env(ABSTRACT_ARGS) $views/mfib_part.lef
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
