@@ -102,3 +102,5 @@ top-place-24,2026-12-25,mfib,placement,50.8,0,15.7,20104,,,,trial: least east ba
 top-floorplan-13,2026-12-25,mfib,floorplan,,,,,,,,kept: die 627.864 x 425.250 um (1.476:1); 61.3% over the top's rows (61.4% by the check); regions 2.3 to 66.8%; channels 4.06/1.32/3.82 um; 4.32 um of rows at the memory pins
 top-place-25,2026-12-25,mfib,placement,52.1,0,-6.8,15196,,8719,53253,kept; hold is the worst of SS and FF; FF hold misses by 6.8 ps at the punt memories' write data pins; PLACE_HOLD_MARGIN 25
 part-signoff-3,2026-12-25,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,SIGNOFF PASS on commit 1b8323e in a clean checkout (part-final-25 layout); IR 0.80%; mutants 96.7%; recorded in runs/signoff.csv
+top-floorplan-14,2026-12-25,mfib,floorplan,,,,,,,,top-floorplan-13 on the partition of part-final-25 (594.972 x 101.520 um) with its margin obstructions left out of the abstract; die 628.188 x 425.250 um (1.477:1); 61.4% over the top rows
+top-place-26,2026-12-25,mfib,placement,48.3,0,23.8,8796,,,,clean checkout of a712112 with the abstract fix; hold at SS; FF hold not read
