@@ -2,9 +2,9 @@ mfib clock tree
 ===============
 
 The top's own registers are clocked by region. The H of ``core_clk`` stands since placement and
-reaches the four partition pins at 341.0 ps at SS. At the clock tree step its crossbar continues
-east of the split to the partitions' east edge, with a repeater at each stop (x = 399.2, 498.3 and
-590.9 um), so that the middle gap has a stop about every 100 um from the west column to the east
+reaches the four partition pins at 337.6 ps at SS. At the clock tree step its crossbar continues
+east of the split to the partitions' east edge, with a repeater at each stop (x = 399.4, 498.5 and
+591.1 um), so that the middle gap has a stop about every 100 um from the west column to the east
 band. Each stop has a tap buffer, and the tap feeds the regions at its x over M7, as the split
 feeds the partitions. The west stop's tap is the H's own ``clock_top_root``.
 
@@ -14,34 +14,44 @@ into halves at the punt memories, and each memory has a region of its own. A reg
 fence would go with the west column, which has none today. Each region gets its own net
 (``core_clk_<region>``), driven by a BUFx4f in the region's own rows at the x of its stop, and the
 tree builder runs once on all region nets (``-max_slew 60 -max_skew 30``), so each tree stays in its
-band. The memories' drivers stand beside their clock pins and drive them alone. The tree's buffers
-join their region's fence before detailed placement.
+band. The memories' drivers stand beside their clock pins and drive them alone.
+
+The builder puts its cells only in rows that no fence covers, and on top-floorplan-13 the fences
+cover every row of the east column. The fences are therefore opened to other cells while the
+builder runs. It still leaves its buffers just outside the fences, so in every fenced region the
+driver goes back to its place and each tree buffer moves to the middle of its loads, leaves first.
+The west column has no fence, and the north strip's free row lies beside its sinks, so there only a
+leaf buffer that stands more than 10 um from its sinks moves (``CTS_RECENTRE``). The tree's buffers
+then join their region's fence before detailed placement.
 
 The regions must see the clock when the partitions' registers do, at the H's arrival at the
-partition pins plus 252.7 ps inside the partition (part-final-4), which is 593.7 ps at SS. The H
+partition pins plus 252.7 ps inside the partition (part-final-4), which is 590.3 ps at SS. The H
 reaches its stops at 130 to 460 ps and the region trees add 10 to 170 ps, so each region driver is
-preceded by a delay chain of SLVT BUFx12 in the region's rows. Its length follows from the region's
+preceded by a delay chain of SLVT BUFx12 in the region's rows. A chain buffer joins the region's
+fence only while the fence's cells take at most 0.85 of its boxes (``FENCE_JOIN_LIMIT``), and
+otherwise legalizes in the free rows beside it. Its length follows from the region's
 measured mean arrival at SS, midway between early and late. One buffer is added first to measure
 its delay (19.3 to 25.7 ps in place), then the rest, and each round legalizes before it measures.
 A region within 0.6 of a step stays as it is. The ring clock's tree is built afterwards by the
 flow's own call of the tree builder, with the same options as before.
 
-For example, ``pair01_trunk`` is fed from the west stop at about 130 ps. Its tap, feed and driver add
-about 50 ps and its own tree 51 ps, so 18 chain buffers of about 20 ps bring its registers to
-585.3 ps.
+For example, ``pair01_trunk`` is fed from the west stop, and without a chain its registers see the
+clock at 252.7 ps. Its 17 chain buffers of about 19.5 ps bring them to 591.5 ps. The west stop's own
+three registers need 20 chain buffers (4.7 um2), and the stop's fence had 3.9 um2 free, so 12 of
+them stand outside it, in the middle gap's free rows.
 
-Top-cts-9 is the kept run, made by the scripts as they stand, with the constraints as they stand
-(which now give the bridge's write command two cycles to the trunk). It ran on top-place-16 in a
-scratch copy, with four rows added at each of the three new stops (see below).
+Top-cts-17 is the kept run, made by the scripts as they stand, on top-place-25 (top-floorplan-13),
+whose rows include the three new stops. The earlier runs up to top-cts-9 used top-place-16 in a
+scratch copy, with four rows added at each stop.
 
 Regions
 -------
 
-Arrivals are midway between early and late, in ps from the clock port, from top-cts-9 after repair,
-so the SS mean is the region's insertion delay. The spread is the latest less the earliest arrival
-at the region's registers. "Against" is the region's mean less that of the partitions' registers
-(593.7 ps at SS, 403.8 ps at FF). Leaf buffers and wire are the tree builder's own figures for the
-tree below the driver.
+Arrivals are midway between early and late, in ps from the clock port, from top-cts-17 after
+repair, so the SS mean is the region's insertion delay. The spread is the latest less the earliest
+arrival at the region's registers. "Against" is the region's mean less that of the partitions'
+registers (590.3 ps at SS, 400.5 ps at FF). Wire is the half-perimeter of the tree's nets below the
+driver after legalizing, because the builder's own figure counts its buffers where it left them.
 
 .. list-table::
    :header-rows: 1
@@ -58,267 +68,342 @@ tree below the driver.
      - Against, FF
      - Worst slew, SS
    * - east_north
-     - 2,865
-     - 50
+     - 3,284
+     - 52
      - 57
      - 0
-     - 2,915
-     - 586.8
-     - 3.5
-     - -6.9
-     - +7.3
-     - 41.6
+     - 1,198
+     - 589.0
+     - 11.3
+     - -1.3
+     - +10.8
+     - 45.2
    * - east_south
-     - 3,965
-     - 62
-     - 72
+     - 3,281
+     - 52
+     - 60
      - 0
-     - 3,664
-     - 604.3
-     - 3.9
-     - +10.6
-     - +17.4
-     - 43.0
+     - 1,271
+     - 579.0
+     - 15.5
+     - -11.3
+     - +4.0
+     - 48.6
    * - east_memory_north
      - 1
      - 0
      - 0
      - 4
+     - 5
+     - 591.6
      - 0
-     - 591.3
-     - 0
-     - -2.4
-     - +3.7
-     - 53.3
+     - +1.3
+     - +6.8
+     - 56.0
    * - east_memory_south
      - 1
      - 0
      - 0
-     - 5
+     - 4
+     - 4
+     - 579.4
      - 0
-     - 600.6
-     - 0
-     - +6.9
-     - +7.0
-     - 53.4
-   * - north
-     - 189
-     - 12
-     - 19
-     - 3
-     - 1,488
-     - 588.2
-     - 4.0
-     - -5.6
-     - +5.9
-     - 26.8
-   * - pair01_trunk
-     - 100
-     - 5
-     - 6
-     - 18
-     - 133
-     - 585.3
-     - 0.6
-     - -8.4
-     - -18.3
-     - 17.9
-   * - pair01_segment3
-     - 393
-     - 12
-     - 15
-     - 12
-     - 621
-     - 590.8
-     - 1.2
-     - -2.9
-     - -4.8
-     - 25.6
-   * - pair01_segment2
-     - 399
-     - 10
-     - 15
-     - 11
-     - 578
-     - 594.9
-     - 2.3
-     - +1.2
+     - -10.9
      - -4.7
-     - 31.5
-   * - pair01_segment1
-     - 410
-     - 11
-     - 16
-     - 5
-     - 645
-     - 587.1
-     - 2.1
-     - -6.6
-     - -0.9
-     - 28.0
-   * - pair01_segment0
-     - 419
-     - 12
-     - 17
+     - 55.4
+   * - punt_north
+     - 384
+     - 7
+     - 8
      - 2
-     - 672
-     - 582.1
-     - 1.4
-     - -11.6
-     - +0.1
-     - 26.2
+     - 133
+     - 583.5
+     - 2.4
+     - -6.8
+     - +7.6
+     - 32.1
+   * - punt_south
+     - 384
+     - 8
+     - 9
+     - 3
+     - 139
+     - 594.0
+     - 1.5
+     - +3.7
+     - +12.4
+     - 33.2
+   * - north
+     - 191
+     - 8
+     - 11
+     - 3
+     - 1,212
+     - 584.6
+     - 9.8
+     - -5.7
+     - +9.0
+     - 42.0
+   * - west
+     - 777
+     - 30
+     - 40
+     - 13
+     - 1,701
+     - 583.0
+     - 18.0
+     - -7.3
+     - -15.1
+     - 49.7
+   * - west_stop
+     - 3
+     - 0
+     - 0
+     - 20
+     - 4
+     - 584.7
+     - 0.1
+     - -5.6
+     - -13.8
+     - 10.1
+   * - pair01_trunk
+     - 197
+     - 6
+     - 7
+     - 17
+     - 172
+     - 591.5
+     - 12.3
+     - +1.2
+     - -4.8
+     - 39.5
+   * - pair01_segment3
+     - 394
+     - 9
+     - 11
+     - 14
+     - 331
+     - 583.6
+     - 17.5
+     - -6.7
+     - -14.7
+     - 51.9
+   * - pair01_segment2
+     - 400
+     - 9
+     - 12
+     - 8
+     - 421
+     - 581.3
+     - 12.8
+     - -9.0
+     - -6.3
+     - 53.7
+   * - pair01_segment1
+     - 412
+     - 9
+     - 11
+     - 7
+     - 345
+     - 581.8
+     - 14.4
+     - -8.5
+     - -7.4
+     - 66.3
+   * - pair01_segment0
+     - 420
+     - 10
+     - 14
+     - 4
+     - 420
+     - 583.1
+     - 25.2
+     - -7.2
+     - -2.0
+     - 56.5
    * - pair01_east_end
      - 38
      - 1
      - 1
      - 5
-     - 36
-     - 590.4
-     - 0.9
-     - -3.3
-     - +3.3
-     - 23.4
-   * - pair23_trunk
-     - 100
-     - 5
-     - 6
      - 18
-     - 139
-     - 584.3
-     - 0.6
-     - -9.4
-     - -18.7
-     - 18.3
-   * - pair23_segment3
-     - 393
-     - 10
-     - 15
-     - 12
-     - 618
-     - 590.8
-     - 3.0
-     - -2.9
-     - -5.5
-     - 33.4
-   * - pair23_segment2
-     - 399
-     - 10
-     - 13
-     - 11
-     - 590
-     - 597.2
-     - 1.8
-     - +3.5
-     - -3.2
-     - 28.8
-   * - pair23_segment1
-     - 410
-     - 11
-     - 16
-     - 5
-     - 661
-     - 592.7
-     - 1.4
-     - -1.0
-     - +4.2
-     - 28.0
-   * - pair23_segment0
-     - 419
-     - 12
-     - 17
+     - 586.4
+     - 2.7
+     - -3.9
+     - +2.6
+     - 25.6
+   * - pair01_reset
      - 3
-     - 662
-     - 599.2
-     - 1.6
-     - +5.5
-     - +11.1
-     - 26.9
+     - 0
+     - 0
+     - 13
+     - 3
+     - 590.3
+     - 0
+     - 0.0
+     - -0.5
+     - 9.6
+   * - pair23_trunk
+     - 197
+     - 6
+     - 7
+     - 17
+     - 161
+     - 589.4
+     - 10.7
+     - -0.9
+     - -6.3
+     - 39.7
+   * - pair23_segment3
+     - 394
+     - 8
+     - 11
+     - 14
+     - 375
+     - 593.6
+     - 14.9
+     - +3.3
+     - -6.7
+     - 52.0
+   * - pair23_segment2
+     - 400
+     - 9
+     - 12
+     - 9
+     - 452
+     - 596.3
+     - 16.6
+     - +6.0
+     - +1.8
+     - 60.8
+   * - pair23_segment1
+     - 412
+     - 9
+     - 11
+     - 7
+     - 349
+     - 581.7
+     - 15.2
+     - -8.6
+     - -7.8
+     - 58.9
+   * - pair23_segment0
+     - 420
+     - 10
+     - 14
+     - 4
+     - 396
+     - 580.2
+     - 23.2
+     - -10.1
+     - -5.2
+     - 50.7
    * - pair23_east_end
      - 38
      - 1
      - 1
      - 5
-     - 36
-     - 590.1
-     - 0.8
-     - -3.6
-     - +3.0
-     - 23.3
+     - 15
+     - 585.0
+     - 1.5
+     - -5.3
+     - +1.6
+     - 24.2
+   * - pair23_reset
+     - 4
+     - 0
+     - 0
+     - 13
+     - 5
+     - 587.3
+     - 0.1
+     - -3.0
+     - -4.1
+     - 12.3
    * - reset
-     - 9
+     - 2
      - 0
      - 0
      - 14
-     - 20
-     - 589.0
-     - 0.9
+     - 21
+     - 594.4
+     - 0.5
+     - +4.1
      - -4.7
-     - -8.9
-     - 25.0
+     - 17.1
+   * - reset_west
+     - 1
+     - 0
+     - 0
+     - 19
+     - 2
+     - 598.7
+     - 0
+     - +8.4
+     - -5.9
+     - 7.9
+   * - reset_east
+     - 1
+     - 0
+     - 0
+     - 9
+     - 2
+     - 590.3
+     - 0
+     - 0.0
+     - -0.8
+     - 8.8
 
 .. code-block:: text
 
-   cts: slow partition pins 341.0 ps, their registers 593.7 ps
-   cts: slow top registers 594.9 ps on average, +1.2 ps from the partitions' registers
-   cts: fast partition pins 233.8 ps, their registers 403.8 ps
-   cts: fast top registers 411.9 ps on average, +8.2 ps from the partitions' registers
+   cts: slow partition pins 337.6 ps (337.6 to 337.7, slew 21.6 ps), their registers 590.3 ps
+   cts: slow top registers 584.8 ps on average, -5.5 ps from the partitions' registers
+   cts: fast partition pins 230.5 ps (230.4 to 230.6, slew 21.6 ps), their registers 400.5 ps
+   cts: fast top registers 402.6 ps on average, +2.1 ps from the partitions' registers
 
-At SS every region's mean lies within -11.6 and +10.6 ps of the partitions' registers, and every
-register within -13.6 and +11.3 ps of the top's own mean. At FF the spread is -27.3 to +11.7 ps
-about the top's mean (384.6 to 423.6 ps), so every register stays within 30 ps of the mean at both
-corners. The four partition pins arrive within 0.1 ps of each other at SS and FF, with 21.5 ps of
-slew. The worst clock slew at a register is 43.0 ps, and 53.4 ps at a memory's clock pin, both at
-SS.
+At SS every region's mean lies within -11.3 and +8.4 ps of the partitions' registers, and every
+register between 569.4 and 607.5 ps, which is -15.4 to +22.7 ps about the top's own mean. At FF the
+registers lie between 379.3 and 417.5 ps, -23.3 to +14.9 ps about the mean, so every register stays
+within 30 ps of the mean at both corners. The four partition pins arrive within 0.1 ps of each other
+at SS and FF, with 21.6 ps of slew. The worst clock slew at a register is 66.3 ps (pair01_segment1),
+above the builder's aim of 60 ps, and 56.0 ps at a memory's clock pin.
 
-In all, the top's tree has 286 tree buffers (224 of them leaves), 133 chain buffers, 18 region
+In all, the top's tree has 297 tree buffers (244 of them leaves), 228 chain buffers, 26 region
 drivers, 7 taps, 3 crossbar repeaters and one repeater in pair01's clock hole that feeds the north
-strip, with 13.5 mm of wire in the trees. Legalizing moved no cell more than 3.8 um, and the
-placement check passed.
+strip, with 9.2 mm of wire in the trees by half-perimeter. Legalizing moved no cell more than
+8.6 um, and the placement check passed.
 
-The ring clock's tree (484 sinks, 14 leaf buffers) is built by the same command as before. Its skew
-came out at 13.9 ps in top-cts-3, 46.0 ps in top-cts-4, where the chain rounds began to legalize
-ahead of it, and 89.2 ps from top-cts-5 on, with 44.7 ps of slew. That is 1.8% of the ring period.
-The cause was not traced.
+The ring clock's tree (484 sinks, 15 leaf buffers) is built by the same command as before. The
+builder reports 17.4 ps of skew and 53.1 ps of slew for it in top-cts-17, against 89.2 ps of skew
+from top-cts-5 to 9. The cause of that change was not traced.
 
 Timing after the tree
 ---------------------
 
-Repair at both corners follows the tree, as before (hold margin 18 ps). In top-cts-9 it added 1,250
-hold buffers. The worst setup slack at SS is -52.9 ps (-0.27 ns in all), and the worst hold slack
-18.0 ps, the worst of SS and FF. The global route of top-cts-9 (``make top-grt``, top-route-1)
-added 1,790 more hold buffers and ends at -62.6 ps and -0.44 ns at SS, hold 18.4 ps, with an
-overflow of 502 tracks (412 after its repair), against 299 for the placed top.
+Repair at both corners follows the tree, as before (hold margin 18 ps). In top-cts-17 it added
+3,817 hold buffers and 38 others. Setup is met at SS by 6.5 ps with no negative slack, and the worst
+hold slack is 0.3 ps, the worst of SS and FF. Repair did not reach the margin.
 
 .. code-block:: text
 
-   [INFO GRT-0096] Final congestion report:
-   Total          7447987       1227326           16.48%             8 /  4 / 502
-   worst slack max -62.55
-   tns max -436.88
-   worst slack min 18.35
+   [INFO RSZ-0046] Found 1397 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   worst slack max 6.45
+   tns max 0.00
+   worst slack min 0.29
 
-Of the overflowing gcell edges, 354 tracks lie in the east column and its band and 110 in pair01.
-Only 31 of the 364 edges carry a clock net.
+The key valid paths, which missed by 53 ps after the tree on top-place-16 (top-cts-9) and by 63 ps
+on its global routes (top-route-1), meet on this placement.
 
-On global routes the key paths miss: the eight ``lane<L>_key_valid`` inputs by 32 to 63 ps and
-some key data bits (8, 12 and 41 of lane 0, 4 of lane 1) by up to 7.7 ps, and one result bit
-(``res2_data[6]``) by 5.2 ps. The key paths met by 1.0 ps with ideal clocks. The input delay of
-300 ps counts from the register nearest the top's mean, whose late arrival is 643.1 ps at SS
-against the mean of 594.9 ps, and the partition pin's early arrival is 312.9 ps against 341.0 ps.
-The derates and the choice of reference register thus take 76 ps that the ideal clocks did not
-show. With the top's registers at the partitions' insertion, the key budget (300 ps outside and
-360 ps in the partition) leaves the top's port buffer and valid-and-ready gate no room for that.
+The global route of top-cts-17 (``make top-grt``, top-route-5) stops with congestion, 25,274 tracks
+over, against 15,196 for the placed top and 22,303 for top-cts-16 (top-route-4). Most of it lies in
+the rows beside the punt memories, which 1,375 nets must cross over 1,050 tracks, and in the west
+column near y = 216 um. The tree cannot change either, so timing on global routes was not reached.
 
 .. code-block:: text
 
-   Startpoint: key0_valid (input port clocked by core_clk)
-                         643.1  643.1   clock network delay (propagated)
-                         300.0  943.1 v input external delay
-        1   13.1   16.4   21.7  970.1 v input338/Y (BUFx12f_ASAP7_75t_SL)
-        1   11.4   29.1   35.6 1005.7 v _38885_/Y (AND2x4_ASAP7_75t_SL)
-                         312.9 1053.6   clock network delay (propagated)
-                         -81.5  950.1   library setup time
-                                -62.6   slack (VIOLATED)
+   Total          7665415       1523126           19.87%            13 / 14 / 25274
+   [ERROR GRT-0116] Global routing finished with congestion.
 
 Causes and fixes
 ----------------
@@ -346,6 +431,46 @@ Top-cts-8 takes those rows from the memories' own edge rather than from the floo
 which has since changed, puts each memory's driver near the east end of the rows, and lets it join
 the fence that it stands in, for floorplans that fence those rows. It differs from top-cts-7 by at
 most 0.3 ps in the east column, and in what repair made of it.
+
+On top-place-25 the same scripts failed (top-cts-10). The east column's regions exploded as the
+whole die had in top-cts-1: ``east_south`` got 1,717 buffers for 3,281 sinks, 1,415 of them with a
+fanout of one, and 167 mm of wire, and ``east_north`` and ``punt_north`` got 803 and 343. Detailed
+placement then stopped 681 sites short. The sinks themselves stood where they should: every east
+register lay inside its own fence, and the punt queue's halves mapped to ``punt_north`` and
+``punt_south``, so the region mapping was not the cause. The builder places its cells only where a
+cell of no group may stand. On top-place-16 the east fence stopped 1.04 um short of the rows' east
+end over the whole height of the column, which left the builder room beside every east register. Top-floorplan-13
+fences every row of the east column from x = 607.6 um up to a strip of 0.54 um for the port buffers,
+which is narrower than a BUFx12f. The builder reported that it found no free room at all and left a
+buffer at nearly every register for detailed placement.
+
+Top-cts-11 opens the fences (inclusive rather than exclusive) while the builder runs and runs it
+without timing. That brought the east trees down to 70 and 67 buffers. The chain rounds then failed
+31 sites short, because all 18 buffers of the west stop's chain joined a fence that had room for
+about 16, and ``insert_buffer`` puts a new buffer into its load's group by itself. A chain
+buffer now leaves that group and joins the fence only below ``FENCE_JOIN_LIMIT``, and top-cts-11
+legalized. Its trees were poor, though, with the east regions spread over 91 ps and up to 368 ps of
+slew at a register. The builder had still put every buffer outside the fences, at the ends of the
+channel segments and west of the east column (x = 569 to 597 um), and legalizing pulled them to the
+nearest fence edge, up to 60 um from their sinks. Clusters of 32 within 20 um (a trial between
+top-cts-10 and 11) doubled the leaf buffers and left the spread as it was.
+
+Top-cts-12 moves every tree buffer to the middle of its loads and each driver back to its place.
+The east regions came within 12 ps and the segments within 30 ps, but the west column spread by
+43 ps and the north strip by 33 ps, where the builder had found rows beside the sinks and balanced
+its upper levels on them. Moving only the leaves (top-cts-14) left the east regions 41 ps apart and
+a memory driver at 159 ps of slew, because the drivers stayed where the builder had pushed them.
+Top-cts-16 moves every level in the fenced regions and only the far leaves in the west column and
+the north strip. It keeps the best of both: east 6 to 12 ps, north 7 ps, west 18 ps and the segments
+10 to 33 ps. Top-cts-11 to 16 ran the builder without timing, which had made no difference to the
+spread in the trials of top-cts-11. Top-cts-17 leaves timing on, as the flow's own call of the
+builder does. Its
+trees are smaller (297 buffers against 350), the segments spread by 13 to 25 ps and the east
+halves by 11 and 16 ps, and repair met setup by 6.5 ps.
+
+Top-cts-13 (every level, 10 um threshold) and top-cts-15 (every level only in the east column) lie
+between these. Hold repair ended at -44.0 ps in top-cts-13 on a tree within 1 ps of top-cts-12's,
+which was not traced.
 
 .. list-table::
    :header-rows: 1
@@ -414,25 +539,73 @@ most 0.3 ps in the east column, and in what repair made of it.
      - 43.0 ps (53 ps at a memory)
      - yes
      - -52.9 ps
+   * - top-cts-10
+     - top-place-25, scripts of top-cts-9
+     - 3,252
+     - 271 mm
+     -
+     - 133 ps
+     - no, 681 sites short
+     -
+   * - top-cts-11
+     - fences opened to the builder, chain buffers by fence room
+     - 270
+     - 27.4 mm
+     - 554.2 to 654.6 ps
+     - 368 ps (159 ps at a memory)
+     - yes
+     - +6.3 ps
+   * - top-cts-12
+     - every tree buffer to the middle of its loads
+     - 270
+     - 10.0 mm
+     - 552.9 to 614.6 ps
+     - 67.8 ps (56 ps at a memory)
+     - yes
+     - +14.3 ps
+   * - top-cts-14
+     - leaves only, drivers left
+     - 270
+     - 11.5 mm
+     - 567.2 to 616.9 ps
+     - 67.8 ps (159 ps at a memory)
+     - yes
+     - +13.9 ps
+   * - top-cts-16
+     - every level where fenced, far leaves elsewhere
+     - 270
+     - 10.1 mm
+     - 569.0 to 605.6 ps
+     - 67.8 ps (56 ps at a memory)
+     - yes
+     - +13.9 ps
+   * - top-cts-17
+     - as top-cts-16, builder's timing on
+     - 244
+     - 9.2 mm
+     - 569.4 to 607.5 ps
+     - 66.3 ps (56 ps at a memory)
+     - yes
+     - +6.5 ps
 
 The setup figures of top-cts-3 to 9 move with repair, which resizes several thousand cells each
-time. In each of them the key valid paths are among the worst.
+time. In each of them the key valid paths are among the worst. Clock wire is the builder's own
+figure up to top-cts-11 and the half-perimeter after legalizing from top-cts-12 on.
 
 What failed or went unchecked
 -----------------------------
 
-- Top-floorplan-8 has no rows at the three new stops. The runs added four rows of 13.0 um at each
-  to a scratch copy of top-place-16, with no taps and no rails, which were not checked. On
-  top-place-16 itself the tree step stops with ``clock buffers: no room for clock_h_bar4 near
-  399.168 208.17``, so the tree has to be built again on a placement with those rows.
-- The key paths miss by 53 ps after the tree and 63 ps on global routes, as explained above. That
-  is a matter of the key budget and of derates on the clock, which the tree cannot change. One
-  result bit misses by 5.2 ps on global routes. On top-cts-8, with one-cycle write command paths,
-  eight punt queue write bits also missed on global routes, by up to 63 ps.
-- The global route overflows by 502, against 299 for the placed top, mostly in the east column.
-  Repair added 3,040 hold buffers after the tree, which were not traced to their regions.
-- A region within 0.6 of a chain step of the target keeps its chain: ``pair01_segment0`` sits 11.6 ps
-  early, and ``east_south``, which has no chain, 10.6 ps late.
-- The ring clock's skew changes from run to run, up to 89.2 ps.
-- Neither detailed routing nor sign-off ran on this tree, and the flat timing run of the partitions
-  against the regions was not repeated on it.
+- The global route of top-cts-17 stops with congestion (25,274 tracks over), mostly beside the punt
+  memories and in the west column, so timing on global routes, detailed routing and sign-off were
+  not reached. That needs a floorplan change, since the placed top already overflows by 15,196.
+- Hold repair does not reach its 18 ps margin in any run from top-cts-11 on, and ended at -44.0 ps
+  in top-cts-13 on nearly the same tree. Repair added about 3,800 hold buffers, which were not
+  traced to their regions.
+- The worst slew at a register is 66.3 ps, over the builder's aim of 60 ps, in the channel
+  segments, and the segments spread by up to 25 ps against 1 to 3 ps on top-place-16.
+- The builder's buffers are moved after it has balanced the tree, so its own latency and skew
+  figures no longer describe the tree. Only the measured arrivals after legalizing count.
+- A region within 0.6 of a chain step of the target keeps its chain: ``east_south``, which has no
+  chain, sits 11.3 ps early and ``east_memory_south`` 10.9 ps early.
+- The ring clock's skew changes from run to run, 17.4 ps in top-cts-17 and 89.2 ps in top-cts-9.
+- The flat timing run of the partitions against the regions was not repeated on this tree.

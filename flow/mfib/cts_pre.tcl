@@ -17,7 +17,59 @@ set tree_nets {}
 foreach name $regions {
     if {![string match east_memory_* $name]} { lappend tree_nets core_clk_$name }
 }
+
+# The builder puts its buffers only where a cell of no group may stand. Top-floorplan-13 fences every
+# row of the east column, so it found no room there and fell back to nearly one leaf buffer per
+# register (top-cts-10). The fences admit other cells while it runs and close again before the
+# trees join them.
+set opened {}
+foreach fence [$block getRegions] {
+    if {[$fence getRegionType] eq "EXCLUSIVE"} {
+        $fence setRegionType INCLUSIVE
+        lappend opened $fence
+    }
+}
+set anchors {}
+dict for {name driver} [clock_region_drivers] { dict set anchors $name [$driver getLocation] }
 clock_tree_synthesis -clk_nets $tree_nets {*}$options
+foreach fence $opened { $fence setRegionType EXCLUSIVE }
+puts "cts: [llength $opened] fences opened to the tree builder"
+
+# Even so, the builder leaves its buffers in the nearest rows outside every fence, at the ends of the
+# channel segments and west of the east column, up to 60 um from the sinks that they drive. Where a
+# fence covers the whole band, each driver goes back to its place and every level of its tree
+# moves to the middle of its loads, leaves first. The west column has no fence, and the north
+# strip's free row lies beside its sinks, so there the builder's upper levels stay where it balanced
+# them and only leaves that stand more than CTS_RECENTRE um from their sinks move. Moving every
+# level spread those two regions by up to 40 ps (top-cts-12).
+proc centre_on_loads {inst every} {
+    set xs 0.0
+    set ys 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {!$every && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} return
+        set box [[$iterm getInst] getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    if {!$count} return
+    set box [$inst getBBox]
+    set x [expr {$xs / $count}]
+    set y [expr {$ys / $count}]
+    set reach [expr {$::env(CTS_RECENTRE) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {abs($x - ([$box xMin] + [$box xMax]) / 2.0) + abs($y - ([$box yMin] + [$box yMax]) / 2.0) <= $reach} return
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+}
+dict for {name driver} [clock_region_drivers] {
+    set fenced [expr {$name ni {west north}}]
+    if {$fenced} { $driver setLocation {*}[dict get $anchors $name] }
+    lassign [clock_tree_below $driver] buffers
+    foreach inst [lreverse $buffers] { centre_on_loads $inst $fenced }
+}
 
 # Each tree joins its region's fence before detailed placement, which would otherwise push the
 # buffers out of the band. The west column has no fence, and a memory's driver takes the fence that
@@ -64,6 +116,26 @@ proc chain_length {name} {
     }
     return $count
 }
+# A chain buffer joins its region's fence only while the fence's cells then take at most
+# FENCE_JOIN_LIMIT of its boxes, and otherwise legalizes in the free rows beside the fence. The west
+# stop's fence had 3.9 um2 free on top-place-25 for a chain of 18 BUFx12 (4.2 um2). Note that
+# insert_buffer puts the new buffer into its load's group by itself.
+proc area_of {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+proc fence_room {fence} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set capacity 0.0
+    foreach box [[$fence getRegion] getBoundaries] {
+        set capacity [expr {$capacity + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    }
+    set used 0.0
+    foreach inst [$fence getInsts] { set used [expr {$used + [area_of $inst]}] }
+    return [expr {$::env(FENCE_JOIN_LIMIT) * $capacity - $used}]
+}
+
 # Repair must leave the chains alone, so each buffer, its driver and the nets between them are held
 # except while a buffer goes in or out.
 proc hold_chain {name held} {
@@ -86,7 +158,9 @@ proc add_chain_buffer {name cell} {
     $inst setDoNotTouch 1
     $feed setDoNotTouch 1
     hold_chain $name 1
-    join_region_fence $name [list $inst]
+    if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+    set fence [clock_region_fence $name]
+    if {$fence ne "NULL" && [fence_room $fence] >= [area_of $inst]} { $fence addInst $inst }
 }
 proc drop_chain_buffer {name} {
     set block [ord::get_db_block]
@@ -108,7 +182,11 @@ set scene [expr {"slow" in $scenes ? "slow" : [lindex $scenes 0]}]
 set step {}
 set last {}
 for {set round 0} {$round < 5} {incr round} {
-    detailed_placement
+    # keep the layout that did not legalize
+    if {[catch detailed_placement message]} {
+        write_db $::env(RESULTS_DIR)/cts_unplaced.odb
+        error $message
+    }
     estimate_parasitics -placement
     set arrivals [clock_region_arrivals $scene 40]
     set target [expr {[lindex [dict get $arrivals partition_pins] 0] + $::env(PART_INSERTION_SS)}]

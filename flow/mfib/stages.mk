@@ -13,6 +13,8 @@ export PRE_CTS_TCL = $(MFIB_FLOW)/cts_pre.tcl
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_MAX_SLEW = 60
 export CTS_MAX_SKEW = 30
+# tree buffers further than this (um, x plus y) from the middle of their loads are moved there
+export CTS_RECENTRE = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MFIB_FLOW)/cts_post.tcl
 
