@@ -104,3 +104,15 @@ top-place-25,2026-12-25,mfib,placement,52.1,0,-6.8,15196,,8719,53253,kept; hold 
 part-signoff-3,2026-12-25,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,SIGNOFF PASS on commit 1b8323e in a clean checkout (part-final-25 layout); IR 0.80%; mutants 96.7%; recorded in runs/signoff.csv
 top-floorplan-14,2026-12-25,mfib,floorplan,,,,,,,,top-floorplan-13 on the partition of part-final-25 (594.972 x 101.520 um) with its margin obstructions left out of the abstract; die 628.188 x 425.250 um (1.477:1); 61.4% over the top rows
 top-place-26,2026-12-25,mfib,placement,48.3,0,23.8,8796,,,,clean checkout of a712112 with the abstract fix; hold at SS; FF hold not read
+top-cts-10,2026-12-25,mfib,clock tree,,,,,,,,top-place-25 with the scripts of top-cts-9; no free rows outside the fences; east_south 1717 buffers (1415 of fanout 1) and 167 mm; east_north 803 and 50.3 mm; punt_north 343; detailed placement 681 sites short (DPL-0036)
+top-cts-11,2026-12-25,mfib,clock tree,6.3,0,0.8,,,,,trial: fences inclusive while the builder runs; builder without timing; chain buffers join a fence only below FENCE_JOIN_LIMIT; legal; 350 tree buffers; regions spread up to 91 ps and 368 ps of slew at a register
+top-route-2,2026-12-25,mfib,global route,,,,19545,,,,global route of top-cts-11; stops with congestion (GRT-0116); 1360 nets cross the rows beside the punt memories over 1050 tracks
+top-cts-12,2026-12-25,mfib,clock tree,14.3,0,0.8,,,,,trial: drivers back at their stops and every tree buffer moved to the middle of its loads; east regions within 12 ps; west column spread 43 ps and north strip 33 ps
+top-cts-13,2026-12-25,mfib,clock tree,1.8,0,-44.0,,,,,trial: as top-cts-12 with buffers moved only beyond 10 um; same tree; hold repair ended at -44.0 ps (not traced)
+top-route-3,2026-12-25,mfib,global route,,,,19975,,,,global route of top-cts-13; stops with congestion (GRT-0116) beside the punt memories and in the west column
+top-cts-14,2026-12-25,mfib,clock tree,13.9,0,0.9,,,,,trial: only leaf buffers moved and drivers left where the builder put them; east regions spread 41 ps; memory clock slew 159 ps
+top-cts-15,2026-12-25,mfib,clock tree,16.8,0,0.5,,,,,trial: every level moved in the east column and leaves elsewhere; segments spread up to 36 ps
+top-cts-16,2026-12-25,mfib,clock tree,13.9,0,0.2,,,,,trial: every level moved in fenced regions and leaves in the west column and north strip; 350 tree buffers (270 leaves) and 225 chain buffers; legal (8.6 um at most); SS 569.0 to 605.6 ps and FF 379.6 to 422.2 ps; slew 67.8 ps at a register and 55.7 ps at a memory; hold margin of 18 ps not reached
+top-route-4,2026-12-25,mfib,global route,,,,22303,,,,global route of top-cts-16; stops with congestion (GRT-0116); 1364 nets cross the rows beside the punt memories over 1050 tracks; placed top 15196
+top-cts-17,2026-12-25,mfib,clock tree,6.5,0,0.3,,,,,kept; top-cts-16 with the builder's timing on; 297 tree buffers (244 leaves) and 228 chain buffers; 9.2 mm of tree wire; legal (8.6 um at most); SS 569.4 to 607.5 ps and FF 379.3 to 417.5 ps; slew 66.3 ps at a register and 56.0 ps at a memory; 3817 hold buffers; hold margin of 18 ps not reached
+top-route-5,2026-12-25,mfib,global route,,,,25274,,,,global route of top-cts-17; stops with congestion (GRT-0116); 1375 nets cross the rows beside the punt memories over 1050 tracks; west column near y 216 um
