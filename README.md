@@ -14,8 +14,8 @@ the clock-domain bridge, the write scheduler, counters, hit bits and the punt qu
 
 The partition `mfib_part` is signed off: `signoff run signoff/mfib_part.toml` gave SIGNOFF PASS on commit 1b8323e,
 rebuilt from a clean checkout (runs/part_signoff.rst). The top `mfib` is not signed off. It places within the
-target, but its own clock tree does not yet legalize on its floorplan, so it has no routing, GDS, IR drop or flat
-timing. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
+target and its own clock tree by region legalizes, but its global route overflows, so it has no detailed routing,
+GDS, IR drop or flat timing. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst). The review table is [doc/design_review.rst](doc/design_review.rst) and the
 correlation record [doc/correlation.rst](doc/correlation.rst).
 
@@ -66,11 +66,12 @@ The sign-off command checks the rest. Its own checks are not repeated here.
 The top is not signed off and RTL is not frozen. Misses of the project's own checks stand in
 [signoff/pending](signoff/pending), and the review table lists what is not yet covered.
 
-- The top's own clock tree is built by region and legalized on a trial copy (top-cts-9), but on the current floorplan
-  the east column's regions take over 2,500 buffers and detailed placement falls 681 sites short (runs/top-cts.rst),
-  so the top has no routing, GDS, IR drop, flat timing or whole sign-off.
-- The placed top overflows global routing (8,796 in top-place-26) in the east column and beside the middle gap's west
-  stop, and misses hold at FF by 6.8 ps at the punt memories' write data (top-place-25).
+- The top's own clock tree is built by region and legal on the current placement (top-cts-17: every register within
+  30 ps of the mean at SS and FF, setup +6.45 ps and hold +0.29 ps after the tree), but global routing then stops at
+  25,274 tracks over, beside the punt memories and in the west column (top-route-5). The top therefore has no
+  detailed routing, GDS, IR drop, flat timing or whole sign-off.
+- The placed top misses hold at FF by 6.8 ps at the punt memories' write data (top-place-25), which the tree's repair
+  then meets.
 - The top starts at 61.5% over its rows, against 62%.
 - Idle power has not been measured again since the reset, key-stage and punt-queue changes.
 - Hand-off views are only the partition's own LEF and Liberty.
