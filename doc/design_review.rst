@@ -257,11 +257,13 @@ by their plusargs.
      - medium
      - The crossbar continues east of the clock x with matched stops at about 399, 498 and 591 um, and each region is
        driven from the stop at its own x.
-     - top-cts-9 (legal, 43 ps of slew at a register); the stops' rows in the floorplan are not yet covered
+     - top-floorplan-13 (the stops' rows), top-cts-17 on top-place-25 (legal, every register within 30 ps of the mean
+       at SS and FF)
    * - TR-4
      - A 10% row reserve for the tree would put the east column and a pair channel above the 70% fill limit, or read
        62% with cells at about 52%.
      - medium
      - Utilization stays cells over rows, each band keeps rows for its own tree in proportion to its sink count, and
        the tree buffers join their region's fence before detailed placement.
-     - top-cts-9 (224 leaf buffers, every one legal in its region); the floorplan check's reserve is not yet covered
+     - top-floorplan-13 (each fence group keeps room for its own tree), top-cts-17 (297 tree buffers, legal, the
+       fences opened only while the tree builder runs)
