@@ -1,0 +1,136 @@
+Integration notes
+=================
+
+Tarporley-MFIB is delivered as one hard block, ``mfib``, which holds four copies of the hardened partition
+``mfib_part``. This page gives what the chip needs to place, feed, clock and test the block. The ports and registers
+are specified in the interface document, and the figures below name the run that measured them.
+
+What is signed off
+------------------
+
+The partition ``mfib_part`` gave SIGNOFF PASS in a whole ``signoff run`` on commit 1b8323e, rebuilt from a clean
+checkout (run part-signoff-3). The top ``mfib`` is not signed off: it is placed and its own clock tree is legal, but
+its global route overflows, so there is no routed top, GDS, IR drop or flat timing yet. The open items are in the
+README and the pending list. Until the top is signed off, every top-level figure below is a target or a placed
+estimate, and is marked so.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mfib``
+     - ``mfib_part``
+   * - Outline
+     - 628.188 x 425.250 um, 1.477:1 (top-floorplan-14, placed only)
+     - 594.972 x 101.520 um (part-final-25)
+   * - Routing layers
+     - M1 to M7 for signals, M7 only over the partitions; M8 and M9 for power
+     - M1 to M6
+   * - Keys, ``key<P>_*``
+     - west edge, M4, beside the partition of pipe P, in pipe order
+     - ``lane<L>_key_*`` on the west edge, M4
+   * - Results, ``res<P>_*``
+     - east edge, M4, beside the partition of pipe P
+     - ``lane<L>_res_*`` and ``lane<L>_evt_*`` on the east edge
+   * - Register ring, ``ring_*``
+     - north edge, M5, over the middle third of the partitions
+     - none
+   * - Clocks and resets
+     - south edge, M5, under the west column
+     - ``core_clk`` and ``core_rst`` on the south edge at x = 297.5 um
+   * - Table writes
+     - inside the block
+     - ``wr_*`` on the south edge, M5, x = 2.1 to 15.8 um
+   * - Scan
+     - south edge, M5: the partitions' chains under their pins, ``scan_en`` and the top's chains under the east column
+     - south edge, facing the pair channel
+
+``u_part1`` and ``u_part3`` are placed MX, so every partition's south edge faces its pair channel and pipe order holds
+on both edges of the block.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its pins are the M9 straps of the top's grid (1.6 um wide, 21.6 um
+pitch), which the chip's bumps or grid must reach. M8 runs under M9 at the same pitch, and M7 straps (0.544 um, 10.8 um
+pitch) reach down to the top's rows and to each partition's M6 straps. The static IR-drop limit of 3% per rail is
+shared out as 1.0% inside a partition and 2.0% at the top. The partition uses 0.80% (part-signoff-3). The top's drop is
+not yet measured. Sign-off feeds the top at a model of the chip's bumps on M9, not over every strap, and the chip's own
+grid must not add more than the 3% leaves.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Notes
+   * - ``core_clk``
+     - 1.35 GHz in ``func``, 100 MHz in ``shift``
+     - The top's H delivers it to the four partition pins at 345 ps at SS (top-place-26, before routing), and each
+       partition's tree adds 256 ps at SS (part-signoff-3). The top's registers are balanced to the same total.
+   * - ``ring_clk``
+     - 200 MHz in ``func``, 100 MHz in ``shift``
+     - Asynchronous to ``core_clk``. The two meet only in the bridge.
+   * - ``core_rst_n``
+     - active low, asynchronous
+     - Held low for at least 64 ``core_clk`` cycles and at least 8 ``ring_clk`` cycles.
+   * - ``ring_rst_n``
+     - active low, asynchronous
+     - Held low for at least 8 ``ring_clk`` cycles.
+
+Each reset is synchronized in its own domain, so its clock must run while it is low. The interface document, section
+Resets, gives what a reset of one domain alone does to transfers in flight, and the ready and result edges around it.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - ``key<P>_valid``, ``key<P>_data``
+     - input delay 300 ps
+     - input delay 300 ps
+   * - ``key<P>_ready``, ``res<P>_*``
+     - output delay 330 ps
+     - output delay 330 ps
+   * - ``ring_*``
+     - 2.5 ns on ``ring_clk``
+     - 2.5 ns
+   * - ``scan_*``
+     - not timed (``scan_en`` held low)
+     - 300 ps in, 330 ps out
+
+Budgets count from the mean clock arrival at the block's registers. Inside the block the partition takes its keys
+and table writes from registers a few um away, and budgets them at 130 ps and -85 ps (the constraints of the partition
+give the derivation).
+
+Test
+----
+
+The block has 36 scan chains: eight in each partition and four at the top, each with its own ``scan_in`` and
+``scan_out`` bit. ``scan_en`` high selects the shift path and opens every clock gate. In ``shift`` both clocks run at
+100 MHz. Scan flops are swapped in after the floorplan and stitched by location, and no chain ends on a synchronizer's
+first stage. ``make scan-shift`` shifts a pattern through every chain of both levels.
+
+Memories
+--------
+
+The 26 node memories (256x128) and 8 entry banks (256x32) of each partition and the two punt memories (256x64) at
+the top use the kit's example memory views, which have a typical corner only. Timing through them is derated by 10% at
+every corner and is an estimate, and their layouts are abstracts. Real memories must replace them before tape-out.
+
+Hand-off views
+--------------
+
+The partition's LEF and its Liberty at SS, TT and FF are written by ``make top-views`` from its final database, one
+session a corner, from a copy of its constraints without ``set_driving_cell``. The block's own GDS, LEF, Liberty,
+netlist, SPEF and constraints by mode are not yet built, because the top is not routed.
