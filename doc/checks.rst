@@ -161,9 +161,10 @@ placement.
 Results
 ~~~~~~~
 
-The windows of the gate-level run were 46,480.0 to 47,962.0 ns and 69,709.9 to 71,191.9 ns. The run passed with
-248,248 results checked. The partition is its final layout with the extracted SPEF. The top is the placed layout with
-parasitics estimated from the placement, because it is not routed yet.
+The figures below come from ``make idle-power`` on commit b6a5656 (reset by region, key stage, two-level punt
+queue): the partition of part-final-25 with its extracted SPEF, and the top of top-place-26, placed, with parasitics
+estimated from the placement and no clock tree. The windows of the gate-level run were 20,130.0 to 21,612.0 ns and
+33,250.5 to 34,732.5 ns, and the run passed with 140,120 results checked.
 
 .. list-table::
    :header-rows: 1
@@ -172,18 +173,31 @@ parasitics estimated from the placement, because it is not routed yet.
      - Busy, standard cells
      - Idle, standard cells
      - Idle share
+     - At 1ff7aa3
    * - ``mfib_part`` (``u_part0``)
-     - 62.59 mW
-     - 1.65 mW
+     - 62.49 mW
+     - 2.61 mW
+     - 4.2%
      - 2.6%
    * - ``mfib`` own cells
-     - 26.34 mW
-     - 21.10 mW
+     - 29.04 mW
+     - 26.73 mW
+     - 92%
      - 80%
    * - ``mfib`` with four partitions
-     - 276.69 mW
-     - 27.68 mW
+     - 279.00 mW
+     - 37.18 mW
+     - 13.3%
      - 10.0%
+
+The block's share rose by 3.3 points, 2 of them from the top's own cells. The key stage's 776 registers in the west
+column have no load enable and no clock gate, so they clock in both windows, and the punt queue's per-lane registers
+grew with its two arbitration levels. Inside the partition the idle power rose from 1.65 to 2.61 mW with the lane
+reset registers and the hold buffers of the key inputs. The block stays under 15%, but a clock tree at the top will
+add to both windows, and the earlier estimate of 1.6 points for it would leave about 0.1 point to spare. Gating the key
+stage's data registers by the pipe's valid is the obvious saving.
+
+The earlier run, at commit 1ff7aa3, is described below.
 
 Both dumps gave activity to 65,011 of 65,303 drivers in the partition and 50,642 of 51,030 at the top. In the
 partition the 292 left are exactly the output port bits, which are dumped as whole buses. The 388 left at the top were

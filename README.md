@@ -28,7 +28,7 @@ correlation record [doc/correlation.rst](doc/correlation.rst).
 | Latency, key accepted to result | at most 48 cycles | 44 | bench `test=workload`, part-signoff-3 |
 | Bubbles a write, each lane | at most 1.0 | 1.0 | bench `test=workload`, part-signoff-3 |
 | SLVT share of cells | at most 35% | partition 2.5% routed, top 4.6% placed | part-final-25, top-place-26 |
-| Idle power against full load | at most 15% | partition 2.6%, whole block 10.0% (top placed, estimated parasitics); not measured again since the reset, key and punt changes | doc/checks.rst, Idle power, at 1ff7aa3 |
+| Idle power against full load | at most 15% | partition 4.2%, whole block 13.3% (top placed, estimated parasitics, no clock tree) | `make idle-power` at b6a5656 (doc/checks.rst) |
 | Static IR drop | 1% partition, 2% top | partition 0.80%; top not routed | part-signoff-3 |
 | Starting utilization | 62% | partition 62.1%; top 61.5% over its rows (misses by 0.5 points), no region above 66.9% | floorplan check on part-final-25 and top-floorplan-14 |
 | Outline | about 3:2 | top 628.188 x 425.250 um, 1.477:1; partition 594.972 x 101.520 um | top-floorplan-14, part-final-25 |
@@ -73,5 +73,6 @@ The top is not signed off and RTL is not frozen. Misses of the project's own che
 - The placed top misses hold at FF by 6.8 ps at the punt memories' write data (top-place-25), which the tree's repair
   then meets.
 - The top starts at 61.5% over its rows, against 62%.
-- Idle power has not been measured again since the reset, key-stage and punt-queue changes.
+- Idle power of the whole block is 13.3% on the placed top without a clock tree; the routed block is not measured,
+  and the key stage's ungated data registers take much of the margin that is left.
 - Hand-off views are only the partition's own LEF and Liberty.
