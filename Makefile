@@ -13,7 +13,7 @@ OWN = scripts/own_check.sh
 PART_CHECK_LEFS = $(CELL_LEFS) $(PART_MACRO_LEFS)
 TOP_CHECK_LEFS = $(CELL_LEFS) $(TOP_MACRO_LEFS)
 
-.PHONY: all ci lock proofs function function-top function-part flow-part flow-top early-part early-top \
+.PHONY: all ci lock proofs handoff handoff-part handoff-top function function-top function-part flow-part flow-top early-part early-top \
         layout-part own-checks floorplan-check slvt-check correlation-check signoff signoff-levels clean
 
 all: flow-part flow-top
@@ -88,5 +88,25 @@ signoff-levels:
 	$(SIGNOFF) run signoff/mfib.toml || status=1; \
 	exit $$status
 
+# Hand-off views of each level into build/handoff, each level's files with a manifest. The top's
+# own LEF and Liberty are not written yet, so handoff-top fails until they are.
+HANDOFF = build/handoff
+
+handoff: flow-part top-views flow-top top-layout
+	status=0; \
+	$(MAKE) --no-print-directory handoff-part || status=1; \
+	$(MAKE) --no-print-directory handoff-top || status=1; \
+	exit $$status
+
+handoff-part:
+	scripts/handoff.sh mfib_part $(HANDOFF)/mfib_part $(PART_WORK)/final.gds $(PART_VIEWS)/mfib_part.lef \
+	  $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef $$(cat $(PART_VIEWS)/source.txt) constraints \
+	  $(PART_VIEWS)/mfib_part_slow.lib $(PART_VIEWS)/mfib_part_typical.lib $(PART_VIEWS)/mfib_part_fast.lib
+
+handoff-top:
+	scripts/handoff.sh mfib $(HANDOFF)/mfib $(TOP_WORK)/final.gds $(TOP_WORK)/views/mfib.lef \
+	  $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb constraints \
+	  $(TOP_WORK)/views/mfib_slow.lib $(TOP_WORK)/views/mfib_typical.lib $(TOP_WORK)/views/mfib_fast.lib
+
 clean:
-	rm -rf build/flow build/signoff build/checks build/sim build/formal build/setup
+	rm -rf build/flow build/signoff build/checks build/sim build/formal build/setup build/handoff

@@ -131,6 +131,9 @@ every corner and is an estimate, and their layouts are abstracts. Real memories 
 Hand-off views
 --------------
 
-The partition's LEF and its Liberty at SS, TT and FF are written by ``make top-views`` from its final database, one
-session a corner, from a copy of its constraints without ``set_driving_cell``. The block's own GDS, LEF, Liberty,
-netlist, SPEF and constraints by mode are not yet built, because the top is not routed.
+``make handoff`` builds every level and collects each level's GDS, LEF, Liberty at SS, TT and FF, final netlist,
+SPEF and constraints by mode under ``build/handoff``, with a manifest that names the layout database, the commit and
+each file's checksum. The partition's LEF and Liberty are written from its final database, one session a corner, from
+a copy of its constraints without ``set_driving_cell``. The kit has one set of extraction rules, so one SPEF serves
+every corner. The partition's part works (``make handoff-part``). The top's fails, because the top is not routed and
+its own LEF and Liberty are not written yet.

@@ -50,6 +50,7 @@ their versions and steps. Results go to `build/`.
 |---|---|
 | `make ci` | The test command: locked limits, design rules, bench and mutants at both levels, the four-state reset check, the bench's regression, the proofs, the partition to GDS with early and layout sign-off, the top through placement with early sign-off, the project's own checks against `signoff/pending`, and equivalence of the partition's final netlist with the RTL |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on the partition and then the top, the proofs and the own checks; only SIGNOFF PASS at both levels and passing own checks sign the block off |
+| `make handoff` | Every level to GDS, then each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints by mode with a manifest under `build/handoff`; the partition's part (`make handoff-part`) works, the top's fails until the top is routed and its own views are written |
 | `make function` | Sign-off's design, bench and mutant checks at both levels |
 | `make flow-part`, `make flow-top` | The partition from synthesis to GDS, the top through placement; the kit set-up (library and cell lists, layer RC) is generated first |
 | `make top-cts top-grt top-route top-final` | The top's later stages, each from the database the stage before saved; not yet through on the current floorplan |
@@ -75,4 +76,4 @@ The top is not signed off and RTL is not frozen. Misses of the project's own che
 - The top starts at 61.5% over its rows, against 62%.
 - Idle power of the whole block is 13.3% on the placed top without a clock tree; the routed block is not measured,
   and the key stage's ungated data registers take much of the margin that is left.
-- Hand-off views are only the partition's own LEF and Liberty.
+- Hand-off views exist for the partition only (`make handoff-part`); the top has no routing and no views of its own.
