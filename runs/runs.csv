@@ -116,3 +116,4 @@ top-cts-16,2026-12-25,mfib,clock tree,13.9,0,0.2,,,,,trial: every level moved in
 top-route-4,2026-12-25,mfib,global route,,,,22303,,,,global route of top-cts-16; stops with congestion (GRT-0116); 1364 nets cross the rows beside the punt memories over 1050 tracks; placed top 15196
 top-cts-17,2026-12-25,mfib,clock tree,6.5,0,0.3,,,,,kept; top-cts-16 with the builder's timing on; 297 tree buffers (244 leaves) and 228 chain buffers; 9.2 mm of tree wire; legal (8.6 um at most); SS 569.4 to 607.5 ps and FF 379.3 to 417.5 ps; slew 66.3 ps at a register and 56.0 ps at a memory; 3817 hold buffers; hold margin of 18 ps not reached
 top-route-5,2026-12-25,mfib,global route,,,,25274,,,,global route of top-cts-17; stops with congestion (GRT-0116); 1375 nets cross the rows beside the punt memories over 1050 tracks; west column near y 216 um
+top-place-27,2026-12-25,mfib,placement,46.4,0,23.8,9898,,,,trial on 3d88fc4: east band 8.64 um instead of 7.02 um; overflow rises from 8796 (top-place-26), so the band is not what limits the east column

@@ -236,3 +236,12 @@ Not done
 The top's own clock tree is not built on this placement, so hold is with ideal clocks. The layout
 was not routed in detail, and IR drop was not analysed. The early sign-off run on this placement
 passes its five checks (lock, placement, exceptions, constrained, sdc).
+
+Trial top-place-27
+------------------
+
+With the partition's margin obstructions left out of its abstract, the top floors and places again on the
+partition of part-final-25 (top-place-26: setup +48.3 ps at SS, overflow 8,796). A trial with the east band at
+8.64 um instead of 7.02 um (top-place-27, die 629.808 x 425.250 um) gave setup +46.4 ps and an overflow of 9,898,
+so the band is not what limits the east column. The overflow stands in the rows beside the punt memories' pins and
+in the west column beside the middle gap's west stop, and is the next floorplan work.
