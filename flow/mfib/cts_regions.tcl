@@ -43,14 +43,14 @@ proc clock_region_box {name} {
         return [list $::outline(margin) $::outline(margin) [expr {$::outline(margin) + $::outline(west)}] $top]
     }
     if {[string match east_memory_* $name]} {
-        set west 0.0
+        set west [expr {$::outline(part_x) + $::outline(part_width) + $::outline(east_band)}]
+        set east 1e9
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master isBlock] && [$master getName] ne "mfib_part"} {
-                set west [expr {max($west, double([[$inst getBBox] xMax]) / $dbu)}]
+                set east [expr {min($east, double([[$inst getBBox] xMin]) / $dbu)}]
             }
         }
-        set east [expr {$::outline(die_width) - $::outline(margin)}]
         set middle [expr {($::outline(memory_bottom) + $::outline(memory_top)) / 2}]
         set bottom [expr {$name eq "east_memory_south" ? $::outline(memory_bottom) : $middle}]
         set top [expr {$name eq "east_memory_south" ? $middle : $::outline(memory_top)}]

@@ -102,5 +102,5 @@ foreach kind {punt_north punt_south} {
     if {$kind eq "punt_north"} { set north_bottom $y1 } else { set south_top $y0 }
 }
 fence east [list [list $trimmed $::outline(margin) $strip $south_top] \
-                 [list $::outline(memory_east) $::outline(trim_south) $strip $::outline(trim_north)] \
+                 [list $column $::outline(trim_south) $::outline(memory_west) $::outline(trim_north)] \
                  [list $trimmed $north_bottom $strip $core_top]] [dict get $members east,east]

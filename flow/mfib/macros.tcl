@@ -13,9 +13,10 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# The memories stand one above the other at the middle of the die, next to the wire band along the
-# partitions and mirrored so that their pins face east, into the rows where the punt queue's own
-# registers stand. The column's wires that pass them run in the band and over them.
+# The memories stand one above the other at the middle of the die, against the core's east edge,
+# with their pins to the west, into the rows between them and the wire band along the partitions,
+# where the punt queue's own registers stand. The column's wires that pass them run in the band,
+# over those rows and over the memories.
 set memories {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -27,7 +28,7 @@ set height [expr {double([[[lindex $memories 0] getMaster] getHeight]) / $dbu}]
 set x $::outline(memory_x)
 set y $::outline(memory_bottom)
 foreach inst $memories {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
     $inst setPlacementStatus FIRM
 
     # The memory's halo keeps rows, and so cells, off its pins.

@@ -736,7 +736,10 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width
 # ---------------------------------------------------------------- for the later steps
 
 set part_x [grid_up [expr {$margin + $west}] 0.048]
-set memory_x [expr {ceil(($part_x + $part_width + $east_band + $halo_x) / 0.054 - 1e-6) * 0.054}]
+# The memories stand against the core's east edge with their pins to the west, so that the rows at
+# their pins lie beside the band and open to it; rows east of them were a dead end that every wire
+# of the punt queue had to enter from its ends (top-route-5).
+set memory_x [expr {floor(($die_width - $margin - $halo_x - $memory_width) / 0.054 + 1e-6) * 0.054}]
 set file [open $::env(RESULTS_DIR)/outline.tcl w]
 puts $file "# written by the floorplan's outline step"
 foreach {name value} [list margin $margin west $west east $east east_band $east_band east_trim $east_trim \
@@ -744,7 +747,7 @@ foreach {name value} [list margin $margin west $west east $east east_band $east_
         middle_gap $middle_gap part_width $part_width part_height $part_height part_x $part_x \
         die_width $die_width die_height $die_height utilization $start clock_x $clock_x \
         memory_bottom $memory_bottom memory_top $memory_top memory_x $memory_x \
-        memory_east [expr {$memory_x + $memory_width + $halo_x}] \
+        memory_west [expr {$memory_x - $halo_x}] \
         stops $stops east_stops [lmap stop $stops { if {$stop > $clock_x + 0.001} { set stop } else continue }] \
         reset_stops $reset_stops stop_length $stop_length west_stop $west_stop centre_length $centre_length] {
     puts $file [list set ::outline($name) $value]

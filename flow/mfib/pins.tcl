@@ -31,22 +31,35 @@ proc pins_along {names layer edge from to} {
     }
 }
 
-# The partition pin that a port's net reaches, directly or through one gate, and its height on the die
+# The partition pin that a port's net reaches, directly or through up to three cells (a key passes
+# its port buffer, the hold gate and the key stage's register), and its height on the die. Only
+# nets of a few loads are followed, so that a tracing never spreads over a control net.
 proc partition_pin {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL"} { return "" }
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
     set nets [list $net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "mfib_part"} {
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+    set seen [list $net]
+    for {set depth 0} {$depth <= 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[[[$iterm getInst] getMaster] getName] eq "mfib_part"} { return $iterm }
+            }
+            if {[llength [$net getITerms]] > 4} continue
+            foreach iterm [$net getITerms] {
+                if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+                foreach other [[$iterm getInst] getITerms] {
+                    if {!($output ? [$other isInputSignal] : [$other isOutputSignal])} continue
+                    set found [$other getNet]
+                    if {$found ne "NULL" && [$found getSigType] eq "SIGNAL" && [lsearch -exact $seen $found] < 0} {
+                        lappend next $found
+                        lappend seen $found
+                    }
+                }
             }
         }
-    }
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq "mfib_part"} { return $iterm }
-        }
+        set nets $next
     }
     return ""
 }
@@ -61,6 +74,7 @@ proc die_y {iterm} {
 # it feeds, so that its wire crosses the column straight. A pipe's ready goes beside its valid, on
 # the side away from its data. Where a pin cannot be traced, the pipe's pins spread evenly over its
 # half of the partition, the lower pipe number to the north.
+set ::east_heights {}
 proc pins_at_partition {names layer edge from to} {
     set block [ord::get_db_block]
     set heights {}
@@ -82,13 +96,53 @@ proc pins_at_partition {names layer edge from to} {
         dict set heights $ready [expr {2 * $valid_y - $nearest}]
     }
     if {[dict size $heights] != [llength $names]} {
+        puts [format "pins: %d of %d pins of %s untraced, spread evenly" \
+              [expr {[llength $names] - [dict size $heights]}] [llength $names] [lindex $names 0]]
+        if {$edge eq "east"} { error "pins: result pins must be traced to keep them clear of the memories" }
         pins_along $names $layer $edge $from $to
+        return
+    }
+    if {$edge eq "east"} {
+        # placed once every pipe's heights are known, clear of the memories
+        dict for {name y} $heights { dict set ::east_heights $name $y }
         return
     }
     set x [expr {$edge eq "west" ? 0 : $::outline(die_width)}]
     foreach name $names {
         place_pin -pin_name $name -layer $layer -location [list $x [dict get $heights $name]] -force_to_die_boundary
     }
+}
+
+# The memories stand against the east edge, so no pin fits beside them. A result pin whose
+# partition pin lies at their height moves to the nearer end of the memory stack, in its order,
+# and pins further out move on as far as they must to keep one pitch between pins.
+proc east_pins {layer pitch} {
+    set low [expr {$::outline(trim_south) - $pitch}]
+    set high [expr {$::outline(trim_north) + $pitch}]
+    set middle [expr {($low + $high) / 2}]
+    set north {}
+    set south {}
+    dict for {name y} $::east_heights {
+        if {$y >= $middle} { lappend north [list $name $y] } else { lappend south [list $name $y] }
+    }
+    set placed {}
+    set last [expr {$high - $pitch}]
+    foreach pin [lsort -real -index 1 $north] {
+        set last [expr {max([lindex $pin 1], $last + $pitch)}]
+        dict set placed [lindex $pin 0] $last
+    }
+    set last [expr {$low + $pitch}]
+    foreach pin [lsort -real -decreasing -index 1 $south] {
+        set last [expr {min([lindex $pin 1], $last - $pitch)}]
+        dict set placed [lindex $pin 0] $last
+    }
+    set moved 0
+    dict for {name y} $placed {
+        if {abs($y - [dict get $::east_heights $name]) > 0.001} { incr moved }
+        place_pin -pin_name $name -layer $layer -location [list $::outline(die_width) $y] -force_to_die_boundary
+    }
+    puts [format "pins: %d result pins on the east edge, %d moved clear of the memories (%.2f to %.2f um)" \
+          [dict size $placed] $moved $low $high]
 }
 
 for {set part 0} {$part < 4} {incr part} {
@@ -100,6 +154,7 @@ for {set part 0} {$part < 4} {incr part} {
         pins_at_partition [concat res${pipe}_valid [top_ports $block res${pipe}_data*]] M4 east $from $to
     }
 }
+east_pins M4 0.192
 
 # The ring enters over the middle third of the north strip, so that the ring master stands there and
 # leaves the strip's west end to the bridge's core side and the write scheduler, beside the trunk.
