@@ -117,3 +117,15 @@ top-route-4,2026-12-25,mfib,global route,,,,22303,,,,global route of top-cts-16;
 top-cts-17,2026-12-25,mfib,clock tree,6.5,0,0.3,,,,,kept; top-cts-16 with the builder's timing on; 297 tree buffers (244 leaves) and 228 chain buffers; 9.2 mm of tree wire; legal (8.6 um at most); SS 569.4 to 607.5 ps and FF 379.3 to 417.5 ps; slew 66.3 ps at a register and 56.0 ps at a memory; 3817 hold buffers; hold margin of 18 ps not reached
 top-route-5,2026-12-25,mfib,global route,,,,25274,,,,global route of top-cts-17; stops with congestion (GRT-0116); 1375 nets cross the rows beside the punt memories over 1050 tracks; west column near y 216 um
 top-place-27,2026-12-25,mfib,placement,46.4,0,23.8,9898,,,,trial on 3d88fc4: east band 8.64 um instead of 7.02 um; overflow rises from 8796 (top-place-26), so the band is not what limits the east column
+top-place-28,2026-12-25,mfib,placement,29.2,0,25.1,394,,,,top-floorplan-15 on 39b9931: memories against the east edge with pins west (R0); result pins moved clear of them; key pins traced through the key stage (input buffers 0.5 um from their pins at the median against 9 to 26 um); overflow 8796 to 394
+top-cts-18,2026-12-25,mfib,clock tree,19.9,0,0.8,,,,,tree by region on top-place-28; 3634 hold buffers of which 3099 pad the key inputs (5% derates part the early reference pin from the late capture by about 60 ps at FF); legalizing them moved key cells up to 36 um along the 1.89 um west column
+top-route-6,2026-12-25,mfib,global route,,,,7047,,,,global route of top-cts-18; overflow in the west column (key nets after the hold padding displaced their cells) and at the pair channels' west ends
+top-place-29,2026-12-25,mfib,placement,-229.0,,25.0,,,,,top-floorplan-16: west column 2.376 um with room for the key inputs' hold padding (0.29 um2 a bit); detailed placement 31489 sites short: the north fence's cells grew from 384 to 1100 um2 in repair while the bridge's start enable spread over 560 um (-229 ps)
+top-place-30,2026-12-25,mfib,placement,-13.8,,25.2,,,,,top-floorplan-17: the bridge's core side and the write scheduler in a fence of their own at the north strip's west end (3.5 to 206.7 um); placement legal
+top-cts-19,2026-12-25,mfib,clock tree,-1598.0,,18.1,,,,,tree on top-place-30; the bridge's command fields into the statistics cross about 600 um from the strip's west end to the east column in one cycle (-1.6 ns); the fence plan was moved to the strip's middle
+top-place-31,2026-12-25,mfib,placement,35.8,,25.0,,,,,top-floorplan-18: the bridge's core side in the north strip's middle (199 to 403 um); repair +35.8 ps but detailed placement 1499 sites short: the strip's 642 um2 of rows took 620 um2 of cells after repair
+top-place-32,2026-12-25,mfib,placement,-33.7,,25.3,,,,,top-floorplan-19: six rows in the north strip (8.10 um); the bridge's core side in the strip's middle
+top-route-7,2026-12-25,mfib,global route,10.3,,18.3,94932,,,,global route of top-cts-20 (top-place-32): the north strip's band overflows by 72126 with the bridge's core side in its middle (the trunks and the statistics both 300 um away) and the west column by 11384 with the key inputs' hold padding; the split was dropped
+top-place-33,2026-12-25,mfib,placement,29.2,,25.0,,,,,top-floorplan-20: one north fence again with six rows; west column 1.89 um with no hold padding reserve; die 628.188 x 425.790 um; utilization 59.8% over the rows
+top-cts-21,2026-12-25,mfib,clock tree,18.2,,18.0,,,,,tree by region on top-place-33 with the west column's key stage clocked 75 ps early at SS (CTS_REGION_OFFSET); 958 hold buffers against 3634 in top-cts-18; hold margin of 18 ps reached
+top-route-8,2026-12-25,mfib,global route,23.4,,15.9,557,,,,global route of top-cts-21 finishes: 557 tracks over at the pair channels' west ends (trunk into the write pins) and beside the memories; no antenna violation

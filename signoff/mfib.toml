@@ -23,6 +23,13 @@ output_ns = [0.0, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The west column's key stage is clocked about 75 ps (SS) before the mean: the keys may change at
+# the mean arrival, and with the 5% derates a register at the mean needs about 60 ps of hold
+# padding at FF on each of 784 inputs. The partition takes its keys from 85 ps before its mean.
+[[timing.offset]]
+name = ["g_key*"]
+reason = "key stage clocked early for the key inputs' hold at the fast corner, within the partition's key budget"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/cells/fakeram_256x64.v"]

@@ -32,7 +32,14 @@ export FLOOR_MIDDLE_GAP_ROWS = 4
 # a key register's scan flop (1.35 um) and a port buffer (0.324 um) between the end caps of a
 # row (0.108 um each), which also holds the H's riser buffer
 export FLOOR_MIN_COLUMN = 1.89
-export FLOOR_MIN_NORTH_ROWS = 4
+# hold padding a bit (um2) of the inputs that may change at the mean clock arrival. The key inputs
+# took 3,099 buffers of 0.073 um2 for 784 bits in top-cts-18; their registers are now clocked early
+# instead (CTS_REGION_OFFSET), so none is reserved.
+export FLOOR_HOLD_PORTS = key*_data*
+export FLOOR_PORT_HOLD = 0
+# the north strip's cells grew from 384 to 620 um2 in placement's repair (top-place-31), which four
+# rows of 0.27 um over the strip did not hold
+export FLOOR_MIN_NORTH_ROWS = 6
 export FLOOR_NORTH_FREE_ROWS = 1
 # rows east of the memories, where their pins face, for the punt queue's memory registers, their 278
 # pin wires and the port strip. With 0.54 um the wires crowded the die's margin, and with 2.70 um the

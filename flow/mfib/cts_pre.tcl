@@ -198,12 +198,13 @@ for {set round 0} {$round < 5} {incr round} {
             if {$delay > 1.0} { dict set step $name $delay }
         }
         set delay [expr {[dict exists $step $name] ? [dict get $step $name] : 20.0}]
-        set buffers [expr {$round == 0 ? min(1, int(floor(($target - $mean) / $delay))) : int(round(($target - $mean) / $delay))}]
-        if {$round > 0 && abs($target - $mean) < 0.6 * $delay} { set buffers 0 }
+        set aim [expr {$target + ([dict exists $::env(CTS_REGION_OFFSET) $name] ? [dict get $::env(CTS_REGION_OFFSET) $name] : 0.0)}]
+        set buffers [expr {$round == 0 ? min(1, int(floor(($aim - $mean) / $delay))) : int(round(($aim - $mean) / $delay))}]
+        if {$round > 0 && abs($aim - $mean) < 0.6 * $delay} { set buffers 0 }
         set buffers [expr {max($buffers, -[chain_length $name])}]
         dict set last $name [dict create mean $mean count [chain_length $name]]
         puts [format "cts: round %d %-16s mean %6.1f ps (%6.1f to %6.1f) against %6.1f, chain %2d, step %4.1f ps, %+d" \
-              $round $name $mean $low $high $target [chain_length $name] $delay $buffers]
+              $round $name $mean $low $high $aim [chain_length $name] $delay $buffers]
         for {set count 0} {$count < $buffers} {incr count} { add_chain_buffer $name $chain_cell }
         for {set count 0} {$count < -$buffers && [chain_length $name] > 0} {incr count} { drop_chain_buffer $name }
         if {$buffers != 0} { set changed 1 }

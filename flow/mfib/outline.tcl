@@ -83,6 +83,18 @@ foreach bterm [$block getBTerms] {
 set cell_area 0.0
 foreach name $names { set cell_area [expr {$cell_area + $cells($name)}] }
 
+# Inputs whose budget lets their data change at the mean clock arrival need hold padding at the
+# fast corner, since the 5% derates part the early reference from the late capture by about 60 ps
+# there: about four buffers a bit before the key stage (top-cts-18). The padding does not exist
+# at the start, so it counts in the rows that a region needs but not as cells.
+foreach name $names { set padding($name) 0.0 }
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match $::env(FLOOR_HOLD_PORTS) [$bterm getName]]} continue
+    set region [mfib_port_region $bterm]
+    if {$region eq ""} continue
+    set padding($region) [expr {$padding($region) + $::env(FLOOR_PORT_HOLD)}]
+}
+
 # Each fence group keeps room for its own clock tree: a leaf buffer for every few of its
 # registers, and the driver and delay chain that balance it to the partitions. The room counts in
 # the rows but not as cells.
@@ -522,7 +534,7 @@ foreach {name orient gap} {u_part3 MX pair23 u_part2 R0 middle u_part1 MX pair01
     }
 }
 set height [expr {$core_top - $margin}]
-set west [sites_up [expr {max($west_floor, ($cells(west) / $utilization + $reserve(west)) / $height)}]]
+set west [sites_up [expr {max($west_floor, (($cells(west) + $padding(west)) / $utilization + $reserve(west)) / $height)}]]
 set west_rows [expr {$west * $height}]
 
 # The east column takes what is left of the rows that the whole top needs at the utilization, as
@@ -715,8 +727,8 @@ puts [format "outline: east column %.3f um: %d wires along it at y %.1f, band wi
 puts [format "outline: west column %.3f um (floor %.3f), middle gap %.2f um with %d stops of %.2f um, the west one %.2f um" \
       $west $west_floor $middle_gap [expr {[llength $stops] + [llength $reset_stops]}] $stop_length $west_stop]
 foreach name {west north east pair01 pair23 middle} {
-    puts [format "outline: fill %-7s %7.0f um2 of cells in %7.0f um2 of rows, %5.1f%%, clock tree room %4.0f um2" $name $cells($name) \
-          $region_rows($name) [expr {100 * $cells($name) / $region_rows($name)}] $reserve($name)]
+    puts [format "outline: fill %-7s %7.0f um2 of cells in %7.0f um2 of rows, %5.1f%%, clock tree room %4.0f um2, hold padding %4.0f um2" \
+          $name $cells($name) $region_rows($name) [expr {100 * $cells($name) / $region_rows($name)}] $reserve($name) $padding($name)]
 }
 puts [format "outline: core %.3f x %.3f um, rows %.0f um2, utilization %.1f%%" $width $height $row_area [expr {100 * $start}]]
 

@@ -29,6 +29,12 @@ export CTS_DELAY_BUFFER = BUFx12_ASAP7_75t_SL
 export PART_INSERTION_SS = 252.7
 export PART_INSERTION_FF = 170.0
 
+# Regions clocked apart from the partitions' registers (ps at SS). The key inputs may change at the
+# mean clock arrival, and the 5% derates part the early reference from the late capture by about
+# 60 ps at FF, which took 3,099 hold buffers in the west column (top-cts-18). The key registers are
+# clocked early instead, within the 85 ps before its mean at which the partition takes its keys.
+export CTS_REGION_OFFSET = west -75
+
 # Hold at the partition pins reads worse on extracted wires than on the estimate.
 export HOLD_SLACK_MARGIN = 18
 
