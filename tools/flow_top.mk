@@ -84,7 +84,8 @@ top-synth:
 TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) \
-           DONT_USE_CELLS='$(LAYOUT_DONT_USE)' PART_VIEWS=$(PART_VIEWS)
+           DONT_USE_CELLS='$(LAYOUT_DONT_USE)' PART_VIEWS=$(PART_VIEWS) \
+           LAYER_PARASITICS_FILE=$(MFIB_ROOT)/tools/part_parasitics.tcl
 
 # The make flow would synthesize again; these keep gatesyn's netlist.
 TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc

@@ -3,7 +3,7 @@
 
 TOP_ROUTE = $(TOP_ORFS) TOP_STAGE=route
 
-.PHONY: top-cts top-grt top-route top-final top-layout
+.PHONY: top-cts top-grt top-route top-final top-layout top-extract top-correlation top-routed-picture
 
 top-layout: top-cts top-grt top-route top-final
 
@@ -23,3 +23,20 @@ top-final:
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
+
+# Extracted timing of the routed top at SS and FF, with the partition's view of each corner, the
+# same report as the partition's
+top-extract:
+	$(PIPE) cd $(TOP_WORK) && env RESULTS_DIR=$(TOP_RESULTS) PLATFORM_DIR=$(ASAP7) MFIB_SDC=$(MFIB_ROOT)/constraints/mfib.func.sdc \
+	  STAGE=6_final REPORTS=$(TOP_WORK)/reports/final RCX_RULES=$(ASAP7)/rcx_patterns.rules \
+	  SLOW_LIBS='$(report_libs_slow)' FAST_LIBS='$(report_libs_fast)' \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(MFIB_ROOT)/flow/mfib_part/report_extracted.tcl 2>&1 | tee $(TOP_WORK)/report_final.log
+
+# Global route against extraction on the 500 worst endpoints
+top-correlation:
+	tclsh $(MFIB_ROOT)/scripts/correlation.tcl $(TOP_WORK)/reports/asap7/mfib/base/grt_endpoints.rpt \
+	  $(TOP_WORK)/reports/final/extracted_endpoints.rpt $(TOP_WORK)/reports/final/correlation
+
+top-routed-picture:
+	cd $(TOP_WORK) && env DEF=$(TOP_WORK)/final.def LEFS='$(CELL_LEFS) $(TOP_MACRO_LEFS)' PICTURE=$(TOP_WORK)/final.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(TOP_FLOW)/picture_routed.tcl
