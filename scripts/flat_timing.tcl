@@ -24,7 +24,8 @@ read_verilog $::env(PART_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design mfib
 
-set parts [lsort [lmap cell [get_cells u_part*] {get_full_name $cell}]]
+# the partition copies by their cell, since repair names tie cells beside them u_partN_M
+set parts [lsort [lmap cell [get_cells -filter "ref_name == mfib_part" u_part*] {get_full_name $cell}]]
 if {$parts ne {u_part0 u_part1 u_part2 u_part3}} { fail "partition copies are {$parts}, not u_part0 to u_part3" }
 foreach part $parts {
     if {[llength [get_cells $part/*]] == 0} { fail "$part is not linked to the partition's netlist" }

@@ -30,6 +30,13 @@ load_ff = 10
 name = ["g_key*"]
 reason = "key stage clocked early for the key inputs' hold at the fast corner, within the partition's key budget"
 
+# The interface specification leaves bits 55:48 of a ring request unchecked (Register ring,
+# request flit), so the ring master reads them nowhere.
+[[allow]]
+what = "unread_input"
+names = ["ring_in_data[48]", "ring_in_data[49]", "ring_in_data[50]", "ring_in_data[51]", "ring_in_data[52]", "ring_in_data[53]", "ring_in_data[54]", "ring_in_data[55]"]
+reason = "bits 55:48 of a ring request are not checked by the specification, and the ring master does not read them"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/cells/fakeram_256x64.v"]
@@ -53,6 +60,46 @@ lib = { slow = "build/flow/mfib_part/views/mfib_part_slow.lib", typical = "build
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "asynchronous reset inputs, each taken through a two-flop synchronizer in its own domain"
+modes = ["func"]
+
+# The bridge's request and acknowledge flags each cross through a two-flop synchronizer
+# (mfib_sync) in the receiving domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack", "u_bridge.req"]
+reason = "request and acknowledge of the bridge's four-phase handshake, each through a two-flop synchronizer"
+modes = ["func"]
+
+# The core's in-reset flag reaches the ring side through a two-flop synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["u_write_sched.core_in_reset"]
+reason = "the core's in-reset flag, taken into the ring domain through a two-flop synchronizer"
+modes = ["func"]
+
+# The ring side holds a request's fields until the core side has seen the synchronized request
+# and taken them; the core side holds the read data until the ring side has seen the
+# synchronized acknowledge.
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_write", "u_bridge.hold_target", "u_bridge.hold_table", "u_bridge.hold_row", "u_bridge.hold_data", "u_bridge.hold_address"]
+to = ["u_bridge.command_write", "u_bridge.command_target", "u_bridge.command_table", "u_bridge.command_row", "u_bridge.command_data", "u_bridge.command_address"]
+reason = "request fields held on the ring side and taken by the core side only on the synchronized request"
+modes = ["func"]
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.ack_data"]
+to = ["u_bridge.answer_rdata"]
+reason = "read data held on the core side and taken by the ring side only on the synchronized acknowledge"
+modes = ["func"]
+
+# The partitions' chain inputs pass the top to their scan flops, which take them only in shift.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan chain inputs, read only while scan_en shifts the chains; held in functional operation"
 modes = ["func"]
 
 [[inserted]]

@@ -36,7 +36,11 @@ report_tns -min
 report_checks -path_delay max -format end -group_path_count 100000 > $reports/extracted_endpoints.rpt
 report_checks -path_delay max -digits 1 -fields {fanout capacitance slew} -group_path_count 5 > $reports/worst_paths.rpt
 report_checks -path_delay min -format end -group_path_count 50 > $reports/hold.rpt
-report_checks -to [get_pins -hierarchical */ENA] -format full_clock_expanded -digits 1 -group_path_count 2 > $reports/gate_enable.txt
+# the clock gates' enables, where the level has gates of its own (the top has none)
+set enables [get_pins -quiet -hierarchical */ENA]
+if {[llength $enables]} {
+    report_checks -to $enables -format full_clock_expanded -digits 1 -group_path_count 2 > $reports/gate_enable.txt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
 
 # scan_en is a constant in both modes, so its tree is checked with the case analysis lifted
