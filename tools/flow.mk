@@ -6,6 +6,8 @@ MFIB_ROOT ?= $(abspath $(dir $(TOOLS_FLOW_MK))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(MFIB_ROOT)/build/flow
 THREADS ?= 8
+# Python with the klayout module, for the GDS steps
+PYTHON_EXE ?= python3
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr

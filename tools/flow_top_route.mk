@@ -17,8 +17,15 @@ top-grt:
 top-route:
 	$(PIPE) $(TOP_ROUTE) $(TOP_KEEP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 | tee $(TOP_WORK)/route.log
 
+# The partition's layout with its own cells named apart from the top's: for the merge, without its
+# copies of the kit's cells, and whole, as the top's sign-off takes it
+TOP_PART_GDS = $(TOP_WORK)/part_cells.gds
+TOP_PART_LIBRARY_GDS = $(TOP_WORK)/part_library.gds
+
 top-final:
-	$(PIPE) $(TOP_ROUTE) $(TOP_KEEP) do-finish do-gds 2>&1 | tee $(TOP_WORK)/final.log
+	$(PYTHON_EXE) $(MFIB_ROOT)/scripts/gds_part_cells.py $(PART_WORK)/final.gds $(TOP_PART_GDS) $(TOP_PART_LIBRARY_GDS) \
+	  $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_*.gds)
+	$(PIPE) $(TOP_ROUTE) $(TOP_KEEP) TOP_PART_GDS=$(TOP_PART_GDS) do-finish do-gds 2>&1 | tee $(TOP_WORK)/final.log
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
