@@ -129,3 +129,6 @@ top-route-7,2026-12-25,mfib,global route,10.3,,18.3,94932,,,,global route of top
 top-place-33,2026-12-25,mfib,placement,29.2,,25.0,,,,,top-floorplan-20: one north fence again with six rows; west column 1.89 um with no hold padding reserve; die 628.188 x 425.790 um; utilization 59.8% over the rows
 top-cts-21,2026-12-25,mfib,clock tree,18.2,,18.0,,,,,tree by region on top-place-33 with the west column's key stage clocked 75 ps early at SS (CTS_REGION_OFFSET); 958 hold buffers against 3634 in top-cts-18; hold margin of 18 ps reached
 top-route-8,2026-12-25,mfib,global route,23.4,,15.9,557,,,,global route of top-cts-21 finishes: 557 tracks over at the pair channels' west ends (trunk into the write pins) and beside the memories; no antenna violation
+top-final-1,2026-12-25,mfib,final,15.1,0,13.5,557,0,,,routed top from top-cts-21 on 269fce8: detailed route 0 violations; extracted setup +15.1 ps at SS and hold +13.5 ps at FF with the partition's views; global route against extraction 104.0 ps at worst (101 of 500 endpoints beyond 25 ps) with the platform's layer values in the estimates; whole sign-off: shift-mode hold -101 ps on scan hops out of the early key stage and the partition drawn unlike its library in the merged GDS (standard cells twice and vias of the same name)
+top-route-9,2026-12-25,mfib,global route,1.9,,18.9,3207,,,,trial on 746a329 with the extraction-based estimates: the west column overflows at y 200 to 300 um where its driver and delay chain stand in its 1.89 um rows; not routed
+top-final-2,2026-12-25,mfib,final,25.4,0,3.0,674,0,,,top-floorplan-21 on the commit after dd9b8b2: west wire band 1.62 um without rows, the west column's driver and chain in the middle gap's west stop, shift-mode hold repair of the scan inputs after the tree, extraction-based estimates, partition GDS merged with its own cells named apart; die 629.820 x 425.790 um; 59.8% over the rows; detailed route 0 violations; extracted setup +25.4 ps at SS and hold +3.0 ps at FF; global route against extraction 63.3 ps at worst (8 of 500 beyond 25 ps, mean +5.5 ps)

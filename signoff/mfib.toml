@@ -52,7 +52,8 @@ model = ["model/cells/fakeram7_256x32.v"]
 [[macro]]
 name = "mfib_part"
 lef = "build/flow/mfib_part/views/mfib_part.lef"
-gds = "build/flow/mfib_part/final.gds"
+# the partition's GDS with its own cells named apart from the top's, as the top's GDS holds it
+gds = "build/flow/mfib/part_library.gds"
 lib = { slow = "build/flow/mfib_part/views/mfib_part_slow.lib", typical = "build/flow/mfib_part/views/mfib_part_typical.lib", fast = "build/flow/mfib_part/views/mfib_part_fast.lib" }
 
 # core and ring resets through their own synchronizers

@@ -32,6 +32,8 @@ export FLOOR_MIDDLE_GAP_ROWS = 4
 # a key register's scan flop (1.35 um) and a port buffer (0.324 um) between the end caps of a
 # row (0.108 um each), which also holds the H's riser buffer
 export FLOOR_MIN_COLUMN = 1.89
+# band without rows between the west column's rows and the partitions, for the column's own wires
+export FLOOR_WEST_BAND = 1.62
 # hold padding a bit (um2) of the inputs that may change at the mean clock arrival. The key inputs
 # took 3,099 buffers of 0.073 um2 for 784 bits in top-cts-18; their registers are now clocked early
 # instead (CTS_REGION_OFFSET), so none is reserved.

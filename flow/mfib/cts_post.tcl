@@ -39,6 +39,17 @@ set before {}
 foreach inst [[ord::get_db_block] getInsts] { dict set before $inst 1 }
 repair_timing_helper
 
+# Scan shift: the mission-mode constraints leave the scan inputs untimed, but a hop from the key
+# stage, clocked 75 ps early, to a register of another region misses hold in shift by up to 101 ps
+# at SS (top-final-1). The scan inputs' hold is repaired with scan_en high, and the mission-mode
+# constraints then stand again.
+set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SI"]
+unset_path_exceptions -to $scan_inputs
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+set_false_path -to $scan_inputs
+
 # Repair's new buffers join the fence that they stand in, so that legalizing keeps them beside the
 # cells they serve.
 source [file join [file dirname [info script]] groups.tcl]

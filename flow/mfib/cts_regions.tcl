@@ -196,6 +196,13 @@ proc build_clock_regions {} {
             set y [clock_row [expr {double($pin_y) / [$block getDbUnitsPerMicron]}]]
             set x [expr {$x1 - 0.6}]
         }
+        # The west column's driver, and so its delay chain, stands in the middle gap's west stop
+        # beside the H's root: in the column's 1.89 um its chain and the key stage pushed each
+        # other 20 um along the column, whose wires then overflowed (top-route-9).
+        if {$name eq "west"} {
+            set x [expr {$part_x + $::env(CTS_WEST_DRIVER_X)}]
+            set y [clock_row [lindex $::outline(middle) 0] ceil]
+        }
         set driver [place_clock_buffer clock_region_$name $::env(CTS_REGION_BUFFER) $x $y 1]
         drive core_clk_$name $driver [dict get $sinks $name]
         [[$driver findITerm Y] getNet] setDoNotTouch 0

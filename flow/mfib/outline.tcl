@@ -697,7 +697,11 @@ for {set at [expr {$margin + 1.0}]} {$at < $core_top} {set at [expr {$at + 2.0}]
 }
 set east_band [sites_up [expr {max($east_short / ($band_usage * $band_per_um), $::env(FLOOR_EAST_BAND))}]]
 set east [expr {$east + $east_band}]
-set width [expr {[grid_up [expr {$margin + $west}] 0.048] - $margin + $part_width + $east}]
+# A band without rows between the west column's rows and the partitions carries the column's own
+# wires up and down it: the column's 1.89 um of rows left too few tracks where its clock tree and
+# hold buffers stand (top-route-9 and top-route-10, 3,207 and 3,294 tracks over).
+set west_band [sites_up $::env(FLOOR_WEST_BAND)]
+set width [expr {[grid_up [expr {$margin + $west + $west_band}] 0.048] - $margin + $part_width + $east}]
 
 # ---------------------------------------------------------------- report
 
@@ -724,8 +728,8 @@ puts [format "outline: north strip %.2f um: rows %.2f um for %.0f um2 of cells, 
       $north $north_rows $cells(north) $north_wires $band(north)]
 puts [format "outline: east column %.3f um: %d wires along it at y %.1f, band without rows %.3f um and %.3f um more beside the rows north and south of the memories, rows %.3f um (floor %.3f)" \
       $east $east_wires $east_at $east_band $east_trim [expr {$east - $east_band}] $east_floor]
-puts [format "outline: west column %.3f um (floor %.3f), middle gap %.2f um with %d stops of %.2f um, the west one %.2f um" \
-      $west $west_floor $middle_gap [expr {[llength $stops] + [llength $reset_stops]}] $stop_length $west_stop]
+puts [format "outline: west column %.3f um of rows and a band of %.3f um (floor %.3f), middle gap %.2f um with %d stops of %.2f um, the west one %.2f um" \
+      $west $west_band $west_floor $middle_gap [expr {[llength $stops] + [llength $reset_stops]}] $stop_length $west_stop]
 foreach name {west north east pair01 pair23 middle} {
     puts [format "outline: fill %-7s %7.0f um2 of cells in %7.0f um2 of rows, %5.1f%%, clock tree room %4.0f um2, hold padding %4.0f um2" \
           $name $cells($name) $region_rows($name) [expr {100 * $cells($name) / $region_rows($name)}] $reserve($name) $padding($name)]
@@ -747,14 +751,14 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width
 
 # ---------------------------------------------------------------- for the later steps
 
-set part_x [grid_up [expr {$margin + $west}] 0.048]
+set part_x [grid_up [expr {$margin + $west + $west_band}] 0.048]
 # The memories stand against the core's east edge with their pins to the west, so that the rows at
 # their pins lie beside the band and open to it; rows east of them were a dead end that every wire
 # of the punt queue had to enter from its ends (top-route-5).
 set memory_x [expr {floor(($die_width - $margin - $halo_x - $memory_width) / 0.054 + 1e-6) * 0.054}]
 set file [open $::env(RESULTS_DIR)/outline.tcl w]
 puts $file "# written by the floorplan's outline step"
-foreach {name value} [list margin $margin west $west east $east east_band $east_band east_trim $east_trim \
+foreach {name value} [list margin $margin west $west west_band $west_band east $east east_band $east_band east_trim $east_trim \
         trim_south $trim_south trim_north $trim_north north $north north_rows $north_rows north_free $north_free \
         middle_gap $middle_gap part_width $part_width part_height $part_height part_x $part_x \
         die_width $die_width die_height $die_height utilization $start clock_x $clock_x \

@@ -8,6 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 
 set west_end [dbu $::outline(part_x)]
+set band_start [dbu [expr {$::outline(margin) + $::outline(west)}]]
 set east_end [dbu [expr {$::outline(part_x) + $::outline(part_width)}]]
 set band_end [dbu [expr {$::outline(part_x) + $::outline(part_width) + $::outline(east_band)}]]
 set trimmed_end [dbu [expr {$::outline(part_x) + $::outline(part_width) + $::outline(east_band) + $::outline(east_trim)}]]
@@ -46,7 +47,7 @@ foreach row [$block getRows] {
         if {$y >= [lindex $candidate 0] && $y < [lindex $candidate 1]} { set cut $candidate }
     }
     set column_start [expr {$y >= $trim_south && $y < $trim_north ? $band_end : $trimmed_end}]
-    if {$cut eq "" && $column_start == $east_end} continue
+    if {$cut eq "" && $column_start == $east_end && $band_start >= $west_end} continue
 
     # what stays of the row: the column parts and the kept spans, on whole sites
     set site [$row getSite]
@@ -58,6 +59,14 @@ foreach row [$block getRows] {
         set spans [list [list $origin $west_end] [list $column_start [$box xMax]]]
         foreach span [lindex $cut 2] { lappend spans $span }
     }
+    # no row in the west column's wire band
+    set outside {}
+    foreach span $spans {
+        lassign $span x0 x1
+        if {$x0 < $band_start} { lappend outside [list $x0 [expr {min($x1, $band_start)}]] }
+        if {$x1 > $west_end} { lappend outside [list [expr {max($x0, $west_end)}] $x1] }
+    }
+    set spans $outside
     set merged {}
     foreach span [lsort -integer -index 0 $spans] {
         if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {

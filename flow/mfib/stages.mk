@@ -34,6 +34,8 @@ export PART_INSERTION_FF = 170.0
 # 60 ps at FF, which took 3,099 hold buffers in the west column (top-cts-18). The key registers are
 # clocked early instead, within the 85 ps before its mean at which the partition takes its keys.
 export CTS_REGION_OFFSET = west -75
+# x of the west column's driver in the middle gap's west stop, from the partitions' west edge (um)
+export CTS_WEST_DRIVER_X = 20
 
 # Hold at the partition pins reads worse on extracted wires than on the estimate.
 export HOLD_SLACK_MARGIN = 18
@@ -45,6 +47,6 @@ export POST_GLOBAL_ROUTE_TCL = $(MFIB_ROOT)/flow/mfib_part/grt_post.tcl
 export PRE_FINAL_REPORT_TCL = $(MFIB_FLOW)/final_pre.tcl
 
 # GDS: the partition's own layout goes in; the punt memories have no layout
-export ADDITIONAL_GDS = $(PART_VIEWS)/../final.gds
+export ADDITIONAL_GDS = $(TOP_PART_GDS)
 
 endif
