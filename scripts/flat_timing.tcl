@@ -47,6 +47,11 @@ foreach mode {func shift} {
         lappend scenes ${corner}_$mode
     }
 }
+# and again for every scene: the first scene replaces the default one, and the others start with no
+# wires at all, which read the clock's FF arrival at the partition pins at 108.8 ps against 230.8 ps
+# (top-final-2)
+read_spef $::env(TOP_SPEF)
+foreach part $parts { read_spef -path $part $::env(PART_SPEF) }
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # Drivers left without parasitics, other than ports, tie cells and outputs with no load
