@@ -3,9 +3,9 @@
 
 TOP_ROUTE = $(TOP_ORFS) TOP_STAGE=route
 
-.PHONY: top-cts top-grt top-route top-final top-layout top-extract top-correlation top-routed-picture
+.PHONY: top-cts top-grt top-route top-final top-layout top-extract top-correlation top-routed-picture top-eco top-part-gds
 
-top-layout: top-cts top-grt top-route top-final
+top-layout: top-cts top-grt top-route top-final top-eco
 
 top-cts:
 	$(PIPE) $(TOP_ROUTE) $(TOP_KEEP) do-cts 2>&1 | tee $(TOP_WORK)/cts.log
@@ -22,9 +22,11 @@ top-route:
 TOP_PART_GDS = $(TOP_WORK)/part_cells.gds
 TOP_PART_LIBRARY_GDS = $(TOP_WORK)/part_library.gds
 
-top-final:
-	$(PYTHON_EXE) $(MFIB_ROOT)/scripts/gds_part_cells.py $(PART_WORK)/final.gds $(TOP_PART_GDS) $(TOP_PART_LIBRARY_GDS) \
+top-part-gds:
+	$(PYTHON_EXE) $(MFIB_ROOT)/scripts/gds_part_cells.py --keep 'fakeram.*' $(PART_WORK)/final.gds $(TOP_PART_GDS) $(TOP_PART_LIBRARY_GDS) \
 	  $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_*.gds)
+
+top-final: top-part-gds
 	$(PIPE) $(TOP_ROUTE) $(TOP_KEEP) TOP_PART_GDS=$(TOP_PART_GDS) do-finish do-gds 2>&1 | tee $(TOP_WORK)/final.log
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
@@ -47,3 +49,21 @@ top-correlation:
 top-routed-picture:
 	cd $(TOP_WORK) && env DEF=$(TOP_WORK)/final.def LEFS='$(CELL_LEFS) $(TOP_MACRO_LEFS)' PICTURE=$(TOP_WORK)/final.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(TOP_FLOW)/picture_routed.tcl
+
+# Hold ECO on the routed top with laypnr, then the final report and GDS again from its database.
+# The fill is the flow's own list, in each threshold.
+TOP_ECO_FILL = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+               $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+# A margin of 10 ps buffered outputs that met hold, and res0_data[11] then missed setup by 8.1 ps.
+TOP_ECO_HOLD_MARGIN ?= 4
+
+top-eco: top-part-gds
+	$(PIPE) cd $(TOP_WORK) && env RESULTS_DIR=$(TOP_RESULTS) REPORTS=$(TOP_WORK)/reports/eco \
+	  SLOW_LIBS='$(report_libs_slow)' FAST_LIBS='$(report_libs_fast)' \
+	  FUNC_SDC=$(MFIB_ROOT)/constraints/mfib.func.sdc SHIFT_SDC=$(MFIB_ROOT)/constraints/mfib.shift.sdc \
+	  HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS='$(TOP_ECO_FILL)' DONT_USE='$(LAYOUT_DONT_USE)' \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/eco_hold.tcl 2>&1 | tee $(TOP_WORK)/eco.log
+	$(PIPE) $(TOP_ROUTE) $(TOP_KEEP) TOP_PART_GDS=$(TOP_PART_GDS) do-6_report do-gds 2>&1 | tee $(TOP_WORK)/eco_final.log
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
