@@ -8,8 +8,12 @@ which every cell other than the partition itself and the kit's cells carries the
 as a prefix: LIBRARY.gds as it is, which the top's sign-off takes as the partition's layout, and
 MERGE.gds with the kit's cells emptied, so that the merged layout takes them from the kit alone.
 
-usage: gds_part_cells.py PARTITION.gds MERGE.gds LIBRARY.gds KIT.gds...
+Cells whose names match --keep (the memories, which have no layout and which the merge leaves
+empty by name) keep their names.
+
+usage: gds_part_cells.py [--keep REGEX] PARTITION.gds MERGE.gds LIBRARY.gds KIT.gds...
 """
+import re
 import sys
 
 import klayout.db as db
@@ -21,8 +25,12 @@ def fail(message):
 
 
 def main(argv):
+    keep = None
+    if len(argv) > 2 and argv[1] == "--keep":
+        keep = re.compile(argv[2])
+        argv = argv[:1] + argv[3:]
     if len(argv) < 5:
-        return fail("usage: gds_part_cells.py PARTITION.gds MERGE.gds LIBRARY.gds KIT.gds...")
+        return fail("usage: gds_part_cells.py [--keep REGEX] PARTITION.gds MERGE.gds LIBRARY.gds KIT.gds...")
     source, merge, library, kits = argv[1], argv[2], argv[3], argv[4:]
     kit_cells = set()
     for path in kits:
@@ -46,6 +54,8 @@ def main(argv):
             continue
         if cell.name in kit_cells:
             kit_used.append(cell)
+        elif keep is not None and keep.fullmatch(cell.name):
+            continue
         elif not cell.name.startswith(top + "_"):
             cell.name = f"{top}_{cell.name}"
             renamed += 1
