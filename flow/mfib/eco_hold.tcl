@@ -1,13 +1,13 @@
-# Hold ECO on the routed top: the scan inputs' hold in mode shift and the mission-mode hold, at FF
-# on the extracted wires, mended with hold buffers while every other cell stays where it is. Only
-# the nets whose pins changed are routed again. Writes the database that the final report and the
-# GDS are made from.
+# ECO on the routed top: slew, then hold in both modes at both corners, on the sign-off's own
+# extraction of the routed layout (ECO_SPEF) where it is given, mended with buffers while every
+# other cell stays where it is. Only the nets whose pins changed are routed again. Writes the
+# database that the final report and the GDS are made from.
 
 proc fail {message} {
     puts "FAIL eco_hold: $message"
     exit 1
 }
-foreach name {RESULTS_DIR SLOW_LIBS FAST_LIBS FUNC_SDC SHIFT_SDC HOLD_MARGIN FILL_CELLS DONT_USE REPORTS} {
+foreach name {RESULTS_DIR SLOW_LIBS FAST_LIBS FUNC_SDC SHIFT_SDC HOLD_MARGIN SETUP_MARGIN FILL_CELLS DONT_USE REPORTS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 set results $::env(RESULTS_DIR)
@@ -17,7 +17,10 @@ file mkdir $::env(REPORTS)
 # constraints, whose port budgets count from the mean clock arrival, and again for every scene
 foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] { read_liberty $lib }
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+set spef [expr {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne "" ? $::env(ECO_SPEF) : "$results/6_final.spef"}]
+if {![file readable $spef]} { fail "cannot read the parasitics $spef" }
+puts "eco_hold: parasitics from $spef"
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
@@ -26,7 +29,7 @@ foreach mode {func shift} {
         define_scene ${corner}_$mode -mode $mode -liberty [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
     }
 }
-read_spef $results/6_final.spef
+read_spef $spef
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 # the layout's don't-use list, which repair keeps to as in the flow
@@ -47,9 +50,46 @@ dict for {inst status} $before {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-set added {}
+# Routed wires can leave a slew over the limit that the estimates did not see: 450 ps behind a
+# BUFx4 at the pair01 channel's west end (top-final-2). The buffer or inverter that drives such a
+# net takes the strongest cell of its kind and threshold. repair_design here buffered 3,372 nets
+# and the router could not finish them.
+set report $::env(REPORTS)/slew_before.rpt
+report_check_types -max_slew -violators > $report
+set drivers {}
+set file [open $report]
+foreach line [split [read $file] \n] {
+    if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+close $file
+set resized {}
+foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+        puts "eco_hold: $name ($master) drives a net over the slew limit and is no buffer or inverter"
+        continue
+    }
+    set stronger [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
+    set new [[ord::get_db] findMaster $stronger]
+    if {$new eq "NULL" || $stronger eq $master} continue
+    $inst swapMaster $new
+    $inst setPlacementStatus PLACED
+    lappend resized $inst
+    puts "eco_hold: $name $master to $stronger"
+}
+
+# Hold buffers go only where setup keeps SETUP_MARGIN.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+
+set added $resized
 foreach inst [$block getInsts] {
     if {![dict exists $before $inst]} { lappend added $inst }
 }
@@ -80,9 +120,10 @@ estimate_parasitics -global_routing
 puts "eco_hold: after, on global routes"
 report_worst_slack -min
 report_worst_slack -max
+report_check_types -max_slew -violators > $::env(REPORTS)/slew_after.rpt
 
 set violations [detailed_route_num_drvs]
-puts [format "eco_hold: %d hold buffers, %d nets routed again, %d router violations" \
-      [llength $added] [dict size $touched] $violations]
+puts [format "eco_hold: %d drivers made stronger, %d buffers added, %d nets routed again, %d router violations" \
+      [llength $resized] [expr {[llength $added] - [llength $resized]}] [dict size $touched] $violations]
 if {$violations > 0} { fail "$violations router violations after the ECO (see $::env(REPORTS)/eco_drc.rpt)" }
 write_db $results/6_1_fill.odb
