@@ -54,11 +54,18 @@ top-routed-picture:
 # The fill is the flow's own list, in each threshold.
 TOP_ECO_FILL = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
-# A margin of 10 ps buffered outputs that met hold, and res0_data[11] then missed setup by 8.1 ps.
-TOP_ECO_HOLD_MARGIN ?= 4
+# Against the sign-off's extraction, which read hold up to 10 ps worse than the flow's
+TOP_ECO_HOLD_MARGIN ?= 8
 
+TOP_ECO_SETUP_MARGIN ?= 15
+TOP_ECO_SIGNOFF = $(TOP_WORK)/eco_signoff
+
+# The sign-off's extraction of the routed top first: its hold read 10 ps worse than the flow's
+# own extraction on the partitions' event outputs (top-final-2).
 top-eco: top-part-gds
+	$(SIGNOFF) run signoff/mfib.toml --only parasitics --out $(TOP_ECO_SIGNOFF)
 	$(PIPE) cd $(TOP_WORK) && env RESULTS_DIR=$(TOP_RESULTS) REPORTS=$(TOP_WORK)/reports/eco \
+	  ECO_SPEF=$(TOP_ECO_SIGNOFF)/parasitics/SS.spef SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  SLOW_LIBS='$(report_libs_slow)' FAST_LIBS='$(report_libs_fast)' \
 	  FUNC_SDC=$(MFIB_ROOT)/constraints/mfib.func.sdc SHIFT_SDC=$(MFIB_ROOT)/constraints/mfib.shift.sdc \
 	  HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS='$(TOP_ECO_FILL)' DONT_USE='$(LAYOUT_DONT_USE)' \
