@@ -34,7 +34,7 @@ ABSTRACT_ARGS = -bloat_factor 0 -edge_detail 0.54
 # copies of the partition's SDC without set_driving_cell.
 top-view-sdc:
 	mkdir -p $(VIEW_SDC_DIR)
-	for sdc in $(MFIB_ROOT)/constraints/mfib_part.*.sdc; do \
+	for sdc in $(MFIB_ROOT)/constraints/mfib*.sdc; do \
 	  grep -v '^ *set_driving_cell' $$sdc > $(VIEW_SDC_DIR)/$$(basename $$sdc); \
 	done
 

@@ -3,7 +3,7 @@
 
 TOP_ROUTE = $(TOP_ORFS) TOP_STAGE=route
 
-.PHONY: top-cts top-grt top-route top-final top-layout top-extract top-correlation top-routed-picture top-eco top-part-gds
+.PHONY: top-cts top-grt top-route top-final top-layout top-extract top-correlation top-routed-picture top-eco top-part-gds top-own-views
 
 top-layout: top-cts top-grt top-route top-final top-eco
 
@@ -74,3 +74,22 @@ top-eco: top-part-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+
+# The top's own abstract and timing view at each corner, for the hand-off: one session a corner, from
+# the routed top's database and parasitics and a copy of its SDC without set_driving_cell, with the
+# partition's view of the same corner
+TOP_OWN_VIEWS = $(TOP_WORK)/views
+top_view_libs = $(KIT_LIBS_$(2)) $(ASAP7_LIB)/fakeram_256x64.lib $(PART_VIEWS)/mfib_part_$(1).lib
+define top_own_view
+	cd $(TOP_WORK) && env PART_DB=$(TOP_RESULTS)/6_final.odb PART_SPEF=$(TOP_RESULTS)/6_final.spef PART_CLOCK_TREE=1 \
+	  ABSTRACT_ARGS='$(ABSTRACT_ARGS)' CORNER_LIBS='$(call top_view_libs,$(1),$(2))' VIEW_SDC=$(VIEW_SDC_DIR)/mfib.func.sdc \
+	  PLATFORM_DIR=$(ASAP7) VIEWS=$(TOP_OWN_VIEWS) VIEW_CORNER=$(1) VIEW_CELL=mfib \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/part_views.tcl 2>&1 | tee $(TOP_WORK)/own_views_$(1).log
+	test -s $(TOP_OWN_VIEWS)/mfib_$(1).lib
+endef
+
+top-own-views: top-view-sdc
+	mkdir -p $(TOP_OWN_VIEWS)
+	$(call top_own_view,slow,SS)
+	$(call top_own_view,typical,TT)
+	$(call top_own_view,fast,FF)
