@@ -14,12 +14,12 @@ PART_CHECK_LEFS = $(CELL_LEFS) $(PART_MACRO_LEFS)
 TOP_CHECK_LEFS = $(CELL_LEFS) $(TOP_MACRO_LEFS)
 
 .PHONY: all ci lock proofs handoff handoff-part handoff-top function function-top function-part flow-part flow-top early-part early-top \
-        layout-part own-checks floorplan-check slvt-check correlation-check signoff signoff-levels clean
+        layout-part layout-top own-checks floorplan-check slvt-check correlation-check flat-timing-check signoff signoff-levels clean
 
 all: flow-part flow-top
 
 # what CI runs on every landing
-ci: lock function xcheck regress proofs flow-part early-part layout-part flow-top early-top own-checks equiv-part
+ci: lock function xcheck regress proofs flow-part early-part layout-part flow-top early-top layout-top own-checks equiv-part equiv-top
 
 lock:
 	$(SIGNOFF) lock
@@ -39,10 +39,10 @@ function-top:
 function-part:
 	$(SIGNOFF) run signoff/mfib_part.toml --only $(FUNCTION_CHECKS)
 
-# The partition goes to GDS. The top stops at placement until it first routes.
+# Both levels go to GDS; the top's last stage is its hold ECO on the routed database.
 flow-part: part-synth part-floorplan part-place part-report part-cts part-grt part-route part-final
 
-flow-top: top-views top-synth top-floorplan top-place top-report
+flow-top: top-views top-synth top-floorplan top-place top-report top-layout top-extract
 
 early-part:
 	$(SIGNOFF) run signoff/mfib_part.toml --early $(PART_WORK)/placed.def
@@ -56,8 +56,15 @@ LAYOUT_CHECKS ?= slack,routing,macros,grid,placement
 layout-part:
 	$(SIGNOFF) run signoff/mfib_part.toml --only $(LAYOUT_CHECKS)
 
+# The top's routing check takes most of an hour, so CI leaves it to the whole run; the router's
+# own count of violations stands in the flow's log.
+LAYOUT_CHECKS_TOP ?= slack,electrical,macros,grid,placement
+
+layout-top:
+	$(SIGNOFF) run signoff/mfib.toml --only $(LAYOUT_CHECKS_TOP)
+
 # the project's own checks, each held to signoff/pending
-own-checks: floorplan-check slvt-check correlation-check scan-shift
+own-checks: floorplan-check slvt-check correlation-check flat-timing-check scan-shift
 
 floorplan-check:
 	$(OWN) floorplan_part env LEVEL=mfib_part NETLIST=$(PART_WORK)/synth.v DEF=$(PART_WORK)/placed.def LEFS='$(PART_CHECK_LEFS)' \
@@ -67,19 +74,23 @@ floorplan-check:
 
 slvt-check:
 	$(OWN) slvt_share_part tclsh scripts/slvt_share.tcl $(PART_WORK)/final.def 35
-	$(OWN) slvt_share_top tclsh scripts/slvt_share.tcl $(TOP_WORK)/placed.def 35
+	$(OWN) slvt_share_top tclsh scripts/slvt_share.tcl $(firstword $(wildcard $(TOP_WORK)/final.def) $(TOP_WORK)/placed.def) 35
 
 correlation-check:
 	$(OWN) correlation_part $(MAKE) --no-print-directory part-correlation
+	$(OWN) correlation_top $(MAKE) --no-print-directory top-correlation
+
+flat-timing-check:
+	$(OWN) flat_timing $(MAKE) --no-print-directory flat-timing
 
 # Whole sign-off from a clean checkout: every level to GDS, the sign-off command on the partition
 # and then the top (whose check of its levels reads the partition's report), and the project's own
 # checks. Every step runs even after one fails, and the target fails if any did.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory flow-part top-views flow-top top-layout || status=1; \
+	$(MAKE) --no-print-directory flow-part top-views flow-top || status=1; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
-	$(MAKE) --no-print-directory -k proofs own-checks flat-timing idle-power || status=1; \
+	$(MAKE) --no-print-directory -k proofs own-checks idle-power || status=1; \
 	exit $$status
 
 signoff-levels:
@@ -88,11 +99,11 @@ signoff-levels:
 	$(SIGNOFF) run signoff/mfib.toml || status=1; \
 	exit $$status
 
-# Hand-off views of each level into build/handoff, each level's files with a manifest. The top's
-# own LEF and Liberty are not written yet, so handoff-top fails until they are.
+# Hand-off views of each level into build/handoff, each level's files with a manifest; the top's
+# own abstract and Liberty are written from its final database first.
 HANDOFF = build/handoff
 
-handoff: flow-part top-views flow-top top-layout
+handoff: flow-part top-views flow-top
 	status=0; \
 	$(MAKE) --no-print-directory handoff-part || status=1; \
 	$(MAKE) --no-print-directory handoff-top || status=1; \
@@ -103,7 +114,7 @@ handoff-part:
 	  $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef $$(cat $(PART_VIEWS)/source.txt) constraints \
 	  $(PART_VIEWS)/mfib_part_slow.lib $(PART_VIEWS)/mfib_part_typical.lib $(PART_VIEWS)/mfib_part_fast.lib
 
-handoff-top:
+handoff-top: top-own-views
 	scripts/handoff.sh mfib $(HANDOFF)/mfib $(TOP_WORK)/final.gds $(TOP_WORK)/views/mfib.lef \
 	  $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb constraints \
 	  $(TOP_WORK)/views/mfib_slow.lib $(TOP_WORK)/views/mfib_typical.lib $(TOP_WORK)/views/mfib_fast.lib

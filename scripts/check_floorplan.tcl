@@ -430,7 +430,8 @@ foreach inst $macros {
         if {$orient ne $want} { fail "$name is $orient, not $want" }
     } elseif {$level eq "mfib" && [[$inst getMaster] getName] eq "fakeram_256x64"} {
         incr orientation_checked
-        if {$orient ne "MY"} { fail "$name is $orient, not MY (pins east)" }
+        # against the core's east edge, pins to the west and the rows beside the wire band
+        if {$orient ne "R0"} { fail "$name is $orient, not R0 (pins west)" }
     }
 }
 set expected_macros [expr {$level eq "mfib_part" ? 26 : 6}]

@@ -1,4 +1,5 @@
-# Abstract and timing view of mfib_part, for one corner a session
+# Abstract and timing view of a level (VIEW_CELL: mfib_part, or mfib for the hand-off), for one
+# corner a session
 
 read_db $::env(PART_DB)
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
@@ -19,7 +20,8 @@ if {$::env(PART_CLOCK_TREE)} {
 set views $::env(VIEWS)
 file mkdir $views
 set corner $::env(VIEW_CORNER)
-write_timing_model -library_name mfib_part_$corner -cell_name mfib_part $views/mfib_part_$corner.lib
+set cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "mfib_part"}]
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $views/${cell}_$corner.lib
 
 # The abstract is the same at every corner and is written with the slow view. ABSTRACT_ARGS should
 # close M1 to M6 over all but a thin band at the edge, so that the top routes over the partitions on
@@ -38,11 +40,11 @@ if {$corner eq "slow"} {
         incr cleared
     }
     puts "views: $cleared margin obstructions left out of the abstract"
-    write_abstract_lef {*}$::env(ABSTRACT_ARGS) $views/mfib_part.lef
+    write_abstract_lef {*}$::env(ABSTRACT_ARGS) $views/$cell.lef
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
-    puts [format "views: mfib_part is %.3f x %.3f um, from %s" \
+    puts [format "views: %s is %.3f x %.3f um, from %s" $cell \
           [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] [file tail $::env(PART_DB)]]
 }
 puts "views: $corner written to $views"
