@@ -249,29 +249,46 @@ but no parasitics fails the check, and so does a partition copy that is not link
 Results
 ~~~~~~~
 
-The top had no final netlist and SPEF at the time of writing, so the check has only been run on
-stand-ins. Its parsing was tested with netlists written from the placed DEFs and parasitics estimated from the
-placement. The figures below do not describe the design.
+``make flat-timing`` on the routed tops (partition of part-final-25 in each copy):
 
 .. list-table::
    :header-rows: 1
 
-   * - Inputs
+   * - Top
      - Worst setup
      - Worst hold
      - Partition spread
-   * - both levels placed, ideal clocks
-     - -764.9 ps (slow, ``func``)
-     - -20.0 ps (fast)
-     - 0.0 ps
-   * - final partition (with its clock tree), placed top
-     - -97,786 ps (slow, ``func``)
-     - -103,347 ps (slow, ``func``)
-     - 0.4 ps
+     - Verdict
+   * - top-final-2, before the fix below
+     - +20.6 ps (slow, ``func``)
+     - -79.5 ps (slow, ``shift``)
+     - 0.1 ps
+     - FAIL, and the fast corner had no wires
+   * - top-final-2
+     - +20.6 ps (slow, ``func``)
+     - -9.8 ps (fast, ``shift``)
+     - 0.1 ps
+     - FAIL: scan hops in the punt queue
+   * - top-final-3 (hold ECO at a 4 ps margin on the flow's extraction)
+     - +11.9 ps
+     - +4.1 ps
+     - 0.1 ps
+     - PASS
+   * - top-final-4 (hold ECO at 8 ps on the sign-off's extraction)
+     - +6.7 ps
+     - +8.3 ps
+     - 0.1 ps
+     - PASS
 
-The second run shows the partition's own tree: the registers of each copy are reached 264 ps after the partition's
-clock pin at the slow corner. The top has no clock tree yet, so its registers see the clock tens of nanoseconds late,
-and the slacks are meaningless. Each run takes about a minute.
+On top-final-4 the partitions' clock pins see the clock at 303.5 ps at SS and 204.6 ps at FF, their registers at
+543.4 and 367.0 ps, and the top's 12,039 core-clock registers at 562.7 and 383.3 ps on average. Each run takes about a
+minute.
+
+The check had a fault that its first run on a routed top showed. It read the parasitics before it defined its four
+scenes, and the first scene replaces the default one, so only that scene had wires: the fast corner read the clock at
+the partition pins at 108.8 ps, and hold at -81.7 ps. The check now reads the parasitics again once the scenes stand.
+Its own test for drivers without parasitics did not catch this, because it looks at the current scene only, which is
+a weakness that stays: a scene without wires would still pass that test.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -281,8 +298,8 @@ With no final netlist of the top in place, ``make flat-timing`` printed::
    FAIL flat_timing: TOP_NETLIST .../results/asap7/mfib/base/6_final.v is missing or empty
    FAIL flat_timing: ended with 1
 
-Both stand-in runs above fail on their negative slack, for example
-``flat_timing: over the limit: fast_func hold core_clk -19.97`` and ``FAIL flat_timing: 4 limits missed``.
+On top-final-2 it printed ``flat_timing: over the limit: fast_shift hold core_clk -9.81`` and
+``FAIL flat_timing: 1 limits missed``.
 
 Floorplan and scan targets
 --------------------------

@@ -96,5 +96,47 @@ History of the global-route figure:
 Top ``mfib``
 ------------
 
-Not yet measured: the top has been routed globally only on a trial copy (top-route-1), and has no
-extraction. Its global-route stage holds no setup margin.
+Figures from ``make top-extract top-correlation`` on the routed tops: the global route's 500 worst
+setup endpoints against the extraction of the routed top with the kit's rules, at SS with the
+partition's slow view. The top's global-route stage holds no setup margin; its clock-tree stage holds
+18 ps of hold margin, and its ECO 8 ps of hold and 15 ps of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Estimates
+     - Worst error
+     - Mean
+     - 95% within
+     - Beyond 25 ps
+     - Extracted setup
+   * - top-final-1
+     - the platform's layer values
+     - +104.0 ps at ``u_punt.count[5]``
+     - +11.0 ps
+     - 32.3 ps
+     - 101
+     - +15.1 ps
+   * - top-final-2
+     - the kit's extraction rules, as in the partition
+     - +63.3 ps at ``u_punt.g_lane[4].key[73]``
+     - +5.5 ps
+     - 16.9 ps
+     - 8
+     - +25.4 ps
+   * - top-final-4, after the hold ECO
+     - as top-final-2
+     - -64.2 ps at ``key1_ready``
+     - +3.9 ps
+     - 23.4 ps
+     - 16
+     - +16.8 ps
+
+The top misses the 25 ps limit. Taking the partition's estimates cut the worst error from 104.0 to
+63.3 ps and the endpoints beyond 25 ps from 101 to 8. The eight left are the punt queue's lane key
+registers and result ports in the east column, where the estimate is pessimistic by up to 63 ps; the
+cause, the layers that the router gives the east band's long wires against the single per-layer
+estimate, has not been traced further. After the ECO the worst error is its own hold buffers on the
+ready ports, which global route never saw; that comparison is no measure of the estimate. The figure
+stands in signoff/pending as ``correlation_top``.
