@@ -161,6 +161,38 @@ placement.
 Results
 ~~~~~~~
 
+On the routed top, with its clock tree by region and the parasitics that the flow extracted, ``make idle-power``
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - ``mfib`` own cells, busy
+     - ``mfib`` own cells, idle
+     - Block with four partitions, busy
+     - Block, idle
+     - Idle share
+   * - top-final-1
+     - 40.26 mW
+     - 37.73 mW
+     - 290.22 mW
+     - 48.19 mW
+     - 16.6%
+   * - top-final-4
+     - 39.27 mW
+     - 36.85 mW
+     - 289.23 mW
+     - 47.30 mW
+     - 16.4%
+
+The block misses the 15% limit by 1.4 points. The partition stays at 4.2% (62.49 mW busy, 2.61 mW idle). Nearly all
+of the top's own power goes on in the idle window: its 12,039 core-clock registers have no clock gate, and with the tree
+and its delay chains (about 230 chain buffers that balance the regions to the partitions) their clock power is most of
+the 36.8 mW. The cause is structural, and the remedy is in the RTL: gate the key stage's data registers by each pipe's
+valid and the statistics' and punt queue's registers by their units' activity, with the tree then built for the gated
+branches. That change was not made in this pass. The run took 26 minutes on two threads.
+
 The figures below come from ``make idle-power`` on commit b6a5656 (reset by region, key stage, two-level punt
 queue): the partition of part-final-25 with its extracted SPEF, and the top of top-place-26, placed, with parasitics
 estimated from the placement and no clock tree. The windows of the gate-level run were 20,130.0 to 21,612.0 ns and

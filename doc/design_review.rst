@@ -72,7 +72,8 @@ by their plusargs.
      - medium
      - Equal wire from the top's clock source to every partition clock pin, with partitions in pairs facing a shared
        channel.
-     - top floorplan record (clock-pin wire lengths 606.3 to 607.1 um); flat timing not yet run on a routed top
+     - top floorplan record (clock-pin wire lengths 606.3 to 607.1 um); flat timing of the routed top (top-final-4):
+       the four partitions' clock pins within 0.1 ps of each other at SS and FF
    * - DR-09
      - Partitions of 630 by 96 um with 12 um channels left the top about 74,000 um\ :sup:`2` free for about 4,500
        um\ :sup:`2` of cells, about 6% utilization.
@@ -118,7 +119,8 @@ by their plusargs.
      - The middle gap keeps four rows at the H's stops only: the crossbar's west end, a stop about every 100 um and the
        clock x. The risers stand in the west column, and the root, the middle buffer, a repeater at each stop, the split
        and both branch buffers are placed BUFx16f cells that repair leaves alone.
-     - not yet covered (no clock tree run of the second revision)
+     - top-final-4: the H's stops and branch buffers as placed BUFx16f cells; sign-off's slew and clock checks of the
+       whole run (no clock pin over the limit)
    * - TF-2
      - A wire-heavy H keeps its delay at FF while the partitions' trees of cells speed up, so a top register launches up
        to about 83 ps before the partitions' mean clock. A trunk register a few um from ``wr_valid`` then misses hold by
@@ -127,8 +129,8 @@ by their plusargs.
      - The partition budgets every input that a top register launches at a minimum of -85 ps (``wr_*`` at 130 ps max,
        ``core_rst`` at 300 ps max), from the 82.7 ps drop of its mean clock from SS to FF. The top delays its own
        registers at the H's root until their mean matches the partitions' at SS, and repairs hold at both corners.
-     - part-final-4 and part-signoff-1 for the partition (hold +8.3 ps with these budgets). Flat hold at FF on the top
-       is not yet covered, and the keys are TF-6.
+     - part-final-4 and part-signoff-1 for the partition (hold +8.3 ps with these budgets). Flat hold at FF on the routed top
+       (top-final-4): +8.3 ps, with the trunk registers among the endpoints; the keys are TF-6.
    * - TF-3
      - A trunk register on the write alone brought ``wr_valid`` to the lanes at E+2, where a waiting key was also
        accepted, and node memory 0 was written in the cycle that this key read it. A second register for the southern
@@ -147,14 +149,16 @@ by their plusargs.
      - Each channel segment snapshots its counter and sends it east as four beats of 18 bits, so the read chain is about
        20 wires. The outline script sizes each channel from its cells and a count of its long wires, and keeps rows only
        where the top places cells.
-     - not yet covered (no global route of the second revision, see TF-8 and TF-9)
+     - top-final-4: the channels of 3.78 um route with no router violation (global route overflow 674 before detailed
+       routing, cleared by it)
    * - TF-5
      - The valid-and-ready gates stood in the west column. Without its rows, pipes 3, 4 and 7 entered at least 51 um
        from any row, and about 100 um of wire over a partition left about 10 ps.
      - medium
      - The west column stays at 1.62 um with rows for the valid-and-ready gates, the key port buffers and the H's
        risers. Only the write trunk left it, onto M7 over the partitions' west ends.
-     - not yet covered (no placed or routed key slack of the second revision, see TF-6 and TF-7)
+     - top-final-4: the column keeps 1.89 um of rows, now beside a 1.62 um band without rows for its wires; routed
+       key slack met in the whole sign-off (see TF-6)
    * - TF-6
      - Keys reach the ports at 300 ps and must reach the partition by 360 ps at SS, where its key valid paths keep 13.6
        ps (part-final-4). The port buffer and the valid-and-ready gate take about 40 ps of these 74 ps. At FF the key
@@ -169,7 +173,7 @@ by their plusargs.
        budgets from it. If it is above about 55 ps, register the keys in the west column (one of the five spare cycles,
        latency 44), give ``wr_*`` a second trunk stage so that the write still enters in its bubble, raise the settle
        count by one, and budget the keys like ``wr_*``.
-     - built: each pipe's key is registered in the west column (latency 44) and the write trunk has two stages; bench ``test=workload`` (``latency_cycles`` 44, ``bubbles_per_write`` 1.0), ``test=writes``; key paths in top-cts-9 and top-route-1 before the change (missed by 32 to 63 ps). Placed and routed key slack with the key stage is not yet covered.
+     - built: each pipe's key is registered in the west column (latency 44) and the write trunk has two stages; bench ``test=workload`` (``latency_cycles`` 44, ``bubbles_per_write`` 1.0), ``test=writes``; key paths in top-cts-9 and top-route-1 before the change (missed by 32 to 63 ps). Routed: the key stage is clocked 75 ps early at SS, within the partition's key budget, and the whole sign-off of top-final-4 passes setup and hold in both modes at every corner; flat timing setup +6.7 ps, hold +8.3 ps.
    * - TF-7
      - The 194 trunk inputs (valid, target, row, 81 data bits and ``lookup_en`` for each pair) leave the north strip in
        one cycle, and the southern stage is about 310 um away, twice the 150 um that a top cycle may span. Under their
@@ -183,7 +187,7 @@ by their plusargs.
        constraints, so that only the write valid, ``lookup_en`` and ``keys_hold`` need one cycle. Extend the middle
        gap's west stop under the trunk's M7 span (about 30 um), so that the southern pair's inputs get one repeater
        half-way, beneath their own tracks.
-     - built: two-cycle paths from the bridge's command registers to the trunks' first stage, proved by ``make formal`` (trunk proof on abc pdr, with a mutated bridge seen to fail); the west stop under the trunk span is not yet covered
+     - built: two-cycle paths from the bridge's command registers to the trunks' first stage, proved by ``make formal`` (trunk proof on abc pdr, with a mutated bridge seen to fail); the west stop under the trunk span holds the trunk repeaters in top-final-4, whose global route finished and whose paths from the bridge meet setup in the whole sign-off
    * - TF-8
      - The outline sizes each pair channel's rows for its cells at the common fill, which rises with the east column to
        69%, but lays the trunk and end boxes at a density of 0.5 and cuts the 12 um clock hole out of segment 2's box.
@@ -196,7 +200,10 @@ by their plusargs.
      - Size each channel from its boxes: the trunk and end boxes at their density, each segment at the fill with room
        for repair, the clock hole and the gaps. Stop the outline step when the boxes do not fit. Keep the channels near
        62% rather than raising them with the east column.
-     - not yet covered
+     - built: the outline step lays each channel's boxes at their densities with the clock hole and the gaps, and stops
+       with an error when they do not fit in 12 um (flow/mfib/outline.tcl); top-floorplan-21: both channels 3.78 um
+       with 9.3 to 9.5 um between boxes, routed in top-final-4. The stop has not been seen on a netlist that does not
+       fit.
    * - TF-9
      - The punt queue takes one event a cycle from the eight lane FIFOs through one round-robin mux beside the two
        memories at mid-height, so the 96-bit event keys of every lane run along the east column to it. The four northern
@@ -210,7 +217,7 @@ by their plusargs.
        memories. Order within a lane is kept and the order between lanes is already free, and the interface document
        then states the second level. Derive the east band from a count of the wires along the column, as for the
        channels.
-     - built in the RTL (two-level arbitration, order within a lane kept, bench ``test=punt``); the east band and the global-route overflow of the new arbitration are not yet covered
+     - built in the RTL (two-level arbitration, order within a lane kept, bench ``test=punt``); the east band is derived from the count of wires, and with the memories against the east edge (pins west) the column routes: top-place-28 (overflow 394 against 8,796) and top-final-4 (routed, no router violation)
    * - TF-10
      - The fence script puts the whole reset unit at the clock x, while the outline sizes the middle gap's west stop and
        the region script places the synchronizer and pipeline there. From the clock x, ``keys_hold`` runs about 300 um
@@ -250,7 +257,8 @@ by their plusargs.
      - Each region's driver follows a chain of SLVT buffers in the region's rows, whose length comes from the region's
        measured mean arrival at SS.
      - top-cts-9 on a copy of top-place-16 with rows added at the new stops: every region within -11.6 to +10.6 ps of
-       the partitions' registers at SS and -18.7 to +17.4 ps at FF. Flat timing of a routed top is not yet covered.
+       the partitions' registers at SS and -18.7 to +17.4 ps at FF. Flat timing of the routed top-final-4: the top's
+       registers at 562.7 ps (SS) and 383.3 ps (FF) on average against the partitions' 543.4 and 367.0 ps.
    * - TR-3
      - The H's easternmost stops are at the clock x, about 300 um from the east column and the channels' east
        segments, so region nets from them run far outside their bands.
@@ -258,7 +266,7 @@ by their plusargs.
      - The crossbar continues east of the clock x with matched stops at about 399, 498 and 591 um, and each region is
        driven from the stop at its own x.
      - top-floorplan-13 (the stops' rows), top-cts-17 on top-place-25 (legal, every register within 30 ps of the mean
-       at SS and FF)
+       at SS and FF), top-final-4 (routed; sign-off's clock check of the whole run)
    * - TR-4
      - A 10% row reserve for the tree would put the east column and a pair channel above the 70% fill limit, or read
        62% with cells at about 52%.

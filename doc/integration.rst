@@ -24,7 +24,7 @@ Outline and pins
      - ``mfib``
      - ``mfib_part``
    * - Outline
-     - 628.188 x 425.250 um, 1.477:1 (top-floorplan-14, placed only)
+     - 629.820 x 425.790 um, 1.479:1 (top-floorplan-21, routed as top-final-4)
      - 594.972 x 101.520 um (part-final-25)
    * - Routing layers
      - M1 to M7 for signals, M7 only over the partitions; M8 and M9 for power
@@ -33,7 +33,9 @@ Outline and pins
      - west edge, M4, beside the partition of pipe P, in pipe order
      - ``lane<L>_key_*`` on the west edge, M4
    * - Results, ``res<P>_*``
-     - east edge, M4, beside the partition of pipe P
+     - east edge, M4, beside the partition of pipe P; where the partition pin lies at the punt memories' height
+       (pipes 3 and 4), the pins move in order to the nearer end of the memory stack, 169.4 to 256.2 um being
+       taken by the memories
      - ``lane<L>_res_*`` and ``lane<L>_evt_*`` on the east edge
    * - Register ring, ``ring_*``
      - north edge, M5, over the middle third of the partitions
@@ -135,5 +137,6 @@ Hand-off views
 SPEF and constraints by mode under ``build/handoff``, with a manifest that names the layout database, the commit and
 each file's checksum. The partition's LEF and Liberty are written from its final database, one session a corner, from
 a copy of its constraints without ``set_driving_cell``. The kit has one set of extraction rules, so one SPEF serves
-every corner. The partition's part works (``make handoff-part``). The top's fails, because the top is not routed and
-its own LEF and Liberty are not written yet.
+every corner. The top's own LEF abstract and Liberty views are written the same way from its final database, with
+the partition's view of the same corner inside (``make top-own-views``); ``make handoff-top`` gave 11 files on
+top-final-3.
