@@ -134,3 +134,4 @@ top-route-9,2026-12-25,mfib,global route,1.9,,18.9,3207,,,,trial on 746a329 with
 top-final-2,2026-12-25,mfib,final,25.4,0,3.0,674,0,,,top-floorplan-21 on the commit after dd9b8b2: west wire band 1.62 um without rows, the west column's driver and chain in the middle gap's west stop, shift-mode hold repair of the scan inputs after the tree, extraction-based estimates, partition GDS merged with its own cells named apart; die 629.820 x 425.790 um; 59.8% over the rows; detailed route 0 violations; extracted setup +25.4 ps at SS and hold +3.0 ps at FF; global route against extraction 63.3 ps at worst (8 of 500 beyond 25 ps, mean +5.5 ps)
 top-final-3,2026-12-25,mfib,eco,11.9,0,4.1,,0,,,hold ECO (flow/mfib/eco_hold.tcl) on top-final-2 at a 4 ps margin on the flow's extraction: 69 hold buffers, 113 nets routed again, 0 violations; flat timing PASS; sign-off (stopped at 55 min): LVS, IR, electrical aside from 9 pins over the slew limit (up to 524 ps), slack aside from hold -7.8 ps at FF on the partitions' event outputs into the punt queue, routing 1,934 end-of-line keep-out markers at the partitions' pins
 top-final-4,2026-12-25,mfib,eco,16.8,0,16.8,,0,,,hold ECO on top-final-2 on the sign-off's extraction at 8 ps of hold and 15 ps of setup, four slew drivers made stronger: 263 hold buffers, 406 nets routed again, 0 violations; flat timing setup +6.7 ps and hold +8.3 ps (PASS); SLVT 3.85%; scan shift of the top's four chains passes; eqcheck equivalent to the RTL
+top-signoff-1,2026-12-25,mfib,sign-off,47.2,,8.3,,,,,whole signoff run signoff/mfib.toml -j 4 on top-final-4 (commit 2ee1896): 22 checks pass (placement, size, structure, grid, design, equiv, rtl, crossings, parasitics, electrical, slack, corners, lvs, macros, bench, coverage, power, ir 1.91%, exceptions, constrained, clocks, sdc, gatesim); routing fails on 1934 end-of-line keep-out markers at the partitions' pins; stopped after 80 minutes with drc at 54 of 542 windows (about 8 hours more at four cores), and mutants, levels and goals not reached; worst setup +47.2 ps (func SS) and hold +8.3 ps (shift FF) from its timing tables

@@ -97,8 +97,60 @@ The global-route correlation of top-final-1 was 104.0 ps at worst because the to
 estimated wires with the platform's layer values, while the partition's use the kit's extraction
 rules. The top now takes the partition's estimates (``LAYER_PARASITICS_FILE``).
 
-Not done here
--------------
+Hold ECO: top-final-3 and top-final-4
+-------------------------------------
 
-Flat timing, idle power and the whole sign-off run of top-final-2 are recorded where they were run
-(doc/checks.rst, runs/signoff.csv).
+``make top-eco`` (flow/mfib/eco_hold.tcl) works on the routed top: both modes at both corners, every
+placed cell held, new buffers legalized, the nets of changed pins routed again, fill, then the final
+report and the GDS again.
+
+- top-final-3: hold at a 4 ps margin on the flow's own extraction. 69 hold buffers, 113 nets routed
+  again, no router violation; flat timing passes (setup +11.9 ps, hold +4.1 ps). A partial sign-off
+  run still found hold -7.8 ps at FF from the partitions' event outputs into the punt queue (24
+  endpoints), where the sign-off's extraction reads about 10 ps worse than the flow's, and nine pins
+  over the slew limit (up to 524 ps) behind BUFx4 drivers at the pair01 channel's west end.
+- top-final-4: the sign-off's own extraction (``signoff run --only parasitics``), hold at 8 ps where
+  setup keeps 15 ps, and the four slew drivers swapped for BUFx12f. 263 hold buffers, 406 nets routed
+  again, no router violation; extracted setup +16.8 ps, no slew over the limit; flat timing setup
+  +6.7 ps, hold +8.3 ps. A first try with ``repair_design`` in the ECO buffered 3,372 nets, and the
+  router had 56,671 violations after eight passes; it was stopped.
+
+Whole sign-off run top-signoff-1
+--------------------------------
+
+``signoff run signoff/mfib.toml -j 4 --record`` on top-final-4 (commit 2ee1896, in a second worktree
+beside which no locked limits were found, so the lock was not compared). Excerpt of its report::
+
+   PASS  placement    4 of 4 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 72 s
+   PASS  equiv        6 of 6 items passed, 308 s
+   PASS  rtl          6 of 6 items passed, 643 s
+   PASS  crossings    8 of 8 items passed, 755 s
+   PASS  electrical   13 of 13 items passed, 1209 s
+   PASS  slack        36 of 36 items passed, 1211 s
+   PASS  lvs          7 of 7 items passed, 1214 s
+   PASS  bench        15 of 15 items passed, 1361 s
+   PASS  coverage     3 of 3 items passed, 1447 s
+   PASS  ir           2 of 2 items passed, 2664 s
+   PASS  clocks       16 of 16 items passed, 3224 s
+   FAIL  routing      5 of 7 items passed, 3292 s
+           fail rules/Lef58EolKeepOut/M4: 1734 in build/signoff/mfib/routing/violations.txt
+           fail rules/Lef58EolKeepOut/M5: 200 in build/signoff/mfib/routing/violations.txt
+   PASS  gatesim      22 of 22 items passed, 3576 s
+
+Also passed: size, grid, design, parasitics, corners, macros, power, exceptions, constrained and sdc.
+From its timing tables, the worst setup slack is +47.2 ps (func, SS) and the worst hold +8.3 ps
+(shift, FF) and +9.4 ps (func, FF). Static IR drop is 1.91% against 2%.
+
+The run was stopped after 80 minutes: its DRC had finished 54 of 542 windows at four at a time,
+which would have taken about eight hours more, and mutants, levels and goals had not reported, so it
+is not a complete sign-off and wrote no figures to runs/signoff.csv. The 54 windows carry classes
+that the partition's passing run does not show: V6.S.1-2-3 (15,610 markers, the spacing of the via
+arrays between M6 and M7, where the core grid's connection from M2 to M7 has no cut pitch),
+V6.M7.AUX.2, V7.M8.AUX.2, M5.W.2 and V0.AUX. Whether they exceed a stock block's classes is for the
+finished check to say.
+
+The routing markers are end-of-line keep-outs between top wires and the partitions' shapes: on M4,
+wire ends 0.03 um from the partition's obstruction 0.54 um inside its east edge, in the band that
+the abstract leaves open at its edge; on M5, wire ends on the write pins, which stand 0.096 um apart
+on the partition's south edge. The router's own count after routing was zero.

@@ -8,14 +8,15 @@ entry table and checks the ingress interface (RPF). The partition `mfib_part` ho
 256x128 and 8 entry banks of 256x32) and is placed four times in the top `mfib`, which holds the register-ring master,
 the clock-domain bridge, the write scheduler, counters, hit bits and the punt queue.
 
-| Partition `mfib_part`, routed and signed off | Top `mfib`, placed |
+| Partition `mfib_part`, routed and signed off | Top `mfib`, routed (top-final-4) |
 |---|---|
-| ![mfib_part routed](doc/images/mfib_part_final.png) | ![mfib placed](doc/images/mfib_place.png) |
+| ![mfib_part routed](doc/images/mfib_part_final.png) | ![mfib routed](doc/images/mfib_final.png) |
 
 The partition `mfib_part` is signed off: `signoff run signoff/mfib_part.toml` gave SIGNOFF PASS on commit 1b8323e,
-rebuilt from a clean checkout (runs/part_signoff.rst). The top `mfib` is not signed off. It places within the
-target and its own clock tree by region legalizes, but its global route overflows, so it has no detailed routing,
-GDS, IR drop or flat timing. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
+rebuilt from a clean checkout (runs/part_signoff.rst). The top `mfib` is routed to GDS with its hold ECO
+(top-final-4, runs/top-route.rst) and had its first whole sign-off run, in which 22 checks passed, among them slack at every corner in both modes, electrical, LVS, IR drop (1.91%),
+clocks, equivalence and the gate-level bench. Its routing check fails on end-of-line markers at the partitions' pins,
+and its DRC did not finish in the session (54 of 542 windows). It is not signed off. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst). The review table is [doc/design_review.rst](doc/design_review.rst) and the
 correlation record [doc/correlation.rst](doc/correlation.rst).
 
@@ -23,17 +24,17 @@ correlation record [doc/correlation.rst](doc/correlation.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | partition: setup +7.1 ps, hold +8.5 ps at FF (met); top placed: setup +48.3 ps with clocks ideal (within the 37 ps allowed before routing), FF hold -6.8 ps at the punt memories (top-place-25) | part-signoff-3 at 1b8323e; top-place-26 at a614ee0 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | partition: setup +7.1 ps, hold +8.5 ps at FF (met); top routed: sign-off setup +47.2 ps at SS and hold +8.3 ps at FF in both modes (met); flat across the hierarchy setup +6.7 ps, hold +8.3 ps (met) | part-signoff-3 at 1b8323e; top-signoff-1 and `make flat-timing` on top-final-4 at 2ee1896 |
 | Lookups a cycle, every pipe busy | at least 8.0 | 8.0 | bench `test=workload`, part-signoff-3 |
 | Latency, key accepted to result | at most 48 cycles | 44 | bench `test=workload`, part-signoff-3 |
 | Bubbles a write, each lane | at most 1.0 | 1.0 | bench `test=workload`, part-signoff-3 |
-| SLVT share of cells | at most 35% | partition 2.5% routed, top 4.6% placed | part-final-25, top-place-26 |
-| Idle power against full load | at most 15% | partition 4.2%, whole block 13.3% (top placed, estimated parasitics, no clock tree) | `make idle-power` at b6a5656 (doc/checks.rst) |
-| Static IR drop | 1% partition, 2% top | partition 0.80%; top not routed | part-signoff-3 |
-| Starting utilization | 62% | partition 62.1%; top 61.5% over its rows (misses by 0.5 points), no region above 66.9% | floorplan check on part-final-25 and top-floorplan-14 |
-| Outline | about 3:2 | top 628.188 x 425.250 um, 1.477:1; partition 594.972 x 101.520 um | top-floorplan-14, part-final-25 |
-| Channels between partitions | at most 12 um | 4.06, 1.32 and 3.82 um | floorplan check, top-floorplan-14 |
-| Estimated against extracted slack after global route | within 25 ps | partition 21.3 ps on the worst of 500 endpoints (met); top not measured | part-final-25 |
+| SLVT share of cells | at most 35% | partition 2.5%, top 3.85% (both routed) | part-final-25, top-final-4 |
+| Idle power against full load | at most 15% | partition 4.2%; whole routed block 16.4% (misses: the top's 12,039 registers have no clock gate) | `make idle-power` on top-final-4 at 2ee1896 (doc/checks.rst) |
+| Static IR drop | 1% partition, 2% top | partition 0.80%; top 1.91% (met) | part-signoff-3, top-signoff-1 |
+| Starting utilization | 62% | partition 62.1%; top 59.9% over its rows (misses by 2.1 points), no region above 66.7% | floorplan check on part-final-25 and top-floorplan-21 |
+| Outline | about 3:2 | top 629.820 x 425.790 um, 1.479:1; partition 594.972 x 101.520 um | top-floorplan-21, part-final-25 |
+| Channels between partitions | at most 12 um | 4.06, 1.32 and 3.82 um | floorplan check, top-floorplan-21 |
+| Estimated against extracted slack after global route | within 25 ps | partition 21.3 ps on the worst of 500 endpoints (met); top 63.3 ps, 8 endpoints beyond 25 ps (misses) | part-final-25; top-final-2 (doc/correlation.rst) |
 | Coverage, lines and branches | at least 90% | top 99.2% and 99.6%, partition 100% and 100% | sign-off's coverage check |
 | Mutants caught | 85% of all, 70% in control logic | top 96.7% and 85.0%, partition 96.7% and 95.0% | sign-off's mutants check, part-signoff-3 |
 
@@ -48,32 +49,40 @@ their versions and steps. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: locked limits, design rules, bench and mutants at both levels, the four-state reset check, the bench's regression, the proofs, the partition to GDS with early and layout sign-off, the top through placement with early sign-off, the project's own checks against `signoff/pending`, and equivalence of the partition's final netlist with the RTL |
+| `make ci` | The test command: locked limits, design rules, bench and mutants at both levels, the four-state reset check, the bench's regression, the proofs, both levels to GDS (the top with its hold ECO) with early and layout sign-off, the project's own checks against `signoff/pending`, and equivalence of each level's final netlist with its RTL. The top's layout sign-off leaves out the routing check, which takes most of an hour; the whole run makes it |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on the partition and then the top, the proofs and the own checks; only SIGNOFF PASS at both levels and passing own checks sign the block off |
-| `make handoff` | Every level to GDS, then each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints by mode with a manifest under `build/handoff`; the partition's part (`make handoff-part`) works, the top's fails until the top is routed and its own views are written |
+| `make handoff` | Every level to GDS, then each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints by mode with a manifest under `build/handoff` (`make handoff-part`, `make handoff-top`) |
 | `make function` | Sign-off's design, bench and mutant checks at both levels |
-| `make flow-part`, `make flow-top` | The partition from synthesis to GDS, the top through placement; the kit set-up (library and cell lists, layer RC) is generated first |
-| `make top-cts top-grt top-route top-final` | The top's later stages, each from the database the stage before saved; not yet through on the current floorplan |
+| `make flow-part`, `make flow-top` | Each level from synthesis to GDS; the kit set-up (library and cell lists, layer RC) is generated first |
+| `make top-cts top-grt top-route top-final top-eco` | The top's later stages, each from the database the stage before saved; `top-eco` mends hold and slew on the routed top on the sign-off's extraction |
 | `make xcheck` | Four-state simulation in which no control output is unknown after reset, and the same from random starts |
 | `make regress` | The bench's long sweeps, more seeds and random starts (tests/regress) |
 | `make proofs` | The proofs of the counter reads and of the write trunk's two-cycle path (formal/) |
 | `make own-checks` | Floorplan and scan targets, SLVT share, slack correlation and scan shift (doc/checks.rst) |
-| `make equiv-part` | Equivalence of the partition's last netlist with the RTL |
+| `make equiv-part`, `make equiv-top` | Equivalence of each level's last netlist with its RTL |
 
 The sign-off command checks the rest. Its own checks are not repeated here.
 
+## RTL freeze
+
+The RTL is frozen at commit fedf634 (the two-level punt arbitration, the last RTL change). From here on an RTL change
+needs a reason from a report, a review or a failing test, written in its commit message.
+
 ## Open items
 
-The top is not signed off and RTL is not frozen. Misses of the project's own checks stand in
+The top is not signed off. Misses of the project's own checks and of the sign-off stand in
 [signoff/pending](signoff/pending), and the review table lists what is not yet covered.
 
-- The top's own clock tree is built by region and legal on the current placement (top-cts-17: every register within
-  30 ps of the mean at SS and FF, setup +6.45 ps and hold +0.29 ps after the tree), but global routing then stops at
-  25,274 tracks over, beside the punt memories and in the west column (top-route-5). The top therefore has no
-  detailed routing, GDS, IR drop, flat timing or whole sign-off.
-- The placed top misses hold at FF by 6.8 ps at the punt memories' write data (top-place-25), which the tree's repair
-  then meets.
-- The top starts at 61.5% over its rows, against 62%.
-- Idle power of the whole block is 13.3% on the placed top without a clock tree; the routed block is not measured,
-  and the key stage's ungated data registers take much of the margin that is left.
-- Hand-off views exist for the partition only (`make handoff-part`); the top has no routing and no views of its own.
+- Routing of the top: 1,934 end-of-line keep-out markers between top wires and the partitions' edge shapes (M4 at
+  the east-edge pins, where top wires end 0.03 um from the partition's obstruction; M5 at the write pins, 0.096 um
+  apart), which the router's own count does not show (top-signoff-1). Next: keep the top's wires out of the
+  partition's edge band beyond the pins, and space the write pins in the partition.
+- DRC of the top did not finish (54 of 542 windows in the session). Those windows show classes that the
+  partition's passing run lacks, V6.S.1-2-3 above all (via arrays between M6 and M7 of the core grid's connection
+  from M2 to M7, which has no cut pitch).
+- Idle power of the routed block is 16.4% against 15% (top-final-4): the top's 12,039 registers have no clock
+  gate. The remedy is clock gating in the top's RTL, which RTL freeze now asks a reason for; this report is it.
+- The top starts at 59.9% over its rows against 62%, and its global-route estimate lies up to 63.3 ps from the
+  extraction (8 of 500 endpoints beyond 25 ps).
+- The whole sign-off of the top has not run to its end, so the top is not signed off. The partition's
+  SIGNOFF PASS stands (part-signoff-3).
