@@ -13,10 +13,11 @@ the clock-domain bridge, the write scheduler, counters, hit bits and the punt qu
 | ![mfib_part routed](doc/images/mfib_part_final.png) | ![mfib routed](doc/images/mfib_final.png) |
 
 The partition `mfib_part` is signed off: `signoff run signoff/mfib_part.toml` gave SIGNOFF PASS on commit 1b8323e,
-rebuilt from a clean checkout (runs/part_signoff.rst). The top `mfib` is routed to GDS with its hold ECO
-(top-final-4, runs/top-route.rst) and had its first whole sign-off run, in which 22 checks passed, among them slack at every corner in both modes, electrical, LVS, IR drop (1.91%),
-clocks, equivalence and the gate-level bench. Its routing check fails on end-of-line markers at the partitions' pins,
-and its DRC did not finish in the session (54 of 542 windows). It is not signed off. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
+rebuilt from a clean checkout (runs/part_signoff.rst). The top `mfib` is routed to GDS with its hold ECO (top-final-4,
+runs/top-route.rst) and had its first whole sign-off run, in which 22 checks passed, among them slack at every corner
+in both modes, electrical, LVS, IR drop (1.91%), clocks, equivalence and the gate-level bench. Its routing check fails
+on end-of-line markers at the partitions' pins, and its DRC did not finish in the session (54 of 542 windows). It is
+not signed off. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst). The review table is [doc/design_review.rst](doc/design_review.rst) and the
 correlation record [doc/correlation.rst](doc/correlation.rst).
 
