@@ -16,8 +16,8 @@ The partition `mfib_part` is signed off: `signoff run signoff/mfib_part.toml` ga
 rebuilt from a clean checkout (runs/part_signoff.rst). The top `mfib` is routed to GDS with its hold ECO (top-final-4,
 runs/top-route.rst) and had its first whole sign-off run, in which 22 checks passed, among them slack at every corner
 in both modes, electrical, LVS, IR drop (1.91%), clocks, equivalence and the gate-level bench. Its routing check fails
-on end-of-line markers at the partitions' pins, and its DRC did not finish in the session (54 of 542 windows). It is
-not signed off. The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
+on end-of-line markers at the partitions' pins, and its DRC was stopped at 54 of 542 windows. It is not signed off.
+The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst). The review table is [doc/design_review.rst](doc/design_review.rst) and the
 correlation record [doc/correlation.rst](doc/correlation.rst).
 
@@ -78,7 +78,7 @@ The top is not signed off. Misses of the project's own checks and of the sign-of
   the east-edge pins, where top wires end 0.03 um from the partition's obstruction; M5 at the write pins, 0.096 um
   apart), which the router's own count does not show (top-signoff-1). Next: keep the top's wires out of the
   partition's edge band beyond the pins, and space the write pins in the partition.
-- DRC of the top did not finish (54 of 542 windows in the session). Those windows show classes that the
+- DRC of the top did not finish (stopped at 54 of 542 windows). Those windows show classes that the
   partition's passing run lacks, V6.S.1-2-3 above all (via arrays between M6 and M7 of the core grid's connection
   from M2 to M7, which has no cut pitch).
 - Idle power of the routed block is 16.4% against 15% (top-final-4): the top's 12,039 registers have no clock
