@@ -53,6 +53,7 @@ define part_view
 	  PLATFORM_DIR=$(ASAP7) VIEWS=$(PART_VIEWS) VIEW_CORNER=$(1) \
 	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/part_views.tcl 2>&1 | tee $(TOP_WORK)/views_$(1).log
 	test -s $(PART_VIEWS)/mfib_part_$(1).lib
+	$(if $(filter slow,$(1)),$(PYTHON_EXE) $(MFIB_ROOT)/scripts/abstract_pins.py $(PART_VIEWS)/mfib_part.lef)
 endef
 
 # ---------------------------------------------------------------- mfib synthesis
