@@ -5,7 +5,7 @@ vias, and cells of the same name get the shapes of both. Every standard cell cam
 and the vias that both levels name alike (VIA_VIA45_1_2_58_58 and others) took both shapes, so
 the partition no longer matched its own layout. This writes two copies of the partition's GDS in
 which every cell other than the partition itself and the kit's cells carries the partition's name
-as a prefix: LIBRARY.gds as it is, which the top's sign-off takes as the partition's layout, and
+as a prefix: LIBRARY.gds as it is, a copy of the partition as the top's GDS holds it, and
 MERGE.gds with the kit's cells emptied, so that the merged layout takes them from the kit alone.
 
 Cells whose names match --keep (the memories, which have no layout and which the merge leaves

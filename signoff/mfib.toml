@@ -52,8 +52,9 @@ model = ["model/cells/fakeram7_256x32.v"]
 [[macro]]
 name = "mfib_part"
 lef = "build/flow/mfib_part/views/mfib_part.lef"
-# the partition's GDS with its own cells named apart from the top's, as the top's GDS holds it
-gds = "build/flow/mfib/part_library.gds"
+# the partition's own GDS, the file that its own sign-off judged; the top's GDS holds a copy whose
+# cells are named apart from the top's, with the same shapes
+gds = "build/flow/mfib_part/final.gds"
 lib = { slow = "build/flow/mfib_part/views/mfib_part_slow.lib", typical = "build/flow/mfib_part/views/mfib_part_typical.lib", fast = "build/flow/mfib_part/views/mfib_part_fast.lib" }
 
 # core and ring resets through their own synchronizers
