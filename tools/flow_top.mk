@@ -26,7 +26,8 @@ VIEW_SDC_DIR = $(TOP_WORK)/view_sdc
 # M1 to M6 closed but for a band of 0.54 um at the edge, where the top's rails meet the partition.
 # At the default bloat the band's wires merge into one shape over the edge pins, and the router
 # finds no access to half of them (DRT-0073); without bloat each pin keeps its own wire.
-ABSTRACT_ARGS = -bloat_factor 0 -edge_detail 0.54
+ABSTRACT_BAND = 0.54
+ABSTRACT_ARGS = -bloat_factor 0 -edge_detail $(ABSTRACT_BAND)
 
 .PHONY: top-views top-view-sdc
 
@@ -53,7 +54,8 @@ define part_view
 	  PLATFORM_DIR=$(ASAP7) VIEWS=$(PART_VIEWS) VIEW_CORNER=$(1) \
 	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/part_views.tcl 2>&1 | tee $(TOP_WORK)/views_$(1).log
 	test -s $(PART_VIEWS)/mfib_part_$(1).lib
-	$(if $(filter slow,$(1)),$(PYTHON_EXE) $(MFIB_ROOT)/scripts/abstract_pins.py $(PART_VIEWS)/mfib_part.lef)
+	$(if $(filter slow,$(1)),$(PYTHON_EXE) $(MFIB_ROOT)/scripts/abstract_pins.py $(PART_VIEWS)/mfib_part.lef \
+	  --cuts $(PART_WORK)/final.gds $(ABSTRACT_BAND))
 endef
 
 # ---------------------------------------------------------------- mfib synthesis
