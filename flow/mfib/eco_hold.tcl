@@ -52,74 +52,74 @@ dict for {inst status} $before {
 global_route -start_incremental
 
 # Routed wires can leave a slew over the limit that the estimates did not see: 450 ps behind a
-# BUFx4 at the pair01 channel's west end (top-final-2). A buffer or inverter weaker than the
-# strongest of its kind and threshold takes that cell. Where the driver is that strong already, or
-# is no buffer, the wire is the cause (0.75 ns behind a BUFx24 on a 300 um net, top-final-5), and
-# a BUFx12f goes in halfway between the driver and the loads over the limit. repair_design here
-# buffered 3,372 nets and the router could not finish them.
-# The sign-off read 0.339 ns on the scan enable's tree where this step saw none over the 0.32 ns
-# limit (top-final-6), so the step works to 85% of the kit's limit, which also lies under the
-# partitions' own 0.293 ns at their scan enable pins.
+# BUFx4 at the pair01 channel's west end (top-final-2), 0.75 ns behind a BUFx24 on a 390 um net
+# (top-final-5). The nets of the pins over the limit are repaired by repair_design while every
+# other net is held, so that it buffers and sizes along those wires alone; run over the whole
+# layout it buffered 3,372 nets, and the router could not finish them. A buffer put halfway by
+# hand stood over a partition, and legalizing took it far from its wire (top-final-7). The
+# sign-off read 0.339 ns on the scan enable's tree where this step saw none over the 0.32 ns
+# limit (top-final-6), so the step works to 85% of the limit.
 set report $::env(REPORTS)/slew_before.rpt
-set_max_transition [expr {0.85 * 320}] [current_design]
 report_check_types -max_slew -violators > $report
-set loads {}
+set repair {}
 set file [open $report]
 foreach line [split [read $file] \n] {
     if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set loads [get_full_name [get_cells -of_objects $driver]] $pin 1
-    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} { dict set repair $net 1 }
 }
 close $file
-proc drive_of {master} {
-    if {[regexp {^(BUF|INV)x(\d+)(p\d+)?f?_} $master -> - whole part]} { return $whole }
-    return 0
+# near misses too, at 85% of the limit
+set_max_transition [expr {0.85 * 320}] [current_design]
+report_check_types -max_slew -violators > $::env(REPORTS)/slew_before_margin.rpt
+set file [open $::env(REPORTS)/slew_before_margin.rpt]
+foreach line [split [read $file] \n] {
+    if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} { dict set repair $net 1 }
 }
+close $file
+set masters {}
+foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
+set count_before [llength [$block getInsts]]
+# The partitions' scan enable pins have a limit of their own (0.293 ns), at which the sign-off
+# read 0.308 ns where this step read under 85% of the kit's limit (top-final-8). Each gets a
+# BUFx12f of its own beside the pin.
 set dbu [$block getDbUnitsPerMicron]
-set resized {}
-set split 0
-dict for {name pins} $loads {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)x[0-9p]+f?_ASAP7_75t_(\w+)$} $master -> kind vt]} {
-        set stronger [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
-        set new [[ord::get_db] findMaster $stronger]
-        if {$new ne "NULL" && [drive_of $stronger] > [drive_of $master]} {
-            $inst swapMaster $new
-            $inst setPlacementStatus PLACED
-            lappend resized $inst
-            puts "eco_hold: $name $master to $stronger"
-            continue
-        }
-    }
-    # halfway between the driver and the middle of the loads over the limit
-    lassign [$inst getLocation] x0 y0
-    set xs 0.0
-    set ys 0.0
-    foreach pin [dict keys $pins] {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-    }
-    set count [dict size $pins]
-    set x [expr {($x0 + $xs / $count) / 2.0 / $dbu}]
-    set y [expr {($y0 + $ys / $count) / 2.0 / $dbu}]
-    insert_buffer -load_pins [dict keys $pins] -buffer_cell BUFx12f_ASAP7_75t_R \
-        -location [list $x $y] -buffer_name eco_slew -net_name eco_slew_net
-    incr split
-    puts [format "eco_hold: %s (%s) keeps its cell, a buffer at (%.1f %.1f) takes %d of its loads" $name $master $x $y $count]
+foreach pin [get_pins -quiet u_part*/scan_en] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    insert_buffer -load_pins $pin -buffer_cell BUFx12f_ASAP7_75t_R \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_scan_en -net_name eco_scan_en_net
 }
+set held {}
+foreach net [$block getNets] {
+    if {[dict exists $repair $net] || [$net isDoNotTouch] || [$net getSigType] ni {SIGNAL}} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+repair_design -slew_margin 15 -cap_margin 10
+foreach net $held { $net setDoNotTouch 0 }
+set split [expr {[llength [$block getInsts]] - $count_before}]
+puts "eco_hold: [dict size $repair] nets over 85% of the slew limit repaired alone, $split buffers added"
 
 # Hold buffers go only where setup keeps SETUP_MARGIN.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 
-set added $resized
+# new cells, and cells that either repair gave another size
+set added {}
+set resized 0
 foreach inst [$block getInsts] {
-    if {![dict exists $before $inst]} { lappend added $inst }
+    if {![dict exists $before $inst]} {
+        lappend added $inst
+    } elseif {[dict get $masters $inst] ne [[$inst getMaster] getName]} {
+        lappend added $inst
+        incr resized
+    }
 }
 detailed_placement
 dict for {inst status} $before {
@@ -151,7 +151,7 @@ report_worst_slack -max
 report_check_types -max_slew -violators > $::env(REPORTS)/slew_after.rpt
 
 set violations [detailed_route_num_drvs]
-puts [format "eco_hold: %d drivers made stronger, %d slew buffers and %d hold buffers added, %d nets routed again, %d router violations" \
-      [llength $resized] $split [expr {[llength $added] - [llength $resized] - $split}] [dict size $touched] $violations]
+puts [format "eco_hold: %d slew buffers and %d hold buffers added, %d cells resized, %d nets routed again, %d router violations" \
+      $split [expr {[llength $added] - $split - $resized}] $resized [dict size $touched] $violations]
 if {$violations > 0} { fail "$violations router violations after the ECO (see $::env(REPORTS)/eco_drc.rpt)" }
 write_db $results/6_1_fill.odb
