@@ -57,9 +57,7 @@ TOP_ECO_FILL = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(
 # Against the sign-off's extraction, which read hold up to 10 ps worse than the flow's
 TOP_ECO_HOLD_MARGIN ?= 8
 
-# The flow's own extraction, which flat timing reads, put the result ports 40 to 50 ps behind the
-# sign-off's once hold buffers stood on them (top-final-7: -24.8 ps flat against +15 ps here)
-TOP_ECO_SETUP_MARGIN ?= 45
+TOP_ECO_SETUP_MARGIN ?= 15
 TOP_ECO_SIGNOFF = $(TOP_WORK)/eco_signoff
 
 # The sign-off's extraction of the routed top first: its hold read 10 ps worse than the flow's
