@@ -59,30 +59,26 @@ global_route -start_incremental
 # hand stood over a partition, and legalizing took it far from its wire (top-final-7). The
 # sign-off read 0.339 ns on the scan enable's tree where this step saw none over the 0.32 ns
 # limit (top-final-6), so the step works to 85% of the limit.
-set report $::env(REPORTS)/slew_before.rpt
-report_check_types -max_slew -violators > $report
-set repair {}
-set file [open $report]
-foreach line [split [read $file] \n] {
-    if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net ne "NULL"} { dict set repair $net 1 }
+
+# the nets of the pins over the slew limit in a report of report_check_types, added to the dict
+proc add_slew_nets {report repair} {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ne "NULL"} { dict set repair $net 1 }
+    }
+    close $file
+    return $repair
 }
-close $file
+report_check_types -max_slew -violators > $::env(REPORTS)/slew_before.rpt
+set repair [add_slew_nets $::env(REPORTS)/slew_before.rpt {}]
 # near misses too, at 85% of the limit
 set_max_transition [expr {0.85 * 320}] [current_design]
 report_check_types -max_slew -violators > $::env(REPORTS)/slew_before_margin.rpt
-set file [open $::env(REPORTS)/slew_before_margin.rpt]
-foreach line [split [read $file] \n] {
-    if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net ne "NULL"} { dict set repair $net 1 }
-}
-close $file
+set repair [add_slew_nets $::env(REPORTS)/slew_before_margin.rpt $repair]
 set masters {}
 foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
 set count_before [llength [$block getInsts]]
