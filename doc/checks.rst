@@ -185,13 +185,27 @@ gave:
      - 289.23 mW
      - 47.30 mW
      - 16.4%
+   * - top-gate-2 (trial with clock gates on the punt lanes, branch ``punt-gates``)
+     - 36.06 mW
+     - 29.21 mW
+     - 286.02 mW
+     - 39.67 mW
+     - 13.9%
 
 The block misses the 15% limit by 1.4 points. The partition stays at 4.2% (62.49 mW busy, 2.61 mW idle). Nearly all
 of the top's own power goes on in the idle window: its 12,039 core-clock registers have no clock gate, and with the tree
 and its delay chains (about 230 chain buffers that balance the regions to the partitions) their clock power is most of
 the 36.8 mW. The cause is structural, and the remedy is in the RTL: gate the key stage's data registers by each pipe's
 valid and the statistics' and punt queue's registers by their units' activity, with the tree then built for the gated
-branches. That change was not made in this pass. The run took 26 minutes on two threads.
+branches. The run took 26 minutes on two threads.
+
+An instance-by-instance reading of top-final-4's idle window put the top's own clock tree at 13.5 mW (the region
+delay chains 2.9 mW of it), the punt lanes' FIFO slots at 5.8 mW, the counters at 5.7 mW, the statistics at 3.3 mW,
+the key stage at 2.3 mW and the punt lanes' event registers at 1.3 mW. The trial top-gate-2 gates the punt lanes'
+event registers and slots 16 bits at a time (280 gates, each driving its registers as a leaf of the east column's
+tree): the block's idle share falls to 13.9%, within the limit. Its layout is not closed (hold after the ECO and the
+scan enable's buffering into the gated lanes), so it stands on the branch ``punt-gates`` and not on main
+(runs/top-route.rst).
 
 The figures below come from ``make idle-power`` on commit b6a5656 (reset by region, key stage, two-level punt
 queue): the partition of part-final-25 with its extracted SPEF, and the top of top-place-26, placed, with parasitics
@@ -311,10 +325,25 @@ Results
      - +8.3 ps
      - 0.1 ps
      - PASS
+   * - top-final-7 (abstract with its edge band's cuts, ECO with halfway slew buffers)
+     - -24.8 ps (``res3_data[23]``)
+     - +8.8 ps
+     - 0.2 ps
+     - FAIL, listed
+   * - top-final-9 (ECO slew by repair_design net by net, 45 ps of setup kept)
+     - -21.5 ps (``res3_data[23]``)
+     - +9.6 ps
+     - 0.2 ps
+     - FAIL, listed
 
 On top-final-4 the partitions' clock pins see the clock at 303.5 ps at SS and 204.6 ps at FF, their registers at
 543.4 and 367.0 ps, and the top's 12,039 core-clock registers at 562.7 and 383.3 ps on average. Each run takes about a
 minute.
+
+From top-final-5 on, one result port misses: two BUFx2 hold buffers that the ECO puts at the partition's result pin
+drive the 19.6 fF wire to the output buffer. The flow's own extraction, which this check reads, puts that path 40 ps or
+more behind the sign-off's, whose slack check passes on the same layouts (setup +33.0 ps on top-final-8). Keeping
+45 ps of setup in the ECO did not clear it (top-final-9). The miss stands in signoff/pending as ``flat_timing``.
 
 The check had a fault that its first run on a routed top showed. It read the parasitics before it defined its four
 scenes, and the first scene replaces the default one, so only that scene had wires: the fast corner read the clock at

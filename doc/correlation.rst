@@ -132,11 +132,21 @@ partition's slow view. The top's global-route stage holds no setup margin; its c
      - 23.4 ps
      - 16
      - +16.8 ps
+   * - top-final-7, after the hold ECO
+     - as top-final-2
+     - -86.4 ps at ``res3_data[23]``
+     - +3.9 ps
+     - 45.5 ps
+     - 53
+     - -12.2 ps
 
 The top misses the 25 ps limit. Taking the partition's estimates cut the worst error from 104.0 to
 63.3 ps and the endpoints beyond 25 ps from 101 to 8. The eight left are the punt queue's lane key
 registers and result ports in the east column, where the estimate is pessimistic by up to 63 ps; the
 cause, the layers that the router gives the east band's long wires against the single per-layer
 estimate, has not been traced further. After the ECO the worst error is its own hold buffers on the
-ready ports, which global route never saw; that comparison is no measure of the estimate. The figure
+ready and result ports, which global route never saw; that comparison is no measure of the estimate. On top-final-7
+(``make own-checks``) the ECO's buffers on ``res3_data[23]`` put the flow's extraction 86.4 ps behind the global
+route, and the flow's extraction there reads 40 ps or more slower than the sign-off's, whose slack check passes at
++32.8 ps on the same layout. The figure
 stands in signoff/pending as ``correlation_top``.

@@ -135,3 +135,13 @@ top-final-2,2026-12-25,mfib,final,25.4,0,3.0,674,0,,,top-floorplan-21 on the com
 top-final-3,2026-12-25,mfib,eco,11.9,0,4.1,,0,,,hold ECO (flow/mfib/eco_hold.tcl) on top-final-2 at a 4 ps margin on the flow's extraction: 69 hold buffers, 113 nets routed again, 0 violations; flat timing PASS; sign-off (stopped at 55 min): LVS, IR, electrical aside from 9 pins over the slew limit (up to 524 ps), slack aside from hold -7.8 ps at FF on the partitions' event outputs into the punt queue, routing 1,934 end-of-line keep-out markers at the partitions' pins
 top-final-4,2026-12-25,mfib,eco,16.8,0,16.8,,0,,,hold ECO on top-final-2 on the sign-off's extraction at 8 ps of hold and 15 ps of setup, four slew drivers made stronger: 263 hold buffers, 406 nets routed again, 0 violations; flat timing setup +6.7 ps and hold +8.3 ps (PASS); SLVT 3.85%; scan shift of the top's four chains passes; eqcheck equivalent to the RTL
 top-signoff-1,2026-12-25,mfib,sign-off,47.2,,8.3,,,,,whole signoff run signoff/mfib.toml -j 4 on top-final-4 (commit 2ee1896): 22 checks pass (placement, size, structure, grid, design, equiv, rtl, crossings, parasitics, electrical, slack, corners, lvs, macros, bench, coverage, power, ir 1.91%, exceptions, constrained, clocks, sdc, gatesim); routing fails on 1934 end-of-line keep-out markers at the partitions' pins; stopped after 80 minutes with drc at 54 of 542 windows (about 8 hours more at four cores), and mutants, levels and goals not reached; worst setup +47.2 ps (func SS) and hold +8.3 ps (shift FF) from its timing tables
+top-final-5,2026-12-25,mfib,eco,-28.0,-28.0,16.3,2399,0,,,top flow from the floorplan on a94e606: partition abstract with each pin's own edge-band wire in the pin and the core grid's M6-M7 cuts at 0.078 um; detailed route 0 violations; hold ECO 258 hold buffers and four slew drivers (two BUFx24 taken down to BUFx12f); flow extraction setup -28.0 ps at res3_data[31] behind two hold buffers; sign-off slack setup +31.2 ps and hold +9.0 ps
+top-signoff-2,2026-12-25,mfib,sign-off,31.2,,9.0,,19,,57276,whole signoff run signoff/mfib.toml -j 11 --record on top-final-5 (a94e606) in 62 minutes: 25 checks pass (lock among them); routing clean but its pending row stale; electrical 5 pins over the slew limit (0.75 ns behind the downsized BUFx24); DRC all 542 windows: V4.S.1-2-3 19 markers at partition pins (top via beside the partition's own V4 in the pin); levels: the macro's GDS was the renamed copy that no partition run judged; IR 1.93%
+top-final-6,2026-12-25,mfib,eco,-28.0,,16.3,,0,,,top-final-5 with the ECO that keeps strong drivers and buffers long wires halfway: 4 slew buffers and 258 hold buffers; sign-off slack and electrical (--only): setup +32.8 ps and hold +9.0 ps; two pins over the slew limit on the scan enable's tree (0.339 ns and a partition's scan enable at 0.308 against 0.293)
+top-final-7,2026-12-25,mfib,eco,-12.2,-31.1,17.5,,0,,,top flow from the floorplan on 89519e2 (the abstract's edge-band cuts as obstructions) with the ECO of a8576b5: detailed route 0 violations; 12 slew buffers and 250 hold buffers; own checks: flat timing setup -24.8 ps at res3_data[23] and hold +8.8 ps, partition clock spread 0.2 ps, SLVT 5.09%, correlation 86.4 ps after the ECO (53 of 500 beyond 25 ps)
+top-signoff-3,2026-12-25,mfib,sign-off,35.0,,9.0,,0,,57280,whole signoff run signoff/mfib.toml -j 11 --record on top-final-7 (89519e2 with the ECO of a8576b5) in 55 minutes beside part-signoff-3's report: 25 checks pass, levels among them; DRC all 542 windows with no class beyond a stock block's and routing with no marker (both pending rows stale); IR 8.70% VDD and 7.87% VSS with the partitions' 557 mW counted; electrical 6 pins over the slew limit behind the ECO's halfway buffers
+top-gate-1,2026-12-25,mfib,eco,-270.5,,-52.1,4892,0,,,trial of clock gates on the punt lanes (one gate per lane's event register and per lane's slots with a tree below each; branch punt-gates): global route 4892 tracks over in the east column; a segment register left its fence and took the west tree; ECO stopped on a legalization error; not kept
+top-gate-2,2026-12-25,mfib,eco,31.7,,-11.8,,0,,,trial of 280 ICGx4 leaf gates of 16 bits on the punt lanes' event registers and slots, registers held in their fences (branch punt-gates): setup +47.6 ps at global route; ECO 1145 hold buffers, hold -11.8 ps on global routes; scan enable to lane 7 through a buffer 540 um away (3.37 ns); make idle-power 13.9% (PASS; top own cells 36.06 mW busy and 29.21 mW idle); not on main
+top-final-8,2026-12-25,mfib,eco,-10.2,-10.2,17.4,,0,,,top-final-7's route with the ECO that repairs the nets over 85% of the slew limit by repair_design with all other nets held (14 nets, 41 buffers) and keeps 45 ps of setup: sign-off electrical one pin over (u_part1/scan_en 0.308 ns against 0.293), slack setup +33.0 ps and hold +9.6 ps; flat timing setup -20.9 ps at res3_data[23]
+top-final-9,2026-12-25,mfib,eco,-10.1,-10.1,17.4,,0,,,top-final-8 with each partition's scan enable pin buffered by the ECO at 8 threads (45 ps of setup kept): 45 slew buffers and 234 hold buffers; sign-off slack setup +33.5 ps and hold +9.6 ps; electrical 10 pins over the slew limit (up to 0.64 ns at rebuffer19725/A) around cells that the hold repair rebuffered for setup; flat timing setup -21.5 ps at res3_data[23]
+top-final-10,2026-12-25,mfib,eco,-13.2,,17.1,,0,,,top-final-9 with the ECO's setup margin back at 15 ps (commit b68129b): 45 slew buffers and 252 hold buffers, 454 nets routed again, 0 violations; sign-off slack setup +33.0 ps and hold +9.6 ps, placement, grid and macros pass; electrical 5 pins over the slew limit (rebuffer19725/A 0.428 ns); own checks: flat timing setup -24.6 ps at res3_data[23] and hold +9.8 ps, correlation and floorplan as listed, SLVT passes

@@ -154,3 +154,177 @@ The routing markers are end-of-line keep-outs between top wires and the partitio
 wire ends 0.03 um from the partition's obstruction 0.54 um inside its east edge, in the band that
 the abstract leaves open at its edge; on M5, wire ends on the write pins, which stand 0.096 um apart
 on the partition's south edge. The router's own count after routing was zero.
+
+Abstract pins and the grid's cut pitch: top-final-5
+----------------------------------------------------
+
+The end-of-line markers of top-signoff-1 came from the abstract: it writes every shape in its
+0.54 um edge band as an obstruction, the pin's own wire included, so a top wire ending on a pin
+faced that obstruction within the keep-out. ``scripts/abstract_pins.py`` moves each obstruction
+rectangle that overlaps a signal pin on the same layer into that pin's port (601 of 1,573). The
+router's own rule check on the routed top of top-final-4, read once with the old and once with the
+new abstract at three cell grids, gave 76 and 230 markers in two strips along the partitions'
+edges before and none after. The core grid's M2-M7 stacks got the 0.078 um cut pitch of the macro
+grids (their V6 cuts stood 0.034 um apart, V6.S.1-2-3).
+
+top-final-5 is the top flow from the floorplan on commit a94e606 with the same partition
+(part-final-25) and synthesis: detailed route 0 violations, hold ECO 258 hold buffers and four
+slew drivers, 406 nets routed again, 0 violations. The flow's extraction read setup -28.0 ps at
+``res3_data[31]`` behind two ECO hold buffers and hold +16.3 ps; the sign-off's slack check
+(``signoff run --only slack``) read setup +31.2 ps and hold +9.0 ps.
+
+Whole sign-off run top-signoff-2
+--------------------------------
+
+``signoff run signoff/mfib.toml -j 11 --record`` on top-final-5 (commit a94e606, with the locked
+limits in reach, so the lock was compared), 62 minutes, every check to its end. Excerpt::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 67 s
+   PASS  bench        15 of 15 items passed, 154 s
+   PASS  crossings    8 of 8 items passed, 272 s
+   PASS  coverage     3 of 3 items passed, 305 s
+   FAIL  electrical   7 of 13 items passed, 487 s
+           fail slew/func/SS: 5 pins over; worst load_slew15554/A 0.7506 ns (at most 0.32), load_slew10955/A 0.5839 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 496 s
+   PASS  equiv        6 of 6 items passed, 700 s
+   PASS  rtl          6 of 6 items passed, 794 s
+   PASS  gatesim      22 of 22 items passed, 1013 s
+   FAIL  routing      6 of 7 items passed, 1160 s
+           fail pending/*: nothing fails under the pending row mfib:routing: remove the row
+   PASS  lvs          7 of 7 items passed, 1392 s
+   PASS  mutants      2 of 2 items passed, 1402 s
+   PASS  ir           2 of 2 items passed, 1621 s
+   PASS  clocks       16 of 16 items passed, 2526 s
+   OPEN  drc          3 of 4 items passed, 3722 s
+           fail rule/V4.S.1-2-3: 19 of 'Min. spacing between V4 : 33nm' at (13.45, 314.87) in mfib, (7.12, 314.87) in mfib, (13.45, 106.45) in mfib and 16 more; stock blocks have none
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mfib_part: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL mfib (not signed off): 25 passed; failed: routing, electrical, levels; open: drc
+
+Also passed: size, grid, design, structure, macros, parasitics, corners, power, exceptions,
+constrained and sdc. Figures: setup +31.2 ps and hold +9.0 ps, static IR drop 1.93%, 57,276 placed
+cells, mutants 96.7% (85.0% in control logic), coverage 99.2% of lines and 99.6% of branches,
+power 46.7 mW (clock 13.8 mW) in the sign-off's own workload reading; they are in
+runs/signoff.csv. The DRC ran all 542 of its windows: V6.S is gone, and the one class beyond a
+stock block's is V4.S.1-2-3 (19 markers in the fifth of the die that the deck reads).
+
+What each failure was, and what followed:
+
+- Routing: no marker is left; the pending row had to go.
+- Electrical: the ECO's slew step took the two drivers of the worst nets, both BUFx24, down to
+  BUFx12f, as its rule was "the strongest cell" and BUFx12f was named as that. Both nets are
+  long, about 390 um along the die's north edge and about 520 um from the die's south-east corner
+  to the pair23 channel, so the wire, not the driver, sets the slew. The ECO now keeps a driver that is as strong or stronger and puts a BUFx12f halfway
+  between it and the loads over the limit (top-final-6).
+- DRC: each of the 19 V4 markers is a top via on a partition pin beside the partition's own V4 in
+  the same pin (``wr_data[62]`` of u_part0: the partition's cut at 0.048 to 0.072 um from the edge,
+  the top's at 0.024 to 0.048), which the abstract did not show, as it carries no cut layer. The
+  abstract now carries the 948 cuts of its edge band as obstructions.
+- Levels: the top's configuration named the renamed copy of the partition's GDS as the macro's
+  layout, which no partition run had judged. It now names the partition's own final GDS, which
+  part-signoff-3 passed; the merged top GDS keeps the renamed copy, whose shapes are the same.
+
+Clock gates in the punt queue: top-gate-1 and top-gate-2 (not kept)
+--------------------------------------------------------------------
+
+The idle-power miss (16.4%, top-final-4) was traced by instance on the idle window of that run:
+the top's own clock tree took 13.5 mW (of which the region delay chains, 235 BUFx12 in SLVT,
+2.9 mW), the punt lanes' FIFO slots 5.8 mW, the counters 5.7 mW, the statistics 3.3 mW, the key
+stage 2.3 mW and the punt lanes' event registers 1.3 mW, nearly all of it clock power of
+registers that hold their value. Both trials gate the punt lanes' event registers and FIFO slots,
+which load only with an event and when an event is appended or the head leaves; the bench's
+15 tests and the four-state reset check passed on the gated RTL.
+
+- top-gate-1: one gate for each lane's event register and one for its four slots (16 gates), a
+  tree of the builder's own below each gate. Global route kept 4,892 tracks of overflow in the east
+  column, and before its ECO the sign-off's extraction read setup -270.5 ps: a pair01 segment
+  register that global placement left outside its fence had been taken out of the fence by the
+  placement repair step, joined the west column's clock region and was clocked 150 ps early; the
+  punt lanes' fill logic had spread along the column. The ECO stopped on a legalization error.
+- top-gate-2: a gate for every 16 bits of each event register and each slot (280 ICGx4, RTL
+  module ``mfib_leaf_gate``), each driving its registers directly as a leaf of the east column's
+  tree, and registers and clock gates kept in their fence by the placement repair step. Setup
+  +47.6 ps at global route, detailed route 0 violations, wire 1,000,306 um against 977,355 um
+  ungated. ``make idle-power`` on it: the top's own cells 36.06 mW busy and 29.21 mW idle, the
+  block 286.02 mW busy and 39.67 mW idle, **13.9%** (PASS). Kept on the branch ``punt-gates``
+  and not on main, because the layout is not closed: its ECO added 1,145 hold buffers and left hold at -11.8 ps on global routes, and the scan
+  enable reaches lane 7's gates and registers through a buffer left at x 65.8 um, 540 um from its
+  loads (slew 3.37 ns). The scan enable's buffering and the hold between gated and free registers
+  are the next steps of this change.
+
+Whole sign-off run top-signoff-3
+--------------------------------
+
+top-final-7 is the top flow from the floorplan on commit 89519e2 (the abstract with its edge band's
+cuts) with the ECO of a8576b5 (slew buffers halfway along long wires, to 85% of the limit):
+detailed route 0 violations, 12 slew buffers and 250 hold buffers. ``signoff run
+signoff/mfib.toml -j 11 --record`` on it, with part-signoff-3's report beside it (the run that passed
+the partition's final GDS), took 55 minutes. Excerpt::
+
+   FAIL  electrical   7 of 13 items passed, 493 s
+           fail slew/func/SS: 6 pins over; worst eco_slew113102/A 0.5726 ns (at most 0.32), u_part0/scan_out[5] 0.4596 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   FAIL  routing      6 of 7 items passed, 1056 s
+           fail pending/*: nothing fails under the pending row mfib:routing: remove the row
+   FAIL  ir           0 of 2 items passed, 1427 s
+           fail drop/VDD: 8.6973 % (at most 2), 60.9 mV at u_part1 (302.094, 260.199)
+           fail drop/VSS: 7.8734 % (at most 2), 55.1 mV at u_part0 (302.094, 365.025)
+   FAIL  drc          3 of 4 items passed, 3302 s
+           fail pending/*: nothing fails under the pending row mfib:drc: remove the row
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL mfib (not signed off): 25 passed; failed: routing, ir, drc, electrical
+
+Every other check passed as in top-signoff-2 (setup +35.0 ps, hold +9.0 ps). The DRC read all 542
+windows with no class beyond a stock block's (428,438 markers in the stock classes), so the cuts in
+the abstract cleared V4.S; routing has no marker. Both pending rows have gone.
+
+With the partition's own run found, the levels check passes, and the sign-off now counts each
+partition's power in the top's static IR drop: 557 mW in all against 46.7 mW of the top's own cells
+in top-signoff-2. The drop reaches 8.7% on VDD and 7.9% on VSS at the middle of the partitions,
+against 2%. The top's grid (M7 straps 0.544 um on a 10.8 um pitch, M8 and M9 1.6 um on 21.6 um,
+joined to each partition's M6 straps at the M7 crossings only) was sized for the top's own cells;
+the partitions' current now has to cross it. This is the next closure item of the top's power grid.
+
+The electrical failures came from the ECO: a buffer put halfway along a wire from a partition
+output (``scan_out[5]`` of u_part0) left the partition's own driver on half the wire, and a
+halfway point over a partition was legalized far from its wire. The ECO now hands the nets over 85%
+of the limit to ``repair_design`` with every other net held, and gives each partition's scan enable
+pin a BUFx12f of its own (top-final-9).
+
+The ECO's slew step: top-final-8 to top-final-10
+------------------------------------------------
+
+Each is top-final-7's route with the ECO stage run again (``make top-final top-eco top-extract``),
+checked by ``signoff run --only slack,electrical`` and ``make own-checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO
+     - Sign-off setup, hold
+     - Pins over the slew limit (SS)
+     - Flat setup
+   * - top-final-8
+     - repair_design on the 14 nets over 85% of the limit, every other net held; 45 ps of setup kept; 6 threads
+     - +33.0, +9.6 ps
+     - 1 (u_part1/scan_en, 0.308 ns against 0.293)
+     - -20.9 ps
+   * - top-final-9
+     - as top-final-8, and a BUFx12f at each partition's scan enable pin; 8 threads
+     - +33.5, +9.6 ps
+     - 10 (up to 0.64 ns), around cells that hold repair rebuffered for the 45 ps of setup
+     - -21.5 ps
+   * - top-final-10
+     - as top-final-9 with 15 ps of setup kept (commit b68129b)
+     - +33.0, +9.6 ps
+     - 5 (rebuffer19725/A 0.428 ns, rebuffer19728/A 0.410 ns)
+     - -24.6 ps
+
+The six pins of top-signoff-3 are gone in all three. What is left lies on wires that the ECO routes
+again and does not read afterwards; the next step is a second slew pass on the ECO's own routed
+result. The flat-timing miss at ``res3_data[23]`` did not move with the setup margin, because the
+flow's extraction reads that wire 40 ps or more slower than the sign-off's. Both stand in
+signoff/pending.

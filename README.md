@@ -8,15 +8,19 @@ entry table and checks the ingress interface (RPF). The partition `mfib_part` ho
 256x128 and 8 entry banks of 256x32) and is placed four times in the top `mfib`, which holds the register-ring master,
 the clock-domain bridge, the write scheduler, counters, hit bits and the punt queue.
 
-| Partition `mfib_part`, routed and signed off | Top `mfib`, routed (top-final-4) |
+| Partition `mfib_part`, routed and signed off | Top `mfib`, routed (top-final-7) |
 |---|---|
 | ![mfib_part routed](doc/images/mfib_part_final.png) | ![mfib routed](doc/images/mfib_final.png) |
 
 The partition `mfib_part` is signed off: `signoff run signoff/mfib_part.toml` gave SIGNOFF PASS on commit 1b8323e,
-rebuilt from a clean checkout (runs/part_signoff.rst). The top `mfib` is routed to GDS with its hold ECO (top-final-4,
-runs/top-route.rst) and had its first whole sign-off run, in which 22 checks passed, among them slack at every corner
-in both modes, electrical, LVS, IR drop (1.91%), clocks, equivalence and the gate-level bench. Its routing check fails
-on end-of-line markers at the partitions' pins, and its DRC was stopped at 54 of 542 windows. It is not signed off.
+rebuilt from a clean checkout (runs/part_signoff.rst). The top `mfib` is routed to GDS with its hold ECO and has had
+whole sign-off runs to their end (runs/top-route.rst). The last, top-signoff-3 on top-final-7, passed 25 checks,
+among them slack at every corner in both modes (setup +35.0 ps, hold +9.0 ps), DRC over all 542 windows with no
+class beyond a stock block's, routing, LVS, levels (the partition's own passing run found), clocks, crossings,
+equivalence, the gate-level bench, mutants and coverage. It failed on static IR drop, 8.7% against 2% once the
+partitions' power counts at the top, and on pins over the slew limit behind the ECO's buffers. The ECO now hands
+those nets to the layout tool's own slew repair, net by net, which cleared them, but on top-final-10 five other pins
+are over the limit after its routing (up to 0.43 ns). The top is not signed off.
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst). The review table is [doc/design_review.rst](doc/design_review.rst) and the
 correlation record [doc/correlation.rst](doc/correlation.rst).
@@ -25,17 +29,17 @@ correlation record [doc/correlation.rst](doc/correlation.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | partition: setup +7.1 ps, hold +8.5 ps at FF (met); top routed: sign-off setup +47.2 ps at SS and hold +8.3 ps at FF in both modes (met); flat across the hierarchy setup +6.7 ps, hold +8.3 ps (met) | part-signoff-3 at 1b8323e; top-signoff-1 and `make flat-timing` on top-final-4 at 2ee1896 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | partition: setup +7.1 ps, hold +8.5 ps at FF (met); top routed: sign-off setup +35.0 ps at SS and hold +9.0 ps at FF in both modes (met); flat across the hierarchy on the flow's own extraction setup -24.6 ps at one result port (`res3_data[23]`, misses), hold +9.8 ps, partitions' clock spread 0.2 ps | part-signoff-3 at 1b8323e; top-signoff-3 on top-final-7; `make flat-timing` on top-final-10 |
 | Lookups a cycle, every pipe busy | at least 8.0 | 8.0 | bench `test=workload`, part-signoff-3 |
 | Latency, key accepted to result | at most 48 cycles | 44 | bench `test=workload`, part-signoff-3 |
 | Bubbles a write, each lane | at most 1.0 | 1.0 | bench `test=workload`, part-signoff-3 |
-| SLVT share of cells | at most 35% | partition 2.5%, top 3.85% (both routed) | part-final-25, top-final-4 |
-| Idle power against full load | at most 15% | partition 4.2%; whole routed block 16.4% (misses: the top's 12,039 registers have no clock gate) | `make idle-power` on top-final-4 at 2ee1896 (doc/checks.rst) |
-| Static IR drop | 1% partition, 2% top | partition 0.80%; top 1.91% (met) | part-signoff-3, top-signoff-1 |
+| SLVT share of cells | at most 35% | partition 2.5%, top 5.09% (both routed) | part-final-25, top-final-7 |
+| Idle power against full load | at most 15% | partition 4.2%; whole routed block 16.4% (misses: the top's 12,039 registers have no clock gate); 13.9% with gates on the punt lanes (trial top-gate-2, branch `punt-gates`, layout not closed) | `make idle-power` on top-final-4 at 2ee1896 and on top-gate-2 (doc/checks.rst, runs/top-route.rst) |
+| Static IR drop | 1% partition, 2% top | partition 0.80% (met); top 8.70% with the partitions' power counted (misses; 1.93% with the top's own cells alone in top-signoff-2) | part-signoff-3, top-signoff-3 |
 | Starting utilization | 62% | partition 62.1%; top 59.9% over its rows (misses by 2.1 points), no region above 66.7% | floorplan check on part-final-25 and top-floorplan-21 |
 | Outline | about 3:2 | top 629.820 x 425.790 um, 1.479:1; partition 594.972 x 101.520 um | top-floorplan-21, part-final-25 |
 | Channels between partitions | at most 12 um | 4.06, 1.32 and 3.82 um | floorplan check, top-floorplan-21 |
-| Estimated against extracted slack after global route | within 25 ps | partition 21.3 ps on the worst of 500 endpoints (met); top 63.3 ps, 8 endpoints beyond 25 ps (misses) | part-final-25; top-final-2 (doc/correlation.rst) |
+| Estimated against extracted slack after global route | within 25 ps | partition 21.3 ps on the worst of 500 endpoints (met); top 63.3 ps, 8 endpoints beyond 25 ps (misses), before its ECO | part-final-25; top-final-2 (doc/correlation.rst) |
 | Coverage, lines and branches | at least 90% | top 99.2% and 99.6%, partition 100% and 100% | sign-off's coverage check |
 | Mutants caught | 85% of all, 70% in control logic | top 96.7% and 85.0%, partition 96.7% and 95.0% | sign-off's mutants check, part-signoff-3 |
 
@@ -74,16 +78,18 @@ needs a reason from a report, a review or a failing test, written in its commit 
 The top is not signed off. Misses of the project's own checks and of the sign-off stand in
 [signoff/pending](signoff/pending), and the review table lists what is not yet covered.
 
-- Routing of the top: 1,934 end-of-line keep-out markers between top wires and the partitions' edge shapes (M4 at
-  the east-edge pins, where top wires end 0.03 um from the partition's obstruction; M5 at the write pins, 0.096 um
-  apart), which the router's own count does not show (top-signoff-1). Next: keep the top's wires out of the
-  partition's edge band beyond the pins, and space the write pins in the partition.
-- DRC of the top did not finish (stopped at 54 of 542 windows). Those windows show classes that the
-  partition's passing run lacks, V6.S.1-2-3 above all (via arrays between M6 and M7 of the core grid's connection
-  from M2 to M7, which has no cut pitch).
-- Idle power of the routed block is 16.4% against 15% (top-final-4): the top's 12,039 registers have no clock
-  gate. The remedy is clock gating in the top's RTL, which RTL freeze now asks a reason for; this report is it.
+- Static IR drop of the top: 8.7% on VDD and 7.9% on VSS at the middle of the partitions (top-signoff-3). The
+  top's grid was sized for its own cells; with the partitions' 557 mW it needs more metal over the partitions
+  and more connections down to their M6 straps.
+- Slew: top-signoff-3 found six pins over the limit behind the ECO's own buffers. The ECO now repairs the nets
+  over 85% of the limit net by net and buffers each partition's scan enable pin; on top-final-10 (sign-off
+  electrical check only, not a whole run) five other pins are over, up to 0.43 ns, around the ECO's new wires,
+  since the ECO does not read the slew again after it routes.
+- Flat timing on the flow's own extraction misses setup by 24.6 ps at `res3_data[23]` behind two hold buffers,
+  where the sign-off reads the same layout's slack as met (+33.0 ps, top-final-10).
+- Idle power of the routed block is 16.4% against 15% (top-final-4). Clock gates on the punt lanes bring it to
+  13.9% (top-gate-2), on the branch `punt-gates`, whose layout is not closed yet (hold and the scan enable's
+  buffering).
 - The top starts at 59.9% over its rows against 62%, and its global-route estimate lies up to 63.3 ps from the
   extraction (8 of 500 endpoints beyond 25 ps).
-- The whole sign-off of the top has not run to its end, so the top is not signed off. The partition's
-  SIGNOFF PASS stands (part-signoff-3).
+- The partition's SIGNOFF PASS stands (part-signoff-3).
