@@ -285,7 +285,11 @@ partition's power in the top's static IR drop: 557 mW in all against 46.7 mW of 
 in top-signoff-2. The drop reaches 8.7% on VDD and 7.9% on VSS at the middle of the partitions,
 against 2%. The top's grid (M7 straps 0.544 um on a 10.8 um pitch, M8 and M9 1.6 um on 21.6 um,
 joined to each partition's M6 straps at the M7 crossings only) was sized for the top's own cells;
-the partitions' current now has to cross it. This is the next closure item of the top's power grid.
+the partitions' current now has to cross it. The run's voltage file lists each partition as a single
+node at its middle (u_part1 at 302.1, 260.2 um, 0.639 V, the lowest of the die; the top's own cells
+stay above 0.661 V), so each partition's current of about 180 mA is drawn at one point; how much
+of the 8.7% that concentration makes, against the same current spread over the partition's M6
+straps, has not been checked. This is the next closure item of the top's power grid.
 
 The electrical failures came from the ECO: a buffer put halfway along a wire from a partition
 output (``scan_out[5]`` of u_part0) left the partition's own driver on half the wire, and a
