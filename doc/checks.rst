@@ -41,6 +41,11 @@ lists the check's key, and fails a listed check that passes so that its row is r
 
 The simulator, the router and their options are set in ``tools/checks.mk``. Outputs go to ``build/checks``.
 
+Clock-path slew has no check of the project's own. The constraints set no limit of their own on clock paths, so the
+library's 320 ps applies to every pin, and the sign-off's electrical check reads slew at every pin, those of each
+clock tree included, at each corner in both modes; ``make signoff`` fails where one is over. On top-final-10 its five
+pins over the limit lie on data nets (signoff/pending, ``mfib:electrical``).
+
 Scan shift simulation
 ---------------------
 
