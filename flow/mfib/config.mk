@@ -105,8 +105,12 @@ export POST_RESIZE_TCL = $(MFIB_FLOW)/repair.tcl
 # 6.8 ps with it, because they keep more than this at SS.
 export PLACE_HOLD_MARGIN = 25
 
-# power grid
+# power grid. The M7 pairs stand 7.2 um apart: at 10.8 um, rails fed from one side reached 8 um
+# into the east column's rows north and south of the memories, and the sign-off's power of the
+# top's own cells, with each partition's spread over its straps, dropped 2.1% (top-signoff-3's
+# layout).
 export PDN_TCL = $(MFIB_FLOW)/pdn.tcl
+export PDN_M7_PITCH = 7.2
 
 # routing layers: M7 is the top's own over the partitions
 export MIN_ROUTING_LAYER = M2

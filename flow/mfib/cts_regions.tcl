@@ -98,6 +98,27 @@ proc clock_tree_below {driver} {
     return [list $buffers $sinks]
 }
 
+# The x of the VDD M7 strap nearest to x, within lo and hi and half a strap pitch of x, else x.
+# A region's driver and its delay chain draw most of a stop's current, and the stop's rails are
+# fed only at the straps' via stacks: ten delay buffers 3 to 4 um from the stack dropped 12 mV on
+# the rails of the reset's east stop (static drop of top-signoff-3's layout with each partition's
+# power spread over its straps).
+proc supply_strap_x {x lo hi} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set best $x
+    set reach [expr {$::env(PDN_M7_PITCH) / 2.0}]
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+            set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            if {$centre < $lo || $centre > $hi || abs($centre - $x) > $reach} continue
+            if {abs($centre - $x) < abs($best - $x) || $best == $x} { set best $centre }
+        }
+    }
+    return $best
+}
+
 # Region drivers by region, from their names
 proc clock_region_drivers {} {
     set drivers {}
@@ -186,6 +207,7 @@ proc build_clock_regions {} {
         # as in the east column, whose regions are driven from their middle.
         set x [lindex $stop_x $stop]
         if {$x < $x0 + 1.0 || $x > $x1 - 1.0 || $in_column} { set x [expr {($x0 + $x1) / 2}] }
+        set x [supply_strap_x $x [expr {$x0 + 1.0}] [expr {$x1 - 1.0}]]
         set y [clock_row [expr {$in_column ? ($y0 + $y1) / 2 : [band_row $y0 $y1]}]]
 
         # A memory's driver stands at the height of its clock pin, near the east end of the rows

@@ -158,7 +158,7 @@ set route_usage $::env(FLOOR_ROUTE_USAGE)
 set band_usage $::env(FLOOR_BAND_USAGE)
 set across_per_um [expr {1 / 0.048 + 1 / 0.064}]
 set band_per_um [expr {1 / 0.036 + $across_per_um}]
-set m7_per_um [expr {(1 - 2 * 0.544 / 10.8) / 0.064}]
+set m7_per_um [expr {(1 - 2 * 0.544 / $::env(PDN_M7_PITCH)) / 0.064}]
 
 proc group_sum {pair kind} {
     global group_area
