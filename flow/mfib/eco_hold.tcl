@@ -103,7 +103,14 @@ foreach net $held { $net setDoNotTouch 0 }
 set split [expr {[llength [$block getInsts]] - $count_before}]
 puts "eco_hold: [dict size $repair] nets over 85% of the slew limit repaired alone, $split buffers added"
 
-# Hold buffers go only where setup keeps SETUP_MARGIN.
+# Hold buffers go only where setup keeps SETUP_MARGIN. Repair puts a hold buffer at its driver, so
+# that the first of a chain drives the whole wire to the loads: two BUFx2 at a partition's result
+# pin drove the 19.6 fF wire to the output buffer of res3_data[23], 25 ps short of setup in flat
+# timing, and the router's wires behind such buffers were the five pins over the slew limit of
+# top-final-10 (0.43 ns). So hold repair takes BUFx4 and up. Moving the buffers to their loads
+# instead left the partitions' result pins to drive those wires, 102 ps short of setup (top-eco
+# trial on top-final-10).
+set_dont_use [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 
 # new cells, and cells that either repair gave another size
