@@ -49,9 +49,22 @@ foreach mode {func shift} {
 }
 # and again for every scene: the first scene replaces the default one, and the others start with no
 # wires at all, which read the clock's FF arrival at the partition pins at 108.8 ps against 230.8 ps
-# (top-final-2)
-read_spef $::env(TOP_SPEF)
-foreach part $parts { read_spef -path $part $::env(PART_SPEF) }
+# (top-final-2). Where TOP_SPEF_FAST and PART_SPEF_FAST are given, TOP_SPEF and PART_SPEF are the
+# slow corner's extraction and these the fast corner's, each read for its own scenes.
+if {[info exists ::env(TOP_SPEF_FAST)] && $::env(TOP_SPEF_FAST) ne ""} {
+    foreach name {TOP_SPEF_FAST PART_SPEF_FAST} {
+        if {![info exists ::env($name)] || ![file readable $::env($name)] || [file size $::env($name)] == 0} { fail "$name is missing or empty" }
+    }
+    foreach scene $scenes {
+        set suffix [expr {[string match fast_* $scene] ? "_FAST" : ""}]
+        read_spef -corner $scene $::env(TOP_SPEF$suffix)
+        foreach part $parts { read_spef -corner $scene -path $part $::env(PART_SPEF$suffix) }
+    }
+    puts "flat_timing: slow scenes from [file tail $::env(TOP_SPEF)], fast scenes from [file tail $::env(TOP_SPEF_FAST)]"
+} else {
+    read_spef $::env(TOP_SPEF)
+    foreach part $parts { read_spef -path $part $::env(PART_SPEF) }
+}
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # Drivers left without parasitics, other than ports, tie cells and outputs with no load
