@@ -55,17 +55,22 @@ endef
 
 # ---------------------------------------------------------------- flat timing
 
+# Each level's netlist and its slow and fast extraction as the sign-off wrote them for its slack
+# check, so that flat timing reads the parasitics of each corner that the sign-off reads
 FLAT_BUILD = $(CHECKS_BUILD)/flat
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-FLAT_PART_NETLIST ?= $(PART_RESULTS)/6_final.v
-FLAT_PART_SPEF ?= $(PART_RESULTS)/6_final.spef
+FLAT_SIGNOFF ?= $(MFIB_ROOT)/build/signoff
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/mfib/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF)/mfib/parasitics/SS.spef
+FLAT_TOP_SPEF_FAST ?= $(FLAT_SIGNOFF)/mfib/parasitics/FF.spef
+FLAT_PART_NETLIST ?= $(FLAT_SIGNOFF)/mfib_part/layout/final.v
+FLAT_PART_SPEF ?= $(FLAT_SIGNOFF)/mfib_part/parasitics/SS.spef
+FLAT_PART_SPEF_FAST ?= $(FLAT_SIGNOFF)/mfib_part/parasitics/FF.spef
 FLAT_CLOCK_TREE ?= 1
 
 flat-timing:
 	mkdir -p $(FLAT_BUILD)
-	cd $(FLAT_BUILD) && env TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	cd $(FLAT_BUILD) && env TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST) \
+	  PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) PART_SPEF_FAST=$(FLAT_PART_SPEF_FAST) CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	  SLOW_LIBS='$(call corner_libs,SS) $(ASAP7_LIB)/fakeram_256x64.lib' \
 	  FAST_LIBS='$(call corner_libs,FF) $(ASAP7_LIB)/fakeram_256x64.lib' \
 	  FUNC_SDC=$(MFIB_ROOT)/constraints/mfib.func.sdc SHIFT_SDC=$(MFIB_ROOT)/constraints/mfib.shift.sdc \
