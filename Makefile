@@ -13,7 +13,7 @@ OWN = scripts/own_check.sh
 PART_CHECK_LEFS = $(CELL_LEFS) $(PART_MACRO_LEFS)
 TOP_CHECK_LEFS = $(CELL_LEFS) $(TOP_MACRO_LEFS)
 
-.PHONY: all ci lock proofs handoff handoff-part handoff-top function function-top function-part flow-part flow-top early-part early-top \
+.PHONY: ir-spread ir-spread-check all ci lock proofs handoff handoff-part handoff-top function function-top function-part flow-part flow-top early-part early-top \
         layout-part layout-top own-checks floorplan-check slvt-check correlation-check flat-timing-check signoff signoff-levels clean
 
 all: flow-part flow-top
@@ -90,7 +90,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory flow-part top-views flow-top || status=1; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
-	$(MAKE) --no-print-directory -k proofs own-checks idle-power || status=1; \
+	$(MAKE) --no-print-directory -k proofs own-checks idle-power ir-spread-check || status=1; \
 	exit $$status
 
 signoff-levels:
@@ -98,6 +98,30 @@ signoff-levels:
 	$(SIGNOFF) run signoff/mfib_part.toml || status=1; \
 	$(SIGNOFF) run signoff/mfib.toml || status=1; \
 	exit $$status
+
+# The top's static drop with each partition's power drawn over its own M6 straps, at the power
+# that both levels' sign-off runs gave (it reads their reports, so it follows signoff-levels). It
+# stands in for the sign-off's own drop analysis, which draws each partition's power at one node.
+IR_BUILD = build/checks/ir
+IR_SUPPLY_V = 0.7
+
+ir-spread-check:
+	$(OWN) ir_spread $(MAKE) --no-print-directory ir-spread
+
+ir-spread:
+	rm -rf $(IR_BUILD)
+	mkdir -p $(IR_BUILD)
+	env STEP=slices LEFS='$(TOP_CHECK_LEFS) $(PART_MACRO_LEFS)' TOP_DEF=$(TOP_WORK)/final.def PART_DEF=$(PART_WORK)/final.def \
+	  PART_POWER=build/signoff/mfib_part/power/instances.tsv PART_REPORT=build/signoff/mfib_part/report.json \
+	  PART_LIMITS=signoff/mfib_part.limits.toml SLICE_WIDTH=5.4 OUT_ODB=$(IR_BUILD)/slices.odb SLICE_POWER=$(IR_BUILD)/slices.tsv \
+	  $(OPENROAD) -threads 1 -exit -no_init scripts/ir_spread.tcl > $(IR_BUILD)/slices.log 2>&1; status=$$?; \
+	  grep -E '^(ir_spread|FAIL|Error)' $(IR_BUILD)/slices.log; test $$status = 0 -a -s $(IR_BUILD)/slices.odb
+	env STEP=solve OUT_ODB=$(IR_BUILD)/slices.odb SLICE_POWER=$(IR_BUILD)/slices.tsv \
+	  TOP_POWER=build/signoff/mfib/power/instances.tsv TOP_LIMITS=signoff/mfib.limits.toml \
+	  RC_FILE=$(ASAP7)/setRC.tcl SUPPLY_V=$(IR_SUPPLY_V) REPORTS=$(IR_BUILD)/reports \
+	  $(OPENROAD) -threads 1 -exit -no_init scripts/ir_spread.tcl > $(IR_BUILD)/solve.log 2>&1; status=$$?; \
+	  grep -E '^(ir_spread|PASS|FAIL|Error)' $(IR_BUILD)/solve.log; \
+	  test $$status = 0 && grep -q '^PASS ir_spread' $(IR_BUILD)/solve.log
 
 # Hand-off views of each level into build/handoff, each level's files with a manifest; the top's
 # own abstract and Liberty are written from its final database first.
