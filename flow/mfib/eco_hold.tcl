@@ -38,6 +38,8 @@ set_dont_use $::env(DONT_USE)
 puts "eco_hold: before"
 report_worst_slack -min
 report_worst_slack -max
+# the routed top's endpoints before any change, against which the global route's estimate is judged
+report_checks -scenes slow_func -path_delay max -format end -group_path_count 100000 > $::env(REPORTS)/extracted_endpoints.rpt
 
 # the fill comes out, and every placed cell is held
 remove_fillers
