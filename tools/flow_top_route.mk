@@ -41,10 +41,11 @@ top-extract:
 	  SLOW_LIBS='$(report_libs_slow)' FAST_LIBS='$(report_libs_fast)' \
 	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(MFIB_ROOT)/flow/mfib_part/report_extracted.tcl 2>&1 | tee $(TOP_WORK)/report_final.log
 
-# Global route against extraction on the 500 worst endpoints
+# Global route against the sign-off's extraction of the routed top before its ECO, on the 500 worst
+# endpoints: the ECO's buffers are not part of what global route estimated
 top-correlation:
 	tclsh $(MFIB_ROOT)/scripts/correlation.tcl $(TOP_WORK)/reports/asap7/mfib/base/grt_endpoints.rpt \
-	  $(TOP_WORK)/reports/final/extracted_endpoints.rpt $(TOP_WORK)/reports/final/correlation
+	  $(TOP_WORK)/reports/eco/extracted_endpoints.rpt $(TOP_WORK)/reports/eco/correlation
 
 top-routed-picture:
 	cd $(TOP_WORK) && env DEF=$(TOP_WORK)/final.def LEFS='$(CELL_LEFS) $(TOP_MACRO_LEFS)' PICTURE=$(TOP_WORK)/final.png \
