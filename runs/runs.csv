@@ -145,3 +145,8 @@ top-gate-2,2026-12-25,mfib,eco,31.7,,-11.8,,0,,,trial of 280 ICGx4 leaf gates of
 top-final-8,2026-12-25,mfib,eco,-10.2,-10.2,17.4,,0,,,top-final-7's route with the ECO that repairs the nets over 85% of the slew limit by repair_design with all other nets held (14 nets, 41 buffers) and keeps 45 ps of setup: sign-off electrical one pin over (u_part1/scan_en 0.308 ns against 0.293), slack setup +33.0 ps and hold +9.6 ps; flat timing setup -20.9 ps at res3_data[23]
 top-final-9,2026-12-25,mfib,eco,-10.1,-10.1,17.4,,0,,,top-final-8 with each partition's scan enable pin buffered by the ECO at 8 threads (45 ps of setup kept): 45 slew buffers and 234 hold buffers; sign-off slack setup +33.5 ps and hold +9.6 ps; electrical 10 pins over the slew limit (up to 0.64 ns at rebuffer19725/A) around cells that the hold repair rebuffered for setup; flat timing setup -21.5 ps at res3_data[23]
 top-final-10,2026-12-25,mfib,eco,-13.2,,17.1,,0,,,top-final-9 with the ECO's setup margin back at 15 ps (commit b68129b): 45 slew buffers and 252 hold buffers, 454 nets routed again, 0 violations; sign-off slack setup +33.0 ps and hold +9.6 ps, placement, grid and macros pass; electrical 5 pins over the slew limit (rebuffer19725/A 0.428 ns); own checks: flat timing setup -24.6 ps at res3_data[23] and hold +9.8 ps, correlation and floorplan as listed, SLVT passes
+top-eco-1,2026-12-25,mfib,eco,-102.3,-226.6,17.6,,0,,,trial on top-final-10's route: each new hold buffer moved to the middle of its loads before legalizing (252 hold buffers); the partitions' result pins then drove the long wires to the output buffers and the flow's extraction read setup -102.3 ps at res4_data[8]; not kept
+top-eco-2,2026-12-25,mfib,eco,-21.5,,17.8,,0,,,trial on top-final-10's route with BUFx2 and BUFx3 barred from hold repair (commit 8a874fa): 45 slew buffers and 214 hold buffers; sign-off --only slack and electrical: setup +33.0 ps and hold +9.3 ps and electrical passes; flat timing on the sign-off's extraction setup -16.4 ps at res3_data[31] and hold +1.2 ps
+top-final-11,2026-12-25,mfib,eco,,,,,0,,,top flow from the floorplan on commit 0ab1065 (M7 pairs every 7.2 um and region drivers on a VDD strap) with the ECO of b68129b in about 20 minutes at 8 threads: 4 slew buffers and 244 hold buffers; sign-off --only power ir slack electrical: setup +18.7 ps and hold +8.1 ps and electrical passes; sign-off drop 7.46% VDD and 6.90% VSS with each partition at one node; make ir-spread-check 1.23% VDD and 1.36% VSS
+top-final-12,2026-12-25,mfib,eco,-0.6,-1.2,17.4,2800,0,,,top-final-11's route with the ECO of 8a874fa (hold buffers BUFx4 and up); global route left 2800 tracks over (2399 on top-final-10) and the router none: 4 slew buffers and 232 hold buffers and 380 nets routed again with no router violation; own checks: ir-spread 1.36% (PASS); flat timing setup -5.0 ps at key6_ready and hold +8.4 ps; correlation before the ECO on the sign-off's extraction 64.7 ps at u_stats.group_hit[67] with 63 endpoints beyond 25 ps; floorplan 59.9%; scan shift and SLVT pass
+top-signoff-4,2026-12-25,mfib,sign-off,19.0,,8.1,,0,,,whole signoff run signoff/mfib.toml -j 11 --record on top-final-12 (commit 08229f5) in 53 minutes beside part-signoff-3's report: SIGNOFF OPEN with 28 checks passed and ir open under its tool: row (7.46% VDD and 6.90% VSS with each partition drawn at one node); electrical, slack, DRC over 542 windows, routing, LVS, levels, clocks, crossings, equivalence, gate-level bench, mutants and coverage pass; power 556.5 mW

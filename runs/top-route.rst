@@ -332,3 +332,150 @@ again and does not read afterwards; the next step is a second slew pass on the E
 result. The flat-timing miss at ``res3_data[23]`` did not move with the setup margin, because the
 flow's extraction reads that wire 40 ps or more slower than the sign-off's. Both stand in
 signoff/pending.
+
+Static drop with the partitions spread, and the grid's M7 pitch: top-final-11 and top-final-12
+----------------------------------------------------------------------------------------------
+
+The sign-off's drop analysis gives each partition its own run's power (127.6 mW) and draws it at one
+node near the partition's middle. In its current file of top-signoff-3, every partition's current
+enters the partition's M6 straps under the one M7 strap at x 304.4 um, where 232 cut arrays carry
+over 1 mA and none elsewhere do, and each M8 strap carries 14 mA towards that column. In the layout
+the current enters at every crossing of a top M7 strap with the partition's straps. The new check
+``make ir-spread-check`` (doc/checks.rst) solves the same grid with that current path. On
+top-final-7 it read 2.12% on VDD and 2.00% on VSS, and 8.69% with the partitions at one node again,
+which matches the sign-off's 8.70%. The item stays in signoff/pending with a reason that starts with
+``tool:``.
+
+The 2.12% lay in the top's own rows, not over the partitions. The rows of the middle gap's stops were
+fed only at one via stack per rail, every 10.8 um, and the reset's east stop had its ten delay buffers
+(125 uW) 3 to 4 um from its stack, on 18 nm rails. The east column's rows north and south of the
+memories start at x 609.4 um, 2.3 um east of the M7 pair at 606.6 um, so they were fed from one side
+over 8 um, and the punt registers at their west end read 1.9%. Two changes went into top-final-11,
+which is the top flow from its floorplan on commit 0ab1065 (about 20 minutes at 8 threads):
+
+- M7 pairs every 7.2 um in place of 10.8 um (``PDN_M7_PITCH``). The outline's count of M7 tracks over
+  the partitions follows the pitch.
+- Each clock region's driver, and so its delay chain, stands on the VDD strap nearest to the stop,
+  within half a pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Sign-off, one node a partition
+     - ``make ir-spread-check``
+     - Worst place
+   * - top-final-7
+     - 8.70% VDD, 7.87% VSS (top-signoff-3)
+     - 2.12% VDD, 2.00% VSS
+     - reset's east stop, (446.3, 208.7) um
+   * - top-final-11
+     - 7.46% VDD, 6.90% VSS (``--only power,ir,slack,electrical``)
+     - 1.23% VDD, 1.36% VSS
+     - reset's west stop, (155.1, 209.0) um
+
+top-final-11's ECO added 4 slew buffers and 244 hold buffers. The sign-off's slack check read setup
++18.7 ps and hold +8.1 ps, and its electrical check passed.
+
+The ECO's hold buffers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair puts a buffer at the driver, so that the first of a chain drives the whole wire. Two
+trials on top-final-10's route, each checked with ``signoff run --only slack,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO
+     - Hold buffers
+     - Sign-off
+     - Flow's extraction
+   * - top-final-10
+     - as committed in b68129b
+     - 252
+     - setup +33.0, hold +9.6 ps, 5 pins over the slew limit
+     - setup -13.2 ps
+   * - top-eco-1
+     - each hold buffer moved to the middle of its loads
+     - 252
+     - not run
+     - setup -102.3 ps at ``res4_data[8]``: the partition's result pin now drove the 19.2 fF wire
+   * - top-eco-2
+     - BUFx2 and BUFx3 barred from hold repair (commit 8a874fa)
+     - 214
+     - setup +33.0, hold +9.3 ps, electrical passes
+     - setup -21.5 ps at ``res3_data[31]``
+
+top-final-12 is top-final-11's route with the ECO of 8a874fa: 4 slew buffers and 232 hold buffers,
+380 nets routed again, no router violation.
+
+Global route left 2,800 tracks over on 2,642 edges (2,399 on top-final-10); detailed routing
+finished with no violation, so the denser M7 cost little. The flow's own extraction reads setup
+-0.6 ps and hold +17.4 ps.
+
+Whole sign-off run top-signoff-4
+--------------------------------
+
+``signoff run signoff/mfib.toml -j 11 --record`` on top-final-12 (commit 08229f5), with
+part-signoff-3's report beside it, took 53 minutes. The mfib rows of runs/signoff.csv are its
+record. Excerpt::
+
+   PASS  electrical   13 of 13 items passed, 413 s
+   PASS  slack        36 of 36 items passed, 424 s
+   PASS  routing      6 of 6 items passed, 1106 s
+   PASS  lvs          7 of 7 items passed, 1282 s
+   OPEN  ir           0 of 2 items passed, 1457 s
+           fail drop/VDD: 7.4601 % (at most 2), 52.2 mV at u_part1 (302.094, 260.199) [open: tool: ...]
+           fail drop/VSS: 6.9023 % (at most 2), 48.3 mV at u_part0 (302.094, 365.025) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3143 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN mfib (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-3 (top-final-7)
+     - top-signoff-4 (top-final-12)
+   * - Setup at SS, hold at FF
+     - +35.0 ps, +9.0 ps
+     - +19.0 ps, +8.1 ps
+   * - Pins over the slew limit
+     - 6
+     - 0
+   * - Static drop, sign-off (one node a partition)
+     - 8.70% VDD, 7.87% VSS
+     - 7.46% VDD, 6.90% VSS
+   * - Static drop, ``make ir-spread-check``
+     - 2.12% VDD, 2.00% VSS
+     - 1.23% VDD, 1.36% VSS
+   * - Power at the workload
+     - 557.2 mW
+     - 556.5 mW
+   * - Signal wire
+     - 825,950 um
+     - 761,922 um
+   * - Checks passed
+     - 25 (ir, electrical, and two stale pending rows failed)
+     - 28 (ir open)
+
+Own checks on top-final-12 (``make own-checks`` targets and ``make ir-spread-check``): the static drop
+passes at 1.36%, scan shift and the SLVT share pass, the floorplan check reads 59.9% as before, and
+flat timing and correlation miss as listed in signoff/pending:
+
+- Flat timing now reads the sign-off's netlists and each corner's own extraction of both levels. It
+  reads setup -5.0 ps at ``key6_ready`` and -4.7 ps at ``res4_data[9]``, hold +8.4 ps and a clock
+  spread of 0.1 ps between the partitions. Flat, the port budgets count from the mean arrival over
+  every register of the block, and 62,080 of its 74,119 core-clock registers are the partitions',
+  which the clock reaches at 564 ps at SS against 588 ps for the top's own. The sign-off counts its
+  mean over the top's registers alone and times the partitions by their Liberty views, and reads
+  +19.0 ps on the same layout.
+- Global route against the sign-off's extraction of the routed top before its ECO, which the ECO now
+  reports (commit 2583296): 64.7 ps at ``u_stats.group_hit[67]``, mean +15.8 ps, 63 of the 500
+  endpoints beyond 25 ps, the estimate pessimistic. On that path one net, ``net9929``, runs 171 um
+  from the east column down to the middle gap, up the east band on M7 and back (135 um on M7). The
+  estimate gives it 39.7 fF and 3.5 kohm, the extraction 28.3 fF and 2.7 kohm: global route puts the
+  short hops of such wires on M2 to M4, where the router takes M5 to M7. The estimate's per-layer
+  values are close to the extraction's (M7 0.164 fF/um estimated, 0.178 fF/um from a fit of 10,557
+  routed nets), so the layers, not the layer values, make the error.
