@@ -35,6 +35,9 @@ run once on a bad input to see it fail, and the lines it printed are given.
    * - Slack correlation
      - ``make correlation-check``
      - estimated slack after global routing within 25 ps of extracted slack on each of the 500 worst endpoints
+   * - Static IR drop of the top, partitions spread
+     - ``make ir-spread-check``
+     - at most 2% of the supply on either rail, at the sign-off's power
 
 In CI each check runs through ``scripts/own_check.sh``, which lets a failure pass only where ``signoff/pending``
 lists the check's key, and fails a listed check that passes so that its row is removed.
@@ -286,10 +289,12 @@ Flat timing
 -----------
 
 This check times the top and all four partition copies as one flat design, so that paths that cross a partition's
-boundary see the real cells and wires on both sides. It reads the top's final netlist and the partition's final
-netlist, links ``mfib``, then reads the top's SPEF and the partition's SPEF once for each of ``u_part0`` to
+boundary see the real cells and wires on both sides. It reads the netlist of each level that the sign-off wrote from
+its layout, links ``mfib``, then reads the top's SPEF and the partition's SPEF once for each of ``u_part0`` to
 ``u_part3``. It sets up two modes (``func`` and ``shift``, from the top's SDC files) and two corners (slow and fast), so
-there are four scenes. Clocks are propagated.
+there are four scenes. The slow scenes read the sign-off's SS extraction of each level and the fast scenes its FF
+extraction, so it follows a sign-off run of both levels (in CI, the runs of ``layout-part`` and ``layout-top``). Up to
+top-final-10 it read the flow's own extraction, one for both corners. Clocks are propagated.
 
 For every scene it reports the worst setup and hold slack of each path group. For the slow and fast corners in
 ``func`` it reports the clock arrival at each partition's clock pin (taken at the loads of the pin's net inside the
@@ -340,6 +345,16 @@ Results
      - +9.6 ps
      - 0.2 ps
      - FAIL, listed
+   * - top-eco-2 on the sign-off's extraction (hold buffers BUFx4 and up)
+     - -16.4 ps (``res3_data[31]``)
+     - +1.2 ps
+     - 0.1 ps
+     - FAIL, listed
+   * - top-final-12 on the sign-off's extraction (M7 pairs every 7.2 um)
+     - -5.0 ps (``key6_ready``)
+     - +8.4 ps
+     - 0.1 ps
+     - FAIL, listed
 
 On top-final-4 the partitions' clock pins see the clock at 303.5 ps at SS and 204.6 ps at FF, their registers at
 543.4 and 367.0 ps, and the top's 12,039 core-clock registers at 562.7 and 383.3 ps on average. Each run takes about a
@@ -349,6 +364,15 @@ From top-final-5 on, one result port misses: two BUFx2 hold buffers that the ECO
 drive the 19.6 fF wire to the output buffer. The flow's own extraction, which this check reads, puts that path 40 ps or
 more behind the sign-off's, whose slack check passes on the same layouts (setup +33.0 ps on top-final-8). Keeping
 45 ps of setup in the ECO did not clear it (top-final-9). The miss stands in signoff/pending as ``flat_timing``.
+
+On the sign-off's extraction the miss stays, so the flow's extraction was not its cause. With the ECO's hold buffers
+at BUFx4 and up (commit 8a874fa, run top-eco-2 on top-final-10's route), ``res3_data[31]`` misses by 16.4 ps at SS and
+hold is +1.2 ps at FF in ``shift``: the partition's result register launches at 612.5 ps, 20 ps after the time that the
+partition's Liberty view gives at its pin, and three hold buffers add 120 ps before the output buffer. The sign-off,
+which times the partition by that view, reads setup +33.0 ps on the same layout. On top-final-12 the worst are
+``key6_ready`` (-5.0 ps) and ``res4_data[9]`` (-4.7 ps). Flat, the port budgets count from the mean arrival over every
+register of the block, most of them the partitions' (564 ps at SS), while the top's own registers are clocked at 588
+ps. The sign-off counts its mean over the top's own registers and reads +19.0 ps (top-signoff-4).
 
 The check had a fault that its first run on a routed top showed. It read the parasitics before it defined its four
 scenes, and the first scene replaces the default one, so only that scene had wires: the fast corner read the clock at
@@ -408,3 +432,44 @@ Slack correlation
 same endpoints timed on extracted parasitics, and takes the largest difference. Its failures on bad inputs (a missing
 report, a report with hold paths only, a truncated report, all slacks shifted by 30 ps) are in the partition's routing
 record.
+
+Static IR drop with the partitions spread
+-----------------------------------------
+
+The sign-off's drop analysis gives a hardened block its own run's power, and draws all of it at one node near the
+block's middle. On top-signoff-3 every partition's 182 mA entered its M6 straps under the one M7 strap at x 304.4 um,
+and each M8 strap carried 14 mA towards that column, so the sign-off read 8.70% on VDD. In the layout, a partition's
+current enters at every crossing of a top M7 strap with its M6 straps. ``scripts/ir_spread.tcl`` solves the top's grid
+with that current path, and stands in for the sign-off's item, which stays in signoff/pending.
+
+It runs in two steps. The first reads the top's final DEF, puts a slice cell over each of the 19 strap pairs of each
+partition in columns of 5.4 um, and gives each slice the power of the partition's cells and memories beneath it, from
+the partition's sign-off power report with the memories' added power from its limits. The sum must equal the
+partition's own figure within 1%. The second reads that database, sets each layer's sheet resistance from the
+platform's resistance per micron at the layer's minimum width (M8 and M9, for which the platform gives none, take M7's),
+gives the top's cells the power of the top's sign-off report, and solves each rail from the block's M9 pins at 0.7 V.
+``make signoff`` runs it after both sign-off runs (``ir-spread-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Sign-off, one node a partition
+     - This check
+     - Worst place
+   * - top-final-7 (M7 pairs every 10.8 um)
+     - 8.70% VDD, 7.87% VSS (top-signoff-3)
+     - 2.12% VDD, 2.00% VSS (FAIL)
+     - rails of the reset's east stop in the middle gap, 3 to 4 um from their via stack
+   * - top-final-12 (M7 pairs every 7.2 um, region drivers on a strap)
+     - 7.46% VDD, 6.90% VSS (top-signoff-4)
+     - 1.23% VDD, 1.36% VSS (PASS)
+     - rails of the reset's west stop
+
+With each partition's power drawn at its middle again, as the sign-off draws it, the check read 8.69% on VDD and 7.87%
+on VSS on top-final-7, which matches the sign-off's figures and shows that the current model is the only difference.
+That run also serves as its failing case, and printed ``FAIL ir_spread: worst drop 8.69% over the limit of 2.00%``.
+On top-final-7 with the spread model it printed ``FAIL ir_spread: worst drop 2.12% over the limit of 2.00%``. The check
+does not judge current density, and the partitions' own drop inside their straps is the partition's sign-off's (0.80%
+of its 1% in part-signoff-3).
+

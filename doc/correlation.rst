@@ -140,6 +140,14 @@ partition's slow view. The top's global-route stage holds no setup margin; its c
      - 53
      - -12.2 ps
 
+   * - top-final-12, before its ECO, on the sign-off's extraction
+     - as top-final-2
+     - +64.7 ps at ``u_stats.group_hit[67]``
+     - +15.8 ps
+     - 40.8 ps
+     - 63
+     - +18.6 ps
+
 The top misses the 25 ps limit. Taking the partition's estimates cut the worst error from 104.0 to
 63.3 ps and the endpoints beyond 25 ps from 101 to 8. The eight left are the punt queue's lane key
 registers and result ports in the east column, where the estimate is pessimistic by up to 63 ps; the
@@ -148,5 +156,12 @@ estimate, has not been traced further. After the ECO the worst error is its own 
 ready and result ports, which global route never saw; that comparison is no measure of the estimate. On top-final-7
 (``make own-checks``) the ECO's buffers on ``res3_data[23]`` put the flow's extraction 86.4 ps behind the global
 route, and the flow's extraction there reads 40 ps or more slower than the sign-off's, whose slack check passes at
-+32.8 ps on the same layout. The figure
++32.8 ps on the same layout. From top-final-12 on, the ECO writes the routed top's endpoints on the sign-off's extraction before it changes
+anything, and ``make top-correlation`` compares global route with those, so that the ECO's buffers no longer lead
+the comparison. On top-final-12 the estimate is pessimistic by 15.8 ps on average. Its worst path runs through
+``net9929``, which leaves the east column, goes down to the middle gap, up the east band on M7 and back, 171 um in all
+with 135 um on M7. The estimate gives that net 39.7 fF and 3.5 kohm, the extraction 28.3 fF and 2.7 kohm, because
+global route puts the short hops on M2 to M4 where the router takes M5 to M7. The per-layer values themselves agree:
+a fit of the extracted capacitance of 10,557 routed nets against their length on each layer gives 0.178 fF/um on M7,
+where the estimate takes 0.164 fF/um. The next step is the layer that global route gives such hops. The figure
 stands in signoff/pending as ``correlation_top``.
