@@ -1,6 +1,6 @@
 {
   "top": "mfib",
-  "files": ["rtl/mfib_sync.v", "rtl/mfib_clock_gate.v", "rtl/mfib_node_ram.v", "rtl/mfib_entry_ram.v",
+  "files": ["rtl/mfib_sync.v", "rtl/mfib_clock_gate.v", "rtl/mfib_leaf_gate.v", "rtl/mfib_node_ram.v", "rtl/mfib_entry_ram.v",
             "rtl/mfib_level.v", "rtl/mfib_lane.v", "rtl/mfib_part.v",
             "rtl/mfib_punt_ram.v", "rtl/mfib_reset.v", "rtl/mfib_bridge.v", "rtl/mfib_ring_master.v",
             "rtl/mfib_write_sched.v", "rtl/mfib_write_trunk.v", "rtl/mfib_counters.v", "rtl/mfib_stats.v",

@@ -384,6 +384,7 @@ module mfib (
 
     mfib_punt u_punt (
         .core_clk       (core_clk),
+        .scan_en        (scan_en),
         .unit_reset     (column_reset),
         .event_valid    (event_valid),
         .event_match    (event_match),

@@ -6,6 +6,7 @@
 // leaves events waiting in the lane FIFOs alone.
 module mfib_punt (
     input  wire         core_clk,
+    input  wire         scan_en,
     input  wire         unit_reset,
 
     input  wire [7:0]   event_valid,
@@ -67,30 +68,51 @@ module mfib_punt (
     wire [32*LANES-1:0]    drop_all;
 
     // Lane event register and FIFO. A lane's grant is set a cycle ahead, so `ready` looks at the
-    // next fill.
+    // next fill. For idle power, the event register and each FIFO slot are clocked through gates
+    // of 16 bits each, which open only when that word loads: the event register with an event,
+    // a slot when an event is appended to it or the head leaves. Each gate drives its registers
+    // directly, as a leaf of the east column's clock tree.
     genvar lane;
+    genvar position;
+    genvar bits;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             reg               punt;
-            reg               reason;
-            reg [9:0]         entry;
-            reg [95:0]        key;
-            reg [4*EVENT-1:0] slots;
+            wire [EVENT-1:0]  event_word;
+            wire [4*EVENT-1:0] slots;
             reg [2:0]         fill;
-            integer           position;
 
             wire       full = fill[2];
             wire       push = punt & ~full;
             wire [2:0] fill_next = fill + {2'd0, push} - {2'd0, take[lane]};
+
+            wire [EVENT-1:0] event_next = {event_entry[10 * lane +: 10] & {10{event_match[lane]}},
+                                           event_match[lane], event_key[96 * lane +: 96]};
 
             always @(posedge core_clk) begin
                 if (reset_q)
                     punt <= 1'b0;
                 else
                     punt <= event_valid[lane] & (~event_match[lane] | event_rpf_fail[lane]);
-                reason <= event_match[lane];
-                entry <= event_entry[10 * lane +: 10] & {10{event_match[lane]}};
-                key <= event_key[96 * lane +: 96];
+            end
+
+            for (bits = 0; bits < EVENT; bits = bits + GROUP) begin : g_event
+                localparam WIDTH = (EVENT - bits < GROUP) ? EVENT - bits : GROUP;
+                wire             clock;
+                reg [WIDTH-1:0]  word;
+
+                mfib_leaf_gate u_gate (
+                    .clock       (core_clk),
+                    .enable      (event_valid[lane]),
+                    .test_enable (scan_en),
+                    .gated_clock (clock)
+                );
+
+                always @(posedge clock) begin
+                    word <= event_next[bits +: WIDTH];
+                end
+
+                assign event_word[bits +: WIDTH] = word;
             end
 
             always @(posedge core_clk) begin
@@ -102,17 +124,33 @@ module mfib_punt (
 
             // Slot 0 is the head, so the wires to the half start at a register. The grant from
             // the half only chooses between two words made here, shifted down or not.
-            wire [EVENT-1:0]   arrival = {entry, reason, key};
+            wire [EVENT-1:0]   arrival = event_word;
             wire [4:0]         append = {4'd0, push} << fill;
             wire [5*EVENT-1:0] above = {slots[4*EVENT-1:3*EVENT], slots};
 
-            always @(posedge core_clk) begin
-                for (position = 0; position < 4; position = position + 1) begin
-                    if (take[lane])
-                        slots[EVENT * position +: EVENT] <= append[position + 1] ? arrival
-                                                          : above[EVENT * (position + 1) +: EVENT];
-                    else if (append[position])
-                        slots[EVENT * position +: EVENT] <= arrival;
+            for (position = 0; position < 4; position = position + 1) begin : g_slot
+                wire load = take[lane] | append[position];
+
+                for (bits = 0; bits < EVENT; bits = bits + GROUP) begin : g_word
+                    localparam WIDTH = (EVENT - bits < GROUP) ? EVENT - bits : GROUP;
+                    wire            clock;
+                    reg [WIDTH-1:0] word;
+
+                    mfib_leaf_gate u_gate (
+                        .clock       (core_clk),
+                        .enable      (load),
+                        .test_enable (scan_en),
+                        .gated_clock (clock)
+                    );
+
+                    always @(posedge clock) begin
+                        if (take[lane] && !append[position + 1])
+                            word <= above[EVENT * (position + 1) + bits +: WIDTH];
+                        else
+                            word <= arrival[bits +: WIDTH];
+                    end
+
+                    assign slots[EVENT * position + bits +: WIDTH] = word;
                 end
             end
 

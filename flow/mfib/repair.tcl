@@ -12,7 +12,10 @@ report_worst_slack -min
 
 # Repair puts a new buffer in the fence of the cell that drives it, wherever it stands, so
 # legalizing would pull a repeater that stands far along a wire back into that fence. Such a cell
-# leaves its fence, and stays where repair put it.
+# leaves its fence, and stays where repair put it. Registers and clock gates stay in their fence
+# wherever global placement left them, since their fence decides the clock region that drives
+# them: one segment register left outside its fence went to the west column's tree and missed
+# setup by 270 ps (top-gate-1).
 set block [ord::get_db_block]
 set boxes {}
 set left 0
@@ -33,7 +36,7 @@ foreach fence [$block getGroups] {
             lassign $span x0 y0 x1 y1
             if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { set inside 1 }
         }
-        if {!$inside} {
+        if {!$inside && ![regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
             $fence removeInst $inst
             incr left
         }
