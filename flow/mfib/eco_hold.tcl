@@ -52,38 +52,62 @@ dict for {inst status} $before {
 global_route -start_incremental
 
 # Routed wires can leave a slew over the limit that the estimates did not see: 450 ps behind a
-# BUFx4 at the pair01 channel's west end (top-final-2). The buffer or inverter that drives such a
-# net takes the strongest cell of its kind and threshold. repair_design here buffered 3,372 nets
-# and the router could not finish them.
+# BUFx4 at the pair01 channel's west end (top-final-2). A buffer or inverter weaker than the
+# strongest of its kind and threshold takes that cell. Where the driver is that strong already, or
+# is no buffer, the wire is the cause (0.75 ns behind a BUFx24 on a 300 um net, top-final-5), and
+# a BUFx12f goes in halfway between the driver and the loads over the limit. repair_design here
+# buffered 3,372 nets and the router could not finish them.
 set report $::env(REPORTS)/slew_before.rpt
 report_check_types -max_slew -violators > $report
-set drivers {}
+set loads {}
 set file [open $report]
 foreach line [split [read $file] \n] {
     if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        dict set loads [get_full_name [get_cells -of_objects $driver]] $pin 1
     }
 }
 close $file
+proc drive_of {master} {
+    if {[regexp {^(BUF|INV)x(\d+)(p\d+)?f?_} $master -> - whole part]} { return $whole }
+    return 0
+}
+set dbu [$block getDbUnitsPerMicron]
 set resized {}
-foreach name [dict keys $drivers] {
+set split 0
+dict for {name pins} $loads {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(\w+)$} $master -> kind vt]} {
-        puts "eco_hold: $name ($master) drives a net over the slew limit and is no buffer or inverter"
-        continue
+    if {[regexp {^(BUF|INV)x[0-9p]+f?_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+        set stronger [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
+        set new [[ord::get_db] findMaster $stronger]
+        if {$new ne "NULL" && [drive_of $stronger] > [drive_of $master]} {
+            $inst swapMaster $new
+            $inst setPlacementStatus PLACED
+            lappend resized $inst
+            puts "eco_hold: $name $master to $stronger"
+            continue
+        }
     }
-    set stronger [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
-    set new [[ord::get_db] findMaster $stronger]
-    if {$new eq "NULL" || $stronger eq $master} continue
-    $inst swapMaster $new
-    $inst setPlacementStatus PLACED
-    lappend resized $inst
-    puts "eco_hold: $name $master to $stronger"
+    # halfway between the driver and the middle of the loads over the limit
+    lassign [$inst getLocation] x0 y0
+    set xs 0.0
+    set ys 0.0
+    foreach pin [dict keys $pins] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set count [dict size $pins]
+    set x [expr {($x0 + $xs / $count) / 2.0 / $dbu}]
+    set y [expr {($y0 + $ys / $count) / 2.0 / $dbu}]
+    insert_buffer -load_pins [dict keys $pins] -buffer_cell BUFx12f_ASAP7_75t_R \
+        -location [list $x $y] -buffer_name eco_slew -net_name eco_slew_net
+    incr split
+    puts [format "eco_hold: %s (%s) keeps its cell, a buffer at (%.1f %.1f) takes %d of its loads" $name $master $x $y $count]
 }
 
 # Hold buffers go only where setup keeps SETUP_MARGIN.
@@ -123,7 +147,7 @@ report_worst_slack -max
 report_check_types -max_slew -violators > $::env(REPORTS)/slew_after.rpt
 
 set violations [detailed_route_num_drvs]
-puts [format "eco_hold: %d drivers made stronger, %d buffers added, %d nets routed again, %d router violations" \
-      [llength $resized] [expr {[llength $added] - [llength $resized]}] [dict size $touched] $violations]
+puts [format "eco_hold: %d drivers made stronger, %d slew buffers and %d hold buffers added, %d nets routed again, %d router violations" \
+      [llength $resized] $split [expr {[llength $added] - [llength $resized] - $split}] [dict size $touched] $violations]
 if {$violations > 0} { fail "$violations router violations after the ECO (see $::env(REPORTS)/eco_drc.rpt)" }
 write_db $results/6_1_fill.odb
