@@ -59,7 +59,7 @@ endef
 # ---------------------------------------------------------------- mfib synthesis
 
 # mfib_part enters as a library cell from its slow view, so its RTL stays out.
-PART_ONLY_RTL = mfib_part mfib_lane mfib_level mfib_node_ram mfib_entry_ram mfib_clock_gate
+PART_ONLY_RTL = mfib_part mfib_lane mfib_level mfib_node_ram mfib_entry_ram
 TOP_RTL = $(filter-out $(foreach unit,$(PART_ONLY_RTL),%/$(unit).v),$(sort $(wildcard $(MFIB_ROOT)/rtl/*.v)))
 TOP_MACRO_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib $(PART_VIEWS)/mfib_part_slow.lib
 TOP_MACRO_LEFS = $(ASAP7)/lef/fakeram_256x64.lef $(PART_VIEWS)/mfib_part.lef
