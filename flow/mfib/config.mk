@@ -101,6 +101,13 @@ export MACRO_PLACEMENT_TCL = $(MFIB_FLOW)/macros.tcl
 export PRE_TAPCELL_TCL = $(MFIB_FLOW)/rows.tcl
 export POST_TAPCELL_TCL = $(MFIB_FLOW)/taps.tcl
 export POST_RESIZE_TCL = $(MFIB_FLOW)/repair.tcl
+# scan_en tree, built in repair.tcl as at the partition: 16 loads on each BUFx8 and 8 buffers on each
+# BUFx12f above them. Its upper nets run hundreds of um, and the sign-off read 0.339 ns on this tree
+# where the flow saw none over 0.32 ns (top-final-6), so its repeaters aim at 60% of the limit.
+export SCAN_ENABLE_FANOUT = 16 8
+export SCAN_ENABLE_LEAF = $(KIT_SCAN_ENABLE_LEAF)
+export SCAN_ENABLE_BRANCH = $(KIT_SCAN_ENABLE_BRANCH)
+export SCAN_ENABLE_SLEW_MARGIN = 40
 # Hold margin at placement, in ps. The punt memories' write data pins still miss hold at FF by
 # 6.8 ps with it, because they keep more than this at SS.
 export PLACE_HOLD_MARGIN = 25

@@ -1,3 +1,6 @@
+# scan_en's tree, ahead of the steps below, which put its buffers in their fences
+source [file join [file dirname [info script]] scan_enable.tcl]
+
 # Setup repair at placement, so that placed timing tells where the floorplan stands. The clock H keeps
 # its dont_touch, and the detailed placement that follows legalizes what repair adds.
 estimate_parasitics -placement
