@@ -77,6 +77,7 @@ dict for {name driver} [clock_region_drivers] {
 proc clock_region_fence {name} {
     set driver [[ord::get_db_block] findInst clock_region_$name]
     if {[$driver getGroup] ne "NULL"} { return [$driver getGroup] }
+    regsub {_gates$} $name {} name
     if {$name eq "west"} { return NULL }
     if {[string match east_memory_* $name]} {
         set box [$driver getBBox]

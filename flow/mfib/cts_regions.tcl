@@ -10,7 +10,10 @@ source [file join [file dirname [info script]] cts_buffers.tcl]
 
 # Region of every top register: the fence group that it stands in, with the east column split
 # into halves at the punt memories. Each memory gets a driver of its own beside its clock pin, and
-# registers outside every fence go with the west column.
+# registers outside every fence go with the west column. The clock gates of a region get a region
+# of their own, whose delay chain is set by the registers behind them. On one net with the free
+# registers, the builder reached the gates up to 140 ps before its last register, and the east
+# column's registers came 30 to 50 ps after the partitions' at FF (top-gate-2).
 proc clock_region_of {inst} {
     set box [$inst getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -18,9 +21,14 @@ proc clock_region_of {inst} {
     set half [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu < $middle ? "south" : "north"}]
     if {[[$inst getMaster] isBlock]} { return east_memory_$half }
     set fence [$inst getGroup]
-    if {$fence eq "NULL"} { return west }
-    set name [$fence getName]
-    return [expr {$name eq "east" ? "east_$half" : $name}]
+    if {$fence eq "NULL"} {
+        set region west
+    } else {
+        set name [$fence getName]
+        set region [expr {$name eq "east" ? "east_$half" : $name}]
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} { append region _gates }
+    return $region
 }
 
 # the row nearest y, or the next one up or down
@@ -36,6 +44,7 @@ proc clock_row {y {way round}} {
 
 # Box of a region's rows in um, from its fence, or the west column, or the rows east of the memories
 proc clock_region_box {name} {
+    regsub {_gates$} $name {} name
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     if {$name eq "west"} {
@@ -72,7 +81,8 @@ proc clock_region_box {name} {
     return [list $x0 $y0 $x1 $y1]
 }
 
-# Buffers and sinks below a driver, through the tree's buffers and inverters
+# Buffers and sinks below a driver, through the tree's buffers and inverters. The sinks behind a
+# clock gate are the registers that it drives.
 proc clock_tree_below {driver} {
     set buffers {}
     set sinks {}
@@ -85,9 +95,14 @@ proc clock_tree_below {driver} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
-                if {[regexp {^(BUF|INV|CKINV|HB)} [[$load getMaster] getName]]} {
+                set master [[$load getMaster] getName]
+                if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                     lappend buffers $load
                     lappend next $load
+                } elseif {[string match ICG* $master]} {
+                    foreach gated [[[$load findITerm GCLK] getNet] getITerms] {
+                        if {[$gated isInputSignal]} { lappend sinks $gated }
+                    }
                 } else {
                     lappend sinks $iterm
                 }
@@ -187,6 +202,8 @@ proc build_clock_regions {} {
         set x [lindex $stop_x $stop]
         if {$x < $x0 + 1.0 || $x > $x1 - 1.0 || $in_column} { set x [expr {($x0 + $x1) / 2}] }
         set y [clock_row [expr {$in_column ? ($y0 + $y1) / 2 : [band_row $y0 $y1]}]]
+        # clock gates' driver two rows above the free registers'
+        if {[string match *_gates $name]} { set y [expr {$y + 0.54}] }
 
         # A memory's driver stands at the height of its clock pin, near the east end of the rows
         # beside the memories. On top-floorplan-8 only 0.94 um of those rows lie outside the east
