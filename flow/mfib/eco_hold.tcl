@@ -7,7 +7,7 @@ proc fail {message} {
     puts "FAIL eco_hold: $message"
     exit 1
 }
-foreach name {RESULTS_DIR SLOW_LIBS FAST_LIBS FUNC_SDC SHIFT_SDC HOLD_MARGIN SETUP_MARGIN FILL_CELLS DONT_USE REPORTS} {
+foreach name {RESULTS_DIR SLOW_LIBS FAST_LIBS FUNC_SDC SHIFT_SDC HOLD_MARGIN SETUP_MARGIN FILL_CELLS DONT_USE REPORTS RCX_RULES KIT_LAYER_RC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 set results $::env(RESULTS_DIR)
@@ -51,6 +51,39 @@ dict for {inst status} $before {
 
 global_route -start_incremental
 
+# drivers of the pins over the limit in a report of report_check_types, each with those pins
+proc slew_loads {report} {
+    set loads {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set loads [get_full_name [get_cells -of_objects $driver]] $pin 1
+        }
+    }
+    close $file
+    return $loads
+}
+proc drive_of {master} {
+    if {[regexp {^(BUF|INV)x(\d+)(p\d+)?f?_} $master -> - whole part]} { return $whole }
+    return 0
+}
+# gives a buffer or inverter the strongest cell of its kind and threshold; 0 where it has that
+# already or is no buffer
+proc make_stronger {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x[0-9p]+f?_ASAP7_75t_(\w+)$} $master -> kind vt]} { return 0 }
+    set stronger [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
+    set new [[ord::get_db] findMaster $stronger]
+    if {$new eq "NULL" || [drive_of $stronger] <= [drive_of $master]} { return 0 }
+    $inst swapMaster $new
+    $inst setPlacementStatus PLACED
+    puts "eco_hold: [$inst getName] $master to $stronger"
+    return 1
+}
+
 # Routed wires can leave a slew over the limit that the estimates did not see: 450 ps behind a
 # BUFx4 at the pair01 channel's west end (top-final-2). A buffer or inverter weaker than the
 # strongest of its kind and threshold takes that cell. Where the driver is that strong already, or
@@ -59,38 +92,16 @@ global_route -start_incremental
 # buffered 3,372 nets and the router could not finish them.
 set report $::env(REPORTS)/slew_before.rpt
 report_check_types -max_slew -violators > $report
-set loads {}
-set file [open $report]
-foreach line [split [read $file] \n] {
-    if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set loads [get_full_name [get_cells -of_objects $driver]] $pin 1
-    }
-}
-close $file
-proc drive_of {master} {
-    if {[regexp {^(BUF|INV)x(\d+)(p\d+)?f?_} $master -> - whole part]} { return $whole }
-    return 0
-}
 set dbu [$block getDbUnitsPerMicron]
 set resized {}
 set split 0
-dict for {name pins} $loads {
+dict for {name pins} [slew_loads $report] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)x[0-9p]+f?_ASAP7_75t_(\w+)$} $master -> kind vt]} {
-        set stronger [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
-        set new [[ord::get_db] findMaster $stronger]
-        if {$new ne "NULL" && [drive_of $stronger] > [drive_of $master]} {
-            $inst swapMaster $new
-            $inst setPlacementStatus PLACED
-            lappend resized $inst
-            puts "eco_hold: $name $master to $stronger"
-            continue
-        }
+    if {[make_stronger $inst]} {
+        lappend resized $inst
+        continue
     }
     # halfway between the driver and the middle of the loads over the limit
     lassign [$inst getLocation] x0 y0
@@ -137,17 +148,77 @@ dict for {net -} $touched {
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
+# Slew again on the extracted wires. Around the new cells the router takes some neighbouring
+# wires the long way round, which the global routes do not show: two nets at the pair23 channel's
+# west end went from 55 and 74 um to 231 and 216 um, and read 0.39 and 0.33 ns in the sign-off
+# (top-gate-3). The drivers of nets over 85% of the limit take the strongest cell of their kind,
+# and their nets are routed again, for a few rounds while there are such drivers. The extraction
+# takes the platform's via values, as the final report does.
+set tech [ord::get_db_tech]
+set values [open $::env(KIT_LAYER_RC)]
+foreach line [split [read $values] \n] {
+    if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
+        [$tech findLayer $via] setResistance [expr {$kilohms * 1000}]
+    }
+}
+close $values
+set_max_transition [expr {0.85 * 320}] [current_design]
+set rerouted 0
+set routed_stronger 0
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(REPORTS)/eco_routed.spef
+    read_spef $::env(REPORTS)/eco_routed.spef
+    set report $::env(REPORTS)/slew_routed_$round.rpt
+    report_check_types -max_slew -violators > $report
+    set stronger {}
+    dict for {name pins} [slew_loads $report] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [make_stronger $inst]} { lappend stronger $inst }
+    }
+    puts "eco_hold: routed round $round, [llength $stronger] drivers made stronger"
+    if {![llength $stronger]} break
+    incr routed_stronger [llength $stronger]
+
+    global_route -start_incremental
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $stronger} {
+            lappend placed $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $placed { $inst setPlacementStatus PLACED }
+    set nets {}
+    foreach inst $stronger {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets $net 1 }
+        }
+    }
+    dict for {net -} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    incr rerouted [dict size $nets]
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-estimate_parasitics -global_routing
-puts "eco_hold: after, on global routes"
+puts "eco_hold: after, on extracted wires"
 report_worst_slack -min
 report_worst_slack -max
+set_max_transition 320 [current_design]
 report_check_types -max_slew -violators > $::env(REPORTS)/slew_after.rpt
 
 set violations [detailed_route_num_drvs]
-puts [format "eco_hold: %d drivers made stronger, %d slew buffers and %d hold buffers added, %d nets routed again, %d router violations" \
-      [llength $resized] $split [expr {[llength $added] - [llength $resized] - $split}] [dict size $touched] $violations]
+puts [format "eco_hold: %d drivers made stronger, %d slew buffers and %d hold buffers added, %d nets routed again" \
+      [llength $resized] $split [expr {[llength $added] - [llength $resized] - $split}] [dict size $touched]]
+puts [format "eco_hold: on the routed wires %d more drivers made stronger and %d nets routed again, %d router violations" \
+      $routed_stronger $rerouted $violations]
 if {$violations > 0} { fail "$violations router violations after the ECO (see $::env(REPORTS)/eco_drc.rpt)" }
 write_db $results/6_1_fill.odb
