@@ -69,6 +69,7 @@ top-eco: top-part-gds
 	  SLOW_LIBS='$(report_libs_slow)' FAST_LIBS='$(report_libs_fast)' \
 	  FUNC_SDC=$(MFIB_ROOT)/constraints/mfib.func.sdc SHIFT_SDC=$(MFIB_ROOT)/constraints/mfib.shift.sdc \
 	  HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS='$(TOP_ECO_FILL)' DONT_USE='$(LAYOUT_DONT_USE)' \
+	  RCX_RULES=$(ASAP7)/rcx_patterns.rules \
 	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/eco_hold.tcl 2>&1 | tee $(TOP_WORK)/eco.log
 	$(PIPE) $(TOP_ROUTE) $(TOP_KEEP) TOP_PART_GDS=$(TOP_PART_GDS) do-6_report do-gds 2>&1 | tee $(TOP_WORK)/eco_final.log
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
