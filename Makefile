@@ -134,13 +134,15 @@ handoff: flow-part top-views flow-top
 	exit $$status
 
 handoff-part:
+	$(SIGNOFF) run signoff/mfib_part.toml --only parasitics --out $(HANDOFF)/extraction/mfib_part
 	scripts/handoff.sh mfib_part $(HANDOFF)/mfib_part $(PART_WORK)/final.gds $(PART_VIEWS)/mfib_part.lef \
-	  $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef $$(cat $(PART_VIEWS)/source.txt) constraints \
+	  $(PART_RESULTS)/6_final.v $(HANDOFF)/extraction/mfib_part/parasitics $$(cat $(PART_VIEWS)/source.txt) constraints \
 	  $(PART_VIEWS)/mfib_part_slow.lib $(PART_VIEWS)/mfib_part_typical.lib $(PART_VIEWS)/mfib_part_fast.lib
 
 handoff-top: top-own-views
+	$(SIGNOFF) run signoff/mfib.toml --only parasitics --out $(HANDOFF)/extraction/mfib
 	scripts/handoff.sh mfib $(HANDOFF)/mfib $(TOP_WORK)/final.gds $(TOP_WORK)/views/mfib.lef \
-	  $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb constraints \
+	  $(TOP_RESULTS)/6_final.v $(HANDOFF)/extraction/mfib/parasitics $(TOP_RESULTS)/6_final.odb constraints \
 	  $(TOP_WORK)/views/mfib_slow.lib $(TOP_WORK)/views/mfib_typical.lib $(TOP_WORK)/views/mfib_fast.lib
 
 clean:

@@ -1,12 +1,16 @@
 #!/bin/bash
 # Collects one level's hand-off views into a folder and writes its manifest
-# usage: scripts/handoff.sh LEVEL OUT GDS LEF NETLIST SPEF SOURCE_DB SDC_DIR LIB...
+# usage: scripts/handoff.sh LEVEL OUT GDS LEF NETLIST SPEF_DIR SOURCE_DB SDC_DIR LIB...
+# SPEF_DIR holds the sign-off's extraction of the level at each corner (SS.spef, TT.spef, FF.spef).
 set -euo pipefail
-level=$1 out=$2 gds=$3 lef=$4 netlist=$5 spef=$6 source_db=$7 sdc_dir=$8
+level=$1 out=$2 gds=$3 lef=$4 netlist=$5 spef_dir=$6 source_db=$7 sdc_dir=$8
 shift 8
 libs=("$@")
+corners=(SS TT FF)
 
-for file in "$gds" "$lef" "$netlist" "$spef" "${libs[@]}"; do
+spefs=()
+for corner in "${corners[@]}"; do spefs+=("$spef_dir/$corner.spef"); done
+for file in "$gds" "$lef" "$netlist" "${spefs[@]}" "${libs[@]}"; do
     if [ ! -s "$file" ]; then
         echo "FAIL handoff $level: $file is missing or empty"
         exit 1
@@ -20,26 +24,35 @@ fi
 
 rm -rf "$out"
 mkdir -p "$out"
-cp "$gds" "$out/$level.gds"
-cp "$lef" "$out/$level.lef"
-cp "$netlist" "$out/$level.v"
-cp "$spef" "$out/$level.spef"
-for lib in "${libs[@]}"; do cp "$lib" "$out/"; done
-cp "${sdcs[@]}" "$out/"
+declare -A source
+copy() {
+    cp "$1" "$out/$2"
+    source[$2]=$1
+}
+copy "$gds" "$level.gds"
+copy "$lef" "$level.lef"
+copy "$netlist" "$level.v"
+for corner in "${corners[@]}"; do copy "$spef_dir/$corner.spef" "${level}_$corner.spef"; done
+for lib in "${libs[@]}"; do copy "$lib" "$(basename "$lib")"; done
+for sdc in "${sdcs[@]}"; do copy "$sdc" "$(basename "$sdc")"; done
 
 commit=$(git -C "$(dirname "$0")" rev-parse --short HEAD 2>/dev/null || echo unknown)
 if ! git -C "$(dirname "$0")" diff --quiet HEAD 2>/dev/null; then
     commit="$commit with uncommitted changes"
 fi
 
-# manifest
+# manifest: each file, its checksum and where it was made
 {
     echo "$level hand-off views, collected by scripts/handoff.sh at commit $commit"
     echo "layout database: $source_db"
-    echo "The kit has one set of extraction rules, so the one SPEF serves every corner."
+    echo "The SPEF files are the sign-off's extraction of the final layout at each corner; the kit has one"
+    echo "set of extraction rules, so they hold the same wires."
     echo "The constraints of each mode read the common file beside them and the sign-off command's helper"
     echo "for the mean clock arrival, as they do in the project."
     echo
-    (cd "$out" && sha256sum $(ls | grep -v '^MANIFEST$'))
+    for name in $(ls "$out" | sort); do
+        [ "$name" = MANIFEST ] && continue
+        printf '%s  %s  from %s\n' "$(sha256sum "$out/$name" | cut -d' ' -f1)" "$name" "${source[$name]}"
+    done
 } > "$out/MANIFEST"
 echo "PASS handoff $level: $(ls "$out" | wc -l) files in $out"
