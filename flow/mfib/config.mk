@@ -116,7 +116,10 @@ export PLACE_HOLD_MARGIN = 25
 # into the east column's rows north and south of the memories, and the sign-off's power of the
 # top's own cells, with each partition's spread over its straps, dropped 2.1% (top-signoff-3's
 # layout).
+# In the pair channels' rows, pdn_post.tcl keeps the stacks of two of every three pairs, so that
+# global route finds M4 and M6 tracks at the channels' west ends (top-gate-5, top-gate-8).
 export PDN_TCL = $(MFIB_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(MFIB_FLOW)/pdn_post.tcl
 export PDN_M7_PITCH = 7.2
 
 # routing layers: M7 is the top's own over the partitions
