@@ -479,3 +479,61 @@ flat timing and correlation miss as listed in signoff/pending:
   short hops of such wires on M2 to M4, where the router takes M5 to M7. The estimate's per-layer
   values are close to the extraction's (M7 0.164 fF/um estimated, 0.178 fF/um from a fit of 10,557
   routed nets), so the layers, not the layer values, make the error.
+
+Clock gates in the punt queue, continued: top-gate-3 to top-gate-5
+-------------------------------------------------------------------
+
+The branch ``punt-gates`` (runs top-gate-1 and -2 above) had two faults left. The scan enable's
+995 buffers all came from timing-driven global placement, which made its tree while the cells still
+moved; none of them joins a fence, so legalizing left them in the few rows that no fence covers, and
+the path to lane 7's gates was 25 buffers deep, its last buffer at x 66 um driving 32 loads at
+x 611 um (3.37 ns). And each east half's 140 gates shared one clock region net with the free
+registers: the tree builder reached the gates up to 140 ps before its last register, and the east
+column's registers came 30 to 50 ps after the partitions' at FF, which left hold at -18.1 ps before
+the ECO and took 1,145 hold buffers. Three changes on the branch (on the grid of 10.8 um):
+
+- ``flow/mfib/scan_enable.tcl``, run in the placement's repair step: the placement's scan enable
+  buffers come out and a tree is built by location, as at the partition (16 loads on each BUFx8,
+  8 BUFx8 on each BUFx12f), with each partition's pin on a BUFx12f of its own and the long upper
+  nets repeated to 60% of the slew limit.
+- Each east half's gates get a clock region of their own, with a driver, tree and delay chain set
+  by the registers behind the gates.
+- The ECO checks slew again on the extracted wires after its detailed route, and gives the drivers
+  of nets over 85% of the limit the strongest cell of their kind, for up to three rounds: its router
+  had taken two nets at the pair23 channel's west end from 55 and 74 um to 231 and 216 um (0.39 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sign-off setup, hold
+     - Pins over the slew limit
+     - ECO hold buffers
+     - Hold before the ECO
+     - Idle share
+   * - top-gate-2
+     - not run
+     - 1,882 before the ECO (3.12 ns)
+     - 1,145
+     - -18.2 ps
+     - 13.9%
+   * - top-gate-3 (full flow)
+     - +48.5 ps, +8.1 ps
+     - 2 (0.391 ns)
+     - 254
+     - +0.5 ps
+     - not run
+   * - top-gate-4 (top-gate-3's route, ECO again)
+     - +48.6 ps, +8.1 ps
+     - 0
+     - 254
+     - +0.5 ps
+     - 13.8% (PASS)
+
+The sign-off figures are from ``signoff run --only slack,electrical``; DRC, routing, LVS, static
+drop, equivalence and the gate-level bench were not run on these layouts. top-gate-5 is the branch
+merged with main's grid of M7 pairs every 7.2 um (branch ``gates-merge``): global route stopped with
+congestion (GRT-0116, 7,797 tracks over, 126% of what detailed routing can fill at the pair23
+channel's west end, x 13.7 um). There the new pair at x 15.3 um stands inside the channel's rows,
+and its via stacks from M2 to M7, one on every rail, close most horizontal M4 and M6 tracks over
+their width. The gates therefore stay off main for now.

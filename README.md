@@ -34,7 +34,7 @@ correlation record [doc/correlation.rst](doc/correlation.rst).
 | Latency, key accepted to result | at most 48 cycles | 44 | bench `test=workload`, part-signoff-3 |
 | Bubbles a write, each lane | at most 1.0 | 1.0 | bench `test=workload`, part-signoff-3 |
 | SLVT share of cells | at most 35% | partition 2.5%, top 5.55% (both routed) | part-final-25, top-final-12 |
-| Idle power against full load | at most 15% | partition 4.2%; whole routed block 16.4% (misses: the top's 12,039 registers have no clock gate); 13.9% with gates on the punt lanes (trial top-gate-2, branch `punt-gates`, layout not closed); not measured again on top-final-12 | `make idle-power` on top-final-4 at 2ee1896 and on top-gate-2 (doc/checks.rst, runs/top-route.rst) |
+| Idle power against full load | at most 15% | partition 4.2%; whole routed block 16.4% (misses: the top's 12,039 registers have no clock gate); 13.8% with gates on the punt lanes (top-gate-4, branch `punt-gates`, whose layout passes the sign-off's slack and slew checks on the grid of 10.8 um but not yet global route on main's grid); not measured again on top-final-12 | `make idle-power` on top-final-4 at 2ee1896 and on top-gate-4 (doc/checks.rst, runs/top-route.rst) |
 | Static IR drop | 1% partition, 2% top | partition 0.80% (met); top 1.36% with each partition's power over its straps (met, `make ir-spread-check`); the sign-off's own figure 7.46% draws each partition at one node (open, `tool:`) | part-signoff-3; top-final-12 and top-signoff-4 |
 | Starting utilization | 62% | partition 62.1%; top 59.9% over its rows (misses by 2.1 points), no region above 66.7% | floorplan check on part-final-25 and top-floorplan-21 |
 | Outline | about 3:2 | top 629.820 x 425.790 um, 1.479:1; partition 594.972 x 101.520 um | top-floorplan-21, part-final-25 |
@@ -91,7 +91,8 @@ The top is not signed off. Misses of the project's own checks and of the sign-of
   wires whose short hops global route puts on M2 to M4 where the router takes M5 to M7 (63 of 500 endpoints beyond
   25 ps).
 - Idle power of the routed block is 16.4% against 15% (top-final-4). Clock gates on the punt lanes bring it to
-  13.9% (top-gate-2), on the branch `punt-gates`, whose layout is not closed yet (hold between gated and free
-  registers, and the scan enable's buffering).
+  13.8% on the branch `punt-gates` (top-gate-4), whose layout now passes the sign-off's slack and slew checks. Merged
+  with main's denser M7 grid, its global route overflows at the pair23 channel's west end (top-gate-5), so the gates
+  are not on main yet.
 - The top starts at 59.9% over its rows against 62%.
 - The partition's SIGNOFF PASS stands (part-signoff-3).
