@@ -536,4 +536,9 @@ merged with main's grid of M7 pairs every 7.2 um (branch ``gates-merge``): globa
 congestion (GRT-0116, 7,797 tracks over, 126% of what detailed routing can fill at the pair23
 channel's west end, x 13.7 um). There the new pair at x 15.3 um stands inside the channel's rows,
 and its via stacks from M2 to M7, one on every rail, close most horizontal M4 and M6 tracks over
-their width. The gates therefore stay off main for now.
+their width. top-gate-6 is the same merge with the pairs every 10.8 um again (the region drivers
+still on a strap): it routes, and the sign-off's slack and electrical checks pass (setup +10.8 ps,
+hold +7.7 ps), but against top-final-12 the drop check reads 1.94% (1.36%), flat timing -18.7 ps
+(-5.0 ps) and the correlation 161.0 ps at ``u_part1/wr_data[29]`` (64.7 ps). The gates therefore
+stay off main for now; the grid they need keeps the denser feed in the middle gap's stops and the
+east column without the extra stacks in the pair channels' rows.
