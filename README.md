@@ -92,7 +92,7 @@ The top is not signed off. Misses of the project's own checks and of the sign-of
   25 ps).
 - Idle power of the routed block is 16.4% against 15% (top-final-4). Clock gates on the punt lanes bring it to
   13.8% on the branch `punt-gates` (top-gate-4), whose layout now passes the sign-off's slack and slew checks. Merged
-  with main's denser M7 grid, its global route overflows at the pair23 channel's west end (top-gate-5), so the gates
-  are not on main yet.
+  with main's denser M7 grid, its global route overflows at the pair23 channel's west end (top-gate-5); on the old
+  grid it routes, but the drop check reads 1.94% and flat timing -18.7 ps (top-gate-6). The gates are not on main yet.
 - The top starts at 59.9% over its rows against 62%.
 - The partition's SIGNOFF PASS stands (part-signoff-3).
