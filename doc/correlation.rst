@@ -143,9 +143,9 @@ partition's slow view. The top's global-route stage holds no setup margin; its c
    * - top-final-12, before its ECO, on the sign-off's extraction
      - as top-final-2
      - +64.7 ps at ``u_stats.group_hit[67]``
-     - +15.8 ps
-     - 40.8 ps
-     - 63
+     - +17.8 ps
+     - 41.3 ps
+     - 93
      - +18.6 ps
 
 The top misses the 25 ps limit. Taking the partition's estimates cut the worst error from 104.0 to
@@ -158,7 +158,7 @@ ready and result ports, which global route never saw; that comparison is no meas
 route, and the flow's extraction there reads 40 ps or more slower than the sign-off's, whose slack check passes at
 +32.8 ps on the same layout. From top-final-12 on, the ECO writes the routed top's endpoints on the sign-off's extraction before it changes
 anything, and ``make top-correlation`` compares global route with those, so that the ECO's buffers no longer lead
-the comparison. On top-final-12 the estimate is pessimistic by 15.8 ps on average. Its worst path runs through
+the comparison. On top-final-12 the estimate is pessimistic by 17.8 ps on average. Its worst path runs through
 ``net9929``, which leaves the east column, goes down to the middle gap, up the east band on M7 and back, 171 um in all
 with 135 um on M7. The estimate gives that net 39.7 fF and 3.5 kohm, the extraction 28.3 fF and 2.7 kohm, because
 global route puts the short hops on M2 to M4 where the router takes M5 to M7. The per-layer values themselves agree:

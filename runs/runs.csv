@@ -148,7 +148,7 @@ top-final-10,2026-12-25,mfib,eco,-13.2,,17.1,,0,,,top-final-9 with the ECO's set
 top-eco-1,2026-12-25,mfib,eco,-102.3,-226.6,17.6,,0,,,trial on top-final-10's route: each new hold buffer moved to the middle of its loads before legalizing (252 hold buffers); the partitions' result pins then drove the long wires to the output buffers and the flow's extraction read setup -102.3 ps at res4_data[8]; not kept
 top-eco-2,2026-12-25,mfib,eco,-21.5,,17.8,,0,,,trial on top-final-10's route with BUFx2 and BUFx3 barred from hold repair (commit 8a874fa): 45 slew buffers and 214 hold buffers; sign-off --only slack and electrical: setup +33.0 ps and hold +9.3 ps and electrical passes; flat timing on the sign-off's extraction setup -16.4 ps at res3_data[31] and hold +1.2 ps
 top-final-11,2026-12-25,mfib,eco,,,,,0,,,top flow from the floorplan on commit 0ab1065 (M7 pairs every 7.2 um and region drivers on a VDD strap) with the ECO of b68129b in about 20 minutes at 8 threads: 4 slew buffers and 244 hold buffers; sign-off --only power ir slack electrical: setup +18.7 ps and hold +8.1 ps and electrical passes; sign-off drop 7.46% VDD and 6.90% VSS with each partition at one node; make ir-spread-check 1.23% VDD and 1.36% VSS
-top-final-12,2026-12-25,mfib,eco,-0.6,-1.2,17.4,2800,0,,,top-final-11's route with the ECO of 8a874fa (hold buffers BUFx4 and up); global route left 2800 tracks over (2399 on top-final-10) and the router none: 4 slew buffers and 232 hold buffers and 380 nets routed again with no router violation; own checks: ir-spread 1.36% (PASS); flat timing setup -5.0 ps at key6_ready and hold +8.4 ps; correlation before the ECO on the sign-off's extraction 64.7 ps at u_stats.group_hit[67] with 63 endpoints beyond 25 ps; floorplan 59.9%; scan shift and SLVT pass
+top-final-12,2026-12-25,mfib,eco,-0.6,-1.2,17.4,2800,0,,,top-final-11's route with the ECO of 8a874fa (hold buffers BUFx4 and up); global route left 2800 tracks over (2399 on top-final-10) and the router none: 4 slew buffers and 232 hold buffers and 380 nets routed again with no router violation; own checks: ir-spread 1.36% (PASS); flat timing setup -5.0 ps at key6_ready and hold +8.4 ps; correlation before the ECO on the sign-off's extraction 64.7 ps at u_stats.group_hit[67] with 93 endpoints beyond 25 ps; floorplan 59.9%; scan shift and SLVT pass
 top-signoff-4,2026-12-25,mfib,sign-off,19.0,,8.1,,0,,,whole signoff run signoff/mfib.toml -j 11 --record on top-final-12 (commit 08229f5) in 53 minutes beside part-signoff-3's report: SIGNOFF OPEN with 28 checks passed and ir open under its tool: row (7.46% VDD and 6.90% VSS with each partition drawn at one node); electrical, slack, DRC over 542 windows, routing, LVS, levels, clocks, crossings, equivalence, gate-level bench, mutants and coverage pass; power 556.5 mW
 top-gate-3,2026-12-25,mfib,eco,,,,,0,,,branch punt-gates at 5628f3d (scan enable tree built by location in the placement's repair step; the east halves' clock gates on region nets of their own) from the floorplan at 4 threads: 254 ECO hold buffers and hold +0.5 ps before the ECO; sign-off --only slack and electrical: setup +48.5 ps and hold +8.1 ps; 2 pins over the slew limit (0.391 ns) on nets that the ECO's router took the long way round
 top-gate-4,2026-12-25,mfib,eco,-13.1,,14.6,,0,,,top-gate-3's route with the ECO's second slew check on extracted wires (punt-gates at 320c3c7): routed rounds made 5 and 2 drivers stronger; sign-off --only slack and electrical pass (setup +48.6 ps and hold +8.1 ps); make idle-power 13.8% (PASS); DRC routing LVS drop and equivalence not run

@@ -472,7 +472,7 @@ flat timing and correlation miss as listed in signoff/pending:
   mean over the top's registers alone and times the partitions by their Liberty views, and reads
   +19.0 ps on the same layout.
 - Global route against the sign-off's extraction of the routed top before its ECO, which the ECO now
-  reports (commit 2583296): 64.7 ps at ``u_stats.group_hit[67]``, mean +15.8 ps, 63 of the 500
+  reports (commit 2583296): 64.7 ps at ``u_stats.group_hit[67]``, mean +17.8 ps, 93 of the 500
   endpoints beyond 25 ps, the estimate pessimistic. On that path one net, ``net9929``, runs 171 um
   from the east column down to the middle gap, up the east band on M7 and back (135 um on M7). The
   estimate gives it 39.7 fF and 3.5 kohm, the extraction 28.3 fF and 2.7 kohm: global route puts the

@@ -39,7 +39,7 @@ correlation record [doc/correlation.rst](doc/correlation.rst).
 | Starting utilization | 62% | partition 62.1%; top 59.9% over its rows (misses by 2.1 points), no region above 66.7% | floorplan check on part-final-25 and top-floorplan-21 |
 | Outline | about 3:2 | top 629.820 x 425.790 um, 1.479:1; partition 594.972 x 101.520 um | top-floorplan-21, part-final-25 |
 | Channels between partitions | at most 12 um | 4.06, 1.32 and 3.82 um | floorplan check, top-floorplan-21 |
-| Estimated against extracted slack after global route | within 25 ps | partition 21.3 ps on the worst of 500 endpoints (met); top 64.7 ps against the sign-off's extraction before its ECO, 63 endpoints beyond 25 ps (misses) | part-final-25; top-final-12 (doc/correlation.rst) |
+| Estimated against extracted slack after global route | within 25 ps | partition 21.3 ps on the worst of 500 endpoints (met); top 64.7 ps against the sign-off's extraction before its ECO, 93 endpoints beyond 25 ps (misses) | part-final-25; top-final-12 (doc/correlation.rst) |
 | Coverage, lines and branches | at least 90% | top 99.2% and 99.6%, partition 100% and 100% | sign-off's coverage check |
 | Mutants caught | 85% of all, 70% in control logic | top 96.7% and 85.0%, partition 96.7% and 95.0% | sign-off's mutants check, part-signoff-3 |
 
@@ -88,7 +88,7 @@ The top is not signed off. Misses of the project's own checks and of the sign-of
   the mean over the partitions' registers too (564 ps at SS), and the top's registers are clocked at 588 ps. The
   sign-off reads +19.0 ps.
 - The global route's estimate lies up to 64.7 ps from the sign-off's extraction before the ECO, pessimistic, on long
-  wires whose short hops global route puts on M2 to M4 where the router takes M5 to M7 (63 of 500 endpoints beyond
+  wires whose short hops global route puts on M2 to M4 where the router takes M5 to M7 (93 of 500 endpoints beyond
   25 ps).
 - Idle power of the routed block is 16.4% against 15% (top-final-4). Clock gates on the punt lanes bring it to
   13.8% on the branch `punt-gates` (top-gate-4), whose layout now passes the sign-off's slack and slew checks. Merged
