@@ -154,3 +154,4 @@ top-gate-3,2026-12-25,mfib,eco,,,,,0,,,branch punt-gates at 5628f3d (scan enable
 top-gate-4,2026-12-25,mfib,eco,-13.1,,14.6,,0,,,top-gate-3's route with the ECO's second slew check on extracted wires (punt-gates at 320c3c7): routed rounds made 5 and 2 drivers stronger; sign-off --only slack and electrical pass (setup +48.6 ps and hold +8.1 ps); make idle-power 13.8% (PASS); DRC routing LVS drop and equivalence not run
 top-gate-5,2026-12-25,mfib,grt,,,,7797,,,,punt-gates merged with main's grid of M7 pairs every 7.2 um (branch gates-merge at 2a7e477): global route stopped with congestion (GRT-0116) at the pair23 channel's west end (126% near x 13.7 um) and 384 nets across the west edge beside u_part1 against 351 tracks
 top-gate-6,2026-12-25,mfib,eco,-20.3,,15.7,3474,0,,,as top-gate-5 with M7 pairs every 10.8 um (make ... PDN_M7_PITCH=10.8 on gates-merge) in 18 minutes at 8 threads: routes with no violation; 7 slew buffers and 286 hold buffers; sign-off --only power ir slack electrical: setup +10.8 ps and hold +7.7 ps and electrical passes (power 551.3 mW); own checks: ir-spread 1.94% (PASS), flat timing -18.7 ps, correlation 161.0 ps at u_part1/wr_data[29]; not kept
+top-gate-7,2026-12-25,mfib,final,,,,5383,,,,as top-gate-5 with the stacks of every third M7 pair taken out of the pair channels' rows after the grid is built (3190 cuts; branch gates-merge): global route finishes and detailed routing runs (its violations not read); the final report's connectivity check stops on VDD (PSM-0069) where row segments lost their only stacks; not kept

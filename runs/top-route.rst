@@ -541,4 +541,8 @@ still on a strap): it routes, and the sign-off's slack and electrical checks pas
 hold +7.7 ps), but against top-final-12 the drop check reads 1.94% (1.36%), flat timing -18.7 ps
 (-5.0 ps) and the correlation 161.0 ps at ``u_part1/wr_data[29]`` (64.7 ps). The gates therefore
 stay off main for now; the grid they need keeps the denser feed in the middle gap's stops and the
-east column without the extra stacks in the pair channels' rows.
+east column without the extra stacks in the pair channels' rows. A first try at that, top-gate-7,
+takes out the stacks of every third M7 pair inside the pair channels' rows after the grid is built
+(3,190 cuts, branch ``gates-merge``): global route then finishes (126% of what detailed routing can
+fill at x 13.7 um still), but the final report's connectivity check stops on VDD (PSM-0069),
+because some row segments in the channels lose their only stacks.
