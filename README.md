@@ -40,8 +40,8 @@ correlation record [doc/correlation.rst](doc/correlation.rst).
 | Outline | about 3:2 | top 629.820 x 425.790 um, 1.479:1; partition 594.972 x 101.520 um | top-floorplan-21, part-final-25 |
 | Channels between partitions | at most 12 um | 4.06, 1.32 and 3.82 um | floorplan check, top-floorplan-21 |
 | Estimated against extracted slack after global route | within 25 ps | partition 21.3 ps on the worst of 500 endpoints (met); top 64.7 ps against the sign-off's extraction before its ECO, 93 endpoints beyond 25 ps (misses) | part-final-25; top-final-12 (doc/correlation.rst) |
-| Coverage, lines and branches | at least 90% | top 99.2% and 99.6%, partition 100% and 100% | sign-off's coverage check |
-| Mutants caught | 85% of all, 70% in control logic | top 96.7% and 85.0%, partition 96.7% and 95.0% | sign-off's mutants check, part-signoff-3 |
+| Coverage, lines and branches | at least 90% | top 99.2% and 99.6%, partition 100% and 100% | sign-off's coverage check, top-signoff-4 and part-signoff-3 |
+| Mutants caught | 85% of all, 70% in control logic | top 96.7% and 85.0%, partition 96.7% and 95.0% | sign-off's mutants check, top-signoff-4 and part-signoff-3 |
 
 Figures on paths through the memories rest on their typical-only views, derated by 10%, and are estimates. Runs are
 listed in [runs/runs.csv](runs/runs.csv) with a record of each in `runs/`.
