@@ -472,10 +472,77 @@ flat timing and correlation miss as listed in signoff/pending:
   mean over the top's registers alone and times the partitions by their Liberty views, and reads
   +19.0 ps on the same layout.
 - Global route against the sign-off's extraction of the routed top before its ECO, which the ECO now
-  reports (commit 2583296): 64.7 ps at ``u_stats.group_hit[67]``, mean +15.8 ps, 63 of the 500
+  reports (commit 2583296): 64.7 ps at ``u_stats.group_hit[67]``, mean +17.8 ps, 93 of the 500
   endpoints beyond 25 ps, the estimate pessimistic. On that path one net, ``net9929``, runs 171 um
   from the east column down to the middle gap, up the east band on M7 and back (135 um on M7). The
   estimate gives it 39.7 fF and 3.5 kohm, the extraction 28.3 fF and 2.7 kohm: global route puts the
   short hops of such wires on M2 to M4, where the router takes M5 to M7. The estimate's per-layer
   values are close to the extraction's (M7 0.164 fF/um estimated, 0.178 fF/um from a fit of 10,557
   routed nets), so the layers, not the layer values, make the error.
+
+Clock gates in the punt queue, continued: top-gate-3 to top-gate-5
+-------------------------------------------------------------------
+
+The branch ``punt-gates`` (runs top-gate-1 and -2 above) had two faults left. The scan enable's
+995 buffers all came from timing-driven global placement, which made its tree while the cells still
+moved; none of them joins a fence, so legalizing left them in the few rows that no fence covers, and
+the path to lane 7's gates was 25 buffers deep, its last buffer at x 66 um driving 32 loads at
+x 611 um (3.37 ns). And each east half's 140 gates shared one clock region net with the free
+registers: the tree builder reached the gates up to 140 ps before its last register, and the east
+column's registers came 30 to 50 ps after the partitions' at FF, which left hold at -18.1 ps before
+the ECO and took 1,145 hold buffers. Three changes on the branch (on the grid of 10.8 um):
+
+- ``flow/mfib/scan_enable.tcl``, run in the placement's repair step: the placement's scan enable
+  buffers come out and a tree is built by location, as at the partition (16 loads on each BUFx8,
+  8 BUFx8 on each BUFx12f), with each partition's pin on a BUFx12f of its own and the long upper
+  nets repeated to 60% of the slew limit.
+- Each east half's gates get a clock region of their own, with a driver, tree and delay chain set
+  by the registers behind the gates.
+- The ECO checks slew again on the extracted wires after its detailed route, and gives the drivers
+  of nets over 85% of the limit the strongest cell of their kind, for up to three rounds: its router
+  had taken two nets at the pair23 channel's west end from 55 and 74 um to 231 and 216 um (0.39 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sign-off setup, hold
+     - Pins over the slew limit
+     - ECO hold buffers
+     - Hold before the ECO
+     - Idle share
+   * - top-gate-2
+     - not run
+     - 1,882 before the ECO (3.12 ns)
+     - 1,145
+     - -18.2 ps
+     - 13.9%
+   * - top-gate-3 (full flow)
+     - +48.5 ps, +8.1 ps
+     - 2 (0.391 ns)
+     - 254
+     - +0.5 ps
+     - not run
+   * - top-gate-4 (top-gate-3's route, ECO again)
+     - +48.6 ps, +8.1 ps
+     - 0
+     - 254
+     - +0.5 ps
+     - 13.8% (PASS)
+
+The sign-off figures are from ``signoff run --only slack,electrical``; DRC, routing, LVS, static
+drop, equivalence and the gate-level bench were not run on these layouts. top-gate-5 is the branch
+merged with main's grid of M7 pairs every 7.2 um (branch ``gates-merge``): global route stopped with
+congestion (GRT-0116, 7,797 tracks over, 126% of what detailed routing can fill at the pair23
+channel's west end, x 13.7 um). There the new pair at x 15.3 um stands inside the channel's rows,
+and its via stacks from M2 to M7, one on every rail, close most horizontal M4 and M6 tracks over
+their width. top-gate-6 is the same merge with the pairs every 10.8 um again (the region drivers
+still on a strap): it routes, and the sign-off's slack and electrical checks pass (setup +10.8 ps,
+hold +7.7 ps), but against top-final-12 the drop check reads 1.94% (1.36%), flat timing -18.7 ps
+(-5.0 ps) and the correlation 161.0 ps at ``u_part1/wr_data[29]`` (64.7 ps). The gates therefore
+stay off main for now; the grid they need keeps the denser feed in the middle gap's stops and the
+east column without the extra stacks in the pair channels' rows. A first try at that, top-gate-7,
+takes out the stacks of every third M7 pair inside the pair channels' rows after the grid is built
+(3,190 cuts, branch ``gates-merge``): global route then finishes (126% of what detailed routing can
+fill at x 13.7 um still), but the final report's connectivity check stops on VDD (PSM-0069),
+because some row segments in the channels lose their only stacks.
