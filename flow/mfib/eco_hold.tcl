@@ -146,7 +146,12 @@ puts "eco_hold: [dict size $repair] nets over 85% of the slew limit repaired alo
 # instead left the partitions' result pins to drive those wires, 102 ps short of setup (top-eco
 # trial on top-final-10).
 set_dont_use [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+# HOLD_REPAIR_ARGS keeps the buffers to the ends that miss the margin, where the router's repair
+# pads ends that meet it too: 27 of the 202 buffers of top-gate-8 went on output ports that held
+# hold by 18 ps and more, three of them on res4_data[24] (48.5 ps before, 96.3 ps after), which
+# then missed setup in flat timing by 10 ps.
+set extra [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) {*}$extra
 
 # new cells, and cells that either repair gave another size
 set added {}
