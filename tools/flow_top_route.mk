@@ -59,6 +59,9 @@ TOP_ECO_FILL = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(
 TOP_ECO_HOLD_MARGIN ?= 8
 
 TOP_ECO_SETUP_MARGIN ?= 15
+# Hold repair buffers only the ends that miss the margin: by default laypnr also pads ends that
+# meet it, 27 of top-gate-8's 202 hold buffers on output ports with 18 ps and more in hand.
+TOP_ECO_HOLD_ARGS ?= -hold_missed_only
 TOP_ECO_SIGNOFF = $(TOP_WORK)/eco_signoff
 
 # The sign-off's extraction of the routed top first: its hold read 10 ps worse than the flow's
@@ -69,7 +72,7 @@ top-eco: top-part-gds
 	  ECO_SPEF=$(TOP_ECO_SIGNOFF)/parasitics/SS.spef SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  SLOW_LIBS='$(report_libs_slow)' FAST_LIBS='$(report_libs_fast)' \
 	  FUNC_SDC=$(MFIB_ROOT)/constraints/mfib.func.sdc SHIFT_SDC=$(MFIB_ROOT)/constraints/mfib.shift.sdc \
-	  HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FILL_CELLS='$(TOP_ECO_FILL)' DONT_USE='$(LAYOUT_DONT_USE)' \
+	  HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_REPAIR_ARGS='$(TOP_ECO_HOLD_ARGS)' FILL_CELLS='$(TOP_ECO_FILL)' DONT_USE='$(LAYOUT_DONT_USE)' \
 	  RCX_RULES=$(ASAP7)/rcx_patterns.rules \
 	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/eco_hold.tcl 2>&1 | tee $(TOP_WORK)/eco.log
 	$(PIPE) $(TOP_ROUTE) $(TOP_KEEP) TOP_PART_GDS=$(TOP_PART_GDS) do-6_report do-gds 2>&1 | tee $(TOP_WORK)/eco_final.log
