@@ -26,6 +26,7 @@
     "top": "mfib_tb",
     "files": [
       "model/cells/fakeram_256x64.v",
+      "model/cells/ICGx4_ASAP7_75t_R.v",
       "rtl/mfib_punt_ram.v",
       "rtl/mfib_reset.v",
       "rtl/mfib_bridge.v",
@@ -34,6 +35,7 @@
       "rtl/mfib_write_trunk.v",
       "rtl/mfib_counters.v",
       "rtl/mfib_stats.v",
+      "rtl/mfib_leaf_gate.v",
       "rtl/mfib_punt.v",
       "rtl/mfib.v",
       "model/mfib_model_pkg.sv",
