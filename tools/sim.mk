@@ -3,7 +3,8 @@
 POPPY ?= poppy
 SIM_BUILD ?= $(MFIB_ROOT)/build/sim
 CELL_MODELS = $(MFIB_ROOT)/model/cells/fakeram_256x128.v $(MFIB_ROOT)/model/cells/fakeram7_256x32.v \
-              $(MFIB_ROOT)/model/cells/fakeram_256x64.v $(MFIB_ROOT)/model/cells/ICGx1_ASAP7_75t_R.v
+              $(MFIB_ROOT)/model/cells/fakeram_256x64.v $(MFIB_ROOT)/model/cells/ICGx1_ASAP7_75t_R.v \
+              $(MFIB_ROOT)/model/cells/ICGx4_ASAP7_75t_R.v
 RTL_FILES = $(sort $(wildcard $(MFIB_ROOT)/rtl/*.v))
 
 .PHONY: xcheck regress
