@@ -201,7 +201,7 @@ make each level its own module. With the hit-bit test on four of its eight round
    * - Mutant
      - Status
      - Reason
-   * - ``mfib_level.v:287``, the reset value of ``walk_out`` (top 24, partition 91)
+   * - ``mfib_level.v:287``, the reset value of ``walk_out`` (top 24, 25 from top-signoff-5 on; partition 91)
      - survives
      - Only ``res_data`` bits 1:0 change, and only while ``res_valid`` is low, where the interface does not define
        ``res_data``.
@@ -212,7 +212,7 @@ make each level its own module. With the hit-bit test on four of its eight round
    * - ``mfib_bridge.v:187``, the core side's copy of the request taken in every cycle (top 108)
      - survives, equivalent under the protocol
      - The copy differs only while the holding register changes, which is never between a start and its answer.
-   * - ``mfib_punt.v:50``, the read decode loaded outside the request cycle (top 98)
+   * - ``mfib_punt.v:50``, line 51 with the clock gates, the read decode loaded outside the request cycle (top 98)
      - survives, equivalent under the protocol
      - The address is on the punt queue's input a cycle before the request, which the write scheduler registers, and
        it holds until the next start. A decode loaded in any other cycle therefore holds the same value.

@@ -111,3 +111,34 @@ since this run wrote runs/signoff.csv.
 Setup fell by 10.7 ps because the keys now come from a register a few um away with a -85 ps hold
 budget, so every key input gets hold buffers, and the worst setup path is the core reset's input
 to ``reset_centre``, padded for the same spread.
+
+mfib_part, SIGNOFF PASS again (part-signoff-4)
+==============================================
+
+The clock gates of the top's punt lanes (``rtl/mfib_leaf_gate.v``, which instantiates the kit's
+ICGx4) changed ``rtl/mfib.v`` and ``rtl/mfib_punt.v``. The partition's run simulates the top's RTL
+around it, so the top's check of its levels refused part-signoff-3's report, which was older than
+those files (top-signoff-5). A first run of the partition on the merged RTL stopped in bench,
+coverage, mutants, gatesim and power: its bench list had neither the leaf gate's wrapper nor a model
+of ICGx4. With ``model/cells/ICGx4_ASAP7_75t_R.v`` (the function of ICGx1's model) and the wrapper in
+the list, ``signoff run signoff/mfib_part.toml -j 8 --record`` gave SIGNOFF PASS in 24 minutes on
+the layout of part-final-25, unchanged, in the worktree of the branch that carries the gates. Every
+figure that runs/signoff.csv holds for the partition came out as in part-signoff-3.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 150 s
+   PASS  slack        36 of 36 items passed, 241 s
+   PASS  lvs          7 of 7 items passed, 281 s
+   PASS  coverage     3 of 3 items passed, 410 s
+   PASS  bench        14 of 14 items passed, 624 s
+   PASS  power        3 of 3 items passed, 826 s
+   PASS  ir           2 of 2 items passed, 975 s
+   PASS  gatesim      22 of 22 items passed, 990 s
+   PASS  drc          3 of 3 items passed, 1384 s
+   PASS  mutants      2 of 2 items passed, 1430 s
+   SIGNOFF PASS mfib_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +7.1 ps at SS (the core reset's input to ``reset_centre``), hold +8.5 ps at FF, static drop
+0.76% on VDD and 0.80% on VSS, power 127.6 mW on the workload at TT, lines and branches 100%,
+mutants 29 of 30 and 19 of 20 caught.

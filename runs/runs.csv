@@ -154,4 +154,10 @@ top-gate-3,2026-12-25,mfib,eco,,,,,0,,,branch punt-gates at 5628f3d (scan enable
 top-gate-4,2026-12-25,mfib,eco,-13.1,,14.6,,0,,,top-gate-3's route with the ECO's second slew check on extracted wires (punt-gates at 320c3c7): routed rounds made 5 and 2 drivers stronger; sign-off --only slack and electrical pass (setup +48.6 ps and hold +8.1 ps); make idle-power 13.8% (PASS); DRC routing LVS drop and equivalence not run
 top-gate-5,2026-12-25,mfib,grt,,,,7797,,,,punt-gates merged with main's grid of M7 pairs every 7.2 um (branch gates-merge at 2a7e477): global route stopped with congestion (GRT-0116) at the pair23 channel's west end (126% near x 13.7 um) and 384 nets across the west edge beside u_part1 against 351 tracks
 top-gate-6,2026-12-25,mfib,eco,-20.3,,15.7,3474,0,,,as top-gate-5 with M7 pairs every 10.8 um (make ... PDN_M7_PITCH=10.8 on gates-merge) in 18 minutes at 8 threads: routes with no violation; 7 slew buffers and 286 hold buffers; sign-off --only power ir slack electrical: setup +10.8 ps and hold +7.7 ps and electrical passes (power 551.3 mW); own checks: ir-spread 1.94% (PASS), flat timing -18.7 ps, correlation 161.0 ps at u_part1/wr_data[29]; not kept
-top-gate-7,2026-12-25,mfib,final,,,,5383,,,,as top-gate-5 with the stacks of every third M7 pair taken out of the pair channels' rows after the grid is built (3190 cuts; branch gates-merge): global route finishes and detailed routing runs (its violations not read); the final report's connectivity check stops on VDD (PSM-0069) where row segments lost their only stacks; not kept
+top-gate-7,2026-12-25,mfib,final,,,,5383,,,,as top-gate-5 with the stacks of every third M7 pair taken out of the pair channels' rows after the grid is built (3190 cuts; branch gates-merge): global route finishes and detailed routing runs (its violations not read); the final report's connectivity check stops on VDD (PSM-0069) on 580 minimum-area patches of M5 and M6 left alone where their stacks went; not kept
+top-gate-8,2026-12-25,mfib,eco,-11.0,-11.3,16.7,8225,0,,,branch gates-merge at a3dd376 (clock gates on the punt lanes; M7 pairs every 7.2 um with two of every three pairs' stacks in the pair channels' rows and the stacks' minimum-area patches taken out with them) from the floorplan at 8 threads: global route 8225 tracks over and the router none; 40 slew buffers and 202 hold buffers; make idle-power 13.8% (PASS); flat timing setup -10.1 ps at res4_data[24] behind three ECO hold buffers and hold +2.4 ps; correlation 73.3 ps with 54 endpoints beyond 25 ps
+top-signoff-5,2026-12-25,mfib,sign-off,41.7,,7.7,,0,,,whole signoff run signoff/mfib.toml -j 11 --record on top-gate-8 in 46 minutes: SIGNOFF FAIL with 27 checks passed; levels failed because part-signoff-3's report is older than rtl/mfib.v and rtl/mfib_punt.v; ir open under its tool: row (7.46% VDD and 6.90% VSS with each partition drawn at one node); power 551.0 mW; wire 780320 um
+top-eco-3,2026-12-25,mfib,eco,,,,,0,,,trial on top-gate-8's route at 4 threads with the ECO's hold repair on missing ends only (-hold_missed_only): 40 slew buffers and 46 hold buffers; sign-off --only slack and electrical: setup +45.3 ps and hold +8.2 ps and electrical passes; flat timing setup +19.1 ps and hold +3.1 ps (PASS)
+part-signoff-4,2026-12-26,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,SIGNOFF PASS in 24 minutes at -j 8 on the merged RTL with the clock gates (commit ceddde4) and part-final-25's layout; a first run stopped in bench coverage mutants gatesim and power for want of an ICGx4 model in the bench list; IR 0.80%; mutants 96.7% and 95%
+top-gate-9,2026-12-26,mfib,eco,9.0,0.0,11.5,8225,0,,,top-gate-8's route with the ECO's hold repair on missing ends only (commits 9e34ce5 and 0fa4e48) at 8 threads: 40 slew buffers and 46 hold buffers and 143 nets routed again with no router violation; make idle-power 13.8% (PASS); flat timing setup +19.1 ps at res5_data[35] and hold +3.1 ps (PASS); ir-spread 1.80% VDD and 1.54% VSS (PASS); correlation 73.3 ps with 54 endpoints beyond 25 ps; floorplan 59.8%; SLVT 7.08%; scan shift and equivalence pass
+top-signoff-6,2026-12-26,mfib,sign-off,45.3,,8.2,,0,,,whole signoff run signoff/mfib.toml -j 11 --record on top-gate-9 (commit ceddde4) in 49 minutes beside part-signoff-4's report: SIGNOFF OPEN with 28 checks passed and ir open under its tool: row (7.46% VDD and 6.90% VSS with each partition drawn at one node); electrical, slack, DRC over 542 windows, routing, LVS, levels, clocks, crossings, equivalence, gate-level bench, mutants and coverage pass; power 550.9 mW; wire 779528 um

@@ -544,5 +544,140 @@ stay off main for now; the grid they need keeps the denser feed in the middle ga
 east column without the extra stacks in the pair channels' rows. A first try at that, top-gate-7,
 takes out the stacks of every third M7 pair inside the pair channels' rows after the grid is built
 (3,190 cuts, branch ``gates-merge``): global route then finishes (126% of what detailed routing can
-fill at x 13.7 um still), but the final report's connectivity check stops on VDD (PSM-0069),
-because some row segments in the channels lose their only stacks.
+fill at x 13.7 um still), but the final report's connectivity check stops on VDD (PSM-0069): it
+found 580 pieces cut off from the net, each one of the minimum-area patches on M5 and M6
+(0.49 x 0.054 um) that the grid puts at every stack, left alone where its stack went (see
+top-gate-8 below).
+
+Clock gates on main's grid, and the ECO's hold padding: top-gate-8 and top-gate-9
+---------------------------------------------------------------------------------
+
+top-gate-7's connectivity stop was not a row segment left unfed. The pieces cut off from VDD were the
+grid's minimum-area patches on M5 and M6, which pdngen puts at every stack; with their stack taken out
+they float. ``flow/mfib/pdn_post.tcl`` now takes them out with it (4,466 cuts and patches in the
+pair channels' rows), and the flow sources it after the grid (``POST_PDN_TCL`` in
+``flow/mfib/config.mk``). top-gate-8 is the branch ``gates-merge`` at a3dd376 (the clock gates of the
+punt lanes on main's M7 pairs every 7.2 um) from the floorplan at 8 threads, about 25 minutes to the
+extracted top. Global route left 8,225 tracks over on 7,270 edges, two edges over their free tracks
+(2,800 tracks on top-final-12), and the router finished with no violation. The ECO put in 40 slew
+buffers and 202 hold buffers.
+
+The whole sign-off run top-signoff-5 on top-gate-8 (``signoff run signoff/mfib.toml -j 11 --record``,
+46 minutes) passed 27 checks, among them slack (setup +41.7 ps, hold +7.7 ps), electrical, DRC over
+542 windows, routing, LVS, power (551.0 mW), mutants and the gate-level bench. ``ir`` stayed open
+under its ``tool:`` row: tried again with the same command (version 1.6d), it drew each partition's
+power at one node and read 7.46% on VDD and 6.90% on VSS, as on top-signoff-4. ``levels`` failed:
+the partition's report (part-signoff-3) was older than the top's RTL that its run simulates
+(``rtl/mfib.v`` and ``rtl/mfib_punt.v``), so the partition was signed off again (part-signoff-4,
+runs/part_signoff.rst). ``make idle-power`` read 13.8% (PASS).
+
+Flat timing on top-signoff-5's netlists and extraction read setup -10.1 ps at ``res4_data[24]``.
+Its path from ``u_part2``'s result pin runs through three of the ECO's hold buffers (132 ps at SS),
+which the port did not need: before the ECO it held hold by 48.5 ps at FF in both modes, and after it
+by 96.3 ps. Of the ECO's 202 hold buffers, 27 lay on paths to output ports, all of which held hold
+by 18 ps or more before the ECO. The router's hold repair pads ends that already meet the margin as
+well as those that miss it, unless it is told to take only the ends that miss (``tools/``,
+``TOP_ECO_HOLD_ARGS``). With that, the ECO on the same route put in 46 hold buffers, first as the
+trial top-eco-3 at 4 threads and then as top-gate-9 at 8 threads, with the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO hold buffers
+     - Sign-off setup, hold
+     - Flat timing setup, hold
+     - Idle share
+   * - top-gate-8
+     - 202
+     - +41.7 ps, +7.7 ps (top-signoff-5)
+     - -10.1 ps at ``res4_data[24]``, +2.4 ps
+     - 13.8%
+   * - top-eco-3 (top-gate-8's route, ECO at 4 threads)
+     - 46
+     - +45.3 ps, +8.2 ps (slack and electrical only)
+     - +19.1 ps, +3.1 ps
+     - not run
+   * - top-gate-9 (top-gate-8's route, ECO at 8 threads)
+     - 46
+     - +45.3 ps, +8.2 ps (top-signoff-6)
+     - +19.1 ps at ``res5_data[35]``, +3.1 ps
+     - 13.8%
+
+The ECO's fast scenes read the slow corner's extraction, and a first guess at the padding was that
+this left the fast corner's hold too pessimistic. It did not: the kit has one set of extraction rules,
+and the sign-off's SS, TT and FF files are the same, byte for byte.
+
+The clocks as flat timing reads them on top-gate-9: the partitions' pins at 328.2 ps at SS and their
+registers at 569.3 ps, the top's own registers at 582.0 ps on average (224.4, 388.5 and 400.3 ps at
+FF). On top-final-12's route, the sign-off's extraction put each region's mean arrival 11 to 48 ps
+after the clock tree step's estimate, the partitions' pins 23 ps after it: the regions at the
+crossbar's east stops (east column, punt lanes, the pair channels' east segments) came 13 to 25 ps
+later than the pins, the west column and the pair channels' west segments within 3 ps of them, and
+the trunks 12 ps before them. The top's registers therefore sit 13 ps after the partitions' on
+average, where the tree step aimed at 2.4 ps before them.
+
+Whole sign-off run top-signoff-6
+--------------------------------
+
+``signoff run signoff/mfib.toml -j 11 --record`` on top-gate-9 (commit ceddde4), with
+part-signoff-4's report beside it, took 49 minutes. The mfib rows of runs/signoff.csv are its
+record. Excerpt::
+
+   PASS  electrical   13 of 13 items passed, 385 s
+   PASS  slack        36 of 36 items passed, 390 s
+   PASS  routing      6 of 6 items passed, 1058 s
+   PASS  lvs          7 of 7 items passed, 1116 s
+   OPEN  ir           0 of 2 items passed, 1210 s
+           fail drop/VDD: 7.4594 % (at most 2), 52.2 mV at u_part1 (302.094, 260.199) [open: tool: ...]
+           fail drop/VSS: 6.9021 % (at most 2), 48.3 mV at u_part0 (302.094, 365.025) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 2948 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN mfib (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+In its current file the only M6-to-M7 cut arrays over ``u_part1`` that carry more than 1 mA are the
+76 under the four M7 straps from x 290.0 to 311.6 um, around the node at which it draws the
+partition's power; the ``tool:`` row stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-4 (top-final-12)
+     - top-signoff-6 (top-gate-9)
+   * - Setup at SS, hold at FF
+     - +19.0 ps, +8.1 ps
+     - +45.3 ps, +8.2 ps
+   * - ECO hold buffers
+     - 232
+     - 46
+   * - Static drop, sign-off (one node a partition)
+     - 7.46% VDD, 6.90% VSS
+     - 7.46% VDD, 6.90% VSS
+   * - Static drop, ``make ir-spread-check``
+     - 1.23% VDD, 1.36% VSS
+     - 1.80% VDD, 1.54% VSS
+   * - Power at the workload
+     - 556.5 mW
+     - 550.9 mW
+   * - Idle share, ``make idle-power``
+     - 16.4% (top-final-4, no clock gates)
+     - 13.8%
+   * - Flat timing, setup and hold
+     - -5.0 ps, +8.4 ps
+     - +19.1 ps, +3.1 ps
+   * - Global route against extraction
+     - 64.7 ps, 93 endpoints beyond 25 ps
+     - 73.3 ps, 54 endpoints beyond 25 ps
+   * - Signal wire
+     - 761,922 um
+     - 779,528 um
+   * - Checks passed
+     - 28 (ir open)
+     - 28 (ir open)
+
+Own checks on top-gate-9: idle power, flat timing, the static drop, scan shift, the SLVT share (top
+7.08%) and the partition's floorplan pass; the top's floorplan check reads 59.8% against 62% and the
+correlation 73.3 ps, both listed in signoff/pending. The drop check's worst place moved to a delay
+chain buffer of the pair01 channel's region ``segment3`` (x 103.4 um), whose rails lost a stack
+column to the channels' thinner grid.
