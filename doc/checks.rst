@@ -199,21 +199,33 @@ gave:
      - 286.02 mW
      - 39.67 mW
      - 13.9%
+   * - top-gate-8 (clock gates on the punt lanes, M7 pairs every 7.2 um)
+     - 35.83 mW
+     - 28.88 mW
+     - 285.79 mW
+     - 39.34 mW
+     - 13.8%
+   * - top-gate-9 (top-gate-8's route, ECO hold repair on missing ends only)
+     - 35.82 mW
+     - 28.88 mW
+     - 285.78 mW
+     - 39.34 mW
+     - 13.8%
 
-The block misses the 15% limit by 1.4 points. The partition stays at 4.2% (62.49 mW busy, 2.61 mW idle). Nearly all
-of the top's own power goes on in the idle window: its 12,039 core-clock registers have no clock gate, and with the tree
-and its delay chains (about 230 chain buffers that balance the regions to the partitions) their clock power is most of
-the 36.8 mW. The cause is structural, and the remedy is in the RTL: gate the key stage's data registers by each pipe's
-valid and the statistics' and punt queue's registers by their units' activity, with the tree then built for the gated
-branches. The run took 26 minutes on two threads.
+Without clock gates (top-final-1 and -4) the block missed the 15% limit by 1.4 points. The partition stays at 4.2%
+(62.49 mW busy, 2.61 mW idle). Nearly all of the top's own power went on in the idle window: its 12,039 core-clock
+registers had no clock gate, and with the tree and its delay chains (about 230 chain buffers that balance the regions
+to the partitions) their clock power was most of the 36.8 mW. The cause was structural, and the remedy is in the RTL:
+clock gates on the units' registers, with the tree then built for the gated branches. The run took 26 minutes on two
+threads, and 21 minutes on three for top-gate-9.
 
 An instance-by-instance reading of top-final-4's idle window put the top's own clock tree at 13.5 mW (the region
 delay chains 2.9 mW of it), the punt lanes' FIFO slots at 5.8 mW, the counters at 5.7 mW, the statistics at 3.3 mW,
 the key stage at 2.3 mW and the punt lanes' event registers at 1.3 mW. The trial top-gate-2 gates the punt lanes'
 event registers and slots 16 bits at a time (280 gates, each driving its registers as a leaf of the east column's
-tree): the block's idle share falls to 13.9%, within the limit. Its layout is not closed (hold after the ECO and the
-scan enable's buffering into the gated lanes), so it stands on the branch ``punt-gates`` and not on main
-(runs/top-route.rst).
+tree): the block's idle share falls to 13.9%, within the limit. With the scan enable's tree built by location, the
+gates' own clock regions and a grid that global route can pass (runs/top-route.rst), the gates are part of the flow
+from top-gate-8 on, and the routed block reads 13.8% (PASS).
 
 The figures below come from ``make idle-power`` on commit b6a5656 (reset by region, key stage, two-level punt
 queue): the partition of part-final-25 with its extracted SPEF, and the top of top-place-26, placed, with parasitics
@@ -355,6 +367,16 @@ Results
      - +8.4 ps
      - 0.1 ps
      - FAIL, listed
+   * - top-gate-8 (clock gates on the punt lanes), ECO padding ends that meet hold
+     - -10.1 ps (``res4_data[24]``)
+     - +2.4 ps
+     - 0.1 ps
+     - FAIL
+   * - top-gate-9, ECO hold repair on the ends that miss only
+     - +19.1 ps (``res5_data[35]``)
+     - +3.1 ps
+     - 0.1 ps
+     - PASS
 
 On top-final-4 the partitions' clock pins see the clock at 303.5 ps at SS and 204.6 ps at FF, their registers at
 543.4 and 367.0 ps, and the top's 12,039 core-clock registers at 562.7 and 383.3 ps on average. Each run takes about a
@@ -373,6 +395,12 @@ which times the partition by that view, reads setup +33.0 ps on the same layout.
 ``key6_ready`` (-5.0 ps) and ``res4_data[9]`` (-4.7 ps). Flat, the port budgets count from the mean arrival over every
 register of the block, most of them the partitions' (564 ps at SS), while the top's own registers are clocked at 588
 ps. The sign-off counts its mean over the top's own registers and reads +19.0 ps (top-signoff-4).
+
+Those ports' paths ran through hold buffers that they did not need. On top-gate-8, ``res4_data[24]`` missed by 10.1 ps
+behind three of the ECO's hold buffers (132 ps at SS), and before the ECO the port held hold by 48.5 ps at FF: the
+router's hold repair pads ends that meet the margin as well as those that miss it. With the ECO's repair kept to the
+ends that miss (top-gate-9), the check passes with setup +19.1 ps and hold +3.1 ps, and the top's own registers are
+clocked 12.7 ps after the partitions' at SS (582.0 against 569.3 ps).
 
 The check had a fault that its first run on a routed top showed. It read the parasitics before it defined its four
 scenes, and the first scene replaces the default one, so only that scene had wires: the fast corner read the clock at
@@ -465,6 +493,10 @@ gives the top's cells the power of the top's sign-off report, and solves each ra
      - 7.46% VDD, 6.90% VSS (top-signoff-4)
      - 1.23% VDD, 1.36% VSS (PASS)
      - rails of the reset's west stop
+   * - top-gate-9 (clock gates; in the pair channels' rows stacks at two of every three pairs)
+     - 7.46% VDD, 6.90% VSS (top-signoff-6)
+     - 1.80% VDD, 1.54% VSS (PASS)
+     - a delay chain buffer of the pair01 channel's region ``segment3`` at x 103.4 um
 
 With each partition's power drawn at its middle again, as the sign-off draws it, the check read 8.69% on VDD and 7.87%
 on VSS on top-final-7, which matches the sign-off's figures and shows that the current model is the only difference.

@@ -147,6 +147,13 @@ partition's slow view. The top's global-route stage holds no setup margin; its c
      - 41.3 ps
      - 93
      - +18.6 ps
+   * - top-gate-9 (clock gates on the punt lanes), before its ECO, on the sign-off's extraction
+     - as top-final-2
+     - +73.3 ps at ``u_write_sched.command_rdata[25]``
+     - +17.1 ps
+     - 33.0 ps
+     - 54
+     - +21.3 ps
 
 The top misses the 25 ps limit. Taking the partition's estimates cut the worst error from 104.0 to
 63.3 ps and the endpoints beyond 25 ps from 101 to 8. The eight left are the punt queue's lane key
@@ -163,5 +170,13 @@ the comparison. On top-final-12 the estimate is pessimistic by 17.8 ps on averag
 with 135 um on M7. The estimate gives that net 39.7 fF and 3.5 kohm, the extraction 28.3 fF and 2.7 kohm, because
 global route puts the short hops on M2 to M4 where the router takes M5 to M7. The per-layer values themselves agree:
 a fit of the extracted capacitance of 10,557 routed nets against their length on each layer gives 0.178 fF/um on M7,
-where the estimate takes 0.164 fF/um. The next step is the layer that global route gives such hops. The figure
-stands in signoff/pending as ``correlation_top``.
+where the estimate takes 0.164 fF/um. The next step is the layer that global route gives such hops.
+
+On top-gate-9 the two reports were split into the capture clock's part (the required time) and the launch clock's
+and data path's part (the arrival). Over the 500 endpoints the required time comes 38.7 ps later on the extraction
+than on global route's wires and the arrival 21.6 ps later, so the slack is 17.1 ps better. Over the 54 endpoints
+beyond 25 ps the required time comes 41.4 ps later and the arrival only 6.0 ps later. The clock tree thus reaches the
+top's registers about 40 ps later on the extraction, at launch and capture alike, and that part cancels on paths
+between the top's registers; what is left is the data path, about 35 ps shorter on the extraction on those 54
+paths, which is the pessimism of the long band wires above. The figure stands in signoff/pending as
+``correlation_top``.

@@ -1,0 +1,101 @@
+Release 1.0
+===========
+
+Release 1.0 of Tarporley-MFIB is the commit of this repository tagged ``v1.0``. It holds the RTL and its bench, the
+constraints by mode, the synthesis, scan, floorplan, power-grid, placement, clock-tree, routing and ECO scripts, the
+sign-off configuration, these documents and the run records. No database, netlist, GDS or SPEF is committed: the
+Makefile rebuilds them from the checkout and the installed tools (``tools/README.rst`` names the tools and versions).
+
+Status
+------
+
+The release is made from the best routed database, and **the block is not signed off**: only SIGNOFF PASS at every
+level, with every project check passing, signs it off, and the top has open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Level
+     - State
+   * - ``mfib_part``
+     - SIGNOFF PASS in the whole run part-signoff-4 on commit ceddde4 (and part-signoff-3 on commit 1b8323e, rebuilt
+       from a clean checkout).
+   * - ``mfib``
+     - Routed to GDS with its ECO (top-gate-9). The whole run top-signoff-6 on commit ceddde4 ended SIGNOFF OPEN:
+       28 checks passed, among them slack at every corner in both modes (setup +45.3 ps at SS, hold +8.2 ps at FF),
+       slew, DRC over the 542 windows that it samples, routing, LVS, levels, clocks, crossings, equivalence, the
+       gate-level bench, mutants (96.7%, control logic 85.0%) and coverage (99.2% of lines, 99.6% of branches). The
+       open check is the static drop (``tool:`` row below).
+   * - Project checks
+     - Pass on top-gate-9: idle power 13.8%, flat timing (setup +19.1 ps, hold +3.1 ps), the static drop with the
+       partitions spread (1.80%), scan shift, the SLVT share (7.08%), equivalence of the top's final netlist with
+       its RTL (``make equiv-top``), and the partition's correlation (21.3 ps) and floorplan (62.1%). Miss: the top's correlation
+       and starting utilization.
+
+The open items, each with its best figure, run and cause, stand in ``signoff/pending`` and in the README's list
+of open items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Item
+     - Best figure
+     - Cause and what limits it
+   * - Static IR drop at the top (``mfib:ir``, ``tool:``)
+     - 1.80% by the project's check on top-gate-9; 7.46% by the sign-off's (top-signoff-6)
+     - The sign-off's analysis draws each partition's 127.6 mW at one node near its middle, so all of a partition's
+       current enters under the four M7 straps around that node. In the layout it enters at every crossing of a top
+       M7 strap with the partition's M6 straps; ``make ir-spread-check`` models that and stands in.
+   * - Global route against extraction at the top (``correlation_top``)
+     - 73.3 ps, 54 of 500 endpoints beyond 25 ps (top-gate-9; limit 25 ps)
+     - The estimate is pessimistic on long wires of the east band and the middle gap: global route puts their short
+       hops on M2 to M4 where the router takes M5 to M7. Setup passes at sign-off with +45.3 ps.
+   * - Starting utilization of the top (``floorplan_top``)
+     - 59.8% (top-gate-9; target 62%)
+     - The west column, the north strip and the channels are sized by routing and repair room; the east column
+       stops at 70% of its fence.
+
+Building the hand-off
+---------------------
+
+``make handoff`` builds both levels from the checkout to GDS, the top's ECO included, and collects under
+``build/handoff`` for each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - GDS of the level (the top's with the partition's cells merged), LEF abstract
+   * - Timing
+     - Liberty at SS, TT and FF, each written in a session of its own corner from a copy of the constraints without
+       ``set_driving_cell``; SPEF of the sign-off's extraction (one set of extraction rules serves every corner)
+   * - Netlist
+     - the final Verilog netlist
+   * - Constraints
+     - SDC by mode, ``func`` and ``shift``
+   * - Manifest
+     - one line for each file with its checksum and the file it was copied from, the layout database and the commit
+
+``make signoff`` rebuilds every level from a clean checkout and runs the sign-off command on the partition and
+then the top, the proofs, the project's checks, idle power and the static drop with the partitions spread. On
+this machine the top's flow took about 25 minutes at 8 threads from its floorplan to the extracted top (top-gate-8),
+and the whole sign-off runs took 24 minutes for the partition at 8 cores (part-signoff-4) and 49 minutes for the top
+at 11 (top-signoff-6).
+
+What the integrator must know
+-----------------------------
+
+- The memories are the kit's example views (256x128, 256x32 and 256x64), with a typical corner only and abstract
+  layouts. Timing through them is derated by 10% and is an estimate. Real memories must replace them before
+  tape-out, and the paths through them must then be timed again.
+- The static IR-drop limit of 3% per rail is shared out as 1.0% in a partition and 2.0% at the top. The top's figure
+  comes from the project's own check, not from the sign-off command, whose analysis draws each partition's current
+  at one node (section Static IR drop with the partitions spread of the project checks document).
+- Clocks, resets, port budgets, scan and the power pins are given in the integration notes, and the ports and
+  registers in the interface document.
+- Figures in this document name the run that made them; the runs are listed in ``runs/runs.csv`` with a record of
+  each in ``runs/``.

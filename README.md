@@ -8,19 +8,23 @@ entry table and checks the ingress interface (RPF). The partition `mfib_part` ho
 256x128 and 8 entry banks of 256x32) and is placed four times in the top `mfib`, which holds the register-ring master,
 the clock-domain bridge, the write scheduler, counters, hit bits and the punt queue.
 
-| Partition `mfib_part`, routed and signed off | Top `mfib`, routed (top-final-12) |
+| Partition `mfib_part`, routed and signed off | Top `mfib`, routed (top-gate-9) |
 |---|---|
 | ![mfib_part routed](doc/images/mfib_part_final.png) | ![mfib routed](doc/images/mfib_final.png) |
 
-The partition `mfib_part` is signed off: `signoff run signoff/mfib_part.toml` gave SIGNOFF PASS on commit 1b8323e,
-rebuilt from a clean checkout (runs/part_signoff.rst). The top `mfib` is routed to GDS with its ECO. Its last whole
-sign-off run, top-signoff-4 on top-final-12 at commit 08229f5, ended SIGNOFF OPEN: 28 checks passed, among them slack
-at every corner in both modes (setup +19.0 ps, hold +8.1 ps), slew, DRC over the 542 windows that it samples with no class beyond a
-stock block's, routing, LVS, levels, clocks, crossings, equivalence, the gate-level bench, mutants and coverage. The
-one open check is static IR drop. The sign-off draws each partition's 127.6 mW at one node in its middle and reads
-7.46%, and that item stands in signoff/pending as a fault of the command (`tool:`). Our own check
-`make ir-spread-check`, with each partition's power entering over its own straps, reads 1.36% against the 2% limit
-and stands in for it (doc/checks.rst). The top is not signed off, since only SIGNOFF PASS counts.
+Release 1.0 ([doc/release.rst](doc/release.rst)) is made from the best routed database. **The block is not signed
+off**: the top has open items. The partition `mfib_part` is signed off: `signoff run signoff/mfib_part.toml` gave
+SIGNOFF PASS on commit ceddde4 (part-signoff-4), after a first SIGNOFF PASS on commit 1b8323e rebuilt from a clean
+checkout (part-signoff-3, runs/part_signoff.rst). The top `mfib` is routed to GDS with its ECO. Its last whole sign-off
+run, top-signoff-6 on top-gate-9 at commit ceddde4, ended SIGNOFF OPEN: 28 checks passed, among them slack at every
+corner in both modes (setup +45.3 ps, hold +8.2 ps), slew, DRC over the 542 windows that it samples with no class
+beyond a stock block's, routing, LVS, levels, clocks, crossings, equivalence, the gate-level bench, mutants and
+coverage. The one open check is static IR drop. The sign-off draws each partition's 127.6 mW at one node in its
+middle and reads 7.46%, and that item stands in signoff/pending as a fault of the command (`tool:`). Our own check
+`make ir-spread-check`, with each partition's power entering over its own straps, reads 1.80% against the 2% limit
+and stands in for it (doc/checks.rst). Of the project's own checks, two miss: the global route's correlation with
+extraction (73.3 ps against 25 ps) and the top's starting utilization (59.8% against 62%). The top is not signed off,
+since only SIGNOFF PASS counts.
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst). The review table is [doc/design_review.rst](doc/design_review.rst) and the
 correlation record [doc/correlation.rst](doc/correlation.rst).
@@ -29,19 +33,19 @@ correlation record [doc/correlation.rst](doc/correlation.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | partition: setup +7.1 ps, hold +8.5 ps at FF (met); top routed: sign-off setup +19.0 ps at SS and hold +8.1 ps at FF in both modes (met); flat across the hierarchy on the sign-off's extraction setup -5.0 ps at `key6_ready` (misses), hold +8.4 ps, partitions' clock spread 0.1 ps | part-signoff-3 at 1b8323e; top-signoff-4 on top-final-12; `make flat-timing` on top-final-12 |
-| Lookups a cycle, every pipe busy | at least 8.0 | 8.0 | bench `test=workload`, part-signoff-3 |
-| Latency, key accepted to result | at most 48 cycles | 44 | bench `test=workload`, part-signoff-3 |
-| Bubbles a write, each lane | at most 1.0 | 1.0 | bench `test=workload`, part-signoff-3 |
-| SLVT share of cells | at most 35% | partition 2.5%, top 5.55% (both routed) | part-final-25, top-final-12 |
-| Idle power against full load | at most 15% | partition 4.2%; whole routed block 16.4% (misses: the top's 12,039 registers have no clock gate); 13.8% with gates on the punt lanes (top-gate-4, branch `punt-gates`, whose layout passes the sign-off's slack and slew checks on the grid of 10.8 um but not yet global route on main's grid); not measured again on top-final-12 | `make idle-power` on top-final-4 at 2ee1896 and on top-gate-4 (doc/checks.rst, runs/top-route.rst) |
-| Static IR drop | 1% partition, 2% top | partition 0.80% (met); top 1.36% with each partition's power over its straps (met, `make ir-spread-check`); the sign-off's own figure 7.46% draws each partition at one node (open, `tool:`) | part-signoff-3; top-final-12 and top-signoff-4 |
-| Starting utilization | 62% | partition 62.1%; top 59.9% over its rows (misses by 2.1 points), no region above 66.7% | floorplan check on part-final-25 and top-floorplan-21 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps | partition: setup +7.1 ps, hold +8.5 ps at FF (met); top routed: sign-off setup +45.3 ps at SS and hold +8.2 ps at FF in both modes (met); flat across the hierarchy on the sign-off's extraction setup +19.1 ps, hold +3.1 ps, partitions' clock spread 0.1 ps (met) | part-signoff-4 at ceddde4; top-signoff-6 on top-gate-9; `make flat-timing` on top-gate-9 |
+| Lookups a cycle, every pipe busy | at least 8.0 | 8.0 | bench `test=workload`, part-signoff-4 |
+| Latency, key accepted to result | at most 48 cycles | 44 | bench `test=workload`, part-signoff-4 |
+| Bubbles a write, each lane | at most 1.0 | 1.0 | bench `test=workload`, part-signoff-4 |
+| SLVT share of cells | at most 35% | partition 2.5%, top 7.08% (both routed) | part-final-25, top-gate-9 |
+| Idle power against full load | at most 15% | partition 4.2%; whole routed block 13.8% (met) with clock gates on the punt lanes; 16.4% without them (top-final-4) | `make idle-power` on top-gate-9 (doc/checks.rst, runs/top-route.rst) |
+| Static IR drop | 1% partition, 2% top | partition 0.80% (met); top 1.80% with each partition's power over its straps (met, `make ir-spread-check`); the sign-off's own figure 7.46% draws each partition at one node (open, `tool:`) | part-signoff-4; top-gate-9 and top-signoff-6 |
+| Starting utilization | 62% | partition 62.1%; top 59.8% over its rows (misses by 2.2 points), no region above 66.7% | floorplan check on part-final-25 and top-gate-9 |
 | Outline | about 3:2 | top 629.820 x 425.790 um, 1.479:1; partition 594.972 x 101.520 um | top-floorplan-21, part-final-25 |
 | Channels between partitions | at most 12 um | 4.06, 1.32 and 3.82 um | floorplan check, top-floorplan-21 |
-| Estimated against extracted slack after global route | within 25 ps | partition 21.3 ps on the worst of 500 endpoints (met); top 64.7 ps against the sign-off's extraction before its ECO, 93 endpoints beyond 25 ps (misses) | part-final-25; top-final-12 (doc/correlation.rst) |
-| Coverage, lines and branches | at least 90% | top 99.2% and 99.6%, partition 100% and 100% | sign-off's coverage check, top-signoff-4 and part-signoff-3 |
-| Mutants caught | 85% of all, 70% in control logic | top 96.7% and 85.0%, partition 96.7% and 95.0% | sign-off's mutants check, top-signoff-4 and part-signoff-3 |
+| Estimated against extracted slack after global route | within 25 ps | partition 21.3 ps on the worst of 500 endpoints (met); top 73.3 ps against the sign-off's extraction before its ECO, 54 endpoints beyond 25 ps (misses) | part-final-25; top-gate-9 (doc/correlation.rst) |
+| Coverage, lines and branches | at least 90% | top 99.2% and 99.6%, partition 100% and 100% | sign-off's coverage check, top-signoff-6 and part-signoff-4 |
+| Mutants caught | 85% of all, 70% in control logic | top 96.7% and 85.0%, partition 96.7% and 95.0% | sign-off's mutants check, top-signoff-6 and part-signoff-4 |
 
 Figures on paths through the memories rest on their typical-only views, derated by 10%, and are estimates. Runs are
 listed in [runs/runs.csv](runs/runs.csv) with a record of each in `runs/`.
@@ -71,8 +75,10 @@ The sign-off command checks the rest. Its own checks are not repeated here.
 
 ## RTL freeze
 
-The RTL is frozen at commit fedf634 (the two-level punt arbitration, the last RTL change). From here on an RTL change
-needs a reason from a report, a review or a failing test, written in its commit message.
+The RTL is frozen at commit fedf634 (the two-level punt arbitration). From here on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit message. One change came after the freeze: clock gates of
+16 bits on the punt lanes' event registers and queue slots (`rtl/mfib_leaf_gate.v`, `rtl/mfib_punt.v`, commit
+6a7c71a), for the idle-power miss of 16.4% that `make idle-power` read on top-final-4 (doc/checks.rst, Idle power).
 
 ## Open items
 
@@ -80,19 +86,12 @@ The top is not signed off. Misses of the project's own checks and of the sign-of
 [signoff/pending](signoff/pending), and the review table lists what is not yet covered.
 
 - Static IR drop: the sign-off's check draws each partition's power at one node near its middle and reads 7.46% on
-  VDD and 6.90% on VSS (top-signoff-4); in its current file all of a partition's current enters under one M7 strap.
-  With the current entering over every strap crossing, as in the layout, the top drops 1.36% (`make ir-spread-check`
-  on top-final-12). The command cannot serve a block with hardened partitions here, so the item is listed with a
-  `tool:` reason, and the own check stands in.
-- Flat timing misses setup by 5.0 ps at `key6_ready` and 4.7 ps at `res4_data[9]`: flat, the port budgets count from
-  the mean over the partitions' registers too (564 ps at SS), and the top's registers are clocked at 588 ps. The
-  sign-off reads +19.0 ps.
-- The global route's estimate lies up to 64.7 ps from the sign-off's extraction before the ECO, pessimistic, on long
-  wires whose short hops global route puts on M2 to M4 where the router takes M5 to M7 (93 of 500 endpoints beyond
-  25 ps).
-- Idle power of the routed block is 16.4% against 15% (top-final-4). Clock gates on the punt lanes bring it to
-  13.8% on the branch `punt-gates` (top-gate-4), whose layout now passes the sign-off's slack and slew checks. Merged
-  with main's denser M7 grid, its global route overflows at the pair23 channel's west end (top-gate-5); on the old
-  grid it routes, but the drop check reads 1.94% and flat timing -18.7 ps (top-gate-6). The gates are not on main yet.
-- The top starts at 59.9% over its rows against 62%.
-- The partition's SIGNOFF PASS stands (part-signoff-3).
+  VDD and 6.90% on VSS (top-signoff-6); in its current file a partition's current enters only under the four M7
+  straps around that node. With the current entering over every strap crossing, as in the layout, the top drops
+  1.80% (`make ir-spread-check` on top-gate-9). The command cannot serve a block with hardened partitions here, so the
+  item is listed with a `tool:` reason, and the own check stands in.
+- The global route's estimate lies up to 73.3 ps from the sign-off's extraction before the ECO, pessimistic (54 of 500
+  endpoints beyond 25 ps, top-gate-9): on those paths the data path is about 35 ps shorter on the extraction, where
+  global route puts the short hops of long band wires on M2 to M4 and the router takes M5 to M7.
+- The top starts at 59.8% over its rows against 62%.
+- The partition's SIGNOFF PASS stands (part-signoff-4).
