@@ -169,18 +169,25 @@ dict for {inst status} $before {
     if {$status eq "PLACED" && ![catch {$inst getName}]} { $inst setPlacementStatus PLACED }
 }
 
-# the wires of every net that an added cell touches go, so that they are routed again
-set touched {}
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched $net 1 }
+# The wires of every signal net that one of the cells touches go, so that they are routed again;
+# returns the count of those nets.
+proc unwire_nets_of {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets $net 1 }
+        }
     }
+    dict for {net -} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    return [dict size $nets]
 }
-dict for {net -} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+
+# the wires of every net that an added cell touches go, so that they are routed again
+set touched_count [unwire_nets_of $added]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -190,14 +197,8 @@ detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verb
 # (top-gate-3). The drivers of nets over 85% of the limit take the strongest cell of their kind,
 # and their nets are routed again, for a few rounds while there are such drivers. The extraction
 # takes the platform's via values, as the final report does.
-set tech [ord::get_db_tech]
-set values [open $::env(KIT_LAYER_RC)]
-foreach line [split [read $values] \n] {
-    if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
-        [$tech findLayer $via] setResistance [expr {$kilohms * 1000}]
-    }
-}
-close $values
+source [file join [file dirname [info script]] .. mfib_part via_resistance.tcl]
+set_via_resistance $::env(KIT_LAYER_RC)
 set_max_transition [expr {0.85 * 320}] [current_design]
 set rerouted 0
 set routed_stronger 0
@@ -226,18 +227,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     detailed_placement
     foreach inst $placed { $inst setPlacementStatus PLACED }
-    set nets {}
-    foreach inst $stronger {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets $net 1 }
-        }
-    }
-    dict for {net -} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    incr rerouted [dict size $nets]
+    incr rerouted [unwire_nets_of $stronger]
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
@@ -253,7 +243,7 @@ report_check_types -max_slew -violators > $::env(REPORTS)/slew_after.rpt
 
 set violations [detailed_route_num_drvs]
 puts [format "eco_hold: %d slew buffers and %d hold buffers added, %d cells resized, %d nets routed again, %d router violations" \
-      $split [expr {[llength $added] - $split - $resized}] $resized [dict size $touched] $violations]
+      $split [expr {[llength $added] - $split - $resized}] $resized $touched_count $violations]
 puts [format "eco_hold: on the routed wires %d more drivers made stronger and %d nets routed again" $routed_stronger $rerouted]
 if {$violations > 0} { fail "$violations router violations after the ECO (see $::env(REPORTS)/eco_drc.rpt)" }
 write_db $results/6_1_fill.odb

@@ -9,25 +9,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_enable [[$block findBTerm scan_en] getNet]
+source [file join [file dirname [info script]] .. mfib_part scan_groups.tcl]
 
 # loads below the old tree
-set leaves {}
-set repeaters {}
-set pending [list $scan_enable]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match INV* $master]} { error "scan_enable: [$inst getName] inverts scan_en" }
-        if {[regexp {^(BUF|HB)} $master]} {
-            lappend repeaters $inst
-            lappend pending [[$inst findITerm Y] getNet]
-        } else {
-            lappend leaves $iterm
-        }
-    }
+lassign [buffer_tree_below $scan_enable {^(BUF|HB)}] repeaters leaves
+foreach iterm $leaves {
+    set inst [$iterm getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} { error "scan_enable: [$inst getName] inverts scan_en" }
 }
 foreach inst $repeaters {
     set net [[$inst findITerm Y] getNet]
@@ -64,20 +52,6 @@ proc on_nearest_row {x y width} {
     return $best
 }
 
-# Splits {iterm x y} items into groups of at most size, cutting the longer side of their box so
-# that both parts fill their groups alike.
-proc halve {items size} {
-    set count [llength $items]
-    if {$count <= $size} { return [list $items] }
-    set groups [expr {($count + $size - 1) / $size}]
-    set xs [lmap item $items { lindex $item 1 }]
-    set ys [lmap item $items { lindex $item 2 }]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
-    set middle [expr {round(double($count) * ($groups / 2) / $groups)}]
-    return [concat [halve [lrange $sorted 0 $middle-1] $size] [halve [lrange $sorted $middle end] $size]]
-}
 
 # a buffer at the middle of its loads, on a row, and its net; returns its input as an item
 set scan_built {}
@@ -91,11 +65,7 @@ proc drive_group {master name group} {
     $buffer setLocation {*}[on_nearest_row $x $y [$master getWidth]]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $net
-    foreach item $group {
-        set load [lindex $item 0]
-        $load disconnect
-        $load connect $net
-    }
+    connect_items $group $net
     lappend scan_built $buffer
     return [list [$buffer findITerm A] $x $y]
 }
@@ -131,11 +101,7 @@ while {[llength $items] > $fanout} {
     set items $next
     incr level
 }
-foreach item $items {
-    set load [lindex $item 0]
-    $load disconnect
-    $load connect $scan_enable
-}
+connect_items $items $scan_enable
 puts "scan_enable: [llength $scan_built] buffers in $level levels, [llength $items] on the port"
 
 # The port's net and the long nets of the upper levels get repeaters, with the case analysis
@@ -153,18 +119,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN)
 foreach net $held { $net setDoNotTouch 0 }
 
-set tree {}
-set pending [list $scan_enable]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-        lappend tree $inst
-        lappend pending [[$inst findITerm Y] getNet]
-    }
-}
+lassign [buffer_tree_below $scan_enable {^(BUF|HB)}] tree
 foreach inst $tree { $inst setDoNotTouch 1 }
 puts "scan_enable: [llength $tree] buffers kept as they are"
 

@@ -10,14 +10,8 @@ file mkdir $reports
 
 # The technology LEF gives the cuts no resistance, so the extraction takes the platform's via
 # values, as sign-off does. Without them the clock branches read about 10 ps early at FF.
-set tech [ord::get_db_tech]
-set values [open $::env(KIT_LAYER_RC)]
-foreach line [split [read $values] \n] {
-    if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
-        [$tech findLayer $via] setResistance [expr {$kilohms * 1000}]
-    }
-}
-close $values
+source [file join [file dirname [info script]] via_resistance.tcl]
+set_via_resistance $::env(KIT_LAYER_RC)
 
 # one extraction, read for both corners
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -46,20 +46,7 @@ foreach inst $repeaters {
 }
 puts "scan_enable: [llength $repeaters] buffers taken out, [llength $leaves] loads"
 
-# Splits {iterm x y} items into groups of at most size, cutting the longer side of their box so
-# that both parts fill their groups alike.
-proc halve {items size} {
-    set count [llength $items]
-    if {$count <= $size} { return [list $items] }
-    set groups [expr {($count + $size - 1) / $size}]
-    set xs [lmap item $items { lindex $item 1 }]
-    set ys [lmap item $items { lindex $item 2 }]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
-    set middle [expr {round(double($count) * ($groups / 2) / $groups)}]
-    return [concat [halve [lrange $sorted 0 $middle-1] $size] [halve [lrange $sorted $middle end] $size]]
-}
+source [file join [file dirname [info script]] scan_groups.tcl]
 
 # each level's groups, from the flops up, until the port can drive what is left
 lassign $::env(SCAN_ENABLE_FANOUT) leaf_fanout fanout
@@ -83,11 +70,7 @@ while {[llength $items] > $fanout} {
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm Y] connect $net
-        foreach item $group {
-            set load [lindex $item 0]
-            $load disconnect
-            $load connect $net
-        }
+        connect_items $group $net
         lappend next [list [$buffer findITerm A] $x $y]
         lappend built $buffer
         incr index
@@ -95,11 +78,7 @@ while {[llength $items] > $fanout} {
     set items $next
     incr level
 }
-foreach item $items {
-    set load [lindex $item 0]
-    $load disconnect
-    $load connect $scan_enable
-}
+connect_items $items $scan_enable
 foreach buffer $built { $buffer setDoNotTouch 1 }
 puts "scan_enable: [llength $built] buffers in $level levels, [llength $items] on the port"
 
@@ -110,20 +89,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN)
 report_check_types -max_slew -max_capacitance -violators
 
-set tree {}
-set pending [list $scan_enable]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        lappend tree $inst
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} { lappend pending [$output getNet] }
-        }
-    }
-}
+lassign [buffer_tree_below $scan_enable {^(BUF|INV)}] tree
 foreach inst $tree { $inst setDoNotTouch 1 }
 puts "scan_enable: [llength $tree] buffers kept as they are"
 
