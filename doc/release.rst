@@ -80,6 +80,9 @@ Building the hand-off
    * - Manifest
      - one line for each file with its checksum and the file it was copied from, the layout database and the commit
 
+On the release's layouts (part-final-25 and top-gate-9), ``make handoff-part handoff-top`` wrote the top's own
+views and collected 12 files for each level with their manifests in 8 minutes at commit ec648e4.
+
 ``make signoff`` rebuilds every level from a clean checkout and runs the sign-off command on the partition and
 then the top, the proofs, the project's checks, idle power and the static drop with the partitions spread. On
 this machine the top's flow took about 25 minutes at 8 threads from its floorplan to the extracted top (top-gate-8),
