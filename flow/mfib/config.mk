@@ -40,8 +40,11 @@ export FLOOR_WEST_BAND = 1.62
 export FLOOR_HOLD_PORTS = key*_data*
 export FLOOR_PORT_HOLD = 0
 # the north strip's cells grew from 384 to 620 um2 in placement's repair (top-place-31), which four
-# rows of 0.27 um over the strip did not hold
-export FLOOR_MIN_NORTH_ROWS = 6
+# rows of 0.27 um over the strip did not hold on that netlist. With the punt lanes' clock gates and
+# the placement's own scan enable tree, four rows held them again (top-floor-1: 59.9% after
+# placement), and the top then starts at 61.3% over its rows, where six left it at 59.8% against
+# the 62% that the plan asks for.
+export FLOOR_MIN_NORTH_ROWS = 4
 export FLOOR_NORTH_FREE_ROWS = 1
 # rows east of the memories, where their pins face, for the punt queue's memory registers, their 278
 # pin wires and the port strip. With 0.54 um the wires crowded the die's margin, and with 2.70 um the

@@ -40,7 +40,9 @@ export CTS_WEST_DRIVER_X = 20
 # Hold at the partition pins reads worse on extracted wires than on the estimate.
 export HOLD_SLACK_MARGIN = 18
 
-# global route
+# global route: share of each layer's tracks held back from the global routes (grt_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(MFIB_FLOW)/grt_pre.tcl
+export GRT_LAYER_ADJUSTMENT = 0.10
 export POST_GLOBAL_ROUTE_TCL = $(MFIB_ROOT)/flow/mfib_part/grt_post.tcl
 
 # final report: M8 and M9 carry no resistance in the platform, so the drop analysis stops without this
