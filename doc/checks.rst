@@ -211,6 +211,12 @@ gave:
      - 285.78 mW
      - 39.34 mW
      - 13.8%
+   * - top-final-13 (four north rows, a tenth of each layer held back at global route)
+     - 36.21 mW
+     - 29.06 mW
+     - 286.17 mW
+     - 39.51 mW
+     - 13.8%
 
 Without clock gates (top-final-1 and -4) the block missed the 15% limit by 1.4 points. The partition stays at 4.2%
 (62.49 mW busy, 2.61 mW idle). Nearly all of the top's own power went on in the idle window: its 12,039 core-clock
@@ -377,6 +383,11 @@ Results
      - +3.1 ps
      - 0.1 ps
      - PASS
+   * - top-final-13 (four north rows, a tenth of each layer held back at global route)
+     - +28.6 ps (inside the partitions, lane 0's level 10 ``best_offset[2]``)
+     - +8.3 ps
+     - 0.2 ps
+     - PASS
 
 On top-final-4 the partitions' clock pins see the clock at 303.5 ps at SS and 204.6 ps at FF, their registers at
 543.4 and 367.0 ps, and the top's 12,039 core-clock registers at 562.7 and 383.3 ps on average. Each run takes about a
@@ -497,6 +508,10 @@ gives the top's cells the power of the top's sign-off report, and solves each ra
      - 7.46% VDD, 6.90% VSS (top-signoff-6)
      - 1.80% VDD, 1.54% VSS (PASS)
      - a delay chain buffer of the pair01 channel's region ``segment3`` at x 103.4 um
+   * - top-final-13 (four north rows)
+     - 7.46% VDD, 6.90% VSS (top-signoff-7)
+     - 1.72% VDD, 1.71% VSS (PASS)
+     - delay chain buffers of the pair23 channel's regions ``segment3`` (x 103.0 um) and ``reset`` (x 297.4 um)
 
 With each partition's power drawn at its middle again, as the sign-off draws it, the check read 8.69% on VDD and 7.87%
 on VSS on top-final-7, which matches the sign-off's figures and shows that the current model is the only difference.

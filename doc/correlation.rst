@@ -154,6 +154,21 @@ partition's slow view. The top's global-route stage holds no setup margin; its c
      - 33.0 ps
      - 54
      - +21.3 ps
+   * - top-floor-1 (four north rows), before its ECO, on the sign-off's extraction
+     - as top-final-2
+     - +136.0 ps at ``u_counters0.step_east[14]``
+     - +17.7 ps
+     - not recorded
+     - 95
+     - +50.1 ps
+   * - top-final-13 (four north rows, a tenth of each layer held back at global route), before its
+       ECO, on the sign-off's extraction
+     - as top-final-2
+     - +76.6 ps at ``u_punt.g_lane[4].g_event[64].word[0]``
+     - +17.7 ps
+     - 31.3 ps
+     - 82
+     - +43.1 ps
 
 The top misses the 25 ps limit. Taking the partition's estimates cut the worst error from 104.0 to
 63.3 ps and the endpoints beyond 25 ps from 101 to 8. The eight left are the punt queue's lane key
@@ -180,3 +195,19 @@ top's registers about 40 ps later on the extraction, at launch and capture alike
 between the top's registers; what is left is the data path, about 35 ps shorter on the extraction on those 54
 paths, which is the pessimism of the long band wires above. The figure stands in signoff/pending as
 ``correlation_top``.
+
+With four rows in the north strip in place of six, the top starts at 61.3% over its rows (top-floor-1),
+and its global route, still holding back a quarter of every layer's tracks, left about 9,000 tracks
+over and sent nets round them: the worst error rose to 136.0 ps. Global route now holds back a tenth
+(``GRT_LAYER_ADJUSTMENT``), placement still a quarter, and top-final-13 left 168 tracks over; its worst
+error is 76.6 ps with a mean of +17.7 ps. Timed again on a fresh global route of top-final-13, the 500
+worst endpoints' error is the clock: the launching clock comes 20.0 ps later on the sign-off's
+extraction and the capturing one 30.5 ps later, while the data paths agree to 1.5 ps on average. On
+the flow's own extraction of the same routed top the mean error is +3.1 ps, the worst 49.4 ps, and 3
+endpoints lie beyond 25 ps. The two extractions part on the upper nets of the region trees, which the
+sign-off's reads 15 to 20% heavier (``clknet_0_core_clk_north``: 20.8 fF estimated, 22.1 fF on the
+flow's extraction, 26.9 fF on the sign-off's), while over all nets the flow's extraction reads 6.6%
+more. Taking the non-default rule off the top's clock nets (top-corr-5) cut the worst error to 51.1 ps
+but left 215 endpoints beyond 25 ps and 36 ps less setup at global route. Holding long nets to the
+upper layers (top-corr-1 and -2) did not route. The runs are recorded in mfib routing, section
+Starting utilization and the global route's reserve.

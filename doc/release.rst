@@ -1,7 +1,9 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of Tarporley-MFIB is the commit of this repository tagged ``v1.0``. It holds the RTL and its bench, the
+Release 1.1 of Tarporley-MFIB is the commit of this repository tagged ``v1.1``; release 1.0, tagged ``v1.0``, was
+made from top-gate-9. Release 1.1 starts the top at 61.3% over its rows, where 1.0 started at 59.8%, and its global
+route holds back a tenth of each layer's tracks in place of a quarter. It holds the RTL and its bench, the
 constraints by mode, the synthesis, scan, floorplan, power-grid, placement, clock-tree, routing and ECO scripts, the
 sign-off configuration, these documents and the run records. No database, netlist, GDS or SPEF is committed: the
 Makefile rebuilds them from the checkout and the installed tools (``tools/README.rst`` names the tools and versions).
@@ -19,19 +21,18 @@ level, with every project check passing, signs it off, and the top has open item
    * - Level
      - State
    * - ``mfib_part``
-     - SIGNOFF PASS in the whole run part-signoff-4 on commit ceddde4 (and part-signoff-3 on commit 1b8323e, rebuilt
-       from a clean checkout).
+     - SIGNOFF PASS in the whole run part-signoff-5 on a clean build of commit 4b2aaef, every figure as in
+       part-signoff-4 on commit ceddde4 (and part-signoff-3 on commit 1b8323e, rebuilt from a clean checkout).
    * - ``mfib``
-     - Routed to GDS with its ECO (top-gate-9). The whole run top-signoff-6 on commit ceddde4 ended SIGNOFF OPEN:
-       28 checks passed, among them slack at every corner in both modes (setup +45.3 ps at SS, hold +8.2 ps at FF),
+     - Routed to GDS with its ECO (top-final-13). The whole run top-signoff-7 on commit 62e362d ended SIGNOFF OPEN:
+       28 checks passed, among them slack at every corner in both modes (setup +44.1 ps at SS, hold +8.3 ps at FF),
        slew, DRC over the 542 windows that it samples, routing, LVS, levels, clocks, crossings, equivalence, the
        gate-level bench, mutants (96.7%, control logic 85.0%) and coverage (99.2% of lines, 99.6% of branches). The
        open check is the static drop (``tool:`` row below).
    * - Project checks
-     - Pass on top-gate-9: idle power 13.8%, flat timing (setup +19.1 ps, hold +3.1 ps), the static drop with the
-       partitions spread (1.80%), scan shift, the SLVT share (7.08%), equivalence of the top's final netlist with
-       its RTL (``make equiv-top``), and the partition's correlation (21.3 ps) and floorplan (62.1%). Miss: the top's correlation
-       and starting utilization.
+     - Pass on top-final-13: idle power 13.8%, flat timing (setup +28.6 ps, hold +8.3 ps), the static drop with
+       the partitions spread (1.72%), scan shift, the SLVT share (6.14%), the top's floorplan (61.3%), and the
+       partition's correlation (21.3 ps) and floorplan (62.1%). Miss: the top's correlation.
 
 The open items, each with its best figure, run and cause, stand in ``signoff/pending`` and in the README's list
 of open items:
@@ -44,18 +45,16 @@ of open items:
      - Best figure
      - Cause and what limits it
    * - Static IR drop at the top (``mfib:ir``, ``tool:``)
-     - 1.80% by the project's check on top-gate-9; 7.46% by the sign-off's (top-signoff-6)
+     - 1.72% by the project's check on top-final-13; 7.46% by the sign-off's (top-signoff-7)
      - The sign-off's analysis draws each partition's 127.6 mW at one node near its middle, so all of a partition's
        current enters under the four M7 straps around that node. In the layout it enters at every crossing of a top
        M7 strap with the partition's M6 straps; ``make ir-spread-check`` models that and stands in.
    * - Global route against extraction at the top (``correlation_top``)
-     - 73.3 ps, 54 of 500 endpoints beyond 25 ps (top-gate-9; limit 25 ps)
-     - The estimate is pessimistic on long wires of the east band and the middle gap: global route puts their short
-       hops on M2 to M4 where the router takes M5 to M7. Setup passes at sign-off with +45.3 ps.
-   * - Starting utilization of the top (``floorplan_top``)
-     - 59.8% (top-gate-9; target 62%)
-     - The west column, the north strip and the channels are sized by routing and repair room; the east column
-       stops at 70% of its fence.
+     - 76.6 ps, 82 of 500 endpoints beyond 25 ps (top-final-13; limit 25 ps); 73.3 ps on top-gate-9
+     - The error is the clock's arrival: the sign-off's extraction reads the upper nets of the top's region trees
+       15 to 20% heavier than the estimate and the flow's own extraction, so the capturing clock and the port
+       budgets' mean arrival come about 30 ps later there; the data paths agree to 1.5 ps on average. Setup passes
+       at sign-off with +44.1 ps.
 
 Building the hand-off
 ---------------------
@@ -80,14 +79,15 @@ Building the hand-off
    * - Manifest
      - one line for each file with its checksum and the file it was copied from, the layout database and the commit
 
-On the release's layouts (part-final-25 and top-gate-9), ``make handoff-part handoff-top`` wrote the top's own
-views and collected 12 files for each level with their manifests in 8 minutes at commit ec648e4.
+On the release's layouts (part-signoff-5's build and top-final-13), ``make handoff-part handoff-top`` wrote the top's
+own views and collected 12 views and a manifest for each level in 8 minutes at commit 62e362d (release 1.0's, on
+part-final-25 and top-gate-9, took as long at commit ec648e4).
 
 ``make signoff`` rebuilds every level from a clean checkout and runs the sign-off command on the partition and
 then the top, the proofs, the project's checks, idle power and the static drop with the partitions spread. On
-this machine the top's flow took about 25 minutes at 8 threads from its floorplan to the extracted top (top-gate-8),
-and the whole sign-off runs took 24 minutes for the partition at 8 cores (part-signoff-4) and 49 minutes for the top
-at 11 (top-signoff-6).
+this machine the partition's flow took 4 minutes and the top's 20 minutes at 8 threads from the views to the
+extracted top with its ECO (top-final-13), and the whole sign-off runs took 24 minutes for the partition at 8 cores
+(part-signoff-5) and 50 minutes for the top at 11 (top-signoff-7).
 
 What the integrator must know
 -----------------------------

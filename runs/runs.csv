@@ -161,3 +161,11 @@ top-eco-3,2026-12-25,mfib,eco,,,,,0,,,trial on top-gate-8's route at 4 threads w
 part-signoff-4,2026-12-26,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,SIGNOFF PASS in 24 minutes at -j 8 on the merged RTL with the clock gates (commit ceddde4) and part-final-25's layout; a first run stopped in bench coverage mutants gatesim and power for want of an ICGx4 model in the bench list; IR 0.80%; mutants 96.7% and 95%
 top-gate-9,2026-12-26,mfib,eco,9.0,0.0,11.5,8225,0,,,top-gate-8's route with the ECO's hold repair on missing ends only (commits 9e34ce5 and 0fa4e48) at 8 threads: 40 slew buffers and 46 hold buffers and 143 nets routed again with no router violation; make idle-power 13.8% (PASS); flat timing setup +19.1 ps at res5_data[35] and hold +3.1 ps (PASS); ir-spread 1.80% VDD and 1.54% VSS (PASS); correlation 73.3 ps with 54 endpoints beyond 25 ps; floorplan 59.8%; SLVT 7.08%; scan shift and equivalence pass
 top-signoff-6,2026-12-26,mfib,sign-off,45.3,,8.2,,0,,,whole signoff run signoff/mfib.toml -j 11 --record on top-gate-9 (commit ceddde4) in 49 minutes beside part-signoff-4's report: SIGNOFF OPEN with 28 checks passed and ir open under its tool: row (7.46% VDD and 6.90% VSS with each partition drawn at one node); electrical, slack, DRC over 542 windows, routing, LVS, levels, clocks, crossings, equivalence, gate-level bench, mutants and coverage pass; power 550.9 mW; wire 779528 um
+top-corr-1,2026-12-26,mfib,route,-30.1,,,10881,160679,,,trial on top-gate-9's clock tree database: the 5248 signal nets of 50 um and more held to M5 to M7 before global route; global route 10881 tracks over and setup -30.1 ps; the router gave up with 160679 violations; not kept
+top-floor-1,2026-12-26,mfib,eco,23.1,,8.5,8970,0,,,FLOOR_MIN_NORTH_ROWS 4 in place of 6 (branch corr-layers) from the floorplan at 8 threads: floorplan check 61.3% (PASS) with the north strip at 49.3%; global route 8970 tracks over and setup +23.1 ps; the router none; ECO 13 slew and 59 hold buffers; setup on the sign-off's extraction +50.1 ps before the ECO; correlation 136.0 ps at u_counters0.step_east[14] with 95 endpoints beyond 25 ps (mean +17.7 ps); its databases were lost with the workplace
+top-corr-2,2026-12-26,mfib,route,,,,,48920,,,trial on top-floor-1's clock tree database at 7 threads: the 4424 signal nets of 60 um and more held to M4 to M7; the router stood at 48920 violations (shorts on M5 and M7) in its eighth pass and was stopped; not kept
+top-corr-3,2026-12-26,mfib,route,,,,,0,,,trial on top-floor-1's clock tree database at 7 threads: the 882 nets of 40 um and more whose driver lies within 120 ps of failing on the placement's estimate held to M4 to M7; the router finished with no violation in 4 minutes; its later stages were lost with the workplace and were not measured
+top-corr-4,2026-12-26,mfib,grt,46.3,,,168,,,,trial on top-floor-1's clock tree database at 8 threads: global route holds back a tenth of each layer's tracks in place of a quarter (flow/mfib/grt_pre.tcl); 168 tracks over and setup +46.3 ps; net7122 of the punt counters 14.3 fF and 1.75 kohm on the global routes against 29.0 fF and 3.2 kohm in top-floor-1 and 10.1 fF and 2.0 kohm extracted; its routed stages were lost with the workplace
+part-signoff-5,2026-12-26,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,SIGNOFF PASS in 24 minutes at -j 8 on a clean build of commit 4b2aaef (make flow-part THREADS=8); every figure in runs/signoff.csv as part-signoff-4
+top-final-13,2026-12-26,mfib,eco,46.3,0.0,18.1,168,0,,,four north rows and a tenth of each layer held back at global route (top-floor-1 with top-corr-4) from the floorplan at 8 threads in 20 minutes: floorplan check 61.3% (PASS); global route 168 tracks over and setup +46.3 ps as top-corr-4; the router none; on the sign-off's extraction before the ECO setup +43.1 ps and hold -9.0 ps; ECO 33 slew and 41 hold buffers and 123 nets routed again with no router violation; correlation 76.6 ps at u_punt.g_lane[4].g_event[64].word[0] with 82 endpoints beyond 25 ps (mean +17.7 ps); SLVT 6.14%
+top-corr-5,2026-12-26,mfib,eco,10.2,,18.9,211,0,,,trial from top-final-13's placement with no non-default rule on the top's clock nets (-apply_ndr none; branch ndr-trial): global route setup +10.2 ps; ECO 25 slew and 53 hold buffers, setup +12.3 ps after it on the flow's extraction; correlation 51.1 ps at res2_data[35] but 215 endpoints beyond 25 ps (mean +16.0 ps), the capture clock of the output ports 52 ps later on the sign-off's extraction; not kept

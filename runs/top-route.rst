@@ -681,3 +681,157 @@ Own checks on top-gate-9: idle power, flat timing, the static drop, scan shift, 
 correlation 73.3 ps, both listed in signoff/pending. The drop check's worst place moved to a delay
 chain buffer of the pair01 channel's region ``segment3`` (x 103.4 um), whose rails lost a stack
 column to the channels' thinner grid.
+
+Starting utilization and the global route's reserve: top-floor-1, top-corr-1 to -5 and top-final-13
+----------------------------------------------------------------------------------------------------
+
+The top started at 59.8% over its rows against the 62% of the plan, and its global route lay up to
+73.3 ps from the sign-off's extraction (top-gate-9). These runs took both in turn. Each is a row of
+runs/runs.csv; top-floor-1 and top-corr-1 to -4 ran in a workplace that was stopped before their
+later stages were read back, and their databases are gone, so their figures are the ones that the
+runs printed.
+
+- **North strip.** Six cell rows were the north strip's floor since top-place-31, where the strip's
+  cells grew from 384 to 620 um2 in placement's repair. With the punt lanes' clock gates and the
+  placement's own scan enable tree, four rows hold them again: top-floor-1 (``FLOOR_MIN_NORTH_ROWS``
+  4) started at 61.3% over the rows (7,591 um2 in 12,375 um2), the strip at 49.3%, 59.9% after
+  placement, and routed with no violation. Its global route, however, left 8,970 tracks over and
+  lay 136.0 ps from the extraction at ``u_counters0.step_east[14]`` (95 endpoints beyond 25 ps).
+- **Long nets' layers** (top-corr-1 to -3). Global route gave the short hops of long band wires to
+  M2 to M4, where the router takes M5 to M7. Holding the 5,248 nets of 50 um and more to M5 to M7
+  overflowed 10,881 tracks and the router gave up at 160,679 violations; the 4,424 nets of 60 um
+  and more held to M4 to M7 left 48,920 violations in the router's eighth pass. Only the 882
+  near-critical nets (40 um and more, driver within 120 ps of failing) routed clean; that run's
+  later stages were not measured.
+- **Reserve** (top-corr-4, kept). The floorplan holds a quarter of every layer's tracks back, and
+  global route kept that reserve. On top-floor-1 it then overflowed by about 9,000 tracks, all in
+  gcells with free tracks, and sent nets round them: ``net7122`` of the punt counters read 29.0 fF
+  and 3.2 kohm on the global routes and 10.1 fF and 2.0 kohm extracted. With a tenth held back at
+  global route (``flow/mfib/grt_pre.tcl``, ``GRT_LAYER_ADJUSTMENT``), and placement keeping the
+  quarter, 168 tracks were left over and that net read 14.3 fF and 1.75 kohm.
+
+top-final-13 is both changes from the floorplan on at 8 threads (20 minutes), and repeats
+top-corr-4's global route to the figure (168 tracks over, setup +46.3 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-gate-9
+     - top-floor-1
+     - top-final-13
+   * - Starting utilization over the rows
+     - 59.8%
+     - 61.3%
+     - 61.3%
+   * - Global route: tracks over, setup
+     - 8,225, setup not recorded
+     - 8,970, +23.1 ps
+     - 168, +46.3 ps
+   * - Router violations
+     - 0
+     - 0
+     - 0
+   * - Sign-off's extraction before the ECO: setup
+     - +21.3 ps
+     - +50.1 ps
+     - +43.1 ps
+   * - ECO: slew and hold buffers
+     - 40 and 46
+     - 13 and 59
+     - 33 and 41
+   * - Global route against extraction: worst, beyond 25 ps, mean
+     - 73.3 ps, 54, +17.1 ps
+     - 136.0 ps, 95, +17.7 ps
+     - 76.6 ps, 82, +17.7 ps
+
+What is left of the error on top-final-13 was split in a session that routes the global routes
+again from its database (setup +40.6 ps there against the flow's +46.3 ps) and times the 500 worst
+endpoints of the flow's report on them and on the sign-off's extraction of the routed top. The
+launching clock arrives 20.0 ps later on the extraction, the capturing clock 30.5 ps later, and the
+data paths agree to 1.5 ps on average: the error is the clock. The top's port budgets count from the
+mean clock arrival at its registers, which the sign-off's extraction puts about 48 ps later. On the
+same endpoints the flow's own extraction of the routed top gives a mean error of +3.1 ps, 3 endpoints
+beyond 25 ps and a worst of 49.4 ps. The two extractions part on the upper nets of the region trees:
+``clknet_0_core_clk_north`` reads 20.8 fF on the global routes, 22.1 fF on the flow's extraction and
+26.9 fF on the sign-off's, ``clknet_0_core_clk_west`` 22.4, 25.7 and 29.7 fF, while over all nets
+the flow's extraction reads 6.6% more than the sign-off's. The estimate's layer values (per-layer
+crowding factors given with the extraction rules in force, a clock layer other than M5) left the
+estimate unchanged.
+
+top-corr-5 took the non-default rule (double spacing) off the top's clock nets, so that the upper
+nets would be priced as the estimate prices them. Its worst error fell to 51.1 ps, but 215 endpoints
+lay beyond 25 ps, the output ports' capture clock came 52 ps later on the extraction, and setup at
+global route fell from +46.3 to +10.2 ps; it is not kept.
+
+Whole sign-off runs part-signoff-5 and top-signoff-7
+----------------------------------------------------
+
+The partition, rebuilt from a clean build of commit 4b2aaef (``make flow-part THREADS=8``), passed
+again: ``signoff run signoff/mfib_part.toml -j 8 --record`` ended SIGNOFF PASS with 27 checks passed
+in 24 minutes (part-signoff-5), every figure in runs/signoff.csv as part-signoff-4.
+
+``signoff run signoff/mfib.toml -j 11 --record`` on top-final-13 (commit 62e362d), with
+part-signoff-5's report beside it, took 50 minutes. The mfib rows of runs/signoff.csv are its
+record. Excerpt::
+
+   PASS  electrical   13 of 13 items passed, 385 s
+   PASS  slack        36 of 36 items passed, 392 s
+   PASS  routing      6 of 6 items passed, 900 s
+   PASS  lvs          7 of 7 items passed, 1144 s
+   OPEN  ir           0 of 2 items passed, 1219 s
+           fail drop/VDD: 7.4593 % (at most 2), 52.2 mV at u_part1 (302.094, 260.199) [open: tool: ...]
+           fail drop/VSS: 6.9023 % (at most 2), 48.3 mV at u_part0 (302.094, 365.025) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 2990 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN mfib (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The drop check, tried again with version 1.6d, reads the same figures at the same places as on
+top-signoff-6: it still draws each partition's power at one node, and the ``tool:`` row stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-6 (top-gate-9)
+     - top-signoff-7 (top-final-13)
+   * - Setup at SS, hold at FF
+     - +45.3 ps, +8.2 ps
+     - +44.1 ps, +8.3 ps
+   * - ECO slew and hold buffers
+     - 40 and 46
+     - 33 and 41
+   * - Static drop, sign-off (one node a partition)
+     - 7.46% VDD, 6.90% VSS
+     - 7.46% VDD, 6.90% VSS
+   * - Static drop, ``make ir-spread-check``
+     - 1.80% VDD, 1.54% VSS
+     - 1.72% VDD, 1.71% VSS
+   * - Power at the workload
+     - 550.9 mW
+     - 551.0 mW
+   * - Idle share, ``make idle-power``
+     - 13.8%
+     - 13.8%
+   * - Flat timing, setup and hold, partitions' clock spread
+     - +19.1 ps, +3.1 ps, 0.1 ps
+     - +28.6 ps, +8.3 ps, 0.2 ps
+   * - Starting utilization over the rows
+     - 59.8%
+     - 61.3%
+   * - Global route against extraction
+     - 73.3 ps, 54 endpoints beyond 25 ps
+     - 76.6 ps, 82 endpoints beyond 25 ps
+   * - Die, signal wire
+     - 629.820 x 425.790 um, 779,528 um
+     - 629.820 x 425.250 um, 781,134 um
+   * - Checks passed
+     - 28 (ir open)
+     - 28 (ir open)
+
+Own checks on top-final-13 (``make own-checks``, ``make ir-spread-check``, ``make idle-power``): the
+floorplan (61.3%, 1.481:1, channels of 4.06, 1.32 and 3.82 um), the SLVT share (top 6.14%, partition
+2.52%), flat timing, scan shift (the partition's 8 chains of 1,934 to 1,936 flops, the top's chains 32 to 35 of 484 to 4,013 flops), the drop with the
+partitions spread and idle power pass; the top's correlation (76.6 ps) is listed in signoff/pending.
+The drop check's worst places are delay-chain buffers of the pair23 channel's regions ``segment3``
+and ``reset``.
