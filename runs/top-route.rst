@@ -755,9 +755,11 @@ same endpoints the flow's own extraction of the routed top gives a mean error of
 beyond 25 ps and a worst of 49.4 ps. The two extractions part on the upper nets of the region trees:
 ``clknet_0_core_clk_north`` reads 20.8 fF on the global routes, 22.1 fF on the flow's extraction and
 26.9 fF on the sign-off's, ``clknet_0_core_clk_west`` 22.4, 25.7 and 29.7 fF, while over all nets
-the flow's extraction reads 6.6% more than the sign-off's. The estimate's layer values (per-layer
-crowding factors given with the extraction rules in force, a clock layer other than M5) left the
-estimate unchanged.
+the flow's extraction reads 6.6% more than the sign-off's. With the extraction rules in force the
+estimate follows them alone: per-layer crowding factors, fitted layer values (M6 at twice its
+capacitance) and a clock layer other than M5 left every net's estimate as it was. Without the rules,
+on the kit's layer values alone, the clock trunks are priced by their layers, the estimate puts the
+launching clock of the top's registers 30.5 ps later than the extraction does, and 158 of the 500 endpoints lie beyond 25 ps.
 
 top-corr-5 took the non-default rule (double spacing) off the top's clock nets, so that the upper
 nets would be priced as the estimate prices them. Its worst error fell to 51.1 ps, but 215 endpoints
