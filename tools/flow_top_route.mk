@@ -3,7 +3,7 @@
 
 TOP_ROUTE = $(TOP_ORFS) TOP_STAGE=route
 
-.PHONY: top-cts top-grt top-route top-final top-layout top-extract top-correlation top-routed-picture top-eco top-part-gds top-own-views
+.PHONY: top-cts top-grt top-route top-final top-layout top-extract top-correlation top-stage-correlation top-routed-picture top-eco top-part-gds top-own-views
 
 top-layout: top-cts top-grt top-route top-final top-eco
 
@@ -46,6 +46,23 @@ top-extract:
 top-correlation:
 	tclsh $(MFIB_ROOT)/scripts/correlation.tcl $(TOP_WORK)/reports/asap7/mfib/base/grt_endpoints.rpt \
 	  $(TOP_WORK)/reports/eco/extracted_endpoints.rpt $(TOP_WORK)/reports/eco/correlation
+
+# Placement's and the clock tree's estimates against the same extraction, for the record of each
+# stage's error (not judged: only the global route's error has a limit)
+TOP_STAGE_REPORTS = $(TOP_WORK)/reports/stages
+define top_stage_endpoints
+	cd $(TOP_WORK) && env LIBS='$(report_libs_slow)' STAGE_DB=$(TOP_RESULTS)/$(1).odb STAGE_SDC=$(TOP_RESULTS)/$(1).sdc \
+	  STAGE_PARASITICS=$(MFIB_ROOT)/tools/part_parasitics.tcl KIT_LAYER_RC=$(KIT_LAYER_RC) PLATFORM_DIR=$(ASAP7) \
+	  STAGE_CLOCK_TREE=$(2) STAGE_REPORT=$(TOP_STAGE_REPORTS)/$(1)_endpoints.rpt \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_FLOW)/stage_endpoints.tcl 2>&1 | tee $(TOP_STAGE_REPORTS)/$(1).log
+	tclsh $(MFIB_ROOT)/scripts/correlation.tcl $(TOP_STAGE_REPORTS)/$(1)_endpoints.rpt \
+	  $(TOP_WORK)/reports/eco/extracted_endpoints.rpt $(TOP_STAGE_REPORTS)/correlation_$(1) 500 none
+endef
+
+top-stage-correlation:
+	mkdir -p $(TOP_STAGE_REPORTS)
+	$(call top_stage_endpoints,3_place,0)
+	$(call top_stage_endpoints,4_cts,1)
 
 top-routed-picture:
 	cd $(TOP_WORK) && env DEF=$(TOP_WORK)/final.def LEFS='$(CELL_LEFS) $(TOP_MACRO_LEFS)' PICTURE=$(TOP_WORK)/final.png \
