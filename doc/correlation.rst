@@ -170,6 +170,49 @@ partition's slow view. The top's global-route stage holds no setup margin; its c
      - 82
      - +43.1 ps
 
+Each of the top's stages against the same extraction (``make top-stage-correlation``, which times the saved
+placement and clock-tree databases of top-final-13 on their own estimates), setup at SS in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin held
+     - Worst estimated setup
+     - Mean error
+     - 95% of endpoints within
+     - Most optimistic error
+     - Largest error
+   * - Placement, ideal clock
+     - 0
+     - -111.1
+     - +86.3
+     - 155.3
+     - -9.6 (``u_part3/wr_data[25]``)
+     - +219.2
+   * - Clock tree
+     - 0
+     - +14.7
+     - +64.6
+     - 138.1
+     - +1.9 (``u_part3/wr_data[9]``)
+     - +163.2
+   * - Global route
+     - 0
+     - +46.3
+     - +17.7
+     - 31.3
+     - -34.5 (``g_key[4].key_data_q[1]``)
+     - +76.6
+
+At placement the clocks are ideal while the partitions' views carry their own insertion delay, so paths out of the
+partitions read about 250 ps worse there, and the placement's and the clock tree's estimates are pessimistic on
+nearly every endpoint; a setup margin at either stage would only add repair that the later stages undo. The global
+route's estimate is optimistic by at most 34.5 ps, at a key input register of the west column, which the tree clocks
+75 ps early (``CTS_REGION_OFFSET``); the stage's worst estimated slack, +46.3 ps, covers that error, so its repair
+had nothing left to mend with a margin of that size. After routing the ECO holds 15 ps of setup on the sign-off's
+extraction, where that register is the worst endpoint (+43.1 ps before the ECO).
+
 The top misses the 25 ps limit. Taking the partition's estimates cut the worst error from 104.0 to
 63.3 ps and the endpoints beyond 25 ps from 101 to 8. The eight left are the punt queue's lane key
 registers and result ports in the east column, where the estimate is pessimistic by up to 63 ps; the

@@ -67,6 +67,7 @@ their versions and steps. Results go to `build/`.
 | `make xcheck` | Four-state simulation in which no control output is unknown after reset, and the same from random starts |
 | `make regress` | The bench's long sweeps, more seeds and random starts (tests/regress) |
 | `make proofs` | The proofs of the counter reads and of the write trunk's two-cycle path (formal/) |
+| `make top-stage-correlation` | The top's placement and clock-tree estimates against the same extraction as the global route's, for the correlation record (not judged) |
 | `make own-checks` | Floorplan and scan targets, SLVT share, slack correlation, flat timing and scan shift (doc/checks.rst) |
 | `make ir-spread-check` | The top's static drop with each partition's power over its own straps, after the sign-off runs of both levels (doc/checks.rst) |
 | `make equiv-part`, `make equiv-top` | Equivalence of each level's last netlist with its RTL |
