@@ -252,5 +252,6 @@ sign-off's reads 15 to 20% heavier (``clknet_0_core_clk_north``: 20.8 fF estimat
 flow's extraction, 26.9 fF on the sign-off's), while over all nets the flow's extraction reads 6.6%
 more. Taking the non-default rule off the top's clock nets (top-corr-5) cut the worst error to 51.1 ps
 but left 215 endpoints beyond 25 ps and 36 ps less setup at global route. Holding long nets to the
-upper layers (top-corr-1 and -2) did not route. The runs are recorded in mfib routing, section
+upper layers (top-corr-1 and -2) did not route, and holding back more of the lower layers than of the
+upper ones on every net (top-adjust-1) took the worst error to 161.6 ps. The runs are recorded in mfib routing, section
 Starting utilization and the global route's reserve.

@@ -161,6 +161,7 @@ top-eco-3,2026-12-25,mfib,eco,,,,,0,,,trial on top-gate-8's route at 4 threads w
 part-signoff-4,2026-12-26,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,SIGNOFF PASS in 24 minutes at -j 8 on the merged RTL with the clock gates (commit ceddde4) and part-final-25's layout; a first run stopped in bench coverage mutants gatesim and power for want of an ICGx4 model in the bench list; IR 0.80%; mutants 96.7% and 95%
 top-gate-9,2026-12-26,mfib,eco,9.0,0.0,11.5,8225,0,,,top-gate-8's route with the ECO's hold repair on missing ends only (commits 9e34ce5 and 0fa4e48) at 8 threads: 40 slew buffers and 46 hold buffers and 143 nets routed again with no router violation; make idle-power 13.8% (PASS); flat timing setup +19.1 ps at res5_data[35] and hold +3.1 ps (PASS); ir-spread 1.80% VDD and 1.54% VSS (PASS); correlation 73.3 ps with 54 endpoints beyond 25 ps; floorplan 59.8%; SLVT 7.08%; scan shift and equivalence pass
 top-signoff-6,2026-12-26,mfib,sign-off,45.3,,8.2,,0,,,whole signoff run signoff/mfib.toml -j 11 --record on top-gate-9 (commit ceddde4) in 49 minutes beside part-signoff-4's report: SIGNOFF OPEN with 28 checks passed and ir open under its tool: row (7.46% VDD and 6.90% VSS with each partition drawn at one node); electrical, slack, DRC over 542 windows, routing, LVS, levels, clocks, crossings, equivalence, gate-level bench, mutants and coverage pass; power 550.9 mW; wire 779528 um
+top-adjust-1,2026-12-26,mfib,eco,,,,13417,0,,,trial from the floorplan at 4 threads with global-route adjustments by layer in place of a quarter on every layer (M2 0.5, M3 0.4, M4 0.3, M5 to M7 0.15): global route 13417 tracks over; setup +61.9 ps on the sign-off's extraction before the ECO; correlation 161.6 ps at u_punt.word_read with 172 endpoints beyond 25 ps (mean +20.7 ps); not kept
 top-corr-1,2026-12-26,mfib,route,-30.1,,,10881,160679,,,trial on top-gate-9's clock tree database: the 5248 signal nets of 50 um and more held to M5 to M7 before global route; global route 10881 tracks over and setup -30.1 ps; the router gave up with 160679 violations; not kept
 top-floor-1,2026-12-26,mfib,eco,23.1,,8.5,8970,0,,,FLOOR_MIN_NORTH_ROWS 4 in place of 6 (branch corr-layers) from the floorplan at 8 threads: floorplan check 61.3% (PASS) with the north strip at 49.3%; global route 8970 tracks over and setup +23.1 ps; the router none; ECO 13 slew and 59 hold buffers; setup on the sign-off's extraction +50.1 ps before the ECO; correlation 136.0 ps at u_counters0.step_east[14] with 95 endpoints beyond 25 ps (mean +17.7 ps); its databases were lost with the workplace
 top-corr-2,2026-12-26,mfib,route,,,,,48920,,,trial on top-floor-1's clock tree database at 7 threads: the 4424 signal nets of 60 um and more held to M4 to M7; the router stood at 48920 violations (shorts on M5 and M7) in its eighth pass and was stopped; not kept

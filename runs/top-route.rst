@@ -682,14 +682,14 @@ correlation 73.3 ps, both listed in signoff/pending. The drop check's worst plac
 chain buffer of the pair01 channel's region ``segment3`` (x 103.4 um), whose rails lost a stack
 column to the channels' thinner grid.
 
-Starting utilization and the global route's reserve: top-floor-1, top-corr-1 to -5 and top-final-13
-----------------------------------------------------------------------------------------------------
+Starting utilization and the global route's reserve: top-adjust-1, top-floor-1, top-corr-1 to -5 and top-final-13
+-----------------------------------------------------------------------------------------------------------------
 
 The top started at 59.8% over its rows against the 62% of the plan, and its global route lay up to
 73.3 ps from the sign-off's extraction (top-gate-9). These runs took both in turn. Each is a row of
-runs/runs.csv; top-floor-1 and top-corr-1 to -4 ran in a workplace that was stopped before their
-later stages were read back, and their databases are gone, so their figures are the ones that the
-runs printed.
+runs/runs.csv. The databases of top-adjust-1, top-floor-1 and top-corr-1 to -4 are gone with the
+workplaces that made them, so their figures are the ones that the runs printed; the workplace of
+top-floor-1 and top-corr-1 to -4 was stopped before their later stages were read back.
 
 - **North strip.** Six cell rows were the north strip's floor since top-place-31, where the strip's
   cells grew from 384 to 620 um2 in placement's repair. With the punt lanes' clock gates and the
@@ -697,6 +697,10 @@ runs printed.
   4) started at 61.3% over the rows (7,591 um2 in 12,375 um2), the strip at 49.3%, 59.9% after
   placement, and routed with no violation. Its global route, however, left 8,970 tracks over and
   lay 136.0 ps from the extraction at ``u_counters0.step_east[14]`` (95 endpoints beyond 25 ps).
+- **Adjustments by layer** (top-adjust-1). Holding back more of the lower layers' tracks and less of
+  the upper ones' (M2 0.5, M3 0.4, M4 0.3, M5 to M7 0.15), on every net, from the floorplan at 4
+  threads, left 13,417 tracks over and made the error worse: 161.6 ps at ``u_punt.word_read``, 172
+  endpoints beyond 25 ps, though setup before the ECO rose to +61.9 ps on the sign-off's extraction.
 - **Long nets' layers** (top-corr-1 to -3). Global route gave the short hops of long band wires to
   M2 to M4, where the router takes M5 to M7. Holding the 5,248 nets of 50 um and more to M5 to M7
   overflowed 10,881 tracks and the router gave up at 160,679 violations; the 4,424 nets of 60 um
