@@ -21,7 +21,7 @@ top-final-13 at commit 62e362d, ended SIGNOFF OPEN: 28 checks passed, among them
 (setup +44.1 ps, hold +8.3 ps), slew, DRC over the 542 windows that it samples with no class beyond a stock block's,
 routing, LVS, levels, clocks, crossings, equivalence, the gate-level bench, mutants and coverage. The one open check
 is static IR drop. The sign-off draws each partition's 127.6 mW at one node in its middle and reads 7.46%, and that
-item stands in signoff/pending as a fault of the command (`tool:`). Our own check `make ir-spread-check`, with each
+item stands in signoff/pending as a fault of the command (`tool:`). The project's own check `make ir-spread-check`, with each
 partition's power entering over its own straps, reads 1.72% against the 2% limit and stands in for it
 (doc/checks.rst). Of the project's own checks, one misses: the global route's correlation with extraction at the top
 (76.6 ps against 25 ps). The top is not signed off, since only SIGNOFF PASS counts.
