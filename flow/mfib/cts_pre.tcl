@@ -4,8 +4,15 @@
 source [file join [file dirname [info script]] cts_regions.tcl]
 set block [ord::get_db_block]
 
+# With -apply_ndr half the builder spaces each region's own net, its tree's root and part of the
+# first level (53 nets), where root_only also spaced the second level and the leaves of small trees
+# (130 nets). With the H's nets spaced as well (grt_pre.tcl), global route's error against the
+# sign-off's extraction fell from 25 to 2 of the 500 worst endpoints beyond 25 ps and its mean from
+# +13.1 to +5.0 ps (top-trunk-1 against top-trunk-4 and top-final-15); setup before the ECO on that
+# extraction fell from +53.3 to +39.0 ps, while the registers' clock came about 30 ps later than
+# estimated in both. Why the spacing of those 77 nets moves the error was not traced.
 set options [list -buf_list $::env(CTS_BUFFERS) -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) \
-    -sink_clustering_enable -repair_clock_nets]
+    -sink_clustering_enable -repair_clock_nets -apply_ndr half]
 foreach {name flag} {CTS_CLUSTER_SIZE -sink_clustering_size CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { lappend options $flag $::env($name) }
 }

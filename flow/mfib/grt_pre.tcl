@@ -11,3 +11,21 @@
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $layers $::env(GRT_LAYER_ADJUSTMENT)
 puts "global route: $layers hold back $::env(GRT_LAYER_ADJUSTMENT) of their tracks"
+
+# The H's and the taps' nets, built by hand ahead of the tree, get the double spacing that the tree
+# builder gives its own upper nets. Without it their neighbours change with the routing: the same
+# 98 um of M6 read 10.2 to 12.3 fF on the flow's extraction from bar to bar against 10.3 fF on the
+# global routes, and on the flow's own global routes the top's registers were clocked 47.9 ps later
+# on the sign-off's extraction than estimated (15.6 ps standard deviation), the partitions 26.2 ps
+# (top-final-13). With the rule: 30.0 ps (9.5 ps) and 13.9 ps, and global route's error fell from
+# 76.6 to 62.7 ps at worst and from 82 to 25 endpoints beyond 25 ps (top-trunk-1). Twice the width
+# as well cost 32 ps of setup before the ECO and took 186 hold buffers (top-trunk-2).
+create_ndr -name clock_trunk -spacing *2
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    if {![string match clock_h_* [$net getName]] && [$net getName] ne "core_clk_top"} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+}
+puts "global route: $trunk_nets hand-built clock nets on double spacing"
