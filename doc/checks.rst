@@ -217,6 +217,12 @@ gave:
      - 286.17 mW
      - 39.51 mW
      - 13.8%
+   * - top-final-15 (the clock H on double spacing, the tree builder's spacing on fewer nets)
+     - 36.17 mW
+     - 29.04 mW
+     - 286.13 mW
+     - 39.50 mW
+     - 13.8%
 
 Without clock gates (top-final-1 and -4) the block missed the 15% limit by 1.4 points. The partition stays at 4.2%
 (62.49 mW busy, 2.61 mW idle). Nearly all of the top's own power went on in the idle window: its 12,039 core-clock
@@ -388,6 +394,11 @@ Results
      - +8.3 ps
      - 0.2 ps
      - PASS
+   * - top-final-15 (the clock H on double spacing, the tree builder's spacing on fewer nets)
+     - +28.6 ps (inside the partitions, lane 0's level 10 ``best_offset[2]``)
+     - +8.4 ps (``u_stats.word_select[239]`` in shift)
+     - 0.2 ps
+     - PASS
 
 On top-final-4 the partitions' clock pins see the clock at 303.5 ps at SS and 204.6 ps at FF, their registers at
 543.4 and 367.0 ps, and the top's 12,039 core-clock registers at 562.7 and 383.3 ps on average. Each run takes about a
@@ -512,6 +523,10 @@ gives the top's cells the power of the top's sign-off report, and solves each ra
      - 7.46% VDD, 6.90% VSS (top-signoff-7)
      - 1.72% VDD, 1.71% VSS (PASS)
      - delay chain buffers of the pair23 channel's regions ``segment3`` (x 103.0 um) and ``reset`` (x 297.4 um)
+   * - top-final-15 (the clock H on double spacing)
+     - 7.46% VDD, 6.90% VSS (top-signoff-8)
+     - 1.72% VDD, 1.73% VSS (PASS)
+     - a delay chain buffer of the pair23 channel's region ``segment3`` (x 102.8 um)
 
 With each partition's power drawn at its middle again, as the sign-off draws it, the check read 8.69% on VDD and 7.87%
 on VSS on top-final-7, which matches the sign-off's figures and shows that the current model is the only difference.

@@ -169,9 +169,25 @@ partition's slow view. The top's global-route stage holds no setup margin; its c
      - 31.3 ps
      - 82
      - +43.1 ps
+   * - top-trunk-1 (the clock H's nets on double spacing), before its ECO, on the sign-off's
+       extraction
+     - as top-final-2
+     - +62.7 ps at ``u_punt.g_lane[4].g_event[64].word[0]``
+     - +13.1 ps
+     - 24.9 ps
+     - 25
+     - +53.3 ps
+   * - top-final-15 (as top-trunk-1, and the tree builder's spacing on 53 nets in place of 130),
+       before its ECO, on the sign-off's extraction
+     - as top-final-2
+     - +63.3 ps at ``u_punt.g_lane[3].g_event[16].word[9]``
+     - +5.0 ps
+     - 16.2 ps
+     - 2
+     - +39.0 ps
 
 Each of the top's stages against the same extraction (``make top-stage-correlation``, which times the saved
-placement and clock-tree databases of top-final-13 on their own estimates), setup at SS in ps:
+placement and clock-tree databases of top-final-15 on their own estimates), setup at SS in ps:
 
 .. list-table::
    :header-rows: 1
@@ -186,32 +202,33 @@ placement and clock-tree databases of top-final-13 on their own estimates), setu
    * - Placement, ideal clock
      - 0
      - -111.1
-     - +86.3
-     - 155.3
-     - -9.6 (``u_part3/wr_data[25]``)
-     - +219.2
+     - +83.2
+     - 180.0
+     - -15.1 (``u_part3/wr_data[25]``)
+     - +265.4
    * - Clock tree
      - 0
-     - +14.7
-     - +64.6
-     - 138.1
-     - +1.9 (``u_part3/wr_data[9]``)
-     - +163.2
+     - +15.5
+     - +41.7
+     - 91.6
+     - -9.4 (``u_punt.g_half[1].drop_count[95]``)
+     - +194.2
    * - Global route
      - 0
-     - +46.3
-     - +17.7
-     - 31.3
-     - -34.5 (``g_key[4].key_data_q[1]``)
-     - +76.6
+     - +43.0
+     - +5.0
+     - 16.2
+     - -30.0 (``u_stats.group_hit[62]``)
+     - +63.3
 
 At placement the clocks are ideal while the partitions' views carry their own insertion delay, so paths out of the
 partitions read about 250 ps worse there, and the placement's and the clock tree's estimates are pessimistic on
 nearly every endpoint; a setup margin at either stage would only add repair that the later stages undo. The global
-route's estimate is optimistic by at most 34.5 ps, at a key input register of the west column, which the tree clocks
-75 ps early (``CTS_REGION_OFFSET``); the stage's worst estimated slack, +46.3 ps, covers that error, so its repair
-had nothing left to mend with a margin of that size. After routing the ECO holds 15 ps of setup on the sign-off's
-extraction, where that register is the worst endpoint (+43.1 ps before the ECO).
+route's estimate is optimistic by at most 30.0 ps, at a hit-bit register of the statistics unit; the stage's worst
+estimated slack, +43.0 ps, covers that error, so its repair had nothing left to mend with a margin of that size.
+After routing the ECO holds 15 ps of setup on the sign-off's extraction (+39.0 ps before the ECO on top-final-15).
+The same reasoning held on top-final-13 (most optimistic -34.5 ps at ``g_key[4].key_data_q[1]``, worst estimated
++46.3 ps).
 
 The top misses the 25 ps limit. Taking the partition's estimates cut the worst error from 104.0 to
 63.3 ps and the endpoints beyond 25 ps from 101 to 8. The eight left are the punt queue's lane key
@@ -255,3 +272,20 @@ but left 215 endpoints beyond 25 ps and 36 ps less setup at global route. Holdin
 upper layers (top-corr-1 and -2) did not route, and holding back more of the lower layers than of the
 upper ones on every net (top-adjust-1) took the worst error to 161.6 ps. The runs are recorded in mfib routing, section
 Starting utilization and the global route's reserve.
+
+The clock H's own nets, built by hand ahead of the tree, had no spacing rule, while the tree builder
+spaced its own upper nets. On the flow's saved global routes of top-final-13 the top's registers were
+clocked 47.9 ps later on the sign-off's extraction than estimated (15.6 ps standard deviation), the
+partitions' clock pins 26.2 ps later, and on a fresh global route the difference grew by 1 to 5 ps on
+each of the H's nets. With those nets on a rule of double spacing (``flow/mfib/grt_pre.tcl``,
+top-trunk-1) the registers' figure fell to 30.0 ps (9.5 ps) and the partitions' to 13.9 ps; the worst
+error to 62.7 ps, with 25 endpoints beyond 25 ps. The tree builder's spacing on 53 nets (``-apply_ndr
+half``) in place of the 130 that it spaced by default then left 2 endpoints beyond 25 ps and a mean of
++5.0 ps (top-final-15), for 14.3 ps less setup before the ECO; why those 77 nets move the error so was
+not traced. Twice the width on the H's nets as well cost 32 ps of setup (top-trunk-2). The two
+extractions themselves, the flow's and the sign-off's, differ on one DEF read by both: the registers'
+clock by 5.3 ps on average. The worst endpoint left, ``u_punt.g_lane[3].g_event[16].word[9]``, has one
+data net that global route sends round at 21.2 fF against 10.4 fF extracted, and a capture clock in
+the east column's gated region 20 ps later than its launch at ``u_part1``. The runs are recorded in
+mfib routing, section Clock trunks on double spacing.
+

@@ -11,12 +11,12 @@ What is signed off
 The partition ``mfib_part`` gave SIGNOFF PASS in a whole ``signoff run`` on commit 1b8323e, rebuilt from a clean
 checkout (run part-signoff-3), again on commit ceddde4 (run part-signoff-4) once the top's clock gates changed the
 RTL that its bench runs around it, and on a clean build of commit 4b2aaef with the same figures (run part-signoff-5).
-The top ``mfib`` is routed to GDS with its ECO, and its last whole run, top-signoff-7 on top-final-13, ended SIGNOFF
-OPEN: 28 checks passed, among them slack at every corner in both modes (setup +44.1 ps at SS, hold +8.3 ps at FF),
+The top ``mfib`` is routed to GDS with its ECO, and its last whole run, top-signoff-8 on top-final-15, ended SIGNOFF
+OPEN: 28 checks passed, among them slack at every corner in both modes (setup +39.5 ps at SS, hold +8.5 ps at FF),
 slew, DRC, routing, LVS and the partition's own run under levels. The one open item is the sign-off's static drop,
 which draws each partition's power at one node (power section below). The top is therefore not signed off. The
 project's own check that still misses is the global route's correlation with extraction at the top; the README and
-signoff/pending give it with its figure. Release 1.1 is made from this layout (Release 1.1 notes).
+signoff/pending give it with its figure. Release 1.2 is made from this layout (Release 1.2 notes).
 
 Outline and pins
 ----------------
@@ -28,7 +28,7 @@ Outline and pins
      - ``mfib``
      - ``mfib_part``
    * - Outline
-     - 629.820 x 425.250 um, 1.481:1 (top-final-13)
+     - 629.820 x 425.250 um, 1.481:1 (top-final-15)
      - 594.972 x 101.520 um (part-final-25)
    * - Routing layers
      - M1 to M7 for signals, M7 only over the partitions; M8 and M9 for power
@@ -64,10 +64,10 @@ The block has one supply, ``VDD`` and ``VSS``. Its pins are the M9 straps of the
 pitch), which the chip's bumps or grid must reach. M8 runs under M9 at the same pitch, and M7 straps (0.544 um, in
 pairs every 7.2 um) reach down to the top's rows and to each partition's M6 straps. The static IR-drop limit of 3% per
 rail is shared out as 1.0% inside a partition and 2.0% at the top. The partition uses 0.80% (part-signoff-5). Fed over
-every M9 pin, the top's grid drops 1.72% on VDD and 1.71% on VSS at the sign-off's power of 551 mW, with each
+every M9 pin, the top's grid drops 1.72% on VDD and 1.73% on VSS at the sign-off's power of 551 mW, with each
 partition's current entering its straps where the top's M7 straps cross them (``make ir-spread-check`` on
-top-final-13). In the pair channels' rows two of every three M7 pairs reach down to the rails, so that global route
-finds M4 and M6 tracks there. The sign-off's own figure, 7.46% (top-signoff-7), draws each partition's current at one
+top-final-15). In the pair channels' rows two of every three M7 pairs reach down to the rails, so that global route
+finds M4 and M6 tracks there. The sign-off's own figure, 7.46% (top-signoff-8), draws each partition's current at one
 node and is listed as open in signoff/pending. The chip's own grid and bumps must not add more than the 3% leaves.
 
 Clocks and resets
@@ -81,9 +81,9 @@ Clocks and resets
      - Notes
    * - ``core_clk``
      - 1.35 GHz in ``func``, 100 MHz in ``shift``
-     - The top's H delivers it to the four partition pins at 327.6 ps at SS and 224.0 ps at FF, and the
-       partitions' registers see it at 568.6 ps and 388.1 ps, within 0.2 ps of each other (flat timing on
-       top-final-13). The top's own registers averaged 582.0 ps and 400.3 ps on top-gate-9.
+     - The top's H delivers it to the four partition pins at 312.6 ps at SS and 212.8 ps at FF, and the
+       partitions' registers see it at 553.7 ps and 377.0 ps, within 0.2 ps of each other; the top's own 12,039
+       core-clock registers average 570.5 ps and 391.4 ps (flat timing on top-final-15).
    * - ``ring_clk``
      - 200 MHz in ``func``, 100 MHz in ``shift``
      - Asynchronous to ``core_clk``. The two meet only in the bridge.

@@ -1,9 +1,11 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of Tarporley-MFIB is the commit of this repository tagged ``v1.1``; release 1.0, tagged ``v1.0``, was
-made from top-gate-9. Release 1.1 starts the top at 61.3% over its rows, where 1.0 started at 59.8%, and its global
-route holds back a tenth of each layer's tracks in place of a quarter. It holds the RTL and its bench, the
+Release 1.2 of Tarporley-MFIB is the commit of this repository tagged ``v1.2``; release 1.1, tagged ``v1.1``, was
+made from top-final-13, and release 1.0, tagged ``v1.0``, from top-gate-9. Release 1.2 puts the top's clock H on a
+rule of double spacing and has the tree builder space fewer of its nets (top-final-15); release 1.1 started the top
+at 61.3% over its rows, where 1.0 started at 59.8%, and its global route holds back a tenth of each layer's tracks in
+place of a quarter. It holds the RTL and its bench, the
 constraints by mode, the synthesis, scan, floorplan, power-grid, placement, clock-tree, routing and ECO scripts, the
 sign-off configuration, these documents and the run records. No database, netlist, GDS or SPEF is committed: the
 Makefile rebuilds them from the checkout and the installed tools (``tools/README.rst`` names the tools and versions).
@@ -24,14 +26,14 @@ level, with every project check passing, signs it off, and the top has open item
      - SIGNOFF PASS in the whole run part-signoff-5 on a clean build of commit 4b2aaef, every figure as in
        part-signoff-4 on commit ceddde4 (and part-signoff-3 on commit 1b8323e, rebuilt from a clean checkout).
    * - ``mfib``
-     - Routed to GDS with its ECO (top-final-13). The whole run top-signoff-7 on commit 62e362d ended SIGNOFF OPEN:
-       28 checks passed, among them slack at every corner in both modes (setup +44.1 ps at SS, hold +8.3 ps at FF),
+     - Routed to GDS with its ECO (top-final-15). The whole run top-signoff-8 on commit e55edf4 ended SIGNOFF OPEN:
+       28 checks passed, among them slack at every corner in both modes (setup +39.5 ps at SS, hold +8.5 ps at FF),
        slew, DRC over the 542 windows that it samples, routing, LVS, levels, clocks, crossings, equivalence, the
        gate-level bench, mutants (96.7%, control logic 85.0%) and coverage (99.2% of lines, 99.6% of branches). The
        open check is the static drop (``tool:`` row below).
    * - Project checks
-     - Pass on top-final-13: idle power 13.8%, flat timing (setup +28.6 ps, hold +8.3 ps), the static drop with
-       the partitions spread (1.72%), scan shift, the SLVT share (6.14%), the top's floorplan (61.3%), and the
+     - Pass on top-final-15: idle power 13.8%, flat timing (setup +28.6 ps, hold +8.4 ps), the static drop with
+       the partitions spread (1.73%), scan shift, the SLVT share (6.04%), the top's floorplan (61.3%), and the
        partition's correlation (21.3 ps) and floorplan (62.1%). Miss: the top's correlation.
 
 The open items, each with its best figure, run and cause, stand in ``signoff/pending`` and in the README's list
@@ -45,16 +47,17 @@ of open items:
      - Best figure
      - Cause and what limits it
    * - Static IR drop at the top (``mfib:ir``, ``tool:``)
-     - 1.72% by the project's check on top-final-13; 7.46% by the sign-off's (top-signoff-7)
+     - 1.73% by the project's check on top-final-15; 7.46% by the sign-off's (top-signoff-8)
      - The sign-off's analysis draws each partition's 127.6 mW at one node near its middle, so all of a partition's
        current enters under the four M7 straps around that node. In the layout it enters at every crossing of a top
        M7 strap with the partition's M6 straps; ``make ir-spread-check`` models that and stands in.
    * - Global route against extraction at the top (``correlation_top``)
-     - 76.6 ps, 82 of 500 endpoints beyond 25 ps (top-final-13; limit 25 ps); 73.3 ps on top-gate-9
-     - The error is the clock's arrival: the sign-off's extraction reads the upper nets of the top's region trees
-       15 to 20% heavier than the estimate and the flow's own extraction, so the capturing clock and the port
-       budgets' mean arrival come about 30 ps later there; the data paths agree to 1.5 ps on average. Setup passes
-       at sign-off with +44.1 ps.
+     - 63.3 ps, 2 of 500 endpoints beyond 25 ps, mean +5.0 ps (top-final-15; limit 25 ps); 76.6 ps with 82
+       beyond on top-final-13
+     - On the worst endpoint global route sends one data net round (21.2 fF against 10.4 fF extracted) and the
+       capture clock in the east column's gated region comes 20 ps later than the launch. Over all registers the
+       clock comes about 31 ps later on the sign-off's extraction than on the global routes (48 ps before the clock
+       H's nets were spaced). Setup passes at sign-off with +39.5 ps.
 
 Building the hand-off
 ---------------------
@@ -79,15 +82,15 @@ Building the hand-off
    * - Manifest
      - one line for each file with its checksum and the file it was copied from, the layout database and the commit
 
-On the release's layouts (part-signoff-5's build and top-final-13), ``make handoff-part handoff-top`` wrote the top's
-own views and collected 12 views and a manifest for each level in 8 minutes at commit 62e362d (release 1.0's, on
-part-final-25 and top-gate-9, took as long at commit ec648e4).
+On the release's layouts (part-signoff-5's build and top-final-15), ``make handoff-part handoff-top`` wrote the top's
+own views and collected 12 views and a manifest for each level in 8 minutes at commit e55edf4 (release 1.1's, on
+top-final-13, took 8 minutes at commit 62e362d).
 
 ``make signoff`` rebuilds every level from a clean checkout and runs the sign-off command on the partition and
 then the top, the proofs, the project's checks, idle power and the static drop with the partitions spread. On
 this machine the partition's flow took 4 minutes and the top's 20 minutes at 8 threads from the views to the
-extracted top with its ECO (top-final-13), and the whole sign-off runs took 24 minutes for the partition at 8 cores
-(part-signoff-5) and 50 minutes for the top at 11 (top-signoff-7).
+extracted top with its ECO (top-final-13; top-final-15 took 17 minutes from the placement), and the whole sign-off
+runs took 24 minutes for the partition at 8 cores (part-signoff-5) and 48 minutes for the top at 11 (top-signoff-8).
 
 What the integrator must know
 -----------------------------

@@ -170,3 +170,11 @@ top-corr-4,2026-12-26,mfib,grt,46.3,,,168,,,,trial on top-floor-1's clock tree d
 part-signoff-5,2026-12-26,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,SIGNOFF PASS in 24 minutes at -j 8 on a clean build of commit 4b2aaef (make flow-part THREADS=8); every figure in runs/signoff.csv as part-signoff-4
 top-final-13,2026-12-26,mfib,eco,46.3,0.0,18.1,168,0,,,four north rows and a tenth of each layer held back at global route (top-floor-1 with top-corr-4) from the floorplan at 8 threads in 20 minutes: floorplan check 61.3% (PASS); global route 168 tracks over and setup +46.3 ps as top-corr-4; the router none; on the sign-off's extraction before the ECO setup +43.1 ps and hold -9.0 ps; ECO 33 slew and 41 hold buffers and 123 nets routed again with no router violation; correlation 76.6 ps at u_punt.g_lane[4].g_event[64].word[0] with 82 endpoints beyond 25 ps (mean +17.7 ps); SLVT 6.14%
 top-corr-5,2026-12-26,mfib,eco,10.2,,18.9,211,0,,,trial from top-final-13's placement with no non-default rule on the top's clock nets (-apply_ndr none; branch ndr-trial): global route setup +10.2 ps; ECO 25 slew and 53 hold buffers, setup +12.3 ps after it on the flow's extraction; correlation 51.1 ps at res2_data[35] but 215 endpoints beyond 25 ps (mean +16.0 ps), the capture clock of the output ports 52 ps later on the sign-off's extraction; not kept
+top-trunk-1,2026-12-26,mfib,eco,46.8,0.0,18.0,199,0,,,trial from top-final-13's clock tree database at 8 threads: the H's 21 hand-built clock nets on a rule of double spacing before global route (flow/mfib/grt_pre.tcl); global route 199 tracks over; the router none; on the sign-off's extraction before the ECO setup +53.3 ps and hold -4.7 ps; ECO 32 slew and 8 hold buffers; correlation 62.7 ps at u_punt.g_lane[4].g_event[64].word[0] with 25 endpoints beyond 25 ps (mean +13.1 ps); on the flow's saved global routes the registers' clock 30.0 ps later on that extraction than estimated (47.9 ps on top-final-13)
+top-trunk-2,2026-12-26,mfib,eco,34.9,0.0,18.1,190,0,,,trial as top-trunk-1 with twice the width on the H's nets too: on the sign-off's extraction before the ECO setup +21.0 ps and hold -8.6 ps; ECO 18 slew and 186 hold buffers; correlation 78.1 ps with 9 endpoints beyond 25 ps (mean +11.7 ps); not kept
+top-trunk-3,2026-12-26,mfib,eco,39.8,0.0,18.0,186,0,,,trial as top-trunk-2 on every clock net with a rule (the tree builder's 130 as well) at 6 threads: on the sign-off's extraction before the ECO setup -19.9 ps and hold -18.9 ps; ECO 25 slew and 563 hold buffers; correlation 128.7 ps with 144 endpoints beyond 25 ps; not kept
+top-trunk-4,2026-12-26,mfib,eco,43.0,0.0,18.1,199,0,,,trial as top-trunk-1 with the tree builder's spacing on -apply_ndr half (flow/mfib/cts_pre.tcl; 53 spaced nets of the trees in place of 130) from top-final-13's placement at 6 threads: on the sign-off's extraction before the ECO setup +39.0 ps and hold -2.3 ps; ECO 10 slew and 14 hold buffers; correlation 63.3 ps at u_punt.g_lane[3].g_event[16].word[9] with 2 endpoints beyond 25 ps (mean +5.0 ps); registers' clock 30.9 ps later on that extraction than estimated
+top-final-14,2026-12-26,mfib,eco,46.8,0.0,18.0,199,0,,,top-trunk-1's change in the project's build at 8 threads from the clock tree database: every figure as top-trunk-1; no whole sign-off run; followed by top-final-15
+top-final-15,2026-12-26,mfib,eco,43.0,0.0,18.1,199,0,,,both changes of top-trunk-4 (commit e55edf4 but for comments) from the placement at 8 threads in 17 minutes: every figure as top-trunk-4; the router none; after the ECO on the flow's extraction setup +26.9 ps and hold +10.0 ps; correlation 63.3 ps with 2 endpoints beyond 25 ps (mean +5.0 ps; most optimistic -30.0 ps at u_stats.group_hit[62]); stages: placement mean +83.2 ps and clock tree +41.7 ps; SLVT 6.04%; floorplan check 61.3% (PASS)
+top-signoff-7,2026-12-26,mfib,sign-off,44.1,,8.3,,0,9243,,whole signoff run signoff/mfib.toml -j 11 --record on top-final-13 (commit 62e362d) in 50 minutes beside part-signoff-5's report: SIGNOFF OPEN with 28 checks passed; open: ir (tool: row) at 7.46% VDD and 6.90% VSS; power 551.05 mW; signal wire 781134 um (row added afterwards from its record in runs/top-route.rst)
+top-signoff-8,2026-12-26,mfib,sign-off,39.5,,8.5,,0,9208,54175,whole signoff run signoff/mfib.toml -j 11 --record on top-final-15 (commit e55edf4) in 48 minutes beside part-signoff-5's report: SIGNOFF OPEN with 28 checks passed; open: ir (tool: row) at 7.46% VDD and 6.90% VSS as before; power 551.04 mW; signal wire 783199 um; own checks on its build: flat timing +28.6 and +8.4 ps; ir-spread 1.72% and 1.73%; idle power 13.8%; SLVT 6.04%; scan shift and floorplan pass; correlation 63.3 ps listed

@@ -6,20 +6,20 @@ mfib,bench_idle_end_ns,34712.5
 mfib,bench_idle_start_ns,33230.5
 mfib,bench_latency_cycles,44
 mfib,bench_lookups_per_cycle,8
-mfib,cell_area_um2,9242.63
+mfib,cell_area_um2,9208.47
 mfib,core_area_um2,265549
 mfib,die_area_um2,267831
 mfib,excepted_endpoints,13917
 mfib,exceptions,15
-mfib,hold_slack_ns,0.008288
+mfib,hold_slack_ns,0.008474
 mfib,max_delays_ns,0.7407
 mfib,multicycles,3
 mfib,period_ns,0.7407
-mfib,power_mw,551.046
-mfib,setup_slack_ns,0.044054
+mfib,power_mw,551.036
+mfib,setup_slack_ns,0.039456
 mfib,synth_cells,39499
 mfib,timed_endpoints,41517
-mfib,wire_length_um,781134
+mfib,wire_length_um,783199
 mfib_part,bench_bubbles_per_write,1
 mfib_part,bench_busy_end_ns,21612
 mfib_part,bench_busy_start_ns,20130
