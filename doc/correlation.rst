@@ -286,6 +286,8 @@ not traced. Twice the width on the H's nets as well cost 32 ps of setup (top-tru
 extractions themselves, the flow's and the sign-off's, differ on one DEF read by both: the registers'
 clock by 5.3 ps on average. The worst endpoint left, ``u_punt.g_lane[3].g_event[16].word[9]``, has one
 data net that global route sends round at 21.2 fF against 10.4 fF extracted, and a capture clock in
-the east column's gated region 20 ps later than its launch at ``u_part1``. The runs are recorded in
-mfib routing, section Clock trunks on double spacing.
+the east column's gated region 20 ps later than its launch at ``u_part1``. Routing every net again
+from scratch after the global route's repairs, to drop such detours, left 8 tracks over in place of
+199 but took the worst error to 113.6 ps with 17 endpoints beyond 25 ps (top-trunk-5); it is not
+kept. The runs are recorded in mfib routing, section Clock trunks on double spacing.
 

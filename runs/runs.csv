@@ -178,3 +178,4 @@ top-final-14,2026-12-26,mfib,eco,46.8,0.0,18.0,199,0,,,top-trunk-1's change in t
 top-final-15,2026-12-26,mfib,eco,43.0,0.0,18.1,199,0,,,both changes of top-trunk-4 (commit e55edf4 but for comments) from the placement at 8 threads in 17 minutes: every figure as top-trunk-4; the router none; after the ECO on the flow's extraction setup +26.9 ps and hold +10.0 ps; correlation 63.3 ps with 2 endpoints beyond 25 ps (mean +5.0 ps; most optimistic -30.0 ps at u_stats.group_hit[62]); stages: placement mean +83.2 ps and clock tree +41.7 ps; SLVT 6.04%; floorplan check 61.3% (PASS)
 top-signoff-7,2026-12-26,mfib,sign-off,44.1,,8.3,,0,9243,,whole signoff run signoff/mfib.toml -j 11 --record on top-final-13 (commit 62e362d) in 50 minutes beside part-signoff-5's report: SIGNOFF OPEN with 28 checks passed; open: ir (tool: row) at 7.46% VDD and 6.90% VSS; power 551.05 mW; signal wire 781134 um (row added afterwards from its record in runs/top-route.rst)
 top-signoff-8,2026-12-26,mfib,sign-off,39.5,,8.5,,0,9208,54175,whole signoff run signoff/mfib.toml -j 11 --record on top-final-15 (commit e55edf4) in 48 minutes beside part-signoff-5's report: SIGNOFF OPEN with 28 checks passed; open: ir (tool: row) at 7.46% VDD and 6.90% VSS as before; power 551.04 mW; signal wire 783199 um; own checks on its build: flat timing +28.6 and +8.4 ps; ir-spread 1.72% and 1.73%; idle power 13.8%; SLVT 6.04%; scan shift and floorplan pass; correlation 63.3 ps listed
+top-trunk-5,2026-12-26,mfib,eco,39.0,0.0,18.1,8,0,,,trial on top-trunk-4's build at 4 threads: a last global route of every net from scratch after the global-route stage's repairs (a hook of its own in place of the stage's reports alone) to drop the detours of the incremental routes; 8 tracks over in place of 199; on the sign-off's extraction before the ECO setup +21.5 ps and hold -6.8 ps; ECO 11 slew and 24 hold buffers; correlation 113.6 ps at u_punt.g_lane[3].g_event[16].word[9] with 17 endpoints beyond 25 ps (mean +9.1 ps; most optimistic -53.7 ps); not kept

@@ -95,6 +95,6 @@ The top is not signed off. Misses of the project's own checks and of the sign-of
   500 endpoints beyond 25 ps and a mean of +5.0 ps (top-final-15). On the worst, global route sends one data net round
   (21.2 fF against 10.4 fF extracted), and its capture clock in the east column's gated region comes 20 ps later than
   its launch. Over all registers the clock still comes about 31 ps later on the sign-off's extraction than on the
-  global routes, 48 ps before the clock H's nets were put on double spacing. Nine attempts at the cause are recorded
+  global routes, 48 ps before the clock H's nets were put on double spacing. Ten attempts at the cause are recorded
   (doc/correlation.rst); the best kept layout is this one.
 - The partition's SIGNOFF PASS stands (part-signoff-5).
