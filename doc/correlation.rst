@@ -281,8 +281,11 @@ each of the H's nets. With those nets on a rule of double spacing (``flow/mfib/g
 top-trunk-1) the registers' figure fell to 30.0 ps (9.5 ps) and the partitions' to 13.9 ps; the worst
 error to 62.7 ps, with 25 endpoints beyond 25 ps. The tree builder's spacing on 53 nets (``-apply_ndr
 half``) in place of the 130 that it spaced by default then left 2 endpoints beyond 25 ps and a mean of
-+5.0 ps (top-final-15), for 14.3 ps less setup before the ECO; why those 77 nets move the error so was
-not traced. Twice the width on the H's nets as well cost 32 ps of setup (top-trunk-2). The two
++5.0 ps (top-final-15), for 14.3 ps less setup before the ECO. Nearly all of that gain is on the
+output ports, whose routed data paths from the partitions' result pins extract slower and so nearer
+to the estimate, while the ports' reference clock moved alike in both runs: the layout got slower
+where the estimate was pessimistic, and the estimate is no better for it; why those 77 clock nets
+change those routes was not traced. Twice the width on the H's nets as well cost 32 ps of setup (top-trunk-2). The two
 extractions themselves, the flow's and the sign-off's, differ on one DEF read by both: the registers'
 clock by 5.3 ps on average. The worst endpoint left, ``u_punt.g_lane[3].g_event[16].word[9]``, has one
 data net that global route sends round at 21.2 fF against 10.4 fF extracted, and a capture clock in
