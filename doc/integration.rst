@@ -117,7 +117,8 @@ Port budgets
      - 2.5 ns
    * - ``scan_*``
      - not timed (``scan_en`` held low)
-     - 300 ps in, 330 ps out
+     - 370 ps in, 370 ps out, on ``ring_clk`` for ``scan_in[32]`` and ``scan_out[32]`` and on ``core_clk`` for
+       ``scan_en`` and the other chains
 
 Budgets count from the mean clock arrival at the block's registers. Inside the block the partition takes its keys
 and table writes from registers a few um away, and budgets them at 130 ps and -85 ps (the constraints of the partition

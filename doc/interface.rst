@@ -159,8 +159,9 @@ the routes whose source and group prefixes both match the key, and of those the 
 table formats and the way software builds them are in the design plan, section Tables.
 
 Until software sets ``CONTROL.lookup_en``, every key gets a result with ``match`` low, whatever the tables hold. The bit
-is cleared by every core reset. Software writes an empty root to all 256 rows of node memory 0, and any route it needs,
-before it sets the bit, because the memories are not cleared by reset.
+is cleared by every core reset. A ``CONTROL`` write acts on all eight pipes at one edge before its answer, so every key
+accepted after the answer sees the new value. Software writes an empty root to all 256 rows of node memory 0, and any
+route it needs, before it sets the bit, because the memories are not cleared by reset.
 
 Each result also updates the statistics: the lane's lookup counter, and one of its match or no-match counters. A
 result with ``match`` high sets the hit bit of its entry row and, if ``rpf_pass`` is low, counts an RPF failure. A result
@@ -175,8 +176,8 @@ Register ring
 Every flit on ``ring_in_data`` with ``ring_in_valid`` high is one request, and gets exactly one response flit on
 ``ring_out_data``. A request may arrive in every ring cycle. Requests to ring-side registers, and every refused request,
 are answered within three ring cycles. A request accepted for a core-side register is answered when the core has
-handled it, within 24 ring cycles. Responses can therefore leave in another order than their requests, and software
-matches them by ``seq``.
+handled it, within 24 ring cycles at the mission-mode clocks. Responses can therefore leave in another order than their
+requests, and software matches them by ``seq``.
 
 Request flit:
 
@@ -314,10 +315,14 @@ one request at a time.
      - core
      - Hit bits 32 w + 31 to 32 w of word w, read and cleared
 
+Bits that the table does not name read as zero, and writes to them are ignored.
+
 Reading ``STATUS``: ``busy`` is high from the acceptance of a core-side request or ``WR_CMD`` until it is answered, or
-for a table write until the write has reached its memory in all eight lanes. ``write_done`` rises then and is cleared by
-the next accepted ``WR_CMD``. ``write_aborted`` is set when a core reset ends a table write before it is done, and is
-cleared by the next accepted ``WR_CMD``. ``core_in_reset`` is the core reset as seen in the ring domain.
+for a table write until the core's report that the write is done, given at edge T+42 (see `Resets`_), reaches the ring
+side. That is within 24 ring cycles of ``WR_CMD`` at the mission-mode clocks. ``write_done`` rises then and is cleared
+by the next accepted ``WR_CMD``. ``write_aborted`` is set instead when a core reset reaches the ring side before that
+report, and the write may then have been applied (see `Resets`_). It is cleared by the next accepted ``WR_CMD``.
+``core_in_reset`` is the core reset as seen in the ring domain.
 
 The lane number of a pipe is the pipe number: lane L serves pipe L.
 
@@ -365,7 +370,8 @@ The outcome where requests meet:
      - Ignored, with no response
    * - A core-side request or ``WR_CMD`` during a core reset
      - Refused with ``RESET`` while ``core_in_reset`` is high. A request that was in flight when the core reset began
-       is answered ``RESET``.
+       is answered ``RESET``, and one that the core side had answered before edge F+6 (see `Resets`_) may be answered
+       ``OK`` instead.
 
 Counter reads
 -------------
@@ -459,7 +465,8 @@ reset on the same edges.
    * - F+4
      - The last edge at which a key is taken. ``key<P>_ready`` is low on all eight pipes from the cycle after it.
    * - F+5
-     - ``core_in_reset`` rises in the core domain, and ``STATUS`` shows it two or three ring cycles later
+     - ``core_in_reset`` rises in the core domain. A ring-side read or request sampled at the second ring edge after
+       this edge may see it (``STATUS``, ``RESET``), and one sampled at the third or later does.
    * - F+6
      - The first edge at which the lanes, the write path and the counters take their reset values. The receiver
        samples the last result before the reset at this edge.
@@ -467,7 +474,8 @@ reset on the same edges.
      - The last edge at which they take their reset values
    * - R+6
      - ``key<P>_ready`` rises on all eight pipes, so the first key after the reset is taken at edge R+7.
-       ``core_in_reset`` falls in the core domain.
+       ``core_in_reset`` falls in the core domain. A ring-side read or request sampled at the second ring edge after
+       this edge may see it low, and one sampled at the third or later does.
 
 For example, a key accepted at edge F-38 is sampled as a result at edge F+6 and is delivered, while a key accepted at
 edge F-37 gets no result. A reset that is sampled low for 64 cycles (R = F+64) holds ``key<P>_ready`` low for 66
@@ -482,7 +490,8 @@ A core reset alone:
   after it. Node memory m is written at edge T+3m+2 and an entry bank at edge T+41, where T is the edge that ends the
   write's bubble, at which no key is taken. A memory that is written at edge F+6 still takes the write, because it
   samples its inputs at the same edge at which the registers in front of it clear.
-- clears ``CONTROL``, the counters, the hit bits, the punt queue, the event FIFOs, ``PUNT_W`` and ``DROP_COUNT``,
+- clears ``CONTROL``, the counters and their snapshot, the hit bits, the punt queue, the event FIFOs, ``PUNT_W`` and
+  ``DROP_COUNT``,
 - keeps the table memories,
 - answers a core-side request in flight with ``RESET``, and sets ``write_aborted`` for a write in flight. The ring
   side stays usable, and refuses core-side requests with ``RESET`` while ``core_in_reset`` is high.
@@ -504,4 +513,5 @@ Modes
 -----
 
 In mission mode (``func``) ``scan_en`` is low. In scan shift mode (``shift``) both clocks run at 100 MHz, ``scan_en`` is
-high, every clock gate is open and the 36 chains shift from ``scan_in`` to ``scan_out``.
+high, every clock gate is open and the 36 chains shift from ``scan_in`` to ``scan_out``. While ``scan_en`` is high the
+block's function is not defined.

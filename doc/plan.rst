@@ -202,8 +202,9 @@ Partition
 ---------
 
 ``mfib_part`` holds ``LANES`` lanes (planned 2, accepted 1 to 2), their root clock gates and the end of the core reset
-pipeline. Lane L of ``u_partN`` serves pipe 2N+L in the RTL's port order. The top wires the pipes of a partition placed
-mirrored (MX) so that pipe order holds on both die edges.
+pipeline. With ``LANES`` = 1 the lane 1 ports stay, their inputs are ignored and their outputs are low. Lane L of
+``u_partN`` serves pipe 2N+L in the RTL's port order. The top wires the pipes of a partition placed mirrored (MX) so
+that pipe order holds on both die edges.
 
 .. list-table::
    :header-rows: 1
