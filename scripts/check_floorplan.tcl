@@ -243,8 +243,8 @@ if {$level eq "mfib_part"} {
     set start_utilization [expr {100.0 * $start_total / $row_area}]
     puts [format "FIGURE start_utilization_pct %.1f (%.0f um2 of cells and port buffers in %.0f um2 of rows, %.0f um2 of them no longer in the layout)" \
           $start_utilization $start_total $row_area $missing]
-    if {abs($start_utilization - 62.0) > 2.0} {
-        fail [format "starting utilization %.1f%% over the top's rows is not within 2 points of 62%%" $start_utilization]
+    if {abs($start_utilization - 62.0) > 1.0} {
+        fail [format "starting utilization %.1f%% over the top's rows is not within 1 point of 62%%" $start_utilization]
     }
 
     # Each fence's fill: the synthesized cells that it holds, each flop at its scan twin's size,

@@ -40,7 +40,7 @@ correlation record [doc/correlation.rst](doc/correlation.rst).
 | SLVT share of cells | at most 35% | partition 2.52%, top 6.04% (both routed) | `make slvt-check` on the builds of part-signoff-5 and top-final-15 |
 | Idle power against full load | at most 15% | partition 4.2%; whole routed block 13.8% (met) with clock gates on the punt lanes; 16.4% without them (top-final-4) | `make idle-power` on top-final-15 (doc/checks.rst, runs/top-route.rst) |
 | Static IR drop | 1% partition, 2% top | partition 0.80% (met); top 1.73% with each partition's power over its straps (met, `make ir-spread-check`); the sign-off's own figure 7.46% draws each partition at one node (open, `tool:`) | part-signoff-5; top-final-15 and top-signoff-8 |
-| Starting utilization | 62% | partition 62.1%; top 61.3% over its rows (met within the check's 2 points), the east column 66.9% | floorplan check on the builds of part-signoff-5 and top-final-15 |
+| Starting utilization | 62% | partition 62.1%; top 61.3% over its rows (met within a point), the east column 66.9% | floorplan check on the builds of part-signoff-5 and top-final-15 |
 | Outline | about 3:2 | top 629.820 x 425.250 um, 1.481:1; partition 594.972 x 101.520 um | top-final-15, part-final-25 |
 | Channels between partitions | at most 12 um | 4.06, 1.32 and 3.82 um | floorplan check, top-final-15 |
 | Estimated against extracted slack after global route | within 25 ps | partition 21.3 ps on the worst of 500 endpoints (met); top 63.3 ps against the sign-off's extraction before its ECO, 2 endpoints beyond 25 ps, mean +5.0 ps (misses; see the open items) | part-final-25; top-final-15 (doc/correlation.rst) |
