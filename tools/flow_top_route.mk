@@ -69,9 +69,8 @@ top-routed-picture:
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(TOP_FLOW)/picture_routed.tcl
 
 # Hold ECO on the routed top with laypnr, then the final report and GDS again from its database.
-# The fill is the flow's own list, in each threshold.
-TOP_ECO_FILL = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
-               $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+# The fill is the kit set-up's, in each threshold.
+TOP_ECO_FILL = $(KIT_FILL_CELLS)
 # Against the sign-off's extraction, which read hold up to 10 ps worse than the flow's
 TOP_ECO_HOLD_MARGIN ?= 8
 
