@@ -66,11 +66,17 @@ layout-top:
 # the project's own checks, each held to signoff/pending
 own-checks: floorplan-check slvt-check correlation-check flat-timing-check scan-shift
 
+# each level's flow, and for the top its later stages and ECO
+PART_FLOW_FILES = $(wildcard flow/mfib_part/*.tcl flow/mfib_part/*.mk) tools/flow.mk
+TOP_FLOW_FILES = $(wildcard flow/mfib/*.tcl flow/mfib/*.mk) tools/flow_top.mk tools/flow_top_route.mk
+
 floorplan-check:
 	$(OWN) floorplan_part env LEVEL=mfib_part NETLIST=$(PART_WORK)/synth.v DEF=$(PART_WORK)/placed.def LEFS='$(PART_CHECK_LEFS)' \
-	  CONFIG=flow/mfib_part/config.mk $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	  CONFIG=flow/mfib_part/config.mk SETUP=$(SETUP_DIR)/cells.mk FLOW_FILES='$(PART_FLOW_FILES)' \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	$(OWN) floorplan_top env LEVEL=mfib NETLIST=$(TOP_WORK)/synth.v DEF=$(TOP_WORK)/placed.def LEFS='$(TOP_CHECK_LEFS)' \
-	  CONFIG=flow/mfib/config.mk $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	  CONFIG=flow/mfib/config.mk SETUP=$(SETUP_DIR)/cells.mk FLOW_FILES='$(TOP_FLOW_FILES)' \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 slvt-check:
 	$(OWN) slvt_share_part tclsh scripts/slvt_share.tcl $(PART_WORK)/final.def 35
@@ -124,8 +130,24 @@ ir-spread:
 	  test $$status = 0 && grep -q '^PASS ir_spread' $(IR_BUILD)/solve.log
 
 # Hand-off views of each level into build/handoff, each level's files with a manifest; the top's
-# own abstract and Liberty are written from its final database first.
+# own abstract and Liberty are written from its final database first. Each mode's constraints are
+# written to stand alone, and then read alone against the sign-off's reading of the project's.
 HANDOFF = build/handoff
+STA ?= sta
+PART_HANDOFF_LIBS = $(call corner_libs,$(1))
+TOP_HANDOFF_LIBS = $(call corner_libs,$(1)) $(ASAP7_LIB)/fakeram_256x64.lib $(PART_VIEWS)/mfib_part_$(2).lib
+
+# $(1) level, $(2) final DEF, $(3) its LEFs, $(4) to $(6) SS, TT and FF libraries
+define handoff_sdc
+	mkdir -p $(HANDOFF)/sdc
+	for mode in func shift; do \
+	  env LEVEL=$(1) MODE_SDC=constraints/$(1).$$mode.sdc OUT_SDC=$(HANDOFF)/sdc/$(1).$$mode.sdc DEF=$(2) LEFS='$(3)' \
+	    SPEF_SS=$(HANDOFF)/extraction/$(1)/parasitics/SS.spef SPEF_TT=$(HANDOFF)/extraction/$(1)/parasitics/TT.spef \
+	    SPEF_FF=$(HANDOFF)/extraction/$(1)/parasitics/FF.spef LIBS_SS='$(4)' LIBS_TT='$(5)' LIBS_FF='$(6)' \
+	    $(OPENROAD) -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF)/sdc/$(1).$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(handoff_sdc|FAIL|Error)' $(HANDOFF)/sdc/$(1).$$mode.log; test $$status = 0 || exit 1; \
+	done
+endef
 
 handoff: flow-part top-views flow-top
 	status=0; \
@@ -135,15 +157,25 @@ handoff: flow-part top-views flow-top
 
 handoff-part:
 	$(SIGNOFF) run signoff/mfib_part.toml --only parasitics --out $(HANDOFF)/extraction/mfib_part
+	$(call handoff_sdc,mfib_part,$(PART_WORK)/final.def,$(PART_CHECK_LEFS),$(call PART_HANDOFF_LIBS,SS),$(call PART_HANDOFF_LIBS,TT),$(call PART_HANDOFF_LIBS,FF))
 	scripts/handoff.sh mfib_part $(HANDOFF)/mfib_part $(PART_WORK)/final.gds $(PART_VIEWS)/mfib_part.lef \
-	  $(PART_RESULTS)/6_final.v $(HANDOFF)/extraction/mfib_part/parasitics $$(cat $(PART_VIEWS)/source.txt) constraints \
+	  $(PART_RESULTS)/6_final.v $(HANDOFF)/extraction/mfib_part/parasitics $$(cat $(PART_VIEWS)/source.txt) $(HANDOFF)/sdc \
 	  $(PART_VIEWS)/mfib_part_slow.lib $(PART_VIEWS)/mfib_part_typical.lib $(PART_VIEWS)/mfib_part_fast.lib
+	env LEVEL=mfib_part HANDOFF=$(HANDOFF)/mfib_part DEF=$(PART_WORK)/final.def LEFS='$(PART_CHECK_LEFS)' SDC_DIR=constraints \
+	  LIBS_SS='$(call PART_HANDOFF_LIBS,SS)' LIBS_FF='$(call PART_HANDOFF_LIBS,FF)' STA=$(STA) OPENROAD=$(OPENROAD) \
+	  INPUTS='lane*_key_*' FUNC_OUTPUTS='lane*_res_*' SHIFT_OUTPUTS='scan_out*' \
+	  scripts/handoff_sdc_check.sh
 
 handoff-top: top-own-views
 	$(SIGNOFF) run signoff/mfib.toml --only parasitics --out $(HANDOFF)/extraction/mfib
+	$(call handoff_sdc,mfib,$(TOP_WORK)/final.def,$(TOP_CHECK_LEFS),$(call TOP_HANDOFF_LIBS,SS,slow),$(call TOP_HANDOFF_LIBS,TT,typical),$(call TOP_HANDOFF_LIBS,FF,fast))
 	scripts/handoff.sh mfib $(HANDOFF)/mfib $(TOP_WORK)/final.gds $(TOP_WORK)/views/mfib.lef \
-	  $(TOP_RESULTS)/6_final.v $(HANDOFF)/extraction/mfib/parasitics $(TOP_RESULTS)/6_final.odb constraints \
+	  $(TOP_RESULTS)/6_final.v $(HANDOFF)/extraction/mfib/parasitics $(TOP_RESULTS)/6_final.odb $(HANDOFF)/sdc \
 	  $(TOP_WORK)/views/mfib_slow.lib $(TOP_WORK)/views/mfib_typical.lib $(TOP_WORK)/views/mfib_fast.lib
+	env LEVEL=mfib HANDOFF=$(HANDOFF)/mfib DEF=$(TOP_WORK)/final.def LEFS='$(TOP_CHECK_LEFS)' SDC_DIR=constraints \
+	  LIBS_SS='$(call TOP_HANDOFF_LIBS,SS,slow)' LIBS_FF='$(call TOP_HANDOFF_LIBS,FF,fast)' STA=$(STA) OPENROAD=$(OPENROAD) \
+	  INPUTS='key*_data* key*_valid' FUNC_OUTPUTS='res*' SHIFT_OUTPUTS='scan_out*' \
+	  scripts/handoff_sdc_check.sh
 
 clean:
 	rm -rf build/flow build/signoff build/checks build/sim build/formal build/setup build/handoff

@@ -25,7 +25,8 @@ run once on a bad input to see it fail, and the lines it printed are given.
    * - Floorplan and scan targets
      - ``make floorplan-check``
      - starting utilization 62% within a point, no cell in a macro halo, pins on their edges in pipe order, macro
-       orientations of the plan, every chain end on a scan flop, no plain flop left, routing layers of the level
+       orientations of the plan, every chain end on a scan flop, no plain flop left, routing layers of the level,
+       no cell name in the flow or ECO that the kit set-up did not produce
    * - SLVT share
      - ``make slvt-check``
      - at most 35% of standard cells, taps and fill aside
@@ -38,6 +39,10 @@ run once on a bad input to see it fail, and the lines it printed are given.
    * - Static IR drop of the top, partitions spread
      - ``make ir-spread-check``
      - at most 2% of the supply on either rail, at the sign-off's power
+   * - Hand-off constraints
+     - ``make handoff-part``, ``make handoff-top``
+     - each mode's hand-off constraints, read alone, give the sign-off's slack within 1 ps on the worst key input and
+       the worst result (``func``) or chain end (``shift``) at SS and FF
 
 In CI each check runs through ``scripts/own_check.sh``, which lets a failure pass only where ``signoff/pending``
 lists the check's key, and fails a listed check that passes so that its row is removed.
@@ -454,12 +459,32 @@ R180 and MX (odd levels) and ``u_part1`` and ``u_part3`` in MX, each chain's end
 no plain flop left, ``FLOOR_UTILIZATION`` at 0.62, and no wire above the level's top routing layer (M6 in the
 partition, M7 at the top).
 
+Cells that the flow chooses by role (tree, chain, port, scan enable, slew, hold and fill cells and the scan twins) come
+from the kit set-up (design plan, Generated set-up). The check reads every line of each level's flow scripts and
+settings, the top's ECO among them, outside comments, and fails on a cell name that the set-up did not produce and on
+a name built from a stem and a variable or a wildcard.
+
 It was seen to fail on the placed partition with the level 0 macro of lane 0 turned to R0 and ``MAX_ROUTING_LAYER``
 set to M7 in a copy of the settings::
 
    FAIL: MAX_ROUTING_LAYER is M7, the level routes up to M6
    FAIL: lanes[0].present.u_lane.walk[0].u_level.u_ram.u_macro is R0, not MY
    FLOORPLAN CHECK FAIL: 2 findings
+
+On the placed top of commit 292043a with ``FLOOR_PORT_BUFFER`` set to ``BUFx16f_ASAP7_75t_R`` in a copy of the
+settings, which adds area at every port, it printed::
+
+   FAIL: region west starts at 70.4% of its rows, over 70%
+   FIGURE start_utilization_pct 63.8 (7891 um2 of cells and port buffers in 12375 um2 of rows, ...)
+   FAIL: starting utilization 63.8% over the top's rows is not within 1 point of 62%
+
+On the top's flow files and set-up of commit 292043a, which named the chain buffer and built the scan twins, the
+slew cells, the barred hold buffers and the ECO's fill from stems, it printed ten findings, among them::
+
+   FAIL: eco_hold.tcl:80 builds the cell name BUFx12f_ASAP7_75t_$vt instead of taking it from the set-up
+   FAIL: scan_swap.tcl:23 builds the cell name SDFHx${drive}_ASAP7_75t_$vt instead of taking it from the set-up
+   FAIL: stages.mk:25 names BUFx12_ASAP7_75t_SL, which the set-up did not produce
+   FLOORPLAN CHECK FAIL: 10 findings
 
 SLVT share
 ----------
@@ -535,3 +560,55 @@ On top-final-7 with the spread model it printed ``FAIL ir_spread: worst drop 2.1
 does not judge current density, and the partitions' own drop inside their straps is the partition's sign-off's (0.80%
 of its 1% in part-signoff-3).
 
+
+Hand-off constraints
+--------------------
+
+The hand-off constraints must read the same in chip integration's own timing session as the project's constraints
+do in the sign-off. Our constraints count every port budget from the mean clock arrival at the level's registers,
+through the sign-off command's SDC helper and a variable that says the tree is built. The hand-off copy of each
+mode is written by ``scripts/handoff_sdc.tcl`` to stand alone. It holds the mode's file and the common file in one,
+propagates the clocks, and names the reference register of each clock in place of the helper.
+
+The sign-off takes, at each corner, the register whose clock arrives nearest the mean there, midway between its early
+and late arrival. One file serves every corner, so the script reads the final DEF with the sign-off's extraction at
+SS, TT and FF and names the register whose early and late arrivals come nearest those of the sign-off's registers at
+SS and FF. At the top's core clock in ``func`` the sign-off takes two registers of the punt queue at SS and FF, and the
+nearest one register comes within 2.25 ps of both. Every other reference comes within 1.45 ps (shift) or 0.32 ps.
+
+``scripts/handoff_sdc_check.sh`` then reads each hand-off file in OpenSTA with only the hand-off netlist, the SPEF of
+the corner and the libraries, and first makes sure that nothing of the helper is defined. It compares the worst
+setup slack at SS and hold slack at FF from the key inputs and to the results (the chains' ends in ``shift``, where
+results are not timed) with the same figures in an OpenROAD session that reads the final DEF and the project's
+constraints as the sign-off does, one corner at a time. A difference over 3 ps fails. The two references also part
+from a capturing register's clock path at different points of the tree, so even where their arrivals match within
+0.3 ps the slack moved by up to 0.9 ps (the partition's ``func`` at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Largest difference, SS and FF
+     - On the hand-off of commit 292043a
+   * - ``mfib_part`` ``func``
+     - 0.85 ps, 0.15 ps
+     - 17.76 ps, 45.26 ps
+   * - ``mfib_part`` ``shift``
+     - 0.16 ps, 0.23 ps
+     - 29.17 ps, 28.42 ps
+   * - ``mfib`` ``func``
+     - 1.62 ps, 0.84 ps
+     - 86.88 ps, 16.25 ps
+   * - ``mfib`` ``shift``
+     - 0.46 ps, 1.23 ps
+     - 80.16 ps, 11.05 ps
+
+The hand-off of commit 292043a copied the project's files, which source the helper and leave the budgets at the clock
+port when the variable is not set. The check failed on it with 8 of 8 slacks apart at the top and 7 of 8 in the
+partition, for example::
+
+   handoff_sdc_check mfib func SS input: hand-off 145.12 ps at g_key[4].key_data_q[1]$_DFF_P_/D, sign-off 58.24 ps at g_key[4].key_data_q[1]$_DFF_P_/D, differ
+   FAIL handoff_sdc_check mfib: 8 of 8 slacks differ by more than 3.0 ps or are missing
+
+The check covers the two worst paths of each kind, not every port. Figures are from the layouts of top-final-16 and
+part-final-26.

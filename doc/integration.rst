@@ -144,11 +144,19 @@ Hand-off views
 
 ``make handoff`` builds every level and collects each level's GDS, LEF, Liberty at SS, TT and FF, final netlist,
 SPEF and constraints by mode under ``build/handoff``, with a manifest that names the layout database, the commit and
-each file's checksum. The partition's LEF and Liberty are written from its final database, one session a corner, from
-a copy of its constraints without ``set_driving_cell``. The partition's abstract closes M1 to M6 but for a 0.54 um
+each file's checksum.
+
+The constraints of each mode stand alone and need nothing else in a plain OpenROAD or OpenSTA session with the
+hand-off netlist and SPEF. They propagate the clocks, and every port budget counts from the clock pin of one register
+that the file names, whose clock arrives at the mean of the level's registers (within 2.3 ps at SS and FF on the final
+layouts). Read alone, they give the sign-off's slack within 3 ps on the worst key input and result of each mode
+(project checks document, Hand-off constraints).
+
+The partition's LEF and Liberty are written from its final database, one session a corner, from a copy of its
+constraints without ``set_driving_cell``. The partition's abstract closes M1 to M6 but for a 0.54 um
 band along its edge, which shows the partition's own shapes there; in that band each pin's own wire is part of the pin,
 and the cuts V1 to V6 stand as obstructions, so that a top wire ends on partition metal of its own net and a top via
 keeps its spacing to the partition's vias (``scripts/abstract_pins.py``). The kit has one set of extraction rules, so
 one SPEF serves every corner. The top's own LEF abstract and Liberty views are written the same way from its final database, with
-the partition's view of the same corner inside (``make top-own-views``); ``make handoff-top`` gave 11 files on
-top-final-3.
+the partition's view of the same corner inside (``make top-own-views``); ``make handoff-top`` gave 11 files and a
+manifest on top-final-16.

@@ -655,25 +655,43 @@ because the platform takes its fill, tap and tie cells from the first.
    * - Clock H
      - The fastest LVT buffer of drive 16
      - ``BUFx16f_ASAP7_75t_L``
-   * - Clock delay buffer
-     - The fastest SLVT buffer of drive 4
+   * - Clock region driver at the top
+     - The fastest SLVT buffer of drive 4, small enough to legalize among a band's own cells
      - ``BUFx4f_ASAP7_75t_SL``
-   * - Port buffer
+   * - Clock delay chain at the top
+     - The smallest SLVT buffer whose delay at FF is at least 0.62 of its delay at SS, so that the chains
+       track the H and the partition's tree (0.69) across corners
+     - ``BUFx12_ASAP7_75t_SL`` (0.621)
+   * - Port buffer, for the top's floorplan
      - The fastest RVT buffer of drive 3
      - ``BUFx3_ASAP7_75t_R``
    * - Scan enable leaf and branch
-     - The fastest RVT buffers of drive 8 and 12
+     - The fastest RVT buffers of drive 8 and 12, the branch also beside each partition's ``scan_en`` pin
      - ``BUFx8_ASAP7_75t_R``, ``BUFx12f_ASAP7_75t_R``
-   * - Hold buffer
-     - The fastest LVT buffer of drive 2
-     - ``BUFx2_ASAP7_75t_L``
+   * - Slew repair in the top's ECO
+     - In each threshold the fastest buffer of drive 12 and inverter of drive 13, to which a driver is
+       sized up
+     - ``BUFx12f``, ``INVx13`` (LVT, RVT, SLVT)
+   * - Barred from hold repair in the top's ECO
+     - The buffers under drive 4 that the layout may use, because a smaller hold buffer at a partition's
+       result pin cannot drive the wire on to the port buffer
+     - ``BUFx2``, ``BUFx3`` (LVT, RVT, SLVT)
+   * - Fill in the top's ECO
+     - The spacer cells of each threshold, the first by name of each width, narrowest first
+     - ``FILLERxp5``, ``FILLER``, ``DECAPx1`` to ``DECAPx10`` (21)
+   * - Scan twin
+     - For each rising-edge flop, the scan flop of the same threshold, drive and output pin
+     - ``SDFHx1`` to ``SDFHx3`` for ``DFFHQNx1`` to ``DFFHQNx3`` (9 pairs)
    * - Lane clock gate
      - The SLVT clock gate of drive 2
      - ``ICGx2_ASAP7_75t_SL``
 
 The drive is the number after ``x`` in the cell name. A buffer is a cell with one input and one output that repeats
-it. "Fastest" means the least mean of rise and fall delay at TT, for 40 ps of input slew into 40 fF, among buffers
-that the layout may use and whose rise and fall delays differ by at most 10%. Every cell also gets its threshold from
+it, and an inverter one that inverts it. "Fastest" means the least mean of rise and fall delay at TT, for 40 ps of input
+slew into 40 fF, among cells that the layout may use, for buffers only those whose rise and fall delays differ by at
+most 10%. The delay ratio of the chain buffer is taken at the same slew and load, and "smallest" means the least area.
+The floorplan check fails on any cell name in either level's flow or the top's ECO that the set-up did not produce,
+and on any name built from a stem. Every cell also gets its threshold from
 the LEF that holds it, and the SLVT share check reads it from there. Taps, fill and decaps are listed as physical.
 
 Each routing layer gets the resistance and capacitance per um that the extraction rules give a minimum-width wire

@@ -1,9 +1,12 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 of Tarporley-MFIB is the commit of this repository tagged ``v1.2``; release 1.1, tagged ``v1.1``, was
-made from top-final-13, and release 1.0, tagged ``v1.0``, from top-gate-9. Release 1.2 puts the top's clock H on a
-rule of double spacing and has the tree builder space fewer of its nets (top-final-15); release 1.1 started the top
+Release 1.3 of Tarporley-MFIB is the commit of this repository tagged ``v1.3``; release 1.2, tagged ``v1.2``, was
+made from top-final-15, release 1.1, tagged ``v1.1``, from top-final-13, and release 1.0, tagged ``v1.0``, from
+top-gate-9. Release 1.3 has the same layouts as release 1.2 (part-final-26 and top-final-16 equal part-final-25 and
+top-final-15 in every DEF), with hand-off constraints that stand alone in any OpenROAD or OpenSTA session, and the
+top's cells chosen by role from the kit set-up. Release 1.2 put the top's clock H on a
+rule of double spacing and had the tree builder space fewer of its nets (top-final-15); release 1.1 started the top
 at 61.3% over its rows, where 1.0 started at 59.8%, and its global route holds back a tenth of each layer's tracks in
 place of a quarter. It holds the RTL and its bench, the
 constraints by mode, the synthesis, scan, floorplan, power-grid, placement, clock-tree, routing and ECO scripts, the
@@ -78,7 +81,8 @@ Building the hand-off
    * - Netlist
      - the final Verilog netlist
    * - Constraints
-     - SDC by mode, ``func`` and ``shift``
+     - SDC by mode, ``func`` and ``shift``, each standing alone with its clocks propagated and its budgets counted
+       from a named register at the mean clock arrival
    * - Manifest
      - one line for each file with its checksum and the file it was copied from, the layout database and the commit
 

@@ -179,3 +179,6 @@ top-final-15,2026-12-26,mfib,eco,43.0,0.0,18.1,199,0,,,both changes of top-trunk
 top-signoff-7,2026-12-26,mfib,sign-off,44.1,,8.3,,0,9243,,whole signoff run signoff/mfib.toml -j 11 --record on top-final-13 (commit 62e362d) in 50 minutes beside part-signoff-5's report: SIGNOFF OPEN with 28 checks passed; open: ir (tool: row) at 7.46% VDD and 6.90% VSS; power 551.05 mW; signal wire 781134 um (row added afterwards from its record in runs/top-route.rst)
 top-signoff-8,2026-12-26,mfib,sign-off,39.5,,8.5,,0,9208,54175,whole signoff run signoff/mfib.toml -j 11 --record on top-final-15 (commit e55edf4) in 48 minutes beside part-signoff-5's report: SIGNOFF OPEN with 28 checks passed; open: ir (tool: row) at 7.46% VDD and 6.90% VSS as before; power 551.04 mW; signal wire 783199 um; own checks on its build: flat timing +28.6 and +8.4 ps; ir-spread 1.72% and 1.73%; idle power 13.8%; SLVT 6.04%; scan shift and floorplan pass; correlation 63.3 ps listed
 top-trunk-5,2026-12-26,mfib,eco,39.0,0.0,18.1,8,0,,,trial on top-trunk-4's build at 4 threads: a last global route of every net from scratch after the global-route stage's repairs (a hook of its own in place of the stage's reports alone) to drop the detours of the incremental routes; 8 tracks over in place of 199; on the sign-off's extraction before the ECO setup +21.5 ps and hold -6.8 ps; ECO 11 slew and 24 hold buffers; correlation 113.6 ps at u_punt.g_lane[3].g_event[16].word[9] with 17 endpoints beyond 25 ps (mean +9.1 ps; most optimistic -53.7 ps); not kept
+part-final-26,2026-12-27,mfib_part,extracted,0.7,0,10.9,,0,9122,59701,cells by role and scan twins from the kit set-up (runs/setup.rst) at 8 threads: final DEF equal byte for byte to a build of commit 292043a (part-final-25's flow)
+top-final-16,2026-12-27,mfib,eco,43.0,0.0,18.1,199,0,,,cells by role from the kit set-up (runs/setup.rst) at 8 threads from synthesis in 15 minutes: netlist and placed; clock-tree and final DEF equal byte for byte to a build of commit 292043a (top-final-15's layout); GDS equal but for time stamps; ECO 10 slew and 14 hold buffers
+handoff-1,2026-12-27,both,hand-off,,,,,,,,make handoff-part handoff-top on part-final-26 and top-final-16: stand-alone constraints; read alone within 3 ps of the sign-off's reading on the worst key input and result or chain end at SS and FF (largest 1.62 ps at the top's func SS); the hand-off of commit 292043a failed the same check on 15 of 16 slacks (up to 86.88 ps)

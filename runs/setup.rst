@@ -319,3 +319,45 @@ Not covered
   256.7 ps on the current RTL). The top balances its registers to the partition's insertion at SS,
   a fixed number in the top's settings, which was not revisited, and no views for the top were
   written from these runs.
+
+Cells by role at the top: part-final-26 and top-final-16
+--------------------------------------------------------
+
+The top's flow and its ECO named their clock-tree, region, delay-chain, port and fill cells by
+hand, built the slew cells, the barred hold buffers and the scan twins from stems, and the
+set-up's clock delay buffer (``BUFx4f``, SLVT) and hold buffer (``BUFx2``, LVT) were read by no
+script, while the layout's chains used ``BUFx12`` (SLVT). Every one of these now comes from the
+set-up, by a rule written in the generator and in the design plan's table: the region driver
+(``BUFx4f_ASAP7_75t_SL``), the delay chain (the smallest SLVT buffer that keeps 0.62 of its SS delay
+at FF, ``BUFx12_ASAP7_75t_SL`` at 0.621), the slew cells (``BUFx12f`` and ``INVx13`` in each
+threshold), the buffers barred from hold repair (under drive 4), the ECO's fill (21 spacer cells)
+and the scan twins of both levels (9 pairs). The unread hold buffer role is gone. The floorplan
+check now fails on a cell name in either level's flow or the top's ECO that the set-up did not
+produce; on the flow files and set-up of commit 292043a it gave ten findings (project checks
+document, Floorplan and scan targets).
+
+The names resolve to the cells in use, so the layout does not change. Both levels were built at 8
+threads on the change and again at commit 292043a in a worktree of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Commit 292043a
+     - Change (part-final-26, top-final-16)
+   * - Partition final DEF
+     - 68,626,791 bytes
+     - equal byte for byte
+   * - Top placed, clock-tree and final DEF, synthesized netlist
+     - 88,631,462 bytes (final)
+     - equal byte for byte
+   * - Top GDS
+     - 19,842,065 records
+     - equal but for the time stamps of its library and cells
+   * - Top ECO
+     - 10 slew and 14 hold buffers
+     - 10 slew and 14 hold buffers
+
+The sign-off runs of the last layouts therefore stand for these ones: part-signoff-5 (SIGNOFF PASS)
+and top-signoff-8 (SIGNOFF OPEN, only the drop check's ``tool:`` row open). Neither was run again
+for this change.

@@ -1,5 +1,6 @@
 # Floorplan and scan targets of one level, held against its placed DEF and flow settings
-# env: LEVEL (mfib_part or mfib), DEF, LEFS, CONFIG (the level's config.mk), NETLIST (synthesized)
+# env: LEVEL (mfib_part or mfib), DEF, LEFS, CONFIG (the level's config.mk), NETLIST (synthesized),
+# SETUP (the kit set-up's cells.mk), FLOW_FILES (the level's flow and ECO scripts and settings)
 
 set failures {}
 proc fail {message} {
@@ -12,11 +13,11 @@ proc stop {message} {
     exit 2
 }
 
-foreach name {LEVEL DEF LEFS CONFIG NETLIST} {
+foreach name {LEVEL DEF LEFS CONFIG NETLIST SETUP FLOW_FILES} {
     if {![info exists ::env($name)]} { stop "$name is not set" }
 }
 set level $::env(LEVEL)
-foreach path [concat $::env(LEFS) $::env(DEF) $::env(CONFIG) $::env(NETLIST)] {
+foreach path [concat $::env(LEFS) $::env(DEF) $::env(CONFIG) $::env(NETLIST) $::env(SETUP) $::env(FLOW_FILES)] {
     if {![file readable $path]} { stop "cannot read $path" }
 }
 
@@ -31,17 +32,66 @@ set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 set core [$block getCoreArea]
 
-# flow settings
+# the kit set-up's variables
+set kit {}
+set handle [open $::env(SETUP) r]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(export\s+)?(KIT_\w+)\s*=\s*(.*)$} $line -> export name value]} {
+        dict set kit $name [list [expr {$export ne ""}] [string trim $value]]
+    }
+}
+close $handle
+if {![dict size $kit]} { stop "no KIT_ variable in $::env(SETUP)" }
+
+# flow settings, with the set-up's variables resolved
 set handle [open $::env(CONFIG) r]
 set config [read $handle]
 close $handle
 proc setting {name} {
-    global config
+    global config kit
     if {![regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(\\S+)" $config -> value]} {
         stop "the flow configuration sets no $name"
     }
+    if {[regexp {^\$\((KIT_\w+)\)$} $value -> variable]} {
+        if {![dict exists $kit $variable]} { stop "$name is \$($variable), which the set-up does not set" }
+        set value [lindex [dict get $kit $variable] 1]
+    }
     return $value
 }
+
+# Cells chosen by role come from the set-up: its exported lists and the scan twins. A cell name
+# written into the flow or the ECO, or built from a stem, would not follow the kit.
+set produced {}
+dict for {name entry} $kit {
+    lassign $entry export value
+    if {!$export} continue
+    if {$name eq "KIT_SCAN_TWINS"} {
+        source $value
+        if {![info exists scan_twins] || ![dict size $scan_twins]} { stop "$value holds no scan twin" }
+        foreach cell [concat {*}$scan_twins] { dict set produced $cell 1 }
+    } else {
+        foreach cell $value { dict set produced $cell 1 }
+    }
+}
+set named 0
+foreach path $::env(FLOW_FILES) {
+    set handle [open $path r]
+    set number 0
+    foreach line [split [read $handle] \n] {
+        incr number
+        if {[string match "#*" [string trim $line]]} continue
+        foreach cell [regexp -all -inline {[A-Za-z][A-Za-z0-9]*(?:\$[({]?\w+[)}]?)?_ASAP7_75t_[A-Za-z0-9_$*{}()]*} $line] {
+            incr named
+            if {[regexp {[$*{}()]} $cell]} {
+                fail "[file tail $path]:$number builds the cell name $cell instead of taking it from the set-up"
+            } elseif {![dict exists $produced $cell]} {
+                fail "[file tail $path]:$number names $cell, which the set-up did not produce"
+            }
+        }
+    }
+    close $handle
+}
+puts "FIGURE flow_cell_names $named"
 
 array set expected {
     mfib_part,top_layer M6 mfib,top_layer M7

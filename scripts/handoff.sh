@@ -1,7 +1,8 @@
 #!/bin/bash
 # Collects one level's hand-off views into a folder and writes its manifest
 # usage: scripts/handoff.sh LEVEL OUT GDS LEF NETLIST SPEF_DIR SOURCE_DB SDC_DIR LIB...
-# SPEF_DIR holds the sign-off's extraction of the level at each corner (SS.spef, TT.spef, FF.spef).
+# SPEF_DIR holds the sign-off's extraction of the level at each corner (SS.spef, TT.spef, FF.spef),
+# SDC_DIR the constraints of each mode that scripts/handoff_sdc.tcl wrote.
 set -euo pipefail
 level=$1 out=$2 gds=$3 lef=$4 netlist=$5 spef_dir=$6 source_db=$7 sdc_dir=$8
 shift 8
@@ -47,8 +48,8 @@ fi
     echo "layout database: $source_db"
     echo "The SPEF files are the sign-off's extraction of the final layout at each corner; the kit has one"
     echo "set of extraction rules, so they hold the same wires."
-    echo "The constraints of each mode read the common file beside them and the sign-off command's helper"
-    echo "for the mean clock arrival, as they do in the project."
+    echo "The constraints of each mode stand alone. The clocks are propagated, and the port budgets count from"
+    echo "the clock pin of the register nearest the mean clock arrival at every corner, named in the file."
     echo
     for name in $(ls "$out" | sort); do
         [ "$name" = MANIFEST ] && continue

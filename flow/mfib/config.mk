@@ -54,7 +54,7 @@ export FLOOR_SRAM_ROWS = 4.32
 # asked for 3.51 um, and with that the global route overflowed by 80,508, vertically over the whole
 # column (top-place-23). With 7.07 um on the previous netlist it overflowed by 1,888 (top-place-21).
 export FLOOR_EAST_BAND = 7.02
-export FLOOR_PORT_BUFFER = BUFx3_ASAP7_75t_R
+export FLOOR_PORT_BUFFER = $(KIT_PORT_BUFFER)
 # share of the tracks that long wires may take: M4 and M6 over rows, M7 over the partitions, and
 # M2, M4 and M6 in a band without rows
 export FLOOR_ROUTE_USAGE = 0.5

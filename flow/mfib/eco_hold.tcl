@@ -7,7 +7,8 @@ proc fail {message} {
     puts "FAIL eco_hold: $message"
     exit 1
 }
-foreach name {RESULTS_DIR SLOW_LIBS FAST_LIBS FUNC_SDC SHIFT_SDC HOLD_MARGIN SETUP_MARGIN FILL_CELLS DONT_USE REPORTS RCX_RULES KIT_LAYER_RC} {
+foreach name {RESULTS_DIR SLOW_LIBS FAST_LIBS FUNC_SDC SHIFT_SDC HOLD_MARGIN SETUP_MARGIN FILL_CELLS DONT_USE REPORTS RCX_RULES KIT_LAYER_RC
+              KIT_VT_CLASSES KIT_SLEW_BUFFERS KIT_SLEW_INVERTERS KIT_SCAN_ENABLE_BRANCH KIT_HOLD_BARRED_BUFFERS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 set results $::env(RESULTS_DIR)
@@ -72,12 +73,33 @@ proc drive_of {master} {
     if {[regexp {^(BUF|INV)x(\d+)(p\d+)?f?_} $master -> - whole part]} { return $whole }
     return 0
 }
-# gives a buffer or inverter the strongest cell of its kind and threshold; 0 where it has that
-# already or is no buffer
+# threshold of each cell, from the kit's set-up
+set cell_vt {}
+set classes [open $::env(KIT_VT_CLASSES)]
+foreach line [split [read $classes] \n] {
+    if {[regexp {^(\S+)\s+(\S+)\s+logic$} $line -> name vt]} { dict set cell_vt $name $vt }
+}
+close $classes
+if {![dict size $cell_vt]} { fail "no cell in $::env(KIT_VT_CLASSES)" }
+
+# gives a buffer or inverter the set-up's slew cell of its kind and threshold; 0 where it is that
+# strong already or is neither
 proc make_stronger {inst} {
+    global cell_vt
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)x[0-9p]+f?_ASAP7_75t_(\w+)$} $master -> kind vt]} { return 0 }
-    set stronger [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
+    if {![dict exists $cell_vt $master]} { return 0 }
+    if {[string match BUF* $master]} {
+        set choices $::env(KIT_SLEW_BUFFERS)
+    } elseif {[string match INV* $master]} {
+        set choices $::env(KIT_SLEW_INVERTERS)
+    } else {
+        return 0
+    }
+    set stronger ""
+    foreach name $choices {
+        if {[dict exists $cell_vt $name] && [dict get $cell_vt $name] eq [dict get $cell_vt $master]} { set stronger $name }
+    }
+    if {$stronger eq ""} { return 0 }
     set new [[ord::get_db] findMaster $stronger]
     if {$new eq "NULL" || [drive_of $stronger] <= [drive_of $master]} { return 0 }
     $inst swapMaster $new
@@ -119,11 +141,11 @@ foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getNa
 set count_before [llength [$block getInsts]]
 # The partitions' scan enable pins have a limit of their own (0.293 ns), at which the sign-off
 # read 0.308 ns where this step read under 85% of the kit's limit (top-final-8). Each gets a
-# BUFx12f of its own beside the pin.
+# scan enable branch buffer of its own beside the pin.
 set dbu [$block getDbUnitsPerMicron]
 foreach pin [get_pins -quiet u_part*/scan_en] {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-    insert_buffer -load_pins $pin -buffer_cell BUFx12f_ASAP7_75t_R \
+    insert_buffer -load_pins $pin -buffer_cell $::env(KIT_SCAN_ENABLE_BRANCH) \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_scan_en -net_name eco_scan_en_net
 }
@@ -145,7 +167,7 @@ puts "eco_hold: [dict size $repair] nets over 85% of the slew limit repaired alo
 # top-final-10 (0.43 ns). So hold repair takes BUFx4 and up. Moving the buffers to their loads
 # instead left the partitions' result pins to drive those wires, 102 ps short of setup (top-eco
 # trial on top-final-10).
-set_dont_use [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
+set_dont_use [get_lib_cells $::env(KIT_HOLD_BARRED_BUFFERS)]
 # HOLD_REPAIR_ARGS keeps the buffers to the ends that miss the margin, where the router's repair
 # pads ends that meet it too: 27 of the 202 buffers of top-gate-8 went on output ports that held
 # hold by 18 ps and more, three of them on res4_data[24] (48.5 ps before, 96.3 ps after), which

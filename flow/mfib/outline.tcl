@@ -58,11 +58,12 @@ set names {west north east pair01 pair23 middle}
 foreach name $names { set cells($name) 0.0 }
 set group_area {}
 set scan_growth 0.0
+source $::env(KIT_SCAN_TWINS)
 dict for {inst group} $groups {
     set master [$inst getMaster]
     set area [area_of $master]
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-        set growth [expr {[area_of [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]] - $area}]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set growth [expr {[area_of [$db findMaster [dict get $scan_twins [$master getName]]]] - $area}]
         set area [expr {$area + $growth}]
         set scan_growth [expr {$scan_growth + $growth}]
     }

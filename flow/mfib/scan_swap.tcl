@@ -10,17 +10,18 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Each flop is made again under its own name, as swapMaster needs equal pins.
+source $::env(KIT_SCAN_TWINS)
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} continue
+    if {![dict exists $scan_twins [$master getName]]} continue
     set name [$inst getName]
     set nets {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
     }
     odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins [$master getName]]] $name]
     dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
     [$inst findITerm SE] connect $scan_enable
     incr swapped

@@ -10,7 +10,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 # clock tree: the H stands since placement. The top's registers get a tree for each region, built
 # in PRE_CTS_TCL, and the flow's own call of the tree builder makes the ring clock's.
 export PRE_CTS_TCL = $(MFIB_FLOW)/cts_pre.tcl
-export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_BUFFERS = $(KIT_CLOCK_TREE_BUFFERS)
 export CTS_MAX_SLEW = 60
 export CTS_MAX_SKEW = 30
 # tree buffers further than this (um, x plus y) from the middle of their loads are moved there
@@ -18,11 +18,11 @@ export CTS_RECENTRE = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MFIB_FLOW)/cts_post.tcl
 
-# Region drivers are small, so that they legalize among a band's own cells. Of the kit's buffers,
-# SLVT BUFx12 comes closest to the H's and the partition's delay ratio from SS to FF (0.63 against
-# 0.69), so the chains take it. BUFx2 (0.57) left the trunks 37 ps early at FF in top-cts-4.
-export CTS_REGION_BUFFER = BUFx4f_ASAP7_75t_SL
-export CTS_DELAY_BUFFER = BUFx12_ASAP7_75t_SL
+# Region drivers are small, so that they legalize among a band's own cells. The delay chains take a
+# buffer that keeps the H's and the partition's delay ratio from SS to FF, since a BUFx2 chain left
+# the trunks 37 ps early at FF in top-cts-4.
+export CTS_REGION_BUFFER = $(KIT_CLOCK_REGION_BUFFER)
+export CTS_DELAY_BUFFER = $(KIT_CLOCK_DELAY_BUFFER)
 
 # Mean insertion delay inside the partition, from its pin to its registers (part-final-4). The top's
 # registers are balanced at SS to the H's arrival at the partition pins plus this.

@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # standard cells, with the scan flops that replace the plain ones after the floorplan
 set cell_area 0.0
 set scan_growth 0.0
+source $::env(KIT_SCAN_TWINS)
 set nodes 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -18,8 +19,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_twins [$master getName]]]
         set scan_growth [expr {$scan_growth + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
     }
 }

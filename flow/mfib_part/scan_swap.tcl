@@ -10,15 +10,16 @@ if {$scan_enable eq "NULL"} {
 }
 
 # OpenDB's swapMaster needs equal pins, so each flop is made again under its own name.
+source $::env(KIT_SCAN_TWINS)
 set swapped 0
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    if {![dict exists $scan_twins [$master getName]]} {
         if {[string match DFF* [$master getName]]} { lappend plain [$inst getName] }
         continue
     }
-    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set twin [$db findMaster [dict get $scan_twins [$master getName]]]
     set name [$inst getName]
     set nets {}
     foreach iterm [$inst getITerms] {

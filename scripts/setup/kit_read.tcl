@@ -99,9 +99,10 @@ proc bracket {points value} {
     return [list $i [expr {$i + 1}] [expr {max(0.0, min(1.0, $fraction))}]]
 }
 
-# Macros of a LEF with their class, and its routing layers with width, pitch and direction
+# Macros of a LEF with their class and width, and its routing layers with width, pitch and direction
 proc read_lef {path} {
     set macros {}
+    set widths {}
     set layers {}
     set macro ""
     set layer ""
@@ -113,6 +114,10 @@ proc read_lef {path} {
         }
         if {$macro ne "" && [dict get $macros $macro] eq "" && [regexp {^CLASS\s+([A-Z ]*[A-Z])\s*;} $line -> class]} {
             dict set macros $macro $class
+            continue
+        }
+        if {$macro ne "" && ![dict exists $widths $macro] && [regexp {^SIZE\s+([\d.]+)\s+BY} $line -> width]} {
+            dict set widths $macro $width
             continue
         }
         if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
@@ -142,7 +147,7 @@ proc read_lef {path} {
             set layer ""
         }
     }
-    return [dict create macros $macros layers $layers]
+    return [dict create macros $macros widths $widths layers $layers]
 }
 
 # Tables of the extraction rules: "Metal N CONTEXT" -> width -> list of {distance coupling fringe resistance}

@@ -31,13 +31,24 @@ set balance_limit 0.10
 set roles {
     clock_tree_buffers {SLVT 12 0}
     clock_h_buffer {LVT 16 16}
-    clock_delay_buffer {SLVT 4 4}
+    clock_region_buffer {SLVT 4 4}
     port_buffer {RVT 3 3}
     scan_enable_leaf {RVT 8 8}
     scan_enable_branch {RVT 12 12}
-    hold_buffer {LVT 2 2}
 }
 set clock_gate_role {SLVT 2}
+
+# The top's delay chains must track the clock H and the partition's tree from SS to FF, whose
+# delays fall to about 0.69 of their SS value. A BUFx2 chain (0.55) left the trunks 37 ps early at
+# FF, so the chain takes the smallest SLVT buffer that keeps at least this share.
+set delay_chain_rule {SLVT 0.62}
+
+# The top's slew ECO sizes a buffer or inverter up to this drive, in its own threshold.
+set slew_drives {buffer 12 inverter 13}
+
+# Hold repair in the top's ECO takes buffers of this drive and up, because a smaller one at a
+# partition's result pin cannot drive the wire on to the port buffer.
+set hold_least_drive 4
 
 # ---------------------------------------------------------------- libraries
 
@@ -86,10 +97,12 @@ foreach corner {SS TT FF} {
 
 set tech_lef ""
 set cell_lefs {}
+set cell_widths {}
 foreach path [lsort [glob -nocomplain -directory $platform/lef *.lef]] {
     set lef [read_lef $path]
     if {[dict size [dict get $lef macros]]} {
         dict set cell_lefs $path [dict get $lef macros]
+        dict set cell_widths $path [dict get $lef widths]
     } elseif {[llength [dict get $lef layers]]} {
         if {$tech_lef ne ""} { fail "two technology LEFs: $tech_lef and $path" }
         set tech_lef $path
@@ -101,6 +114,7 @@ if {$tech_lef eq ""} { fail "no technology LEF under $platform/lef" }
 # The typical libraries of a threshold give its cells. Its LEF is the one that holds all of
 # them, and a family whose cells are not all in that LEF (the multi-bit flops) is left out.
 set vt_cells {}
+set cell_family {}
 set vt_lef {}
 set vt_families {}
 set all_vts [lsort -unique [lmap key [dict keys $libraries] { lindex [split $key ,] 1 }]]
@@ -139,6 +153,7 @@ foreach vt $all_vts {
         dict lappend vt_families $vt $family
         dict for {name body} $members {
             dict set vt_cells $vt $name $body
+            dict set cell_family $name $family
         }
     }
 }
@@ -154,7 +169,8 @@ foreach vt $wanted_vts {
 
 # ---------------------------------------------------------------- cell classes
 
-# name -> vt, drive, kind (buffer, clock_gate, scan_flop, flop, other), edge, outputs, delay, balance
+# name -> vt, drive, kind (buffer, inverter, clock_gate, scan_flop, flop, other), edge, area, outputs,
+# delay, balance
 set cells {}
 foreach vt $wanted_vts {
     dict for {name body} [dict get $vt_cells $vt] {
@@ -182,17 +198,41 @@ foreach vt $wanted_vts {
             } elseif {![regexp {\m(clear|preset)\s*:} $state]} {
                 set kind flop
             }
-        } elseif {[llength $inputs] == 1 && [llength $outputs] == 1 && [lindex $outputs 0 1] eq [lindex $inputs 0]} {
-            set kind buffer
+        } elseif {[llength $inputs] == 1 && [llength $outputs] == 1 &&
+                  [lindex $outputs 0 1] in [list [lindex $inputs 0] "!$inputs" "(!$inputs)"]} {
+            set kind [expr {[lindex $outputs 0 1] eq [lindex $inputs 0] ? "buffer" : "inverter"}]
             set rise [table_value $body cell_rise $reference_slew $reference_load]
             set fall [table_value $body cell_fall $reference_slew $reference_load]
             if {$rise eq "" || $fall eq ""} { fail "$name has no delay table" }
             set delay [expr {($rise + $fall) / 2}]
             set balance [expr {abs($rise / $fall - 1)}]
         }
-        dict set cells $name [dict create vt $vt drive [cell_drive $name] kind $kind edge $edge \
+        set area ""
+        regexp {\n\s*area\s*:\s*([\d.]+)} $body -> area
+        dict set cells $name [dict create vt $vt drive [cell_drive $name] kind $kind edge $edge area $area \
             outputs [lsort [lmap output $outputs { lindex $output 0 }]] delay $delay balance $balance]
     }
+}
+
+# Mean of rise and fall delay of a buffer at another corner, at the reference slew and load
+set corner_cells {}
+proc corner_delay {name corner} {
+    global cells cell_family libraries corner_cells reference_slew reference_load
+    set path [dict get $libraries [dict get $cell_family $name],[dict get $cells $name vt],$corner path]
+    if {![dict exists $corner_cells $path]} { dict set corner_cells $path [read_liberty $path] }
+    if {![dict exists $corner_cells $path $name]} { fail "$name is missing from $path" }
+    set body [dict get $corner_cells $path $name]
+    set rise [table_value $body cell_rise $reference_slew $reference_load]
+    set fall [table_value $body cell_fall $reference_slew $reference_load]
+    if {$rise eq "" || $fall eq ""} { fail "$name has no delay table in $path" }
+    return [expr {($rise + $fall) / 2}]
+}
+
+proc cell_area {name} {
+    global cells
+    set area [dict get $cells $name area]
+    if {$area eq "" || $area <= 0} { fail "$name has no area" }
+    return $area
 }
 
 # ---------------------------------------------------------------- don't use
@@ -235,14 +275,15 @@ if {![dict size $dont_use_synthesis] || ![dict size $dont_use_layout]} { fail "a
 
 # ---------------------------------------------------------------- cell roles
 
-# Balanced buffers of a threshold and a range of drives that the layout may use, the fastest of
-# each drive
-proc pick_buffers {vt least most} {
+# Balanced buffers, or any inverters, of a threshold and a range of drives that the layout may use,
+# the fastest of each drive
+proc pick_buffers {vt least most {kind buffer}} {
     global cells dont_use_layout balance_limit
     set fastest {}
     dict for {name cell} $cells {
-        if {[dict get $cell kind] ne "buffer" || [dict get $cell vt] ne $vt} continue
-        if {[dict exists $dont_use_layout $name] || [dict get $cell balance] > $balance_limit} continue
+        if {[dict get $cell kind] ne $kind || [dict get $cell vt] ne $vt} continue
+        if {[dict exists $dont_use_layout $name]} continue
+        if {$kind eq "buffer" && [dict get $cell balance] > $balance_limit} continue
         set drive [dict get $cell drive]
         if {$drive < $least || ($most > 0 && $drive > $most)} continue
         if {![dict exists $fastest $drive] || [dict get $cell delay] < [dict get $cells [dict get $fastest $drive] delay]} {
@@ -266,6 +307,72 @@ set gates [lmap name [lsort [dict keys $cells]] {
 }]
 if {[llength $gates] != 1} { fail "[llength $gates] clock gates of drive $gate_drive in $gate_vt" }
 dict set picks clock_gate $gates
+
+# delay chains: delay at FF over delay at SS, at the reference slew and load
+lassign $delay_chain_rule chain_vt chain_ratio
+set chain_cell ""
+set chain_area 0
+foreach name [lsort [dict keys $cells]] {
+    set cell [dict get $cells $name]
+    if {[dict get $cell kind] ne "buffer" || [dict get $cell vt] ne $chain_vt || [dict exists $dont_use_layout $name]} continue
+    set ratio [expr {[corner_delay $name FF] / [corner_delay $name SS]}]
+    dict set cells $name ratio $ratio
+    if {$ratio < $chain_ratio} continue
+    set area [cell_area $name]
+    if {$chain_cell eq "" || $area < $chain_area} {
+        set chain_cell $name
+        set chain_area $area
+    }
+}
+if {$chain_cell eq ""} { fail "no $chain_vt buffer keeps $chain_ratio of its SS delay at FF" }
+dict set picks clock_delay_buffer $chain_cell
+
+# slew ECO: one buffer and one inverter of each threshold
+foreach {kind drive} $slew_drives {
+    set names {}
+    foreach vt $wanted_vts {
+        set name [pick_buffers $vt $drive $drive $kind]
+        if {[llength $name] != 1} { fail "no $vt $kind of drive $drive" }
+        lappend names $name
+    }
+    dict set picks slew_${kind}s $names
+}
+
+# hold ECO: the buffers under its least drive are barred
+set barred [lmap name [lsort [dict keys $cells]] {
+    set cell [dict get $cells $name]
+    if {[dict get $cell kind] ne "buffer" || [dict get $cell drive] >= $hold_least_drive || [dict exists $dont_use_layout $name]} continue
+    set name
+}]
+if {![llength $barred]} { fail "no buffer under drive $hold_least_drive" }
+dict set picks hold_barred_buffers $barred
+
+# scan twins of the rising-edge flops that the layout swaps
+set twins {}
+foreach name [lsort [dict keys $cells]] {
+    set cell [dict get $cells $name]
+    if {[dict get $cell kind] ne "flop" || [dict get $cell edge] ne "rising"} continue
+    set twin [scan_twin $name]
+    if {$twin ne ""} { dict set twins $name $twin }
+}
+if {![dict size $twins]} { fail "no flop has a scan twin" }
+
+# fill for the top's ECO: the spacer cells of each threshold, the first by name of each width,
+# narrowest first
+set fill {}
+foreach vt $wanted_vts {
+    set path [dict get $vt_lef $vt]
+    set by_width {}
+    foreach name [lsort [dict keys [dict get $cell_lefs $path]]] {
+        if {[dict get $cell_lefs $path $name] ne "CORE SPACER"} continue
+        if {![dict exists $cell_widths $path $name]} { fail "$name has no size in $path" }
+        set width [dict get $cell_widths $path $name]
+        if {![dict exists $by_width $width]} { dict set by_width $width $name }
+    }
+    if {![dict size $by_width]} { fail "no spacer cell in $path" }
+    foreach width [lsort -real [dict keys $by_width]] { lappend fill [dict get $by_width $width] }
+}
+dict set picks fill_cells $fill
 
 # ---------------------------------------------------------------- layer RC
 
@@ -380,20 +487,33 @@ write_list vt_classes.txt "$lef_source, each LEF's threshold from the libraries 
 proc role_rows {names} {
     global cells
     lmap name $names {
+        if {![dict exists $cells $name]} { set name; continue }
         set cell [dict get $cells $name]
-        if {[dict get $cell kind] eq "buffer"} {
-            format "%-24s drive %-3s %5.1f ps, rise and fall %4.1f%% apart" $name [dict get $cell drive] \
-                [dict get $cell delay] [expr {100 * [dict get $cell balance]}]
+        if {[dict get $cell kind] in {buffer inverter}} {
+            set row [format "%-24s drive %-3s %5.1f ps, rise and fall %4.1f%% apart" $name [dict get $cell drive] \
+                [dict get $cell delay] [expr {100 * [dict get $cell balance]}]]
+            if {[dict exists $cell ratio]} { append row [format ", FF/SS %.3f, %.4f um2" [dict get $cell ratio] [dict get $cell area]] }
+            set row
         } else {
             set name
         }
     }
 }
 proc rule_text {role} {
-    global roles clock_gate_role
-    if {$role eq "clock_gate"} {
-        lassign $clock_gate_role vt drive
-        return "the $vt clock gate of drive $drive"
+    global roles clock_gate_role delay_chain_rule slew_drives hold_least_drive
+    switch -- $role {
+        clock_gate {
+            lassign $clock_gate_role vt drive
+            return "the $vt clock gate of drive $drive"
+        }
+        clock_delay_buffer {
+            lassign $delay_chain_rule vt ratio
+            return "the smallest $vt buffer whose delay at FF is at least $ratio of that at SS"
+        }
+        slew_buffers { return "the fastest buffer of drive [dict get $slew_drives buffer] in each threshold" }
+        slew_inverters { return "the fastest inverter of drive [dict get $slew_drives inverter] in each threshold" }
+        hold_barred_buffers { return "the buffers under drive $hold_least_drive that the layout may use" }
+        fill_cells { return "the spacer cells of each threshold, the first by name of each width, narrowest first" }
     }
     lassign [dict get $roles $role] vt least most
     if {$most == 0} { return "$vt buffers of drive $least and up, the fastest of each drive" }
@@ -402,6 +522,8 @@ proc rule_text {role} {
 dict for {role names} $picks {
     write_list $role.txt "$cell_source: [rule_text $role]" [role_rows $names]
 }
+write_list scan_twins.tcl "$cell_source: each rising-edge flop that has one, and its scan flop of the same threshold, drive and output pin" \
+    [linsert [lmap {name twin} $twins { format "dict set scan_twins %-26s %s" $name $twin }] 0 "set scan_twins {}"]
 
 set rows {}
 dict for {name values} $layer_rc {
@@ -432,11 +554,15 @@ lappend lines "KIT_DONT_USE_SYNTHESIS = [dict keys $dont_use_synthesis]"
 lappend lines "KIT_DONT_USE_LAYOUT = [dict keys $dont_use_layout]"
 foreach {role variable} {
     clock_tree_buffers KIT_CLOCK_TREE_BUFFERS clock_h_buffer KIT_CLOCK_H_BUFFER
-    clock_delay_buffer KIT_CLOCK_DELAY_BUFFER clock_gate KIT_CLOCK_GATE port_buffer KIT_PORT_BUFFER
-    scan_enable_leaf KIT_SCAN_ENABLE_LEAF scan_enable_branch KIT_SCAN_ENABLE_BRANCH hold_buffer KIT_HOLD_BUFFER
+    clock_region_buffer KIT_CLOCK_REGION_BUFFER clock_delay_buffer KIT_CLOCK_DELAY_BUFFER
+    clock_gate KIT_CLOCK_GATE port_buffer KIT_PORT_BUFFER
+    scan_enable_leaf KIT_SCAN_ENABLE_LEAF scan_enable_branch KIT_SCAN_ENABLE_BRANCH
+    slew_buffers KIT_SLEW_BUFFERS slew_inverters KIT_SLEW_INVERTERS hold_barred_buffers KIT_HOLD_BARRED_BUFFERS
+    fill_cells KIT_FILL_CELLS
 } {
     lappend lines "export $variable = [dict get $picks $role]"
 }
+lappend lines "export KIT_SCAN_TWINS = $out/scan_twins.tcl"
 lappend lines "export KIT_VT_CLASSES = $out/vt_classes.txt"
 lappend lines "export KIT_LAYER_RC = $out/layer_rc.tcl"
 write_list cells.mk "$lib_source, $lef_source and $rules_path" $lines

@@ -12,7 +12,7 @@ the clock-domain bridge, the write scheduler, counters, hit bits and the punt qu
 |---|---|
 | ![mfib_part routed](doc/images/mfib_part_final.png) | ![mfib routed](doc/images/mfib_final.png) |
 
-Release 1.2 ([doc/release.rst](doc/release.rst)) is made from the best routed database. **The block is not signed
+Release 1.3 ([doc/release.rst](doc/release.rst)) is made from the best routed database. **The block is not signed
 off**: the top has open items. The partition `mfib_part` is signed off: `signoff run signoff/mfib_part.toml` gave
 SIGNOFF PASS on a clean build of commit 4b2aaef (part-signoff-5), with every figure as on commit ceddde4
 (part-signoff-4), after a first SIGNOFF PASS on commit 1b8323e rebuilt from a clean checkout (part-signoff-3,
@@ -60,7 +60,7 @@ their versions and steps. Results go to `build/`.
 |---|---|
 | `make ci` | The test command: locked limits, design rules, bench and mutants at both levels, the four-state reset check, the bench's regression, the proofs, both levels to GDS (the top with its hold ECO) with early and layout sign-off, the project's own checks against `signoff/pending`, and equivalence of each level's final netlist with its RTL. The top's layout sign-off leaves out the routing check, which takes most of an hour; the whole run makes it |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on the partition and then the top, the proofs, the own checks, idle power and the static drop with the partitions spread; only SIGNOFF PASS at both levels and passing own checks sign the block off |
-| `make handoff` | Every level to GDS, then each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints by mode with a manifest under `build/handoff` (`make handoff-part`, `make handoff-top`) |
+| `make handoff` | Every level to GDS, then each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints by mode with a manifest under `build/handoff` (`make handoff-part`, `make handoff-top`). The constraints are written to stand alone and are then read alone against the sign-off's reading of the project's (doc/checks.rst) |
 | `make function` | Sign-off's design, bench and mutant checks at both levels |
 | `make flow-part`, `make flow-top` | Each level from synthesis to GDS; the kit set-up (library and cell lists, layer RC) is generated first |
 | `make top-cts top-grt top-route top-final top-eco` | The top's later stages, each from the database the stage before saved; `top-eco` mends hold and slew on the routed top on the sign-off's extraction |
