@@ -574,7 +574,8 @@ The sign-off takes, at each corner, the register whose clock arrives nearest the
 and late arrival. One file serves every corner, so the script reads the final DEF with the sign-off's extraction at
 SS, TT and FF and names the register whose early and late arrivals come nearest those of the sign-off's registers at
 SS and FF. At the top's core clock in ``func`` the sign-off takes two registers of the punt queue at SS and FF, and the
-nearest one register comes within 2.25 ps of both. Every other reference comes within 1.45 ps (shift) or 0.32 ps.
+nearest one register comes within 2.25 ps of both. Every other reference comes within 1.45 ps (the top's core clock
+in ``shift``) or 0.32 ps.
 
 ``scripts/handoff_sdc_check.sh`` then reads each hand-off file in OpenSTA with only the hand-off netlist, the SPEF of
 the corner and the libraries, and first makes sure that nothing of the helper is defined. It compares the worst
@@ -582,7 +583,7 @@ setup slack at SS and hold slack at FF from the key inputs and to the results (t
 results are not timed) with the same figures in an OpenROAD session that reads the final DEF and the project's
 constraints as the sign-off does, one corner at a time. A difference over 3 ps fails. The two references also part
 from a capturing register's clock path at different points of the tree, so even where their arrivals match within
-0.3 ps the slack moved by up to 0.9 ps (the partition's ``func`` at SS).
+0.24 ps the slack moved by 0.59 ps (the partition's ``func`` at SS).
 
 .. list-table::
    :header-rows: 1
@@ -591,7 +592,7 @@ from a capturing register's clock path at different points of the tree, so even 
      - Largest difference, SS and FF
      - On the hand-off of commit 292043a
    * - ``mfib_part`` ``func``
-     - 0.85 ps, 0.15 ps
+     - 0.59 ps, 0.34 ps
      - 17.76 ps, 45.26 ps
    * - ``mfib_part`` ``shift``
      - 0.16 ps, 0.23 ps
@@ -610,5 +611,5 @@ partition, for example::
    handoff_sdc_check mfib func SS input: hand-off 145.12 ps at g_key[4].key_data_q[1]$_DFF_P_/D, sign-off 58.24 ps at g_key[4].key_data_q[1]$_DFF_P_/D, differ
    FAIL handoff_sdc_check mfib: 8 of 8 slacks differ by more than 3.0 ps or are missing
 
-The check covers the two worst paths of each kind, not every port. Figures are from the layouts of top-final-16 and
-part-final-26.
+The check covers the two worst paths of each kind, not every port. Figures are from handoff-1 on the layouts of
+top-final-16 and part-final-26.

@@ -86,9 +86,10 @@ Building the hand-off
    * - Manifest
      - one line for each file with its checksum and the file it was copied from, the layout database and the commit
 
-On the release's layouts (part-signoff-5's build and top-final-15), ``make handoff-part handoff-top`` wrote the top's
-own views and collected 12 views and a manifest for each level in 8 minutes at commit e55edf4 (release 1.1's, on
-top-final-13, took 8 minutes at commit 62e362d).
+On the release's layouts (part-final-26 and top-final-16), ``make handoff-part handoff-top`` wrote the top's own
+views, extracted both levels, wrote the constraints of each mode to stand alone and collected 11 views and a manifest
+for each level in 26 minutes at commit 4349a71 (handoff-1). Read alone, the constraints gave the sign-off's slack
+within 1.62 ps on the worst key input and result of each mode at SS and FF.
 
 ``make signoff`` rebuilds every level from a clean checkout and runs the sign-off command on the partition and
 then the top, the proofs, the project's checks, idle power and the static drop with the partitions spread. On

@@ -26,11 +26,12 @@ several corners loaded. Its slack stood 1.67 ps from the sign-off's at the top's
 registers with one midway arrival differ in their early and late ones (530.79 and 610.78 ps against
 524.69 and 616.32 ps at SS). Matching early and late arrivals left 1.62 ps there. The rest comes from
 where the two references' clock paths part from the capturing register's, which changes the
-pessimism removed: in the partition the references' arrivals match within 0.31 ps and the slack
-still moved by 0.85 ps. The check therefore allows 3 ps.
+pessimism removed: in the partition the references' arrivals match within 0.24 ps at SS and the
+slack still moved by 0.59 ps. The check therefore allows 3 ps.
 
 Largest difference from the sign-off's reading over the worst key input and result (chain end in
-``shift``), at SS and FF, on part-final-26 and top-final-16:
+``shift``), at SS and FF, on part-final-26 and top-final-16 (``make handoff-part handoff-top`` at
+commit 4349a71, 26 minutes for both levels):
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,7 @@ Largest difference from the sign-off's reading over the worst key input and resu
      - Stand-alone hand-off
    * - ``mfib_part`` ``func``
      - 17.76 ps, 45.26 ps
-     - 0.85 ps, 0.15 ps
+     - 0.59 ps, 0.34 ps
    * - ``mfib_part`` ``shift``
      - 29.17 ps, 28.42 ps
      - 0.16 ps, 0.23 ps

@@ -181,4 +181,4 @@ top-signoff-8,2026-12-26,mfib,sign-off,39.5,,8.5,,0,9208,54175,whole signoff run
 top-trunk-5,2026-12-26,mfib,eco,39.0,0.0,18.1,8,0,,,trial on top-trunk-4's build at 4 threads: a last global route of every net from scratch after the global-route stage's repairs (a hook of its own in place of the stage's reports alone) to drop the detours of the incremental routes; 8 tracks over in place of 199; on the sign-off's extraction before the ECO setup +21.5 ps and hold -6.8 ps; ECO 11 slew and 24 hold buffers; correlation 113.6 ps at u_punt.g_lane[3].g_event[16].word[9] with 17 endpoints beyond 25 ps (mean +9.1 ps; most optimistic -53.7 ps); not kept
 part-final-26,2026-12-27,mfib_part,extracted,0.7,0,10.9,,0,9122,59701,cells by role and scan twins from the kit set-up (runs/setup.rst) at 8 threads: final DEF equal byte for byte to a build of commit 292043a (part-final-25's flow)
 top-final-16,2026-12-27,mfib,eco,43.0,0.0,18.1,199,0,,,cells by role from the kit set-up (runs/setup.rst) at 8 threads from synthesis in 15 minutes: netlist and placed; clock-tree and final DEF equal byte for byte to a build of commit 292043a (top-final-15's layout); GDS equal but for time stamps; ECO 10 slew and 14 hold buffers
-handoff-1,2026-12-27,both,hand-off,,,,,,,,make handoff-part handoff-top on part-final-26 and top-final-16: stand-alone constraints; read alone within 3 ps of the sign-off's reading on the worst key input and result or chain end at SS and FF (largest 1.62 ps at the top's func SS); the hand-off of commit 292043a failed the same check on 15 of 16 slacks (up to 86.88 ps)
+handoff-1,2026-12-27,both,hand-off,,,,,,,,make handoff-part handoff-top at commit 4349a71 on part-final-26 and top-final-16 in 26 minutes: stand-alone constraints; read alone within 3 ps of the sign-off's reading on the worst key input and result or chain end at SS and FF (largest 1.62 ps at the top's func SS); the hand-off of commit 292043a failed the same check on 15 of 16 slacks (up to 86.88 ps)
