@@ -26,10 +26,11 @@ level, with every project check passing, signs it off, and the top has open item
    * - Level
      - State
    * - ``mfib_part``
-     - SIGNOFF PASS in the whole run part-signoff-5 on a clean build of commit 4b2aaef, every figure as in
-       part-signoff-4 on commit ceddde4 (and part-signoff-3 on commit 1b8323e, rebuilt from a clean checkout).
+     - SIGNOFF PASS in the whole run part-signoff-6 on part-final-26 at commit f050b3b, every figure as in
+       part-signoff-5 on commit 4b2aaef (and part-signoff-3 on commit 1b8323e, rebuilt from a clean checkout).
    * - ``mfib``
-     - Routed to GDS with its ECO (top-final-15). The whole run top-signoff-8 on commit e55edf4 ended SIGNOFF OPEN:
+     - Routed to GDS with its ECO (top-final-16, the layout of top-final-15). The whole run top-signoff-10 on commit
+       7b1f503 ended SIGNOFF OPEN, every figure as in top-signoff-8 on top-final-15:
        28 checks passed, among them slack at every corner in both modes (setup +39.5 ps at SS, hold +8.5 ps at FF),
        slew, DRC over the 542 windows that it samples, routing, LVS, levels, clocks, crossings, equivalence, the
        gate-level bench, mutants (96.7%, control logic 85.0%) and coverage (99.2% of lines, 99.6% of branches). The
@@ -50,7 +51,7 @@ of open items:
      - Best figure
      - Cause and what limits it
    * - Static IR drop at the top (``mfib:ir``, ``tool:``)
-     - 1.73% by the project's check on top-final-15; 7.46% by the sign-off's (top-signoff-8)
+     - 1.73% by the project's check on top-final-15; 7.46% by the sign-off's (top-signoff-8 and -10)
      - The sign-off's analysis draws each partition's 127.6 mW at one node near its middle, so all of a partition's
        current enters under the four M7 straps around that node. In the layout it enters at every crossing of a top
        M7 strap with the partition's M6 straps; ``make ir-spread-check`` models that and stands in.

@@ -142,3 +142,15 @@ figure that runs/signoff.csv holds for the partition came out as in part-signoff
 Setup +7.1 ps at SS (the core reset's input to ``reset_centre``), hold +8.5 ps at FF, static drop
 0.76% on VDD and 0.80% on VSS, power 127.6 mW on the workload at TT, lines and branches 100%,
 mutants 29 of 30 and 19 of 20 caught.
+
+part-signoff-6: part-final-26 at commit f050b3b
+-----------------------------------------------
+
+The partition rebuilt with its scan twins from the kit set-up (part-final-26, final DEF equal byte
+for byte to part-final-25's flow) gave SIGNOFF PASS again in 25 minutes at ``-j 7``, beside a CI
+run. Its recorded figures left ``runs/signoff.csv`` unchanged: setup +7.1 ps at SS, hold +8.5 ps at
+FF, static drop 0.80%, power 127.6 mW.
+
+.. code-block:: text
+
+   SIGNOFF PASS mfib_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -182,3 +182,6 @@ top-trunk-5,2026-12-26,mfib,eco,39.0,0.0,18.1,8,0,,,trial on top-trunk-4's build
 part-final-26,2026-12-27,mfib_part,extracted,0.7,0,10.9,,0,9122,59701,cells by role and scan twins from the kit set-up (runs/setup.rst) at 8 threads: final DEF equal byte for byte to a build of commit 292043a (part-final-25's flow)
 top-final-16,2026-12-27,mfib,eco,43.0,0.0,18.1,199,0,,,cells by role from the kit set-up (runs/setup.rst) at 8 threads from synthesis in 15 minutes: netlist and placed; clock-tree and final DEF equal byte for byte to a build of commit 292043a (top-final-15's layout); GDS equal but for time stamps; ECO 10 slew and 14 hold buffers
 handoff-1,2026-12-27,both,hand-off,,,,,,,,make handoff-part handoff-top at commit 4349a71 on part-final-26 and top-final-16 in 26 minutes: stand-alone constraints; read alone within 3 ps of the sign-off's reading on the worst key input and result or chain end at SS and FF (largest 1.62 ps at the top's func SS); the hand-off of commit 292043a failed the same check on 15 of 16 slacks (up to 86.88 ps)
+part-signoff-6,2026-12-27,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,SIGNOFF PASS in 25 minutes at -j 7 --record on part-final-26 (commit f050b3b); runs/signoff.csv unchanged
+top-signoff-9,2026-12-27,mfib,sign-off,39.5,,8.5,,0,9208,,whole signoff run signoff/mfib.toml -j 11 --record on top-final-16 (commit f050b3b) in 44 minutes beside part-signoff-6's report: 28 checks passed; ir 7.46% VDD and 6.90% VSS as before; SIGNOFF FAIL because the ir row had been taken out of signoff/pending for the run, after an --only ir run without the partition's report had read 1.61% with the partitions at 0 W; runs/signoff.csv unchanged
+top-signoff-10,2026-12-27,mfib,sign-off,39.5,,8.5,,0,9208,,whole signoff run signoff/mfib.toml -j 11 --record on top-final-16 (commit 7b1f503) in 42 minutes beside part-signoff-6's report: SIGNOFF OPEN with 28 checks passed; open: ir (tool: row) at 7.46% VDD and 6.90% VSS; power 551.04 mW; every figure as top-signoff-8 (runs/signoff.csv unchanged)
