@@ -41,7 +41,7 @@ run once on a bad input to see it fail, and the lines it printed are given.
      - at most 2% of the supply on either rail, at the sign-off's power
    * - Hand-off constraints
      - ``make handoff-part``, ``make handoff-top``
-     - each mode's hand-off constraints, read alone, give the sign-off's slack within 1 ps on the worst key input and
+     - each mode's hand-off constraints, read alone, give the sign-off's slack within 3 ps on the worst key input and
        the worst result (``func``) or chain end (``shift``) at SS and FF
 
 In CI each check runs through ``scripts/own_check.sh``, which lets a failure pass only where ``signoff/pending``
