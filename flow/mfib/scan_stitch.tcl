@@ -1,6 +1,8 @@
 # First global placement, then the top's four scan chains by location: the ring clock's registers in
 # one chain and the core clock's in three
 
+source [file join [file dirname [info script]] .. mfib_part scan_chain.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -66,37 +68,7 @@ set chain 0
 foreach order $chains {
     set port [expr {$first + $chain}]
 
-    # scan_in to the first flop
-    set scan_in [$block findBTerm scan_in\[$port\]]
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block scan_in\[$port\]]
-        $scan_in connect $net
-    }
-
-    # each flop's QN to the next one's SI
-    foreach flop $order {
-        set inst [lindex $flop 0]
-        [$inst findITerm SI] connect $net
-        set output [$inst findITerm QN]
-        set net [$output getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block scan_chain${port}_[$inst getName]]
-            $output connect $net
-        }
-    }
-
-    # The RTL ties scan_out low. The tie cell goes, and the last flop drives the port.
-    set scan_out [$block findBTerm scan_out\[$port\]]
-    set old [$scan_out getNet]
-    if {$old ne "NULL"} {
-        $scan_out disconnect
-        foreach iterm [$old getITerms] {
-            if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 1} { odb::dbInst_destroy [$iterm getInst] }
-        }
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
-    }
-    $scan_out connect $net
+    stitch_chain $block $port $order
     set last [lindex [lindex $order end] 0]
     puts "scan: chain $port has [llength $order] flops on [[[[lindex [lindex $order 0] 0] findITerm CLK] getNet] getName], ending at [$last getName]"
     incr chain

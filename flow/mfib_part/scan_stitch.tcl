@@ -1,5 +1,7 @@
 # First global placement, the lane clock gates beside the clock pin, and the scan chains by location
 
+source [file join [file dirname [info script]] scan_chain.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -54,40 +56,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    # scan_in to the first flop
-    set scan_in [$block findBTerm scan_in\[$chain\]]
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block scan_in\[$chain\]]
-        $scan_in connect $net
-    }
-
-    # each flop's QN to the next one's SI
-    foreach flop $order {
-        set inst [lindex $flop 0]
-        [$inst findITerm SI] connect $net
-        set output [$inst findITerm QN]
-        set net [$output getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block scan_chain${chain}_[$inst getName]]
-            $output connect $net
-        }
-    }
-
-    # The RTL ties scan_out low. That driver goes, and the last flop drives the port.
-    set scan_out [$block findBTerm scan_out\[$chain\]]
-    set old [$scan_out getNet]
-    if {$old ne "NULL"} {
-        $scan_out disconnect
-        foreach iterm [$old getITerms] {
-            set driver [$iterm getInst]
-            if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy $driver
-            }
-        }
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
-    }
-    $scan_out connect $net
+    stitch_chain $block $chain $order
     set longest [expr {max($longest, [llength $order])}]
 }
 puts "scan: [llength $flops] flops in $chains chains of at most $longest"

@@ -1,4 +1,4 @@
-# Scan flops in place of the plain ones, with their enables on scan_en
+# Scan flops in place of the plain ones, with their enables on scan_en, at either level
 
 set block [ord::get_db_block]
 set db [ord::get_db]
