@@ -11,8 +11,8 @@ What is signed off
 The partition ``mfib_part`` gave SIGNOFF PASS in a whole ``signoff run`` on commit 1b8323e, rebuilt from a clean
 checkout (run part-signoff-3), again on commit ceddde4 (run part-signoff-4) once the top's clock gates changed the
 RTL that its bench runs around it, and with the same figures on a clean build of commit 4b2aaef (run part-signoff-5)
-and on part-final-26 at commit f050b3b (run part-signoff-6). The top ``mfib`` is routed to GDS with its ECO, and its
-last whole run, top-signoff-10 on top-final-16 (the layout of top-final-15), ended SIGNOFF OPEN: 28 checks passed, among them slack at every corner in both modes (setup +39.5 ps at SS, hold +8.5 ps at FF),
+and on part-final-26 at commits f050b3b and 6566561 (runs part-signoff-6 and -7). The top ``mfib`` is routed to GDS with its ECO, and its
+last whole run, top-signoff-11 on top-final-16 (the layout of top-final-15), ended SIGNOFF OPEN: 29 checks passed, among them slack at every corner in both modes (setup +39.5 ps at SS, hold +8.5 ps at FF),
 slew, DRC, routing, LVS and the partition's own run under levels. The one open item is the sign-off's static drop,
 which draws each partition's power at one node (power section below). The top is therefore not signed off. The
 project's own check that still misses is the global route's correlation with extraction at the top; the README and
@@ -67,7 +67,7 @@ rail is shared out as 1.0% inside a partition and 2.0% at the top. The partition
 every M9 pin, the top's grid drops 1.72% on VDD and 1.73% on VSS at the sign-off's power of 551 mW, with each
 partition's current entering its straps where the top's M7 straps cross them (``make ir-spread-check`` on
 top-final-15). In the pair channels' rows two of every three M7 pairs reach down to the rails, so that global route
-finds M4 and M6 tracks there. The sign-off's own figure, 7.46% (top-signoff-10), draws each partition's current at one
+finds M4 and M6 tracks there. The sign-off's own figure, 7.46% (top-signoff-11), draws each partition's current at one
 node and is listed as open in signoff/pending. The chip's own grid and bumps must not add more than the 3% leaves.
 
 Clocks and resets

@@ -154,3 +154,19 @@ FF, static drop 0.80%, power 127.6 mW.
 .. code-block:: text
 
    SIGNOFF PASS mfib_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+part-signoff-7: part-final-26 at commit 6566561
+-----------------------------------------------
+
+The same layout, run without ``--record`` at ``-j 7`` beside a CI rehearsal, in 22 minutes. The
+check ``record`` now compares the run's figures with ``runs/signoff.csv`` (21 items, each within
+2%) and passed, so 28 checks passed where part-signoff-6, which wrote the file, had 27 and
+``record`` not applicable. Every figure is as before: setup +7.1 ps at SS, hold +8.5 ps at FF,
+static drop 0.76% on VDD and 0.80% on VSS, power 127.6 mW, lines and branches 100%, mutants 29 of
+30 and 19 of 20 caught.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1023 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mfib_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -185,3 +185,7 @@ handoff-1,2026-12-27,both,hand-off,,,,,,,,make handoff-part handoff-top at commi
 part-signoff-6,2026-12-27,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,SIGNOFF PASS in 25 minutes at -j 7 --record on part-final-26 (commit f050b3b); runs/signoff.csv unchanged
 top-signoff-9,2026-12-27,mfib,sign-off,39.5,,8.5,,0,9208,,whole signoff run signoff/mfib.toml -j 11 --record on top-final-16 (commit f050b3b) in 44 minutes beside part-signoff-6's report: 28 checks passed; ir 7.46% VDD and 6.90% VSS as before; SIGNOFF FAIL because the ir row had been taken out of signoff/pending for the run, after an --only ir run without the partition's report had read 1.61% with the partitions at 0 W; runs/signoff.csv unchanged
 top-signoff-10,2026-12-27,mfib,sign-off,39.5,,8.5,,0,9208,,whole signoff run signoff/mfib.toml -j 11 --record on top-final-16 (commit 7b1f503) in 42 minutes beside part-signoff-6's report: SIGNOFF OPEN with 28 checks passed; open: ir (tool: row) at 7.46% VDD and 6.90% VSS; power 551.04 mW; every figure as top-signoff-8 (runs/signoff.csv unchanged)
+part-signoff-7,2026-12-27,mfib_part,sign-off,7.1,0,8.5,,0,9122,59701,SIGNOFF PASS in 22 minutes at -j 7 (without --record) on part-final-26's layout rebuilt at commit 6566561 (final DEF equal byte for byte to a CI build of commit b9a2b2b): 28 checks passed with record (21 figures within 2% of runs/signoff.csv); every figure as part-signoff-6
+top-signoff-11,2026-12-27,mfib,sign-off,39.5,,8.5,,0,9208,,whole signoff run signoff/mfib.toml -j 7 (without --record) on top-final-16's layout rebuilt at commit 6566561 (final DEF equal byte for byte to a CI build of commit b9a2b2b) in 55 minutes beside part-signoff-7's report: SIGNOFF OPEN with 29 checks passed (record now among them); the drop check's tool: row tried again: 7.46% VDD and 6.90% VSS at the same places; every figure as top-signoff-10
+part-final-27,2026-12-27,mfib_part,extracted,0.7,0,10.9,,0,9122,59701,one scan stitch and swap for both levels (commit e1e29da; runs/setup.rst) built from a clean clone at 8 threads: final DEF equal byte for byte to part-final-26's build at commit 6566561
+top-final-17,2026-12-27,mfib,eco,43.0,0.0,18.1,199,0,,,one scan stitch and swap for both levels (commit e1e29da; runs/setup.rst) built from a clean clone at 8 threads: placed and final DEF equal byte for byte to top-final-16's build at commit 6566561; GDS the same size, differing only in its time stamp; ECO 10 slew and 14 hold buffers

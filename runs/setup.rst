@@ -361,3 +361,41 @@ threads on the change and again at commit 292043a in a worktree of their own:
 The sign-off runs of the last layouts therefore stand for these ones: part-signoff-5 (SIGNOFF PASS)
 and top-signoff-8 (SIGNOFF OPEN, only the drop check's ``tool:`` row open). Neither was run again
 for this change.
+
+One scan stitch and swap for both levels: part-final-27 and top-final-17
+-------------------------------------------------------------------------
+
+Both levels now stitch their scan chains with one procedure, ``stitch_chain`` in
+``flow/mfib_part/scan_chain.tcl``: scan-in to the first flop, each QN to the next SI, and the last QN
+to scan-out in place of the RTL's low tie. The top's own copy of those 25 lines is gone, and so is
+its copy of the flop swap: the top's post-floorplan hook now runs the partition's
+``scan_swap.tcl``, which also keeps a flop's dont-touch mark and names any flop without a scan
+twin. The order of each chain is still each level's own (stripes at the partition, serpentine bands
+by clock at the top).
+
+A clean clone of commit e1e29da was built at 8 threads beside the build of commit 6566561:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Commit 6566561
+     - Commit e1e29da (part-final-27, top-final-17)
+   * - Partition final DEF
+     - 68,626,791 bytes
+     - equal byte for byte
+   * - Top placed and final DEF
+     - 88,631,462 bytes (final)
+     - equal byte for byte
+   * - Top GDS
+     - 184,040,580 bytes
+     - same size, differs from byte 18 (the time stamp)
+   * - Scan
+     - 15,486 flops in 8 chains (partition); chains 32 to 35 of 484, 4,013, 4,013 and 4,011 flops (top)
+     - the same; no flop without a scan twin at either level
+   * - Top ECO
+     - 10 slew and 14 hold buffers
+     - 10 slew and 14 hold buffers
+
+The sign-off runs of the same layouts, part-signoff-7 and top-signoff-11 (runs/part_signoff.rst and
+runs/top-route.rst), therefore stand for these ones.

@@ -14,10 +14,10 @@ the clock-domain bridge, the write scheduler, counters, hit bits and the punt qu
 
 Release 1.3 ([doc/release.rst](doc/release.rst)) is made from the best routed database. **The block is not signed
 off**: the top has open items. The partition `mfib_part` is signed off: `signoff run signoff/mfib_part.toml` gave
-SIGNOFF PASS on a build from an empty folder at commit f050b3b (part-signoff-6), with every figure as on commit
-4b2aaef (part-signoff-5), after a first SIGNOFF PASS on commit 1b8323e rebuilt from a clean checkout (part-signoff-3,
-runs/part_signoff.rst). The top `mfib` is routed to GDS with its ECO. Its last whole sign-off run, top-signoff-10 on
-top-final-16 at commit 7b1f503, ended SIGNOFF OPEN: 28 checks passed, among them slack at every corner in both modes
+SIGNOFF PASS on part-final-26 at commit 6566561 (part-signoff-7), with every figure as on commits f050b3b and
+4b2aaef (part-signoff-6 and -5), after a first SIGNOFF PASS on commit 1b8323e rebuilt from a clean checkout (part-signoff-3,
+runs/part_signoff.rst). The top `mfib` is routed to GDS with its ECO. Its last whole sign-off run, top-signoff-11 on
+top-final-16 at commit 6566561, ended SIGNOFF OPEN: 29 checks passed, among them slack at every corner in both modes
 (setup +39.5 ps, hold +8.5 ps), slew, DRC over the 542 windows that it samples with no class beyond a stock block's,
 routing, LVS, levels, clocks, crossings, equivalence, the gate-level bench, mutants and coverage. The one open check
 is static IR drop. The sign-off draws each partition's 127.6 mW at one node in its middle and reads 7.46%, and that
@@ -39,7 +39,7 @@ correlation record [doc/correlation.rst](doc/correlation.rst).
 | Bubbles a write, each lane | at most 1.0 | 1.0 | bench `test=workload`, part-signoff-5 |
 | SLVT share of cells | at most 35% | partition 2.52%, top 6.04% (both routed) | `make slvt-check` on the builds of part-signoff-5 and top-final-15 |
 | Idle power against full load | at most 15% | partition 4.2%; whole routed block 13.8% (met) with clock gates on the punt lanes; 16.4% without them (top-final-4) | `make idle-power` on top-final-15 (doc/checks.rst, runs/top-route.rst) |
-| Static IR drop | 1% partition, 2% top | partition 0.80% (met); top 1.73% with each partition's power over its straps (met, `make ir-spread-check`); the sign-off's own figure 7.46% draws each partition at one node (open, `tool:`) | part-signoff-6; top-final-15 and top-signoff-10 |
+| Static IR drop | 1% partition, 2% top | partition 0.80% (met); top 1.73% with each partition's power over its straps (met, `make ir-spread-check`); the sign-off's own figure 7.46% draws each partition at one node (open, `tool:`) | part-signoff-7; top-final-15 and top-signoff-11 |
 | Starting utilization | 62% | partition 62.1%; top 61.3% over its rows (met within a point), the east column 66.9% | floorplan check on the builds of part-signoff-5 and top-final-15 |
 | Outline | about 3:2 | top 629.820 x 425.250 um, 1.481:1; partition 594.972 x 101.520 um | top-final-15, part-final-25 |
 | Channels between partitions | at most 12 um | 4.06, 1.32 and 3.82 um | floorplan check, top-final-15 |
@@ -87,7 +87,7 @@ The top is not signed off. Misses of the project's own checks and of the sign-of
 [signoff/pending](signoff/pending), and the review table lists what is not yet covered.
 
 - Static IR drop: the sign-off's check draws each partition's power at one node near its middle and reads 7.46% on
-  VDD and 6.90% on VSS (top-signoff-10, as on top-signoff-6 to -9, and with `--only ir` on top-final-13); in its current file a partition's current enters only
+  VDD and 6.90% on VSS (top-signoff-11, as on top-signoff-6 to -10, and with `--only ir` on top-final-13); in its current file a partition's current enters only
   under the four M7 straps around that node. With the current entering over every strap crossing, as in the layout,
   the top drops 1.73% (`make ir-spread-check` on top-final-15). The command cannot serve a block with hardened
   partitions here, so the item is listed with a `tool:` reason, and the own check stands in.
@@ -97,4 +97,4 @@ The top is not signed off. Misses of the project's own checks and of the sign-of
   its launch. Over all registers the clock still comes about 31 ps later on the sign-off's extraction than on the
   global routes, 48 ps before the clock H's nets were put on double spacing. Ten attempts at the cause are recorded
   (doc/correlation.rst); the best kept layout is this one.
-- The partition's SIGNOFF PASS stands (part-signoff-6).
+- The partition's SIGNOFF PASS stands (part-signoff-7).
