@@ -217,7 +217,7 @@ by their plusargs.
        memories. Order within a lane is kept and the order between lanes is already free, and the interface document
        then states the second level. Derive the east band from a count of the wires along the column, as for the
        channels.
-     - built in the RTL (two-level arbitration, order within a lane kept, bench ``test=punt``); the east band is derived from the count of wires, and with the memories against the east edge (pins west) the column routes: top-place-28 (overflow 394 against 8,796) and top-final-4 (routed, no router violation)
+     - built in the RTL (two-level arbitration, order within a lane kept, bench ``test=punt``; the turns' shares by the regression's ``test=punt_share``); the east band is derived from the count of wires, and with the memories against the east edge (pins west) the column routes: top-place-28 (overflow 394 against 8,796) and top-final-4 (routed, no router violation)
    * - TF-10
      - The fence script puts the whole reset unit at the clock x, while the outline sizes the middle gap's west stop and
        the region script places the synchronizer and pipeline there. From the clock x, ``keys_hold`` runs about 300 um

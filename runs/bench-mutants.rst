@@ -156,7 +156,8 @@ Regression
 ``make regress`` runs every line of ``tests/regress/bench_runs.txt`` through the simulator: the eleven sign-off runs
 with ``+full``, further seeds, and random start states for both resets, the core reset, ``idle`` and
 ``idle_reset``. A run passes only if the simulator exits 0 within the time-out, prints no ERROR line and no BENCH
-FAIL, and ends on BENCH PASS. The 23 runs took 82 s as one job and all passed.
+FAIL, and ends on BENCH PASS. The 23 runs took 82 s as one job and all passed. With the two runs of ``punt_share``
+(see the last section) the 25 runs took 95 s as one job beside a CI run, on the RTL of commit 89495d2, and all passed.
 
 It was seen to fail on a bad input three ways: a run with ``+test=no_such_test`` (exit 1), a time-out of 1 s (all
 runs), and a copy of the RTL with a lane's group reset stages moved onto the gated clock and the gate's enable taken
@@ -242,8 +243,29 @@ fold's carry between 16-bit beats, nor a non-zero high half, nor the 64-bit wrap
 Weaknesses found outside the drawn mutants
 ------------------------------------------
 
-Two hand-made changes to the two-level punt queue survive every bench run: halves that no longer take
-turns when one place is left, and a round-robin mask stuck at one lane. The interface document leaves
-the order between lanes free, so the bench checks order only within a lane and cannot see either
-fairness rule. A run that keeps every lane of both halves punting and checks that each lane's events
-all reach the queue within the stated drain bound would catch them; it is not written yet.
+Two hand-made changes to the two-level punt queue survive every sign-off bench run: halves that no
+longer take turns when one place is left, and a round-robin mask stuck at one lane. The sign-off runs
+check order only within a lane. The regression's run ``punt_share`` (``+seed=24``, and ``+seed=25``
+with ``+full``) keeps every pipe looking up keys that miss, so that all eight lanes punt every result,
+pops 32 events (64 with ``+full``) while they keep punting, and requires each lane's events less its
+``DROP_COUNT`` to lie within two of every other lane's: one for the turn within a half and one for the
+turn between the halves, as the interface document's section Punt events sets them. On the RTL of
+commit 89495d2 every lane takes 40 (44 with ``+full``). On a copy of that RTL with each change it
+fails at both seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in ``rtl/mfib_punt.v``
+     - Lanes 0 to 7, ``+seed=24``
+     - Lanes 0 to 7, ``+seed=25 +full``
+   * - ``favour_south`` no longer turns (halves not taking turns when one place is left)
+     - 44 44 44 44 36 36 36 36
+     - 52 52 52 52 36 36 36 36
+   * - the round-robin ``mask`` held at 0 (each half always takes its lowest lane)
+     - 148 4 4 4 148 4 4 4
+     - 164 4 4 4 164 4 4 4
+
+With the first change the drain that follows also fails its count (17 errors in each run).
+``punt_share`` is in the regression only, not among the sign-off's bench runs, so the sign-off's
+mutant check does not run it.

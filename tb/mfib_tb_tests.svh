@@ -1058,6 +1058,52 @@ task test_punt();
   check_all_stats(4);
 endtask
 
+// Shares of the punt queue between lanes. Every pipe looks up a key that misses in every cycle, so
+// every lane punts every result and all eight event FIFOs stay full. A half takes the first of its
+// lanes above the one that it took last, the queue takes the two halves in turn, and a single free
+// place goes to the halves in turn (interface document, section Punt events). While all lanes wait,
+// each lane therefore takes an eighth of the places: the queue's 256 as it fills, then each place
+// that a PUNT_POP frees. The events that a lane got into the queue or left waiting in its FIFO, its
+// events less its DROP_COUNT, may differ from another lane's by at most two: one for the turn within
+// a half and one for the turn between the halves.
+task test_punt_share();
+  bit [31:0] d;
+  int taken[8];
+  int least;
+  int most;
+  bit valid;
+  int count;
+  string shares;
+  watchdog_ns = 300000.0;
+  standard_tables(0, 4);
+  power_up();
+  load_tables(0);
+
+  traffic(100, 100, 0);
+  wait_cycles(400);
+  for (int i = 0; i < (full_sweep ? 64 : 32); i++)
+    punt_pop(1, valid, count);
+  stop_traffic();
+
+  least = 1 << 30;
+  most = 0;
+  shares = "";
+  for (int p = 0; p < 8; p++) begin
+    core_read_ok(A_DROP + 16'(p), d);
+    taken[p] = event_log[p].size() - int'(d);
+    shares = {shares, $sformatf(" %0d", taken[p])};
+    if (taken[p] < least)
+      least = taken[p];
+    if (taken[p] > most)
+      most = taken[p];
+  end
+  $display("punt shares of lanes 0 to 7:%s", shares);
+  if (most - least > 2)
+    fail($sformatf("punt shares of lanes 0 to 7 differ by %0d:%s", most - least, shares));
+  punt_drain(full_sweep ? 4 : 16);
+  check_all_stats(0);
+endtask
+
 // Sustained workload: every pipe busy, then table writes, then idle with clocks running
 task test_workload();
   real busy_start;
@@ -1221,6 +1267,7 @@ task run_test();
     "ring_reset": test_ring_reset();
     "both_resets": test_both_resets();
     "punt": test_punt();
+    "punt_share": test_punt_share();
     "workload": test_workload();
     "nodes": test_nodes();
     default: fail($sformatf("no test named %s", test_name));
