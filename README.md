@@ -65,7 +65,7 @@ their versions and steps. Results go to `build/`.
 | `make flow-part`, `make flow-top` | Each level from synthesis to GDS; the kit set-up (library and cell lists, layer RC) is generated first |
 | `make top-cts top-grt top-route top-final top-eco` | The top's later stages, each from the database the stage before saved; `top-eco` mends hold and slew on the routed top on the sign-off's extraction |
 | `make xcheck` | Four-state simulation in which no control output is unknown after reset, and the same from random starts |
-| `make regress` | The bench's long sweeps, more seeds and random starts (tests/regress) |
+| `make regress` | The bench's long sweeps, more seeds and random starts, and the punt queue's shares between lanes (tests/regress) |
 | `make proofs` | The proofs of the counter reads and of the write trunk's two-cycle path (formal/) |
 | `make top-stage-correlation` | The top's placement and clock-tree estimates against the same extraction as the global route's, for the correlation record (not judged) |
 | `make own-checks` | Floorplan and scan targets, SLVT share, slack correlation, flat timing and scan shift (doc/checks.rst) |
